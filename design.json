@@ -1,0 +1,33 @@
+{
+  "top": "dambulla_pta",
+  "files": [
+    "rtl/clock_gate.sv",
+    "rtl/sync_2ff.sv",
+    "rtl/reset_sync.sv",
+    "rtl/sram_512x32.sv",
+    "rtl/sram_1024x8.sv",
+    "rtl/segment_input.sv",
+    "rtl/link_lane.sv",
+    "rtl/track_fit.sv",
+    "rtl/weight_file.sv",
+    "rtl/ghost_cancel.sv",
+    "rtl/code_lookup.sv",
+    "rtl/config_port.sv",
+    "rtl/dambulla_pta.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk_core", "period_ns": 12.475, "target_ns": 12.475},
+    {"port": "clk_reg", "period_ns": 50.0, "target_ns": 50.0}
+  ],
+  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "rst_reg_n", "active": "low", "sync": false}],
+  "bench": null,
+  "spec": "doc/specification.rst",
+  "model": null,
+  "macros": ["sky130_sram_2kbyte_1rw1r_32x512_8", "sky130_sram_1kbyte_1rw1r_8x1024_8"],
+  "platform": "sky130hd",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
+  "goal": {"figure": null, "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,330 @@
+Dambulla-PTA specification
+==========================
+
+Dambulla-PTA is the segment linker and the momentum and velocity fit of the
+barrel muon track-finder ASIC. One ASIC serves one of the barrel's 60
+wheel-sectors. Each bunch crossing, four station inputs bring up to six
+segments each, seed lanes link the segments of the inner stations to those of
+the outer ones, a fit gives curvature and inverse velocity, and ghost
+cancellation sends the best two candidates of the crossing to the muon sorter.
+
+The block is flat, in sky130hd, with seven SRAM macros. It runs on
+``clk_core`` at 80.16 MHz (12.475 ns), twice the bunch clock, so a crossing
+takes two core cycles, A and B. A register port on the asynchronous
+``clk_reg`` (20 MHz) loads weights and tables while the trigger is halted.
+The ports, the register map and the behaviour seen at them are given in
+*Dambulla-PTA interface*. Where the block's plan and this document differ,
+this document holds.
+
+Two seed lanes are built (``LANES`` = 2). The RTL checks the parameter at
+elaboration and accepts no other value, because the one-lane seed selection
+of the plan was not built (see *Size*).
+
+Data formats
+------------
+
+Segment
+~~~~~~~
+
+A segment is 34 bits.
+
+=============== ====== ================================================
+Field           Bits   Format
+=============== ====== ================================================
+position        33:21  13-bit two's complement, sector-local
+bending angle   20:11  10-bit two's complement
+quality         10:8   0 is an empty slot, 1 to 7
+time            7:0    8-bit unsigned
+=============== ====== ================================================
+
+Station bus
+~~~~~~~~~~~
+
+Each station ``n`` (1 to 4) has a 102-bit bus ``stn_seg`` and one valid bit
+``stn_valid`` for the whole word. Slot 0 (bits 33:0) carries an own-sector
+segment, slot 1 (bits 67:34) one from the west neighbour and slot 2
+(bits 101:68) one from the east neighbour, already in own-sector coordinates.
+
+A segment is named by station, cycle and slot. Within its station it has the
+index ``3 x cycle + slot`` (cycle A is 0, cycle B is 1), so indices 0 to 2
+are cycle A and 3 to 5 cycle B. The same name is used from the input register
+to ghost cancellation.
+
+A segment is *present* when its crossing is accepted, its station's valid bit
+was high in its cycle and its quality is not 0. A segment that is not present
+never seeds, never matches and never reaches the fit, whatever the bus held.
+The valid bits are kept per station and cycle beside the segment plane and
+are loaded for every accepted crossing, also when they are low.
+
+Candidate word
+~~~~~~~~~~~~~~
+
+======== ====== ==================================================
+Bits     Width  Field
+======== ====== ==================================================
+39:32    8      momentum code (momentum table output)
+31:24    8      velocity code (velocity table output)
+23:11    13     seed position
+10:7     4      station pattern (bit 0 station 1 to bit 3 station 4)
+6:4      3      seed quality
+3        1      seed station (0 station 1, 1 station 2)
+2        1      seed cycle (0 A, 1 B)
+1        1      curvature sign (1 negative)
+0        1      curvature out of range
+======== ====== ==================================================
+
+``cand_word`` is all zeros in every cycle in which ``cand_valid`` is low.
+
+Crossings and run
+-----------------
+
+``st_bx_first`` marks cycle A. A cycle is a cycle A when ``st_bx_first`` is
+high in it and the cycle before was not a cycle A. The cycle after a cycle A
+is its cycle B, whatever ``st_bx_first`` is then. Any other cycle is idle and
+its bus contents are ignored. In normal operation ``st_bx_first`` is high in
+every second cycle.
+
+The run bit (``CONTROL.RUN``) is sampled in cycle A only. A crossing is
+accepted when the run bit is set in its cycle A, and then both of its cycles
+are accepted. Writing the run bit therefore never splits a crossing: a change
+acts from the next cycle A on. A crossing that is not accepted produces no
+seed, no count and no candidate.
+
+Seeds and lanes
+---------------
+
+Seeds are the present slot-0 segments of stations 1 and 2, so a crossing has
+up to four. The phase of a seed is the cycle it arrived in. Lane 0 takes the
+station 1 seed in phase A and the station 2 seed in phase B. Lane 1 takes the
+station 2 seed in phase A and the station 1 seed in phase B. Every seed is
+processed, and an empty seed leaves its lane idle for that cycle. Throughput
+is therefore two seeds per crossing per lane.
+
+A station 1 seed is tested against stations 2, 3 and 4, through window tables
+T12, T13 and T14. A station 2 seed is tested against stations 3 and 4, through
+T23 and T24, and its lane's station 2 compare group is idle.
+
+Window test
+-----------
+
+A window table entry is 32 bits.
+
+======== ====== ==========================================
+Bits     Width  Field
+======== ====== ==========================================
+31:19    13     centre offset, two's complement
+18:8     11     half-width, unsigned
+7:0      8      time tolerance, unsigned
+======== ====== ==========================================
+
+The row is the seed's bending angle bits 9:1, read as an unsigned number from
+0 to 511 (a bending angle of -1 reads row 511).
+
+A present segment ``g`` of the target station matches the seed ``s`` when both
+of these hold, computed exactly without wrap-around:
+
+- ``|g.position - (s.position + centre)| <= half-width``
+- ``|g.time - s.time| <= tolerance``
+
+The distance of a match is ``|g.position - (s.position + centre)|``. The best
+match of a station is the match with the smallest distance, and on equal
+distances the one with the lower segment index. A station without a match
+contributes nothing.
+
+A seed links when it has at least one match. A seed with no match gives no
+track.
+
+Link crossbar and fit
+---------------------
+
+The station pattern is the 4-bit mask of the seed station and the matched
+stations. There are ten valid patterns. Each has an index, which selects its
+weights:
+
+======= ====== ======= ====== ======= ======
+Pattern Index  Pattern Index  Pattern Index
+======= ====== ======= ====== ======= ======
+0011    0      0111    3      1011    6
+0101    1      1001    4      1101    7
+0110    2      1010    5      1110    8
+\                             1111    9
+======= ====== ======= ====== ======= ======
+
+Every pattern has twelve 12-bit two's-complement weights. Weight ``w`` of a
+pattern (0 to 11) belongs to station ``k = w / 3 + 1`` and is a position
+weight when ``w mod 3`` is 0, a bending weight when it is 1 and a time weight
+when it is 2.
+
+For a track with pattern ``p``, with position ``x_k``, bending angle ``b_k``
+and time ``t_k`` of the segment on station ``k`` (the seed on its own
+station), the fit forms two exact sums over the stations ``k`` in ``p``:
+
+- curvature ``C = sum(wx_k x x_k + wb_k x b_k)``, held in 28 bits
+- inverse velocity ``V = sum(wt_k x t_k)``, with ``t_k`` unsigned, held in
+  24 bits
+
+=========================== ================================================
+Result                      Rule
+=========================== ================================================
+curvature code (10 bits)    ``C[19:10]``, the momentum table row
+curvature sign              ``C[27]``
+curvature out of range      set when any of ``C[27:20]`` differs from ``C[19]``
+velocity code (10 bits)     ``V[17:8]``, the velocity table row
+=========================== ================================================
+
+The out-of-range test covers every bit above the code's sign bit, so it is
+set exactly when ``C`` lies outside -2^19 to 2^19 - 1. The base design looks
+up the momentum table with the code as it is, so an out-of-range curvature
+wraps, as the validated emulator does. The flag travels with the candidate
+to the winner register and the output word, and each sent candidate with the
+flag set is counted (``OUT_OF_RANGE``). The velocity code wraps and has no
+flag.
+
+Ghost cancellation
+------------------
+
+The candidates of a crossing (up to four tracks) are ranked by, in order:
+
+1. number of stations in the pattern, more first
+2. sum of the qualities of the seed and its matched segments, higher first
+3. seed station 1 before seed station 2
+4. seed cycle A before seed cycle B
+
+Rules 3 and 4 separate every pair of seeds, so the order is total.
+Cancellation runs in rank order over survivors only: a candidate is dropped
+when it shares a segment (same station, cycle and slot) with a higher-ranked
+candidate that survived. A candidate that shares a segment only with a
+dropped candidate survives. The first survivor in rank order is sent as word
+1 and the second as word 2.
+
+Code lookup and output
+----------------------
+
+Only the two winners are looked up. The momentum table (1024 x 8) is read at
+the curvature code and the velocity table (1024 x 8) at the velocity code.
+Each crossing gives two output cycles: word 1 and then word 2. A missing
+winner gives a cycle with ``cand_valid`` low and ``cand_word`` zero.
+
+Pipeline and latency
+--------------------
+
+Edge E0 captures cycle A of a crossing in the input register. Phase B runs one
+edge behind phase A. Every stage is a register on ``clk_core``.
+
+============================================== =========== ===========
+Stage                                          Phase A     Phase B
+============================================== =========== ===========
+segment input register                         E0          E1
+window address into the SRAM input latches     E1          E2
+window data register                           E2          E3
+window bounds                                  E3          E4
+in-window flags and distances                  E4          E5
+best match per station                         E5          E6
+link crossbar and weight fetch                 E6          E7
+fit products                                   E7, E8      E8, E9
+fit sums, codes and out-of-range flag          E9, E10     E10, E11
+ghost cancellation                             E12, E13
+code table address into the SRAM input latches E14 (word 1), E15 (word 2)
+output register                                E15 (word 1), E16 (word 2)
+============================================== =========== ===========
+
+The latency is 16 cycles for every crossing: word 1 is loaded into the output
+register at E15 and word 2 at E16, and a receiver samples them at E16 and
+E17. The requirements allow 18 cycles from the segment input register to the
+candidate output register. The two spare cycles are kept as the reserve for
+the window read and compare, and the crossbar and fit have none.
+
+The segment plane of stations 2 to 4 (three stations, six segments of 34
+bits, 612 bits, with six valid bits) is copied twice: the compare copy holds
+the crossing for the in-window stage of both phases (E4 and E5) and the
+crossbar copy for the crossbar of both phases (E6 and E7).
+
+Event counters
+--------------
+
+Five 32-bit counters count on ``clk_core``. They wrap, are read-only and are
+cleared by a core reset.
+
+================= ============================================================
+Counter           Counts
+================= ============================================================
+``CROSSINGS``     accepted crossings, once each, at cycle A
+``SEEDS``         present seeds that entered a lane
+``TRACKS``        seeds that linked (at least one match), one per fit result
+``CANDIDATES``    output cycles with ``cand_valid`` high
+``OUT_OF_RANGE``  output cycles with ``cand_valid`` high and the flag set
+================= ============================================================
+
+The throughput is ``SEEDS / CROSSINGS / LANES``. With every own-sector slot
+of stations 1 and 2 filled it is 2.0.
+
+Clocks, resets and modes
+------------------------
+
+========== =============================== ==================================
+Clock      Period                          Source
+========== =============================== ==================================
+clk_core   12.475 ns (func), 50 ns (shift) chip PLL, south edge beside the
+                                           keep-out
+clk_reg    50 ns, asynchronous             register-port master, south edge
+========== =============================== ==================================
+
+``rst_core_n`` and ``rst_reg_n`` assert asynchronously and release through a
+two-stage synchronizer in their own domain. What each reset does alone is
+given in *Dambulla-PTA interface*. A core reset clears the pipeline, the
+counters and the run bit, and keeps weights and tables.
+
+Every macro input and every clock-gate enable comes from a register that
+changes only at a ``clk_core`` edge, through a mux whose select is also a
+register. None of these registers has an asynchronous reset, so a reset that
+arrives in the middle of a table write cannot move the address, the write
+enable and the chip select apart. They take their idle values at the first
+edge after the reset asserts.
+
+There are two modes:
+
+- ``func``: ``scan_en`` = 0 and ``test_mode`` = 0.
+- ``shift``: ``scan_en`` = 1 and ``test_mode`` = 1, both clocks at 50 ns.
+
+``test_mode`` holds both synchronized resets inactive.
+
+Scan and clock gating
+---------------------
+
+Every flip-flop is a scan flip-flop. The flops are swapped after the
+floorplan and stitched by location after the first global placement into nine
+chains, ``scan_in[i]`` to ``scan_out[i]``: chains 0 to 7 on ``clk_core`` and
+chain 8 on ``clk_reg``. No chain ends on the first stage of a synchronizer.
+The RTL declares the scan ports, leaves ``scan_in`` unread and ties
+``scan_out`` low.
+
+Clock gates are ``sky130_fd_sc_hd__sdlclkp`` cells behind the ``clock_gate``
+wrapper, with ``scan_en`` as their test enable. They enable the plane copies
+on accepted crossings, the lane stages on seed valid, the weight words on
+write and the counters. The input registers and the control page stay on
+ungated branches.
+
+Respin provisions
+-----------------
+
+The base is built so that two metal-only changes fit in at most 30 spare
+gates each. The respin changes only mcon, met1 to met5 and vias.
+
+- **Saturation.** The out-of-range flag and the curvature sign reach the
+  winner register. The change puts ten muxes and one inverter between that
+  register and the lookup side of the momentum table's address mux, so that
+  an out-of-range curvature reads row 511 (positive) or row 512 (negative)
+  instead of wrapping. The base keeps at least 3.0 ns of setup slack at ss on
+  every path from the winner register into the momentum table's address pins.
+- **Station enable.** Register ``STATION_ENABLE`` (see *Dambulla-PTA
+  interface*) is added in four spare flops near the input registers, with a
+  write decode from the control page, four data muxes, four AND gates on the
+  station valid bits right after the input register and four read-back
+  gates. The flops reset to 0 and store disable bits, and the register reads
+  back their complement, so a reset leaves every station enabled. Every use
+  of a station valid bit is taken after the point where the AND gates go.
+
+Spare groups cover every 100 um square of free core. Each group has one scan
+flop with asynchronous reset on an ungated ``clk_core`` leaf and in a chain,
+two MUX2, AND2, NAND2, NOR2, XOR2 and two inverters, one of them strong
+enough to repeat a long net.
