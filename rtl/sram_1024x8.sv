@@ -1,0 +1,29 @@
+// Code table macro, port 0 only.
+module sram_1024x8 (
+  input  logic       clk,
+  input  logic       select_n,
+  input  logic       write_n,
+  input  logic [9:0] address,
+  input  logic [7:0] write_data,
+  output logic [7:0] read_data
+);
+
+  // Port 1 is never used: its clock is held low so that it adds no clock-tree sink and no
+  // switching, and its chip select is held inactive.
+  sky130_sram_1kbyte_1rw1r_8x1024_8 #(
+    .VERBOSE (0)
+  ) u_sram (
+    .clk0   (clk),
+    .csb0   (select_n),
+    .web0   (write_n),
+    .wmask0 (1'b1),
+    .addr0  (address),
+    .din0   (write_data),
+    .dout0  (read_data),
+    .clk1   (1'b0),
+    .csb1   (1'b1),
+    .addr1  (10'd0),
+    .dout1  ()
+  );
+
+endmodule
