@@ -1,17 +1,21 @@
 {
   "top": "dambulla_pta",
   "files": [
+    "rtl/dambulla_pkg.sv",
     "rtl/clock_gate.sv",
     "rtl/sync_2ff.sv",
     "rtl/reset_sync.sv",
     "rtl/sram_512x32.sv",
     "rtl/sram_1024x8.sv",
+    "rtl/event_counter.sv",
+    "rtl/crossing_track.sv",
     "rtl/segment_input.sv",
     "rtl/link_lane.sv",
     "rtl/track_fit.sv",
     "rtl/weight_file.sv",
     "rtl/ghost_cancel.sv",
     "rtl/code_lookup.sv",
+    "rtl/control_page.sv",
     "rtl/config_port.sv",
     "rtl/dambulla_pta.sv"
   ],
