@@ -42,6 +42,10 @@ module ghost_cancel
   assign candidate[3] = track[0];
   assign candidate_valid = {track_valid[0], early_valid[1], track_valid[1], early_valid[0]};
 
+  function automatic logic [2:0] stations(input logic [3:0] pattern);
+    return 3'(pattern[0]) + 3'(pattern[1]) + 3'(pattern[2]) + 3'(pattern[3]);
+  endfunction
+
   // RANK AND SHARE TESTS
   // ahead[i][j] says candidate i ranks above candidate j, and kill[i][j] that i drops j if i survives.
   logic [3:0][3:0] ahead_next;
@@ -53,8 +57,8 @@ module ghost_cancel
         logic [7:0] key_i;
         logic [7:0] key_j;
         logic       shared;
-        key_i = {3'($countones(candidate[i].info.pattern)), candidate[i].info.quality_sum};
-        key_j = {3'($countones(candidate[j].info.pattern)), candidate[j].info.quality_sum};
+        key_i = {stations(candidate[i].info.pattern), candidate[i].info.quality_sum};
+        key_j = {stations(candidate[j].info.pattern), candidate[j].info.quality_sum};
         if (i < j) begin
           ahead_next[i][j] = key_i >= key_j;
         end else if (i > j) begin
@@ -122,7 +126,7 @@ module ghost_cancel
         above[j] = survive[j] & ahead[j][i];
       end
       first_pick[i] = survive[i] & (above == 4'd0);
-      second_pick[i] = survive[i] & ($countones(above) == 1);
+      second_pick[i] = survive[i] & (stations(above) == 3'd1);
     end
   end
 

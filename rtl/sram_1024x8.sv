@@ -10,9 +10,7 @@ module sram_1024x8 (
 
   // Port 1 is never used: its clock is held low so that it adds no clock-tree sink and no
   // switching, and its chip select is held inactive.
-  sky130_sram_1kbyte_1rw1r_8x1024_8 #(
-    .VERBOSE (0)
-  ) u_sram (
+  sky130_sram_1kbyte_1rw1r_8x1024_8 u_sram (
     .clk0   (clk),
     .csb0   (select_n),
     .web0   (write_n),

@@ -10,9 +10,7 @@ module sram_512x32 (
 
   // Port 1 is never used: its clock is held low so that it adds no clock-tree sink and no
   // switching, and its chip select is held inactive.
-  sky130_sram_2kbyte_1rw1r_32x512_8 #(
-    .VERBOSE (0)
-  ) u_sram (
+  sky130_sram_2kbyte_1rw1r_32x512_8 u_sram (
     .clk0   (clk),
     .csb0   (select_n),
     .web0   (write_n),
