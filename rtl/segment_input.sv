@@ -9,8 +9,8 @@ module segment_input
   input  logic [3:0]                station_valid,
   input  logic                      bx_first,
   input  logic                      run,
-  input  logic                      compare_load,    // crossing two edges past its cycle B
-  input  logic                      crossbar_load,   // and four edges past it
+  input  logic                      compare_load,    // both staged halves hold one crossing
+  input  logic                      crossbar_load,   // the compare copy is in its last cycle
   output logic                      input_a,         // accepted cycle A in the input register
   output logic                      input_b,         // accepted cycle B in the input register
   output logic                      window_idle,
