@@ -235,9 +235,14 @@ candidate output register. The two spare cycles are kept as the reserve for
 the window read and compare, and the crossbar and fit have none.
 
 The segment plane of stations 2 to 4 (three stations, six segments of 34
-bits, 612 bits, with six valid bits) is copied twice: the compare copy holds
-the crossing for the in-window stage of both phases (E4 and E5) and the
-crossbar copy for the crossbar of both phases (E6 and E7).
+bits, 612 bits) is held three times, because a new crossing arrives every two
+cycles while the cycle-A segments are still needed at E7:
+
+- the staging copy takes the cycle-A half at E1 and the cycle-B half at E2
+- the compare copy, with the six valid bits of the three stations, is loaded
+  at E3 and serves the in-window stage of both phases (E4 and E5)
+- the crossbar copy is loaded at E5 and serves the crossbar of both phases
+  (E6 and E7)
 
 Event counters
 --------------
