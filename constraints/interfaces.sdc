@@ -43,6 +43,8 @@ set_output_delay {*}$reg_outside -max [expr {0.2 * $reg_period}] [get_ports {sca
 set_output_delay {*}$reg_outside -min 0.0 [get_ports {scan_out[8]}]
 
 # RESETS
+set_input_delay -clock clk_core 0.0 [get_ports rst_core_n]
+set_input_delay -clock clk_reg 0.0 [get_ports rst_reg_n]
 # Both resets assert asynchronously and release through a two-flop synchronizer in their own domain, so the
 # path from the pin to the synchronizer needs a bound but no hold check. One core period bounds it.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_core_n rst_reg_n}]
