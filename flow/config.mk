@@ -1,0 +1,62 @@
+# DESIGN
+export DESIGN_NAME = dambulla_pta
+export DESIGN_NICKNAME = dambulla_pta
+export PLATFORM = sky130hd
+export WORK_HOME = build/flow/orfs
+export NUM_CORES = 8
+
+# SRAM VIEWS
+# Run-time copies made by flow/macro_views.py: antenna gate area on every input pin, and no 0.04 ns pin slew limit.
+SRAM_VIEWS = build/flow/macros
+SRAM_MACROS = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_8x1024_8
+export ADDITIONAL_LEFS = $(foreach macro,$(SRAM_MACROS),$(SRAM_VIEWS)/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_VIEWS)/$(macro).lib)
+
+# CORNERS
+# The SRAMs have a typical view only, so it serves at both corners with its own derate in the SDC.
+CELL_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITIONAL_LIBS)
+
+# SYNTHESIS
+# The netlist and SDC are put in place by the top-level Makefile; the flow starts at 1_synth.
+export VERILOG_FILES = build/flow/synth/dambulla_pta.v
+export SDC_FILE = constraints/layout.sdc
+export DONT_USE_CELLS += sky130_fd_sc_hd__edf* sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__dlx* sky130_fd_sc_hd__dlr* \
+    sky130_fd_sc_hd__dlclkp_*
+
+# FLOORPLAN
+# Utilization counts cells, taps and macros over the core less the keep-out (10.5% of it) and starts at 46%:
+#   cells 354,317 um2 synthesized + 51,180 um2 for the scan swap (8,181 flops), taps about 52,800 um2,
+#   SRAMs 5 x 284,539 + 2 x 203,273 = 1,829,239 um2, in all 2,237,536 um2 = 0.46 x 0.895 x W x H,
+#   so W x H = 5.435 mm2 and, at 1.4:1, W = 2789 um and H = 1992 um.
+# The core is 6,063 sites by 734 rows (2788.98 x 1996.48 um, 1.40:1, 45.9%). Its south edge at 5.44 um and north
+# edge at 2001.92 um put the top edges of the SRAMs flush with them 0.9 to 1.1 um above a multiple of 6.9 um.
+export CORE_AREA = 10.12 5.44 2799.10 2001.92
+export DIE_AREA = 0 0 2809.22 2007.36
+export KEEPOUT_WIDTH_SHARE = 0.30
+export KEEPOUT_HEIGHT_SHARE = 0.35
+export MACRO_CHANNEL = 60
+export MACRO_PLACE_HALO = 10 10
+export POST_FLOORPLAN_TCL = flow/floorplan.tcl
+export MACRO_PLACEMENT_TCL = flow/macros.tcl
+export TAPCELL_TCL = flow/tapcell.tcl
+export PDN_TCL = flow/pdn.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.45
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/scan_stitch.tcl
+export PRE_IO_PLACEMENT_TCL = flow/pins.tcl
+export IO_PLACER_H = met3
+export IO_PLACER_V = met2
+export PRE_DETAIL_PLACE_TCL = flow/padding.tcl
+export POST_DETAIL_PLACE_TCL = flow/timing_report.tcl
+
+# ROUTING
+export MIN_ROUTING_LAYER = met1
+export MIN_CLK_ROUTING_LAYER = met3
+export MAX_ROUTING_LAYER = met4
+
+# REPAIR
+export HOLD_SLACK_MARGIN = 0.15
