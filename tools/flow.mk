@@ -1,0 +1,51 @@
+# SYNTHESIS
+SYNTH_TOOL = gatesyn
+synthesize = $(SYNTH_TOOL) --run-record $(1)/run.json tools/synth.tcl $(1) $(2) $(LANES) $(3) > $(1)/synth.log 2>&1
+
+# LAYOUT
+LAYOUT_TOOL = /usr/local/bin/laypnr
+LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
+    OPENROAD_EXE=$(LAYOUT_TOOL) PNR_TOOL=laypnr NUM_CORES=8
+layout_script = $(LAYOUT_TOOL) -exit -no_init -threads 8 $(1)
+
+# A database of the layout tool opens only in that tool, so checks in other tools read a DEF.
+write_def = LAYOUT_DB=$(1) LAYOUT_DEF=$(2) $(LAYOUT_TOOL) -exit -no_init -threads 8 tools/write_def.tcl
+
+# EQUIVALENCE
+REFERENCE_TOOL = $(SYNTH_TOOL) ref
+EQUIV_TOOL = eqcheck
+EQUIV_WALL_S = 3600
+
+# The checker refuses inputs reached through a link or lying in its own folder, so it runs in the real folder
+# with its inputs one level below. Scan shifting is held off and the scan outputs, which the RTL ties low,
+# are taken off both sides.
+define equivalence
+	rm -rf $(1) && mkdir -p $(1)/in
+	LAYOUT_DB=$(2) LAYOUT_NETLIST=$(1)/in/layout.v $(LAYOUT_TOOL) -exit -no_init -threads 8 tools/write_netlist.tcl > $(1)/write_netlist.log 2>&1
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	    text = re.sub(r"\boutput\s+\[8:0\]\s+scan_out\s*;", "wire [8:0] scan_out;", text); \
+	    text = re.sub(r"(module\s+$(TOP)\s*\()([^;]*?)\);", lambda m: m.group(1) + re.sub(r",?\s*scan_out\b", "", m.group(2)) + ");", text, count=1); \
+	    open(sys.argv[2], "w").write(text)' $(1)/in/layout.v $(1)/in/net.v
+	$(REFERENCE_TOOL) --top $(TOP) -G LANES=$(LANES) $(foreach lib,$(3),--lib $(lib)) --remove-port scan_out \
+	    --findings $(1)/in/ref.found -o $(1)/in/ref.v $(4) > $(1)/reference.log 2>&1
+	cp -r $(SYNTH_DIR)/stages $(1)/in/stages
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: '$(TOP)'"; \
+	  echo "verilog_design2_top: '$(TOP)'"; \
+	  echo "liberty_files: [$(subst $(eval) ,$(comma) ,$(foreach lib,$(3),'$(abspath $(lib))'))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: [clk_core, clk_reg]"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "control_rule: off"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "threads: 8"; \
+	  echo "budget_wall_s: $(EQUIV_WALL_S)"; \
+	  echo "report_json: 'report.json'"; \
+	  echo "log_file: 'eqcheck.log'"; } > $(1)/job.yaml
+	cd $$(realpath $(1)) && $(EQUIV_TOOL) --config job.yaml
+endef
+comma = ,
