@@ -19,7 +19,8 @@ CHECK_DIR = $(BUILD)/checks
 
 CONSTRAINTS = constraints/clocks.sdc constraints/interfaces.sdc constraints/layout.sdc constraints/func.sdc constraints/shift.sdc
 FLOORPLAN_SCRIPTS = flow/config.mk flow/floorplan.tcl flow/scan_replace.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl
-PLACE_SCRIPTS = flow/scan_stitch.tcl flow/pins.tcl flow/padding.tcl flow/timing_report.tcl
+GLOBAL_PLACE_SCRIPTS = flow/scan_stitch.tcl flow/pins.tcl
+DETAIL_PLACE_SCRIPTS = flow/padding.tcl flow/timing_report.tcl
 
 .PHONY: all synth floorplan place ci-flow eqcheck check-floorplan check-floorplan-bad clean FORCE
 all: place
@@ -58,13 +59,14 @@ $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sha256 $(SYNTH_DIR)/$(TOP).v
 	$(LAYOUT_FLOW) do-1_synth do-floorplan
 
 # GLOBAL PLACEMENT
-$(eval $(call stamp,global_place,$(RESULTS)/2_floorplan.odb $(PLACE_SCRIPTS) flow/config.mk tools/flow.mk))
+$(eval $(call stamp,global_place,$(RESULTS)/2_floorplan.odb $(GLOBAL_PLACE_SCRIPTS) flow/config.mk tools/flow.mk))
 $(RESULTS)/3_3_place_gp.odb: $(STAMPS)/global_place.sha256 $(RESULTS)/2_floorplan.odb
 	$(LAYOUT_FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 # DETAILED PLACEMENT
+$(eval $(call stamp,detail_place,$(RESULTS)/3_3_place_gp.odb $(DETAIL_PLACE_SCRIPTS) flow/config.mk tools/flow.mk))
 place: $(RESULTS)/3_place.odb $(BUILD)/place/$(TOP).def
-$(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb
+$(RESULTS)/3_place.odb: $(STAMPS)/detail_place.sha256 $(RESULTS)/3_3_place_gp.odb
 	$(LAYOUT_FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 $(BUILD)/place/$(TOP).def: $(RESULTS)/3_place.odb
 	mkdir -p $(@D)

@@ -3,7 +3,7 @@
 set report $::env(REPORTS_DIR)/3_place_ss.rpt
 report_worst_slack -max -digits 3 > $report
 report_tns -max -digits 3 >> $report
-report_checks -path_delay max -corner slow -group_path_count 5 -endpoint_path_count 1 \
+report_checks -path_delay max -corner slow -group_path_count 5 -endpoint_path_count 1 -sort_by_slack \
     -fields {fanout capacitance slew input_pins} -digits 3 >> $report
 
 # HOLD
