@@ -3,9 +3,9 @@ set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs]
 set_load 0.025 [get_ports {cand_word[*] cand_valid}]
 set_load 0.010 [get_ports {reg_rdata[*] reg_ack scan_out[*]}]
 
-# SRAM INPUTS
-# The macros' Liberty limits address and mask slew to 0.04 ns, which no cell reaches, so the layout works to
-# this limit on every SRAM pin instead.
+# SLEW LIMIT
+# The SRAM views limit address and mask slew to 0.04 ns, which no cell reaches. The layout reads views without
+# that limit, and this design-wide 0.5 ns, the views' own default, holds on the SRAM pins as everywhere else.
 set_max_transition 0.5 [current_design]
 
 source /opt/signoff/sdc.tcl
