@@ -17,19 +17,20 @@ RESULTS = $(BUILD)/orfs/results/sky130hd/$(TOP)/base
 REPORTS = $(BUILD)/orfs/reports/sky130hd/$(TOP)/base
 CHECK_DIR = $(BUILD)/checks
 
+SIGNOFF_CONFIG = signoff/$(TOP).toml
 CONSTRAINTS = constraints/clocks.sdc constraints/interfaces.sdc constraints/layout.sdc constraints/func.sdc constraints/shift.sdc
 FLOORPLAN_SCRIPTS = flow/config.mk flow/floorplan.tcl flow/scan_replace.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl
 GLOBAL_PLACE_SCRIPTS = flow/scan_stitch.tcl flow/pins.tcl
 DETAIL_PLACE_SCRIPTS = flow/padding.tcl flow/timing_report.tcl
 
-.PHONY: all synth floorplan place ci-flow eqcheck check-floorplan check-floorplan-bad clean FORCE
+.PHONY: all synth floorplan place ci ci-flow eqcheck check-floorplan check-floorplan-bad clean FORCE
 all: place
 
 # STAMPS
 # A stage reruns when the content of its inputs changes, not their dates: each stamp holds a hash of the
 # inputs and is rewritten only when that hash changes.
 define stamp
-$(STAMPS)/$(1).sha256: FORCE
+$(STAMPS)/$(1).sha256: $(2) FORCE
 	@mkdir -p $(STAMPS)
 	@{ echo $(2); cat $(2); } | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
@@ -98,6 +99,13 @@ check-floorplan-bad:
 	! python3 scripts/check_floorplan.py --def tests/cases/floorplan_bad.def --config tests/cases/floorplan_bad.mk \
 	    --lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
 	    $(foreach macro,$(SRAM_MACROS),--lef $(KIT)/sky130_sram_macros/lef/$(macro).lef)
+
+# CI
+# The sign-off groups that need no layout, the flow through global placement with its checks, the
+# equivalence of its netlist, the floorplan check on a bad input, and the early sign-off of the placed DEF.
+ci: ci-flow eqcheck check-floorplan-bad
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) --early $(CHECK_DIR)/global_place.def
 
 clean:
 	rm -rf $(BUILD)
