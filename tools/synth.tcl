@@ -32,6 +32,8 @@ set_keep_hierarchy -all -across
 # DESIGN
 read_rtl -top dambulla_pta -parameter LANES=$lanes {*}$sources
 read_sdc -read_dir /opt/signoff $sdc_file
+# Synthesis times with a late cell derate 5% above the layout's, as room for the wires and tree it can't see.
+set_timing_derate -late 1.10 -cell_delay
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp_*"]
 
 synthesize -stages $out_dir/stages
