@@ -28,9 +28,9 @@ export DONT_USE_CELLS += sky130_fd_sc_hd__edf* sky130_fd_sc_hd__sedf* sky130_fd_
 
 # FLOORPLAN
 # Utilization counts cells, taps and macros over the core less the keep-out (10.5% of it) and starts at 46%:
-#   cells 354,317 um2 synthesized + 51,180 um2 for the scan swap (8,181 flops), taps about 52,800 um2,
-#   SRAMs 5 x 284,539 + 2 x 203,273 = 1,829,239 um2, in all 2,237,536 um2 = 0.46 x 0.895 x W x H,
-#   so W x H = 5.435 mm2 and, at 1.4:1, W = 2789 um and H = 1992 um.
+#   cells 355,225 um2 synthesized + 51,180 um2 for the scan swap of 8,181 flops, 42,334 taps of 1.25 um2,
+#   SRAMs 5 x 284,539 + 2 x 203,273 = 1,829,239 um2, in all 2,288,612 um2 = 0.46 x 0.895 x W x H,
+#   so W x H = 5.559 mm2 and, at 1.4:1, W = 2790 um and H = 1993 um.
 # The core is 6,063 sites by 734 rows (2788.98 x 1996.48 um, 1.40:1, 45.9%). Its south edge at 5.44 um and north
 # edge at 2001.92 um put the top edges of the SRAMs flush with them 0.9 to 1.1 um above a multiple of 6.9 um.
 export CORE_AREA = 10.12 5.44 2799.10 2001.92
