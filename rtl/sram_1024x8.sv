@@ -8,8 +8,8 @@ module sram_1024x8 (
   output logic [7:0] read_data
 );
 
-  // Port 1 is never used: its clock is held low so that it adds no clock-tree sink and no
-  // switching, and its chip select is held inactive.
+  // Port 1 is never used. Its clock follows port 0, so that its pins are timed and none is
+  // left unclocked, and its chip select is held inactive, so that it never reads.
   sky130_sram_1kbyte_1rw1r_8x1024_8 u_sram (
     .clk0   (clk),
     .csb0   (select_n),
@@ -18,7 +18,7 @@ module sram_1024x8 (
     .addr0  (address),
     .din0   (write_data),
     .dout0  (read_data),
-    .clk1   (1'b0),
+    .clk1   (clk),
     .csb1   (1'b1),
     .addr1  (10'd0),
     .dout1  ()

@@ -8,8 +8,8 @@ module sram_512x32 (
   output logic [31:0] read_data
 );
 
-  // Port 1 is never used: its clock is held low so that it adds no clock-tree sink and no
-  // switching, and its chip select is held inactive.
+  // Port 1 is never used. Its clock follows port 0, so that its pins are timed and none is
+  // left unclocked, and its chip select is held inactive, so that it never reads.
   sky130_sram_2kbyte_1rw1r_32x512_8 u_sram (
     .clk0   (clk),
     .csb0   (select_n),
@@ -18,7 +18,7 @@ module sram_512x32 (
     .addr0  (address),
     .din0   (write_data),
     .dout0  (read_data),
-    .clk1   (1'b0),
+    .clk1   (clk),
     .csb1   (1'b1),
     .addr1  (9'd0),
     .dout1  ()
