@@ -309,6 +309,77 @@ on accepted crossings, the lane stages on seed valid, the weight words on
 write and the counters. The input registers and the control page stay on
 ungated branches.
 
+Size
+----
+
+The first synthesis at two lanes gave 32,818 cells and 355,225 um2 of cell
+area (run r01 in *Runs*). One lane would give about 22,000 cells and three
+about 43,600, so two lanes are the nearest to the requirements' estimate of
+37,000, and the planned size is corrected to about 33,000 cells before
+layout. The one-lane seed selection (the two best seeds by quality) and a
+third lane are therefore not built.
+
+Floorplan
+---------
+
+The macros dominate the floorplan. Five 683.1 x 416.54 um window tables and
+two 455.3 x 446.46 um code tables take 1,829,239 um2.
+
+Core size
+~~~~~~~~~
+
+Utilization is the area of standard cells, taps and macros over the core
+less the keep-out. At the first synthesis that area is 2,288,612 um2: cells
+355,225, the scan swap 51,180, taps 52,968 and the SRAMs 1,829,239. The
+keep-out takes 30% of the width by 35% of the height, 10.5% of the core, so
+46% needs a core of 2,288,612 / (0.46 x 0.895) = 5.559 mm2, about 2,790 x
+1,993 um at 1.4:1. We use 2,788.98 x 1,996.48 um (6,063 sites by 734 rows,
+45.9%) inside a die of 2,809.22 x 2,007.36 um. The core's south and north
+edges are set so that the top edge of every SRAM that lies flush with a core
+edge is 0.9 to 1.1 um above a multiple of 6.9 um, where the macros' pins
+route cleanly.
+
+Keep-out and macros
+~~~~~~~~~~~~~~~~~~~
+
+The southwest keep-out is 836.74 x 699.04 um from the core corner, blocked
+for placement and for routing on met1 to met5. No macro is turned by 90
+degrees, so the macros' met4 supply stripes stay vertical under the met5
+straps. Coordinates are the lower-left corners in the die.
+
+============ ================== ====== =================================================
+Macro        Place (um)         Orient Position
+============ ================== ====== =================================================
+T12          (10.12, 771.36)    S      west column, 66.9 um above the keep-out
+T13          (10.12, 1254.36)   S      west column, 66.5 um above T12
+T23          (906.86, 5.44)     FS     south row, 60 um east of the keep-out
+T24          (1649.96, 5.44)    S      south row, 60 um east of T23
+velocity     (2343.80, 486.14)  N      east column, 64.2 um above the south row
+momentum     (2343.80, 1072.64) N      east column, 140 um above the velocity table
+T14          (2116.00, 1585.38) N      east column, flush with the north edge
+============ ================== ====== =================================================
+
+Each macro's port-0 pin edges face a channel of at least 60 um that opens to
+the logic. The channels between macros carry soft placement blockages, so
+that the placer does not fill their mouths.
+
+Pins
+~~~~
+
+- Station inputs (``st*``) on the north edge, above the input registers and
+  the plane.
+- Candidate outputs (``cand_*``) on the east edge, in the 140 um channel
+  between the velocity and momentum tables, beside the output register.
+- Register port, ``clk_reg``, resets and scan pins on the south edge east of
+  T24. ``clk_core`` enters on the south edge right beside the keep-out.
+
+Power grid
+~~~~~~~~~~
+
+Signals use met1 to met4. The grid uses met4 stripes and met5 straps, with
+supply pins on met5. Met5 straps cross every macro and join its met4 supply
+stripes (``vccd1`` and ``vssd1``). The grid is left out of the keep-out.
+
 Respin provisions
 -----------------
 

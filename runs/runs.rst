@@ -1,0 +1,44 @@
+Runs
+====
+
+One row for each run that decided something. Slack is in ns at ss_100C_1v60
+(setup) and ff_n40C_1v95 (hold), area is standard-cell area in um2. A dash
+means the stage did not produce the figure. The record of each run follows
+the table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+   * - r01_first_synthesis
+     - 80ce396
+     - synthesis
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 355,225
+   * - r02_first_placement
+     - 80ce396
+     - detailed placement
+     - +0.722
+     - 0.000
+     - +0.051 (ideal clocks)
+     - \-
+     - \-
+     - 47.8% utilization
+
+.. toctree::
+   :maxdepth: 1
+
+   r01_first_synthesis
+   r02_first_placement
