@@ -11,6 +11,7 @@ SRAM_VIEWS = build/flow/macros
 SRAM_MACROS = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_8x1024_8
 export ADDITIONAL_LEFS = $(foreach macro,$(SRAM_MACROS),$(SRAM_VIEWS)/$(macro).lef)
 export ADDITIONAL_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_VIEWS)/$(macro).lib)
+export ADDITIONAL_GDS = $(foreach macro,$(SRAM_MACROS),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(macro).gds)
 
 # CORNERS
 # The SRAMs have a typical view only, so it serves at both corners with its own derate in the SDC.
@@ -46,7 +47,7 @@ export PDN_TCL = flow/pdn.tcl
 
 # PLACEMENT
 export PLACE_DENSITY = 0.45
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/scan_stitch.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/spare_cells.tcl
 export PRE_IO_PLACEMENT_TCL = flow/pins.tcl
 export IO_PLACER_H = met3
 export IO_PLACER_V = met2
@@ -60,3 +61,15 @@ export MAX_ROUTING_LAYER = met4
 
 # REPAIR
 export HOLD_SLACK_MARGIN = 0.15
+
+# CLOCK TREE
+export PRE_CTS_TCL = flow/clock_tree.tcl
+export CTS_ARGS = -max_skew 0.2
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = flow/post_cts.tcl
+export LAYOUT_SDC = constraints/layout.sdc
+
+# GLOBAL ROUTE
+export PRE_GLOBAL_ROUTE_TCL = flow/global_route.tcl
+export SKIP_ANTENNA_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = flow/antennas.tcl

@@ -20,6 +20,7 @@ utl::info FLW 901 "keep-out [ord::dbu_to_microns $keepout_x] x [ord::dbu_to_micr
 
 # ROWS BESIDE THE KEEP-OUT
 # The row on the keep-out's top edge is cut too, since its rail would lie half inside the routing blockage.
+# Rows start one site east of the keep-out, since the end caps of their met1 rails reach 0.24 um west.
 foreach row [$block getRows] {
     set box [$row getBBox]
     if {[$box yMin] > $keepout_y || [$box xMax] <= $keepout_x} {
@@ -29,9 +30,10 @@ foreach row [$block getRows] {
     set site [$row getSite]
     set origin_y [lindex [$row getOrigin] 1]
     set orient [$row getOrient]
-    set sites [expr {([$box xMax] - $keepout_x) / $site_width}]
+    set row_x [expr {$keepout_x + $site_width}]
+    set sites [expr {([$box xMax] - $row_x) / $site_width}]
     odb::dbRow_destroy $row
-    odb::dbRow_create $block $name $site $keepout_x $origin_y $orient HORIZONTAL $sites $site_width
+    odb::dbRow_create $block $name $site $row_x $origin_y $orient HORIZONTAL $sites $site_width
 }
 
 source flow/scan_replace.tcl
