@@ -12,6 +12,7 @@ SITE_WIDTH = 0.46
 ROW_HEIGHT = 2.72
 BUFFER_INPUTS = {"A"}
 CLOCK_GATE_INPUT = "CLK"
+FILLERS = re.compile(r"sky130_fd_sc_hd__(fill|decap)_")
 
 
 def read_config(path):
@@ -119,6 +120,68 @@ def read_def(path):
     return design
 
 
+ROUTE_KEYWORDS = {"ROUTED", "FIXED", "COVER", "NEW", "NOSHIELD"}
+
+
+def wire_boxes(section, special):
+    """Boxes of the wires and vias in a NETS or SPECIALNETS section, by layer and net."""
+    for statement in statements(section):
+        tokens = statement.replace("(", " ( ").replace(")", " ) ").split()
+        net = tokens[0]
+        layer = None
+        width = 0.0
+        last = None
+        index = 1
+        while index < len(tokens):
+            token = tokens[index]
+            if token in ROUTE_KEYWORDS and index + 1 < len(tokens):
+                layer = tokens[index + 1]
+                index += 2
+                last = None
+                width = 0.0
+                if special and index < len(tokens) and re.fullmatch(r"-?\d+", tokens[index]):
+                    width = float(tokens[index])
+                    index += 1
+                continue
+            if token == "RECT" and layer and index + 6 < len(tokens) and tokens[index + 1] == "(":
+                if last is not None:
+                    values = [float(value) for value in tokens[index + 2:index + 6]]
+                    yield layer, net, [last[0] + values[0], last[1] + values[1], last[0] + values[2], last[1] + values[3]]
+                index += 7
+                continue
+            if token == "(" and layer:
+                end = tokens.index(")", index)
+                words = tokens[index + 1:end]
+                x = last[0] if words[0] == "*" else float(words[0])
+                y = last[1] if words[1] == "*" else float(words[1])
+                point = (x, y)
+                if last is None:
+                    yield layer, net, [x - width / 2, y - width / 2, x + width / 2, y + width / 2]
+                else:
+                    yield layer, net, [min(last[0], x) - width / 2, min(last[1], y) - width / 2,
+                                       max(last[0], x) + width / 2, max(last[1], y) + width / 2]
+                last = point
+                index = end + 1
+                continue
+            if token == "+" and (tokens[index + 1] if index + 1 < len(tokens) else "") not in ROUTE_KEYWORDS | {"SHAPE", "MASK"}:
+                layer = None
+            index += 1
+
+
+def routed_in(path, box):
+    """Wires and vias of any net that reach into the box, by layer."""
+    text = open(path).read().replace("\\", "")
+    scale = float(re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text).group(1))
+    found = {}
+    for name, special in (("SPECIALNETS", True), ("NETS", False)):
+        section = re.search(rf"^{name}\s+\d+\s*;(.*?)^END {name}", text, re.M | re.S)
+        for layer, net, shape in wire_boxes(section.group(1) if section else "", special):
+            shape = [value / scale for value in shape]
+            if shape[0] < box[2] - 1e-3 and box[0] < shape[2] - 1e-3 and shape[1] < box[3] - 1e-3 and box[1] < shape[3] - 1e-3:
+                found.setdefault(layer, []).append(net)
+    return found
+
+
 def box_of(component, masters):
     width, height = masters[component["master"]]["size"]
     if component["orient"] in TURNED_ORIENTATIONS:
@@ -151,6 +214,7 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--utilization", type=float, default=46.0)
     parser.add_argument("--tolerance", type=float, default=2.0)
+    parser.add_argument("--routed", action="store_true")
     options = parser.parse_args()
 
     settings = read_config(options.config)
@@ -188,11 +252,18 @@ def main():
     report.check(not inside, f"no instance in the keep-out ({len(inside)} found{': ' + inside[0] if inside else ''})")
     rows_inside = [row for row in rows if row[2] < keepout_y - 1e-6 and row[1] < keepout_x - 1e-6]
     report.check(not rows_inside, f"no row in the keep-out ({len(rows_inside)} found)")
+    if options.routed:
+        # The keep-out reaches the die edges on the west and south, so a wire there would pass the PLL.
+        wires = routed_in(options.def_file, [design["die"][0], design["die"][1], keepout_x, keepout_y])
+        for layer in ROUTING_LAYERS:
+            nets = sorted(set(wires.get(layer, [])))
+            report.check(not nets, f"no wire or via on {layer} in the keep-out ({len(nets)} nets{': ' + nets[0] if nets else ''})")
 
     # UTILIZATION
     core_area = core_width * core_height
     keepout_area = (keepout_x - core[0]) * (keepout_y - core[1])
-    used = sum(masters[component["master"]]["size"][0] * masters[component["master"]]["size"][1] for component in placed.values())
+    counted = [component for component in placed.values() if not FILLERS.match(component["master"])]
+    used = sum(masters[component["master"]]["size"][0] * masters[component["master"]]["size"][1] for component in counted)
     utilization = 100.0 * used / (core_area - keepout_area)
     report.check(abs(utilization - options.utilization) <= options.tolerance,
                  f"utilization {utilization:.1f}% (cells, taps and macros {used:.0f} um2 over {core_area - keepout_area:.0f} um2), "
@@ -247,81 +318,103 @@ def main():
     return 1 if report.failures else 0
 
 
-def check_chains(design, masters, report):
-    drivers = {}
-    loads = {}
-    pin_net = {}
-    for net, connections in design["nets"].items():
-        for instance, pin in connections:
-            pin_net[(instance, pin)] = net
-            if instance == "PIN":
-                port_direction = design["pins"].get(pin, {}).get("direction", "INPUT")
-                (drivers if port_direction == "INPUT" else loads).setdefault(net, []).append((instance, pin))
-                continue
-            master = masters[design["components"][instance]["master"]]
-            direction = master["pins"].get(pin, {}).get("direction", "INPUT")
-            (drivers if direction == "OUTPUT" else loads).setdefault(net, []).append((instance, pin))
+class Netlist:
+    def __init__(self, design, masters):
+        self.design = design
+        self.masters = masters
+        self.drivers = {}
+        self.loads = {}
+        self.pin_net = {}
+        for net, connections in design["nets"].items():
+            for instance, pin in connections:
+                self.pin_net[(instance, pin)] = net
+                if instance == "PIN":
+                    port_direction = design["pins"].get(pin, {}).get("direction", "INPUT")
+                    (self.drivers if port_direction == "INPUT" else self.loads).setdefault(net, []).append((instance, pin))
+                    continue
+                master = masters[design["components"][instance]["master"]]
+                direction = master["pins"].get(pin, {}).get("direction", "INPUT")
+                (self.drivers if direction == "OUTPUT" else self.loads).setdefault(net, []).append((instance, pin))
 
-    def master_of(instance):
-        return design["components"][instance]["master"]
+    def master_of(self, instance):
+        return self.design["components"][instance]["master"]
 
-    def is_scan_flop(instance):
-        return re.match(r"sky130_fd_sc_hd__sdf", master_of(instance)) is not None
+    def is_scan_flop(self, instance):
+        return re.match(r"sky130_fd_sc_hd__sdf", self.master_of(instance)) is not None
 
-    def repeater_output(instance):
-        master = master_of(instance)
-        if re.match(r"sky130_fd_sc_hd__(buf|clkbuf|dlygate|dlymetal)", master):
+    def repeater_output(self, instance):
+        master = self.master_of(instance)
+        if re.match(r"sky130_fd_sc_hd__(buf_|clkbuf_|bufbuf_|dlygate|dlymetal|clkdlybuf)", master):
             return "X"
-        if re.match(r"sky130_fd_sc_hd__(inv|clkinv)_", master):
+        if re.match(r"sky130_fd_sc_hd__(inv|clkinv|bufinv)_", master):
             return "Y"
         return None
 
-    def clock_port(instance):
-        net = pin_net.get((instance, "CLK"))
+    def clock_path(self, instance):
+        """The port behind a clock pin, whether the way inverts, and the cells on the way."""
+        net = self.pin_net.get((instance, "CLK"))
         inverted = False
+        cells = []
         for _ in range(64):
-            if net is None or net not in drivers:
-                return None, inverted
-            source, pin = drivers[net][0]
+            if net is None or net not in self.drivers:
+                return None, inverted, cells
+            source, pin = self.drivers[net][0]
             if source == "PIN":
-                return pin, inverted
-            cell = master_of(source)
+                return pin, inverted, cells
+            cell = self.master_of(source)
+            cells.append(cell)
             if "inv" in cell:
                 inverted = not inverted
-            net = pin_net.get((source, CLOCK_GATE_INPUT if "dlclkp" in cell else "A"))
-        return None, inverted
+            net = self.pin_net.get((source, CLOCK_GATE_INPUT if "dlclkp" in cell else "A"))
+        return None, inverted, cells
 
-    def next_in_chain(net):
+    def clock_port(self, instance):
+        port, inverted, _ = self.clock_path(instance)
+        return port, inverted
+
+    def next_in_chain(self, net):
         found = []
-        for instance, pin in loads.get(net, []):
+        for instance, pin in self.loads.get(net, []):
             if instance == "PIN":
                 found.append(("PIN", pin))
-            elif pin == "SCD" and is_scan_flop(instance):
+            elif pin == "SCD" and self.is_scan_flop(instance):
                 found.append((instance, "SCD"))
-            elif pin in BUFFER_INPUTS and repeater_output(instance):
-                output = pin_net.get((instance, repeater_output(instance)))
-                found.extend(next_in_chain(output) if output else [])
+            elif pin in BUFFER_INPUTS and self.repeater_output(instance):
+                output = self.pin_net.get((instance, self.repeater_output(instance)))
+                found.extend(self.next_in_chain(output) if output else [])
         return found
 
-    flops = sorted(instance for instance, component in design["components"].items() if is_scan_flop(instance))
+    def chains(self, count=9):
+        """Each chain from its scan input: the flops in order and the port it ends on."""
+        flops = [instance for instance in self.design["components"] if self.is_scan_flop(instance)]
+        found = {}
+        for index in range(count):
+            net = self.design["pins"].get(f"scan_in[{index}]", {}).get("net")
+            chain = []
+            end = None
+            while net is not None and len(chain) <= len(flops):
+                steps = self.next_in_chain(net)
+                flop_steps = [step for step in steps if step[0] != "PIN"]
+                port_steps = [step for step in steps if step[0] == "PIN" and step[1].startswith("scan_out")]
+                if flop_steps:
+                    instance = flop_steps[0][0]
+                    chain.append(instance)
+                    net = self.pin_net.get((instance, "Q"))
+                else:
+                    end = port_steps[0][1] if port_steps else None
+                    net = None
+            found[index] = (chain, end)
+        return found
+
+
+def check_chains(design, masters, report):
+    netlist = Netlist(design, masters)
+    master_of = netlist.master_of
+    clock_port = netlist.clock_port
+    flops = sorted(instance for instance in design["components"] if netlist.is_scan_flop(instance))
     chained = set()
     lengths = {}
-    for index in range(9):
-        port = f"scan_in[{index}]"
-        net = design["pins"].get(port, {}).get("net")
-        chain = []
-        end = None
-        while net is not None and len(chain) <= len(flops):
-            steps = next_in_chain(net)
-            flop_steps = [step for step in steps if step[0] != "PIN"]
-            port_steps = [step for step in steps if step[0] == "PIN" and step[1].startswith("scan_out")]
-            if flop_steps:
-                instance = flop_steps[0][0]
-                chain.append(instance)
-                net = pin_net.get((instance, "Q"))
-            else:
-                end = port_steps[0][1] if port_steps else None
-                net = None
+    for index, (chain, end) in netlist.chains().items():
         clocks = {clock_port(instance) for instance in chain}
         wanted = "clk_reg" if index == 8 else "clk_core"
         report.check(end == f"scan_out[{index}]" and chain != [],
@@ -331,10 +424,10 @@ def check_chains(design, masters, report):
         lengths[index] = len(chain)
         if chain:
             last = chain[-1]
-            source_net = pin_net.get((last, "D"))
-            source = drivers.get(source_net, [("", "")])[0][0] if source_net else ""
+            source_net = netlist.pin_net.get((last, "D"))
+            source = netlist.drivers.get(source_net, [("", "")])[0][0] if source_net else ""
             tied = source in design["components"] and "conb" in master_of(source)
-            crossing = source == "PIN" or tied or (source in design["components"] and is_scan_flop(source)
+            crossing = source == "PIN" or tied or (source in design["components"] and netlist.is_scan_flop(source)
                                                    and clock_port(source)[0] != clock_port(last)[0])
             report.check(not crossing, f"chain {index} ends on {last}, no first synchronizer stage")
     core_lengths = [lengths[index] for index in range(8)]
