@@ -3,6 +3,7 @@ SHELL = /bin/bash
 .DELETE_ON_ERROR:
 
 include tools/flow.mk
+include tools/sim.mk
 
 TOP = dambulla_pta
 LANES = 2
@@ -20,10 +21,14 @@ CHECK_DIR = $(BUILD)/checks
 SIGNOFF_CONFIG = signoff/$(TOP).toml
 CONSTRAINTS = constraints/clocks.sdc constraints/interfaces.sdc constraints/layout.sdc constraints/func.sdc constraints/shift.sdc
 FLOORPLAN_SCRIPTS = flow/config.mk flow/floorplan.tcl flow/scan_replace.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl
-GLOBAL_PLACE_SCRIPTS = flow/scan_stitch.tcl flow/pins.tcl
+GLOBAL_PLACE_SCRIPTS = flow/spare_cells.tcl flow/scan_stitch.tcl flow/pins.tcl
 DETAIL_PLACE_SCRIPTS = flow/padding.tcl flow/timing_report.tcl
+CTS_SCRIPTS = flow/clock_tree.tcl flow/post_cts.tcl
+GLOBAL_ROUTE_SCRIPTS = flow/global_route.tcl flow/antennas.tcl
+VIEWS = $(BUILD)/views
 
-.PHONY: all synth floorplan place ci ci-flow eqcheck check-floorplan check-floorplan-bad clean FORCE
+.PHONY: all synth floorplan place cts route finish views picture signoff checks ci ci-flow eqcheck check-floorplan \
+    check-floorplan-bad clean FORCE
 all: place
 
 # STAMPS
@@ -72,6 +77,136 @@ $(RESULTS)/3_place.odb: $(STAMPS)/detail_place.sha256 $(RESULTS)/3_3_place_gp.od
 $(BUILD)/place/$(TOP).def: $(RESULTS)/3_place.odb
 	mkdir -p $(@D)
 	$(call write_def,$<,$@)
+
+# CLOCK TREE
+$(eval $(call stamp,cts,$(RESULTS)/3_place.odb $(CONSTRAINTS) $(CTS_SCRIPTS) flow/config.mk tools/flow.mk))
+cts: $(RESULTS)/4_cts.odb
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts.sha256 $(RESULTS)/3_place.odb
+	$(LAYOUT_FLOW) do-4_1_cts do-4_cts
+
+# GLOBAL ROUTE
+$(eval $(call stamp,global_route,$(RESULTS)/4_cts.odb $(GLOBAL_ROUTE_SCRIPTS) flow/config.mk tools/flow.mk))
+$(RESULTS)/5_1_grt.odb: $(STAMPS)/global_route.sha256 $(RESULTS)/4_cts.odb
+	$(LAYOUT_FLOW) do-5_1_grt
+
+# DETAILED ROUTE AND FILL CELLS
+$(eval $(call stamp,detail_route,$(RESULTS)/5_1_grt.odb flow/config.mk tools/flow.mk))
+route: $(RESULTS)/5_route.odb
+$(RESULTS)/5_route.odb: $(STAMPS)/detail_route.sha256 $(RESULTS)/5_1_grt.odb
+	$(LAYOUT_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# FINAL DATABASE AND GDS
+$(eval $(call stamp,finish,$(RESULTS)/5_route.odb flow/config.mk tools/flow.mk))
+finish: $(RESULTS)/6_final.gds
+$(RESULTS)/6_final.gds: $(STAMPS)/finish.sha256 $(RESULTS)/5_route.odb
+	$(LAYOUT_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+
+# HAND-OFF VIEWS
+# GDS, abstract, netlist, the constraints as read, and Liberty, SPEF and timing for each corner, each
+# corner in a session of its own so that no view takes another corner's delays.
+$(eval $(call stamp,views,$(RESULTS)/6_final.gds $(CONSTRAINTS) flow/views.tcl flow/final_timing.tcl tools/flow.mk))
+views: $(VIEWS)/.done
+$(VIEWS)/.done: $(STAMPS)/views.sha256 $(RESULTS)/6_final.gds
+	rm -rf $(VIEWS) && mkdir -p $(VIEWS)
+	cp $(RESULTS)/6_final.gds $(VIEWS)/$(TOP).gds
+	cp $(RESULTS)/6_final.v $(VIEWS)/$(TOP).v
+	$(call write_def,$(RESULTS)/6_final.odb,$(VIEWS)/$(TOP).def) > $(VIEWS)/write_def.log 2>&1
+	for corner in slow typical fast; do \
+	    LAYOUT_DB=$(RESULTS)/6_final.odb VIEW_CORNER=$$corner VIEWS_DIR=$(VIEWS) \
+	        $(call layout_script,flow/views.tcl) > $(VIEWS)/views_$$corner.log 2>&1 \
+	        || { tail -30 $(VIEWS)/views_$$corner.log; exit 1; }; \
+	done
+	for mode in func shift; do \
+	    for corner in slow fast; do \
+	        TIMING_MODE=$$mode LAYOUT_DB=$(RESULTS)/6_final.odb VIEW_CORNER=$$corner VIEWS_DIR=$(VIEWS) \
+	            $(call layout_script,flow/final_timing.tcl) > $(VIEWS)/timing_$${mode}_$$corner.log 2>&1 \
+	            || { tail -30 $(VIEWS)/timing_$${mode}_$$corner.log; exit 1; }; \
+	        echo "$$mode $$corner:" $$(grep -h "^worst slack\|^tns" $(VIEWS)/timing_$${mode}_$$corner.rpt); \
+	    done; \
+	done
+	touch $@
+
+# PICTURE
+picture: doc/layout.png
+doc/layout.png: $(VIEWS)/.done flow/picture.tcl
+	PICTURE_DEF=$(VIEWS)/$(TOP).def PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl \
+	    > $(BUILD)/picture.log 2>&1 || { tail -20 $(BUILD)/picture.log; exit 1; }
+
+# LAYOUT CHECKS
+# Each reads the final layout and fails when it cannot run.
+CHECK_LEFS = --lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(foreach macro,$(SRAM_MACROS),--lef $(BUILD)/macros/$(macro).lef)
+KIT_LEFS = --lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+    $(foreach macro,$(SRAM_MACROS),--lef $(KIT)/sky130_sram_macros/lef/$(macro).lef)
+SCAN_REPORT = $(BUILD)/orfs/logs/sky130hd/$(TOP)/base/3_1_place_gp_skip_io.log
+SRAM_MODELS = $(foreach macro,$(SRAM_MACROS),$(KIT)/sky130_sram_macros/verilog/$(macro).v)
+.PHONY: check-layout check-port-skew check-momentum check-scan-shift check-spares
+checks: check-layout check-port-skew check-momentum check-scan-shift check-spares
+
+# The tree, repair, taps and spare cells add up to 6 points to the planned 46%.
+check-layout: $(VIEWS)/.done
+	python3 scripts/check_floorplan.py --routed --utilization 49 --tolerance 3 --def $(VIEWS)/$(TOP).def \
+	    --config flow/config.mk $(CHECK_LEFS)
+
+check-port-skew: $(VIEWS)/.done
+	for corner in slow fast; do \
+	    LAYOUT_DB=$(RESULTS)/6_final.odb VIEW_CORNER=$$corner VIEWS_DIR=$(VIEWS) \
+	        $(call layout_script,scripts/check_port_skew.tcl) > $(CHECK_DIR)/port_skew_$$corner.log 2>&1 \
+	        || { tail -5 $(CHECK_DIR)/port_skew_$$corner.log; exit 1; }; \
+	    grep "^pass\|^FAIL" $(CHECK_DIR)/port_skew_$$corner.log; \
+	done
+
+check-momentum: $(VIEWS)/.done
+	LAYOUT_DB=$(RESULTS)/6_final.odb VIEWS_DIR=$(VIEWS) $(call layout_script,scripts/check_momentum_slack.tcl) \
+	    > $(CHECK_DIR)/momentum.log 2>&1 || { tail -12 $(CHECK_DIR)/momentum.log; exit 1; }
+	tail -1 $(CHECK_DIR)/momentum.log
+
+# Chain lengths come from the stitching report, one line a chain.
+$(CHECK_DIR)/chain_lengths.args: $(SCAN_REPORT)
+	mkdir -p $(@D)
+	sed -n 's/.*chain \([0-9]\): \([0-9]*\) flops.*/+length\1=\2/p' $< > $@
+	test $$(wc -l < $@) -eq 9
+
+check-scan-shift: $(VIEWS)/.done $(CHECK_DIR)/chain_lengths.args tests/scan_shift_tb.sv
+	$(call scan_shift,$(VIEWS)/$(TOP).v,$(SRAM_MODELS),$$(cat $(CHECK_DIR)/chain_lengths.args)) \
+	    > $(CHECK_DIR)/scan_shift.log 2>&1 || { grep -v "Reading\|Writing" $(CHECK_DIR)/scan_shift.log | tail -20; exit 1; }
+	grep "^chain\|scan shift" $(CHECK_DIR)/scan_shift.log
+
+check-spares: $(VIEWS)/.done
+	python3 scripts/check_spares.py --def $(VIEWS)/$(TOP).def --config flow/config.mk $(CHECK_LEFS)
+
+# BAD INPUTS
+# Each check must reject its bad case: wires and a cell in the keep-out, a late port register and a slow
+# momentum address, a chain length off by one, and spare groups that are short, gated, unchained or missing.
+.PHONY: check-layout-bad check-timing-bad check-scan-shift-bad check-spares-bad checks-bad
+checks-bad: check-floorplan-bad check-layout-bad check-timing-bad check-scan-shift-bad check-spares-bad
+
+check-layout-bad:
+	! python3 scripts/check_floorplan.py --routed --def tests/cases/layout_bad.def --config tests/cases/floorplan_bad.mk $(KIT_LEFS)
+
+check-timing-bad: $(VIEWS)/.done
+	mkdir -p $(CHECK_DIR)
+	LAYOUT_DB=$(RESULTS)/6_final.odb BAD_DB=$(CHECK_DIR)/timing_bad.odb $(call layout_script,tests/cases/timing_bad.tcl) \
+	    > $(CHECK_DIR)/timing_bad.log 2>&1
+	! LAYOUT_DB=$(CHECK_DIR)/timing_bad.odb VIEW_CORNER=slow VIEWS_DIR=$(VIEWS) \
+	    $(call layout_script,scripts/check_port_skew.tcl) > $(CHECK_DIR)/port_skew_bad.log 2>&1
+	grep "^FAIL" $(CHECK_DIR)/port_skew_bad.log
+	! LAYOUT_DB=$(CHECK_DIR)/timing_bad.odb VIEWS_DIR=$(VIEWS) \
+	    $(call layout_script,scripts/check_momentum_slack.tcl) > $(CHECK_DIR)/momentum_bad.log 2>&1
+	grep "^FAIL" $(CHECK_DIR)/momentum_bad.log
+
+check-scan-shift-bad: $(VIEWS)/.done
+	! $(call scan_shift,$(VIEWS)/$(TOP).v,$(SRAM_MODELS),$$(cat tests/cases/chain_lengths_bad.args)) \
+	    > $(CHECK_DIR)/scan_shift_bad.log 2>&1
+	grep -m 3 "chain 3" $(CHECK_DIR)/scan_shift_bad.log
+
+check-spares-bad:
+	! python3 scripts/check_spares.py --def tests/cases/spares_bad.def --config tests/cases/floorplan_bad.mk $(KIT_LEFS)
+
+# SIGN-OFF
+# From an empty build folder to GDS, then the sign-off command and the project's own checks.
+signoff: $(VIEWS)/.done
+	signoff run $(SIGNOFF_CONFIG)
+	$(MAKE) --no-print-directory checks
 
 # CI FLOW
 # Through global placement, then the checks that the layout must pass before anything else is judged.
