@@ -208,7 +208,8 @@ for {set tile_y [$core yMin]} {$tile_y < [$core yMax]} {incr tile_y $tile} {
         set column [expr {($tile_x - [$core xMin]) / $tile}]
         set line [expr {($tile_y - [$core yMin]) / $tile}]
         set prefix spare_${column}_${line}
-        set tie_net [odb::dbNet_create $block ${prefix}_tie]
+        # The tie net must not share the tie cell's name, or parasitics readers join the two and lose the net.
+        set tie_net [odb::dbNet_create $block ${prefix}_low]
         foreach {kind x} $places {
             set inst [odb::dbInst_create $block $::spare_master($kind) ${prefix}_$kind]
             $inst setOrient [$row getOrient]
