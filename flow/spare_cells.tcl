@@ -239,5 +239,6 @@ for {set tile_y [$core yMin]} {$tile_y < [$core yMax]} {incr tile_y $tile} {
     }
 }
 utl::info FLW 943 "$groups spare groups placed, $skipped tiles without free room"
+global_connect
 
 source flow/scan_stitch.tcl
