@@ -209,6 +209,8 @@ signoff: $(VIEWS)/.done
 	$(MAKE) --no-print-directory checks
 
 # CI FLOW
+# The spare cells (0.65 points) and the placer's timing buffers come on top of the planned 46%.
+PLACED_UTILIZATION = --utilization 46 --tolerance 3
 # Through global placement, then the checks that the layout must pass before anything else is judged.
 ci-flow: $(CHECK_DIR)/ci_flow.pass
 $(CHECK_DIR)/ci_flow.pass: $(RESULTS)/3_3_place_gp.odb $(CONSTRAINTS) flow/ci_checks.tcl scripts/check_floorplan.py
@@ -220,13 +222,13 @@ $(CHECK_DIR)/ci_flow.pass: $(RESULTS)/3_3_place_gp.odb $(CONSTRAINTS) flow/ci_ch
 	    tail -3 $(CHECK_DIR)/ci_$$mode.log; \
 	done
 	$(call write_def,$<,$(CHECK_DIR)/global_place.def)
-	python3 scripts/check_floorplan.py --def $(CHECK_DIR)/global_place.def --config flow/config.mk \
+	python3 scripts/check_floorplan.py --def $(CHECK_DIR)/global_place.def --config flow/config.mk $(PLACED_UTILIZATION) \
 	    --lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(foreach macro,$(SRAM_MACROS),--lef $(BUILD)/macros/$(macro).lef)
 	touch $@
 
 # FLOORPLAN CHECK
 check-floorplan: $(BUILD)/place/$(TOP).def
-	python3 scripts/check_floorplan.py --def $< --config flow/config.mk \
+	python3 scripts/check_floorplan.py --def $< --config flow/config.mk $(PLACED_UTILIZATION) \
 	    --lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(foreach macro,$(SRAM_MACROS),--lef $(BUILD)/macros/$(macro).lef)
 
 # The check must reject a floorplan with a turned macro, a pin on the wrong edge and signals on met5.

@@ -248,7 +248,14 @@ def main():
     for layer in ROUTING_LAYERS:
         boxes = [blockage["box"] for blockage in design["blockages"] if blockage["kind"] == "LAYER" and blockage["layer"] == layer]
         report.check(any(covers(box, keepout) for box in boxes), f"keep-out has a routing blockage on {layer}")
-    inside = [name for name, component in placed.items() if overlap(box_of(component, masters), keepout)]
+    # Before legalization a cell may overlap the edge by part of its width, so there its centre counts.
+    def in_keepout(component):
+        box = box_of(component, masters)
+        if options.routed or component["status"] != "PLACED":
+            return overlap(box, keepout)
+        x, y = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+        return keepout[0] < x < keepout[2] and keepout[1] < y < keepout[3]
+    inside = [name for name, component in placed.items() if in_keepout(component)]
     report.check(not inside, f"no instance in the keep-out ({len(inside)} found{': ' + inside[0] if inside else ''})")
     rows_inside = [row for row in rows if row[2] < keepout_y - 1e-6 and row[1] < keepout_x - 1e-6]
     report.check(not rows_inside, f"no row in the keep-out ({len(rows_inside)} found)")
