@@ -5,6 +5,6 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # The lower layers lose most to pin access and the met1 rails, so their capacity is cut furthest. Set here and
 # not in the floorplan, since the placer would read them too and inflate the cells.
 set_global_routing_layer_adjustment met1 0.3
-set_global_routing_layer_adjustment met2 0.2
+set_global_routing_layer_adjustment met2 0.15
 set_global_routing_layer_adjustment met3 0.1
 set_global_routing_layer_adjustment met4 0.1
