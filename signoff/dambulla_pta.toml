@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/flow/synth/dambulla_pta.v"
-def = "build/flow/results/6_final.def"
-gds = "build/flow/results/6_final.gds"
+def = "build/flow/views/dambulla_pta.def"
+gds = "build/flow/views/dambulla_pta.gds"
 
 # MACROS
 [[macro]]
