@@ -4,6 +4,7 @@ SHELL = /bin/bash
 
 include tools/flow.mk
 include tools/sim.mk
+include tools/verify.mk
 
 TOP = dambulla_pta
 LANES = 2
