@@ -176,9 +176,13 @@ module dambulla_pta_tb;
     foreach (loaded_momentum[row]) loaded_momentum[row] = 0;
     foreach (loaded_velocity[row]) loaded_velocity[row] = 0;
     for (int t = 0; t < 5; t++)
-      for (int row = 0; row < 512; row++)
-        model.window[t][row] = window_entry(slope[t] * signed_row(row) + rand_range(-3, 3),
-                                            rand_range(12, 80), rand_range(4, 24));
+      for (int row = 0; row < 512; row++) begin
+        int centre;
+        int half_width;
+        centre = slope[t] * signed_row(row) + rand_range(-3, 3);
+        half_width = rand_range(12, 80);
+        model.window[t][row] = window_entry(centre, half_width, rand_range(4, 24));
+      end
 
     for (int p = 0; p < 10; p++) begin
       logic [3:0] pattern;
@@ -559,8 +563,12 @@ module dambulla_pta_tb;
   bit    sending = 0;
   int    garbage_valid_percent = 50;
 
+  // Random calls are made one per statement, so that every simulator draws them in the same order.
   function automatic logic [101:0] garbage_bus();
-    return {rnd(), rnd(), rnd(), rnd()};
+    logic [127:0] bits;
+    for (int i = 0; i < 4; i++)
+      bits[32 * i +: 32] = rnd();
+    return bits[101:0];
   endfunction
 
   task automatic drive_cycle(logic [3:0][101:0] bus, logic [3:0] valid, logic bx);
@@ -654,7 +662,8 @@ module dambulla_pta_tb;
 
   function automatic logic [33:0] empty_slot();
     logic [33:0] s;
-    s = {rnd(), rnd()};
+    s[33:2] = rnd();
+    s[1:0] = rnd() & 3;
     s[10:8] = 3'd0;
     return s;
   endfunction
@@ -665,9 +674,24 @@ module dambulla_pta_tb;
 
   // Offset within a window: mostly inside, sometimes just past the edge.
   function automatic int offset_in(int half_width, int miss_percent);
-    if (chance(miss_percent))
-      return (chance(50) ? 1 : -1) * (half_width + rand_range(1, 30));
+    int sign;
+    if (chance(miss_percent)) begin
+      sign = chance(50) ? 1 : -1;
+      return sign * (half_width + rand_range(1, 30));
+    end
     return rand_range(-(half_width * 3) / 4, (half_width * 3) / 4);
+  endfunction
+
+  function automatic logic [33:0] random_segment(int position, int position_spread, int bend, int bend_spread,
+                                                 int t, int time_spread);
+    int p;
+    int b;
+    int q;
+    p = position + rand_range(-position_spread, position_spread);
+    b = bend + rand_range(-bend_spread, bend_spread);
+    t += rand_range(-time_spread, time_spread);
+    q = rand_range(1, 7);
+    return muon_segment(p, b, t, q);
   endfunction
 
   function automatic crossing_t gen_crossing(knobs_t k);
@@ -699,24 +723,28 @@ module dambulla_pta_tb;
           pos[st] = base + int'($signed(entry[31:19])) + offset_in(int'(entry[18:8]), k.miss_percent);
         end
         if (has_seed1)
-          put(x, 1, 3 * cycle, muon_segment(pos[1], bend, t0, rand_range(1, 7)));
-        if (has_seed2)
-          put(x, 2, 3 * cycle, muon_segment(pos[2], bend + rand_range(-1, 1), t0 + rand_range(-3, 3), rand_range(1, 7)));
-        else if (chance(k.link_percent))
-          put(x, 2, 3 * cycle + rand_range(1, 2), muon_segment(pos[2], bend, t0 + rand_range(-3, 3), rand_range(1, 7)));
+          put(x, 1, 3 * cycle, random_segment(pos[1], 0, bend, 0, t0, 0));
+        if (has_seed2) begin
+          put(x, 2, 3 * cycle, random_segment(pos[2], 0, bend, 1, t0, 3));
+        end else if (chance(k.link_percent)) begin
+          int slot;
+          slot = rand_range(1, 2);
+          put(x, 2, 3 * cycle + slot, random_segment(pos[2], 0, bend, 0, t0, 3));
+        end
         for (int st = 3; st <= 4; st++)
           if (chance(k.link_percent))
-            put(x, st, 3 * cycle, muon_segment(pos[st], bend + rand_range(-2, 2), t0 + rand_range(-4, 4), rand_range(1, 7)));
+            put(x, st, 3 * cycle, random_segment(pos[st], 0, bend, 2, t0, 4));
         for (int st = 2; st <= 4; st++)
-          if (chance(k.near_percent))
-            put(x, st, 3 * cycle + rand_range(1, 2),
-                muon_segment(pos[st] + rand_range(-60, 60), bend, t0 + rand_range(-8, 8), rand_range(1, 7)));
+          if (chance(k.near_percent)) begin
+            int slot;
+            slot = rand_range(1, 2);
+            put(x, st, 3 * cycle + slot, random_segment(pos[st], 60, bend, 0, t0, 8));
+          end
       end
       for (int st = 1; st <= 4; st++)
         for (int slot = 1; slot < 3; slot++)
           if (chance(k.noise_percent))
-            put(x, st, 3 * cycle + slot, muon_segment(rand_range(-4096, 4095), rand_range(-512, 511),
-                                                       rand_range(0, 255), rand_range(1, 7)));
+            put(x, st, 3 * cycle + slot, random_segment(0, 4095, 0, 511, 128, 127));
     end
 
     // A low valid bit leaves strong segments on the bus, which must be ignored.
@@ -1437,6 +1465,9 @@ module dambulla_pta_tb;
     add(x, 0);
 
     // the nearest segment wins, the lower index on equal distance
+    // Large weights make the choice of segment show in both codes.
+    for (int w = 0; w < 12; w++)
+      set_weight(9, w, (w % 3 == 0) ? 600 + 100 * w : (w % 3 == 1) ? 50 : 300);
     x = blank_crossing();
     put(x, 1, 0, make_segment(0, 0, 5, 10));
     put(x, 2, 1, make_segment(12, 0, 1, 10));
@@ -1535,6 +1566,33 @@ module dambulla_pta_tb;
     expect_scenario("empty slot", x, 4'b0000, 0, 4'b0000, 0);
     add(x, 0);
     run_directed("seeds and valid bits");
+
+    // every pattern, with every weight of it in use
+    generate_tables();
+    open_windows(100, 0, 2047, 255);
+    open_windows(411, 0, 2047, 255);
+    for (int p = 0; p < 10; p++)
+      for (int w = 0; w < 12; w++)
+        set_weight(p, w, (w % 3 == 0) ? 3 * (p + 1) * (w + 1) : (w % 3 == 1) ? -(2 * p + w + 1) * 5 : 7 * (p - w) + 1);
+    for (int p = 0; p < 10; p++) begin
+      logic [3:0] pattern;
+      pattern = pattern_of(p);
+      for (int variant = 0; variant < 2; variant++) begin
+        int bend;
+        bend = variant ? 823 - 1024 : 200;
+        x = blank_crossing();
+        for (int st = 1; st <= 4; st++)
+          if (pattern[st - 1]) begin
+            bit is_seed;
+            is_seed = (st == (pattern[0] ? 1 : 2));
+            put(x, st, is_seed ? 3 * variant : 1 + 3 * variant,
+                make_segment(1000 - 400 * st + 37 * p, is_seed ? bend : bend + 13 * st - 40, 1 + st, 60 + 30 * st + p));
+          end
+        expect_scenario("every pattern", x, pattern, 1000 - 400 * (pattern[0] ? 1 : 2) + 37 * p, 4'b0000, 0);
+        add(x, variant);
+      end
+    end
+    run_directed("every pattern");
   endtask
 
   // RUN
