@@ -26,7 +26,7 @@ First review
      - high
      - A segment is named by station, cycle and slot everywhere, from the
        plane to ghost cancellation.
-     - bench case ``review`` (both tracks must be sent)
+     - bench run ``ghost`` (both tracks must be sent, in three variants)
    * - 2
      - Nothing read curvature bits 13:10, so synthesis removed them and a
        metal-only saturation change had nothing to work on.
@@ -35,9 +35,9 @@ First review
        flag travels to the winner register and the output word, where the
        ``OUT_OF_RANGE`` counter reads it. 3.0 ns of setup slack is kept on the
        momentum address path.
-     - bench case ``review`` (out-of-range curvature wraps and is counted),
-       the flag registers in the synthesized netlist, the momentum address
-       slack report
+     - bench run ``fit`` (out-of-range curvature wraps and is counted), the
+       flag registers in the synthesized netlist, the momentum address slack
+       check
    * - 3
      - The register port was sampled in the core domain. A request with
        ``rst_reg_n`` low halted the trigger, and a register reset in mid-request
@@ -66,28 +66,29 @@ First review
        swap stations between phases, so the four seeds always fill the four
        lane slots.
      - bench run ``workload`` (``seeds_per_crossing_per_lane`` of 2.0), bench
-       case ``review`` (station 1 seeds only)
+       run ``fit`` (station 1 seeds only, station 2 seeds only)
    * - 6
      - C1 shares a segment with C2 and C2 with C3. Pairwise cancellation sent
        only C1, and equal candidates had no order.
      - medium
      - Cancellation runs in rank order over survivors only, with a total
        order (stations, quality sum, seed station, seed cycle).
-     - bench case ``review`` (chain and tie crossings)
+     - bench run ``ghost`` (chain crossing and four tie orders)
    * - 7
      - The unit estimates summed to 28,100 cells, not 33,000, and a lane built
        from its datapath widths is near 12,000 cells.
      - medium
      - Corrected unit table, recounted after the first synthesis.
-     - first synthesis, cells by unit (see *Runs*)
+     - run r01, the first synthesis counted by unit
    * - 8
      - The station-enable respin reset to all stations off, and a spare flop on
        a gated or ``clk_reg`` leaf would miss writes.
      - medium
      - The respin stores disable bits and reads back their complement. Spare
        flops hang only on ungated ``clk_core`` leaves.
-     - respin bench case (core reset alone, then run without writing the
-       register), spare-cell check of each spare flop's clock net
+     - spare-cell check of each spare flop's clock net. The respin's bench
+       case (a core reset alone, then traffic without writing the register)
+       comes with the respin, which is not built yet.
    * - 9
      - ``rst_core_n`` falling just before a table write edge cleared the access
        state asynchronously, so chip select, write enable and address could
@@ -95,15 +96,16 @@ First review
      - medium
      - Macro inputs and clock-gate enables come from registers without an
        asynchronous reset that change only at a clock edge.
-     - bench run ``reset_core`` (core reset on a write cycle, other rows read
-       back unchanged)
+     - bench run ``reset_core`` (core reset at twelve offsets in a table
+       load, then every loaded row read back)
    * - 10
      - The station-enable respin took 27 to 31 gates with repeaters on 1,600 um
        nets.
      - medium
      - Spare groups have an AND2, and the control page lies between the north
        band and the lanes, so the change is about 23 gates on short nets.
-     - respin script report of spare gates used per change
+     - the respin script's report of spare gates used by each change, which
+       comes with the respin (not built yet)
 
 Second reading
 --------------
@@ -126,7 +128,7 @@ Second reading
        every accepted crossing. A segment must be present (valid, quality not
        0) to seed or match, and every use is taken after the point where the
        respin's AND gates go.
-     - bench case ``issues`` (valid low with high-quality content on the bus)
+     - bench run ``fit`` (valid low with strong segments left on the bus)
    * - S2
      - A core reset after an acknowledge, with ``reg_req`` still high, made the
        core see the request as new, repeat the write of ``RUN`` and
@@ -142,7 +144,8 @@ Second reading
      - high
      - The flag is set when any bit of the full 28-bit sum above the code's
        sign bit differs from it, and the sign is the sum's top bit.
-     - bench case ``issues`` (sum 2^24, code +600)
+     - bench run ``fit`` (sums of plus and minus 2^24, both ends of the code
+       range, code +600)
    * - S4
      - A table access while running had no defined outcome, and holding it
        hung the port, because the write that halts the trigger could not be
