@@ -204,10 +204,13 @@ check-spares-bad:
 	! python3 scripts/check_spares.py --def tests/cases/spares_bad.def --config tests/cases/floorplan_bad.mk $(KIT_LEFS)
 
 # SIGN-OFF
-# From an empty build folder to GDS, then the sign-off command and the project's own checks.
+# From an empty build folder to GDS, then the sign-off command and the project's own checks, which run
+# even when the command fails.
 signoff: $(VIEWS)/.done
-	signoff run $(SIGNOFF_CONFIG)
-	$(MAKE) --no-print-directory checks
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status
 
 # CI FLOW
 # The spare cells (0.65 points) and the placer's timing buffers come on top of the planned 46%.
