@@ -35,7 +35,7 @@ Port            Width Dir     Clock     Function
 ``scan_en``     1     in      \-        scan shift enable, clock-gate test enable
 ``test_mode``   1     in      \-        holds the synchronized resets inactive
 ``scan_in``     9     in      shift     scan chain inputs
-``scan_out``    9     out     shift     scan chain outputs, low in functional use
+``scan_out``    9     out     shift     scan chain outputs
 =============== ===== ======= ========= ==========================================
 
 Every input on ``clk_core`` is sampled at the rising edge, and the outputs
@@ -44,8 +44,9 @@ change right after it. Every ``reg_*`` input is sampled on the rising edge of
 The timing budgets are 5.0 ns of input delay on ``st*``, 6.2 ns of output
 delay on ``cand_*`` and 22 ns on ``reg_*``.
 
-In functional use ``scan_en`` and ``test_mode`` are low and ``scan_out`` is
-low.
+In functional use ``scan_en`` and ``test_mode`` are low. ``scan_out[i]`` is
+driven by the last flop of chain ``i`` and has no meaning outside shift mode.
+The RTL ties it low, because the chains are stitched in layout.
 
 Station inputs
 --------------

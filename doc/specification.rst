@@ -94,7 +94,8 @@ Seeds and lanes
 ---------------
 
 Seeds are the present slot-0 segments of stations 1 and 2, so a crossing has
-up to four. The phase of a seed is the cycle it arrived in. Lane 0 takes the
+up to four. Station 1 is never a target station, so its neighbour slots 1 and
+2 (bits 101:34 of ``st1_seg``) are not used. The phase of a seed is the cycle it arrived in. Lane 0 takes the
 station 1 seed in phase A and the station 2 seed in phase B. Lane 1 takes the
 station 2 seed in phase A and the station 1 seed in phase B. Every seed is
 processed, and an empty seed leaves its lane idle for that cycle. Throughput
@@ -301,7 +302,8 @@ floorplan and stitched by location after the first global placement into nine
 chains, ``scan_in[i]`` to ``scan_out[i]``: chains 0 to 7 on ``clk_core`` and
 chain 8 on ``clk_reg``. No chain ends on the first stage of a synchronizer.
 The RTL declares the scan ports, leaves ``scan_in`` unread and ties
-``scan_out`` low.
+``scan_out`` low. In the layout ``scan_out[i]`` is the output of the last flop
+of chain ``i``, so it follows the chain's contents in functional use.
 
 Clock gates are ``sky130_fd_sc_hd__sdlclkp`` cells behind the ``clock_gate``
 wrapper, with ``scan_en`` as their test enable. They enable the plane copies

@@ -54,3 +54,65 @@ sdc = ["constraints/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+
+# PORTS THAT THE LOCKED BUDGETS LEAVE OUT
+# The station, candidate and register budgets hold in shift mode as in func.
+[[timing.port]]
+name = "st*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 10.0
+
+[[timing.port]]
+name = "cand_*"
+modes = ["shift"]
+output_ns = [0.0, 6.2]
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 25.0
+
+[[timing.port]]
+name = "reg_*"
+modes = ["shift"]
+input_ns = [0.0, 22.0]
+output_ns = [0.0, 22.0]
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 10.0
+
+# Scan ports are timed against a tester that launches and captures at a fifth of the period.
+[[timing.port]]
+name = "scan_in*"
+input_pct = [0.0, 20.0]
+driver = "sky130_fd_sc_hd__buf_2"
+
+[[timing.port]]
+name = "scan_out*"
+output_pct = [0.0, 20.0]
+load_ff = 10.0
+
+[[timing.port]]
+name = "scan_en"
+driver = "sky130_fd_sc_hd__buf_2"
+
+[[timing.port]]
+name = "clk_*"
+driver = "sky130_fd_sc_hd__buf_2"
+
+[[timing.port]]
+name = "rst_*"
+driver = "sky130_fd_sc_hd__buf_2"
+
+[[timing.port]]
+name = "test_mode"
+driver = "sky130_fd_sc_hd__buf_2"
+
+# SRAM PINS
+[[timing.macro_pin]]
+name = ["u_table_t*.u_sram/addr*", "u_code_lookup.u_*_table.u_sram/addr*"]
+reason = "the kit's SRAM views limit address slew to 0.04 ns, which no standard cell reaches; these pins are held to the design-wide 0.5 ns limit of the SDC instead"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["st1_seg"]
+reason = "station 1 only seeds, from slot 0, and is never a target station, so its neighbour slots 1 and 2 (bits 101:34) are not used"
