@@ -99,9 +99,31 @@ proc q_net {inst} {
     return $net
 }
 
+# A chain ends on a flop with an asynchronous reset, a spare flop where the chain has one, so that its scan
+# output is known from reset on; four-state simulation of the netlist checks that.
+proc chain_end {chain} {
+    set fallback -1
+    for {set last [expr {[llength $chain] - 1}]} {$last >= 0} {incr last -1} {
+        set inst [lindex $chain $last]
+        if {[$inst findITerm RESET_B] eq "NULL" || [first_stage $inst]} {
+            continue
+        }
+        if {[string match spare_* [$inst getName]]} {
+            return $last
+        }
+        if {$fallback < 0} {
+            set fallback $last
+        }
+    }
+    if {$fallback < 0} {
+        utl::error FLW 933 "no flop with a reset can end the chain of [[lindex $chain 0] getName]"
+    }
+    return $fallback
+}
+
 proc stitch {index chain} {
     set block [ord::get_db_block]
-    for {set last [expr {[llength $chain] - 1}]} {[first_stage [lindex $chain $last]]} {incr last -1} {}
+    set last [chain_end $chain]
     set chain [concat [lreplace $chain $last $last] [lindex $chain $last]]
     set scan_in [$block findBTerm "scan_in\[$index\]"]
     set net [$scan_in getNet]

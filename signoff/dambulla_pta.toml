@@ -7,11 +7,14 @@ def = "build/flow/views/dambulla_pta.def"
 gds = "build/flow/views/dambulla_pta.gds"
 
 # MACROS
+# The layout is made with run-time copies of the kit's LEFs that give every input pin an antenna gate area.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/flow/macros/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_8x1024_8"
+lef = "build/flow/macros/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
 
 # SCAN
 [[inserted]]
