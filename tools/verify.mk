@@ -32,3 +32,11 @@ check-bench-4state:
 	    grep -v "^poppy: " build/tb/bench4/$$run.log | tail -1 | grep -qx "BENCH PASS" || { echo "$$run failed"; exit 1; }; \
 	    echo "$$run passed"; \
 	done
+
+# FOUR-STATE RESET CHECK ON THE FINAL NETLIST
+# Each scan output is the last flop of its chain there, so the chains must end on flops with a reset.
+xprop_netlist = poppy sim -nospecify -DFUNCTIONAL -DUNIT_DELAY=\#1 --top xprop_tb $(XPROP_MODELS) $(1) $(2)
+
+.PHONY: check-xprop-netlist
+check-xprop-netlist: build/flow/views/.done
+	$(call xprop_netlist,build/flow/views/dambulla_pta.v,tests/xprop_tb.sv)
