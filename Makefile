@@ -206,10 +206,11 @@ check-spares-bad:
 # SIGN-OFF
 # From an empty build folder to GDS, then the sign-off command and the project's own checks, which run
 # even when the command fails.
+SIGNOFF_ARGS =
 signoff: $(VIEWS)/.done
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) || status=1; \
-	$(MAKE) --no-print-directory checks || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory checks check-xprop check-xprop-netlist || status=1; \
 	exit $$status
 
 # CI FLOW
@@ -243,10 +244,11 @@ check-floorplan-bad:
 
 # CI
 # The sign-off groups that need no layout, the flow through global placement with its checks, the
-# equivalence of its netlist, the floorplan check on a bad input, and the early sign-off of the placed DEF.
-ci: ci-flow eqcheck check-floorplan-bad
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
-	signoff run $(SIGNOFF_CONFIG) --early $(CHECK_DIR)/global_place.def
+# equivalence of its netlist, the floorplan and four-state checks with their bad inputs, and the early
+# sign-off of the placed DEF.
+ci: ci-flow eqcheck check-floorplan-bad check-xprop check-xprop-bad
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/ci/function
+	signoff run $(SIGNOFF_CONFIG) --early $(CHECK_DIR)/global_place.def --out build/ci/early
 
 clean:
 	rm -rf $(BUILD)

@@ -341,6 +341,11 @@ edges are set so that the top edge of every SRAM that lies flush with a core
 edge is 0.9 to 1.1 um above a multiple of 6.9 um, where the macros' pins
 route cleanly.
 
+The 46% is the starting utilization. The spare groups (338 groups, 32,141
+um2, 5.5% of cell area) are added after global placement, and the clock
+tree, 1,692 hold buffers and timing repair follow, so the routed design
+stands at 49.5% by the same rule (run r03 in *Runs*).
+
 Keep-out and macros
 ~~~~~~~~~~~~~~~~~~~
 

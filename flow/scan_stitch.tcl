@@ -105,13 +105,14 @@ proc chain_end {chain} {
     set fallback -1
     for {set last [expr {[llength $chain] - 1}]} {$last >= 0} {incr last -1} {
         set inst [lindex $chain $last]
-        if {[$inst findITerm RESET_B] eq "NULL" || [first_stage $inst]} {
+        if {[$inst findITerm RESET_B] eq "NULL"} {
             continue
         }
+        # A spare flop's data input is tied, which the synchronizer test would take for a first stage.
         if {[string match spare_* [$inst getName]]} {
             return $last
         }
-        if {$fallback < 0} {
+        if {$fallback < 0 && ![first_stage $inst]} {
             set fallback $last
         }
     }

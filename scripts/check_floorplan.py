@@ -433,7 +433,10 @@ def check_chains(design, masters, report):
             last = chain[-1]
             source_net = netlist.pin_net.get((last, "D"))
             source = netlist.drivers.get(source_net, [("", "")])[0][0] if source_net else ""
-            tied = source in design["components"] and "conb" in master_of(source)
+            # Spare flops have tied inputs but are no synchronizer stage.
+            tied = source in design["components"] and "conb" in master_of(source) and not last.startswith("spare_")
+            report.check(re.match(r"sky130_fd_sc_hd__sdf[rs]", master_of(last)) is not None,
+                         f"chain {index} ends on {last}, a flop with a reset, so its scan output is known after reset")
             crossing = source == "PIN" or tied or (source in design["components"] and netlist.is_scan_flop(source)
                                                    and clock_port(source)[0] != clock_port(last)[0])
             report.check(not crossing, f"chain {index} ends on {last}, no first synchronizer stage")
