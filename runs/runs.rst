@@ -36,9 +36,19 @@ the table.
      - \-
      - \-
      - 47.8% utilization
+   * - r03_first_full_pass
+     - 633f01b
+     - GDS, sign-off
+     - +0.985
+     - 0.000
+     - +0.121
+     - 0
+     - 0
+     - 584,081
 
 .. toctree::
    :maxdepth: 1
 
    r01_first_synthesis
    r02_first_placement
+   r03_first_full_pass

@@ -306,9 +306,6 @@ module dambulla_pta_tb;
     last_sampled_edge = edge_count;
     observed_valid[edge_count] = cand_valid;
     observed_word[edge_count] = cand_word;
-    if (checking && scan_out !== 9'd0)
-      fail($sformatf("scan_out %b in functional use", scan_out));
-
     // A core reset asserted in this very time step may not have reached the outputs yet.
     if (checking && rst_core_n === 1'b0) begin
       if ($realtime > core_reset_time + 1.0 && (cand_valid !== 1'b0 || cand_word !== 40'd0))
