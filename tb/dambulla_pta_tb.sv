@@ -809,16 +809,20 @@ module dambulla_pta_tb;
   endtask
 
   // RESETS
+  // The pins are pulsed twice. From a random two-state start a synchronizer may already hold its
+  // reset at time 0, and the registers with an asynchronous reset then see no edge until the second.
   task automatic reset_both();
-    rst_core_n = 0;
-    rst_reg_n = 0;
     core_reset_asserted();
-    #200;
-    @(negedge clk_reg);
-    rst_core_n = 1;
-    rst_reg_n = 1;
+    repeat (2) begin
+      rst_core_n = 0;
+      rst_reg_n = 0;
+      #200;
+      @(negedge clk_reg);
+      rst_core_n = 1;
+      rst_reg_n = 1;
+      repeat (4) @(negedge clk_reg);
+    end
     held_rdata = '0;
-    repeat (4) @(negedge clk_reg);
     checking = 1;
   endtask
 
