@@ -920,6 +920,87 @@ module dambulla_pta_tb;
       set_window(t, row, window_entry(centre, half_width, tolerance));
   endfunction
 
+  // CHAIN OF FOUR
+  // Candidates 0 to 3 are the seeds of station 1 in A and B and of station 2 in A and B. Ranked
+  // as order gives, each shares one segment with the next, so only the first and third survive,
+  // and that is settled only by the last of the three survivor passes.
+  int chain_station [4] = '{1, 1, 2, 2};
+  int chain_index [4] = '{0, 3, 0, 3};
+  int chain_position [4] = '{-2000, -1000, 1000, 2000};
+
+  function automatic void add_chain_of_four(int order [4]);
+    crossing_t  x;
+    int         station3 [4] = '{100, 100, 300, 300};
+    int         station4 [4] = '{100, 300, 300, 500};
+    logic [3:0] pattern [4];
+
+    x = blank_crossing();
+    put(x, 3, 1, make_segment(100, 0, 1, 100));
+    put(x, 3, 4, make_segment(300, 0, 1, 100));
+    put(x, 4, 0, make_segment(100, 0, 1, 100));
+    put(x, 4, 2, make_segment(300, 0, 1, 100));
+    put(x, 4, 5, make_segment(500, 0, 1, 100));
+
+    // one window row per seed and order, narrow enough to take exactly its two segments
+    for (int rank = 0; rank < 4; rank++) begin
+      int candidate;
+      int row;
+      int table3;
+      candidate = order[rank];
+      row = 40 + 4 * order[0] + candidate;
+      table3 = (chain_station[candidate] == 1) ? 1 : 3;
+      put(x, chain_station[candidate], chain_index[candidate],
+          make_segment(chain_position[candidate], 2 * row, 7 - rank, 100));
+      set_window(table3, row, window_entry(station3[rank] - chain_position[candidate], 2, 10));
+      set_window(table3 + 1, row, window_entry(station4[rank] - chain_position[candidate], 2, 10));
+      if (chain_station[candidate] == 1)
+        set_window(0, row, window_entry(-1500, 0, 10));
+      pattern[rank] = (chain_station[candidate] == 1) ? 4'b1101 : 4'b1110;
+    end
+    expect_scenario("chain of four", x, pattern[0], chain_position[order[0]], pattern[2], chain_position[order[2]]);
+    add(x, 0);
+  endfunction
+
+  // NEAREST OF TWO
+  // A station 1 seed at position 0 with two matches on one station, at slots low and high. Its
+  // window row opens that station alone, and the weights make the codes show the position and
+  // time of the segment that was taken.
+  function automatic void add_slot_pair(int cycle, int station, int low, int high, int low_distance,
+                                        int high_distance);
+    crossing_t  x;
+    logic [3:0] pattern;
+
+    x = blank_crossing();
+    put(x, 1, 3 * cycle, make_segment(0, 2 * (60 + station), 2, 100));
+    put(x, station, low, make_segment(-low_distance, 0, 3, 108));
+    put(x, station, high, make_segment(high_distance, 0, 3, 104));
+    pattern = 4'b0001 | (4'b0001 << (station - 1));
+    expect_scenario("nearest of two", x, pattern, 0, 4'b0000, 0);
+    add(x, 0);
+  endfunction
+
+  task automatic run_slot_pairs();
+    for (int station = 2; station <= 4; station++) begin
+      int p;
+      for (int t = 0; t < 3; t++)
+        set_window(t, 60 + station, window_entry(-3000, 0, 20));
+      set_window(station - 2, 60 + station, window_entry(0, 20, 20));
+      p = pattern_index(4'b0001 | (4'b0001 << (station - 1)));
+      for (int w = 0; w < 12; w++)
+        set_weight(p, w, 0);
+      set_weight(p, 3 * (station - 1), 1024);
+      set_weight(p, 3 * (station - 1) + 2, 256);
+      for (int cycle = 0; cycle < 2; cycle++)
+        for (int high = 1; high < 6; high++)
+          for (int low = 0; low < high; low++) begin
+            add_slot_pair(cycle, station, low, high, 6, 2);
+            add_slot_pair(cycle, station, low, high, 2, 6);
+            add_slot_pair(cycle, station, low, high, 4, 4);
+          end
+    end
+    run_directed("nearest of every slot pair");
+  endtask
+
   // WORKLOAD
   task automatic test_workload();
     logic [31:0] counts_before [5];
@@ -1480,7 +1561,16 @@ module dambulla_pta_tb;
     put(x, 4, 1, make_segment(5, 0, 4, 6));
     add(x, 0);
 
+    // chains of four, with each candidate once at the head
+    for (int head = 0; head < 4; head++) begin
+      int order [4];
+      foreach (order[rank])
+        order[rank] = (head + rank) % 4;
+      add_chain_of_four(order);
+    end
+
     run_directed("ghost cases");
+    run_slot_pairs();
   endtask
 
   // FIT, SEEDS AND VALID BITS
