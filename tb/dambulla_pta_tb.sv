@@ -1113,6 +1113,27 @@ module dambulla_pta_tb;
     loaded_window[4][511] = 0;
   endtask
 
+  // Each weight gets its own value, and the unmapped numbers 12 to 15 are written last.
+  function automatic logic [11:0] weight_probe(int p, int w);
+    logic [11:0] value;
+    value = {p[3:0], w[3:0], p[3:0] ^ w[3:0]};
+    return ((p + w) % 2) ? ~value : value;
+  endfunction
+
+  task automatic check_every_weight();
+    for (int p = 0; p < 10; p++)
+      for (int w = 0; w < 16; w++)
+        write_reg(weight_address(p, w), {rnd() & 20'hFFFFF, weight_probe(p, w)});
+    for (int p = 0; p < 10; p++) begin
+      for (int w = 0; w < 16; w++) begin
+        logic [11:0] value;
+        value = weight_probe(p, w);
+        check_reg(weight_address(p, w), (w < 12) ? {{20{value[11]}}, value} : 32'd0, "weight of every number");
+      end
+      loaded_pattern[p] = 0;
+    end
+  endtask
+
   logic [15:0] unmapped [$] = '{16'h0004, 16'h000F, 16'h0015, 16'h001F, 16'h00FF, 16'h010C, 16'h019F,
                                 16'h01A0, 16'h0200, 16'h0FFF, 16'h1A00, 16'h1FFF, 16'h2800, 16'h3000,
                                 16'h8001, 16'hFFFF};
@@ -1134,6 +1155,7 @@ module dambulla_pta_tb;
     check_reg(window_address(0, 0), model.window[0][0], "T12 row 0 after unmapped writes");
     for (int w = 0; w < 11; w++)
       check_reg(weight_address(9, w), weight_readback(9, w), "weight after unmapped writes");
+    check_every_weight();
     load_pattern(9);
 
     make_palette(6);
