@@ -307,7 +307,7 @@ module dambulla_pta_tb;
     observed_valid[edge_count] = cand_valid;
     observed_word[edge_count] = cand_word;
     // A core reset asserted in this very time step may not have reached the outputs yet.
-    if (checking && rst_core_n === 1'b0) begin
+    if (checking && rst_core_n === 1'b0 && test_mode === 1'b0) begin
       if ($realtime > core_reset_time + 1.0 && (cand_valid !== 1'b0 || cand_word !== 40'd0))
         fail($sformatf("candidate %b %h during a core reset", cand_valid, cand_word));
     end else if (checking) begin
@@ -405,7 +405,7 @@ module dambulla_pta_tb;
   int unsigned last_ack_edge;
 
   always @(posedge clk_reg)
-    core_pin_low_at_reg_edge = !rst_core_n;
+    core_pin_low_at_reg_edge = !rst_core_n && !test_mode;
 
   always @(negedge clk_reg) begin
     if (checking) begin
@@ -414,9 +414,9 @@ module dambulla_pta_tb;
         if (core_pin_low_at_reg_edge)
           fail("reg_ack rose while the core was in reset");
       end
-      if (rst_reg_n === 1'b0 && (reg_ack !== 1'b0 || reg_rdata !== 32'd0))
+      if (rst_reg_n === 1'b0 && test_mode === 1'b0 && (reg_ack !== 1'b0 || reg_rdata !== 32'd0))
         fail($sformatf("register reset: reg_ack %b reg_rdata %h", reg_ack, reg_rdata));
-      if (rst_reg_n === 1'b1 && reg_ack === 1'b0 && reg_rdata !== held_rdata)
+      if ((rst_reg_n === 1'b1 || test_mode === 1'b1) && reg_ack === 1'b0 && reg_rdata !== held_rdata)
         fail($sformatf("reg_rdata moved between accesses: %h, held %h", reg_rdata, held_rdata));
       if ($isunknown(reg_ack))
         fail("reg_ack unknown");
@@ -843,6 +843,15 @@ module dambulla_pta_tb;
     if (reg_ack !== 1'b0 || reg_rdata !== 32'd0)
       fail($sformatf("register reset: reg_ack %b reg_rdata %h not low at once", reg_ack, reg_rdata));
     held_rdata = '0;
+  endtask
+
+  // Test mode is left 2 ns after the pin rises. A synchronizer that the pin had cleared would still
+  // hold its reset then, because it needs two edges to release.
+  task automatic test_mode_release(ref logic pin);
+    @(negedge clk_core);
+    pin = 1;
+    #2;
+    test_mode = 0;
   endtask
 
   // Every acknowledge belongs to one access of the master.
@@ -1375,6 +1384,20 @@ module dambulla_pta_tb;
     wait_traffic();
     wait_core(WORD1_LATENCY + 6);
     check_counters("after the core reset cases");
+
+    // core reset pin pulsed in test mode: run bit, counters and crossings in flight are kept
+    for (int i = 40; i < 100; i++)
+      traffic.push_back(plan[i]);
+    wait_core(40);
+    test_mode = 1;
+    wait_core(2);
+    rst_core_n = 0;
+    check_reg(ADDR_CONTROL, 32'd1, "CONTROL with the core reset pin low in test mode");
+    test_mode_release(rst_core_n);
+    check_reg(ADDR_CONTROL, 32'd1, "CONTROL after a core reset pin pulse in test mode");
+    wait_traffic();
+    wait_core(WORD1_LATENCY + 6);
+    check_counters("after a core reset pin pulse in test mode");
     halt_and_drain();
   endtask
 
@@ -1440,6 +1463,15 @@ module dambulla_pta_tb;
     end
     release_request();
     check_counters("while counting after register resets");
+
+    // register reset pin pulsed in test mode: requests are taken and the read data is kept
+    test_mode = 1;
+    @(negedge clk_reg);
+    rst_reg_n = 0;
+    check_reg(ADDR_ID, ID_VALUE, "ID with the register reset pin low in test mode");
+    test_mode_release(rst_reg_n);
+    repeat (4) @(negedge clk_reg);
+    check_reg(ADDR_CONTROL, 32'd1, "CONTROL after a register reset pin pulse in test mode");
 
     // an abandoned weight write changes the weight whole or not at all
     halt_and_drain();
