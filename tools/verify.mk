@@ -5,6 +5,7 @@ XPROP_MODELS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v
     $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v \
     $(foreach macro,sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_8x1024_8,$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/$(macro).v)
 xprop = poppy sim -nospecify -DFUNCTIONAL -DUNIT_DELAY= --top xprop_tb $(XPROP_MODELS) $(XPROP_RTL) $(1)
+VERIFY_BUILD = build/verify
 
 .PHONY: check-xprop check-xprop-bad
 check-xprop:
@@ -12,10 +13,10 @@ check-xprop:
 
 # A copy of the bench without its reset must fail.
 check-xprop-bad:
-	mkdir -p build/tb/xprop
-	sed 's/^    apply_reset();$$/    #300;/' tests/xprop_tb.sv > build/tb/xprop/xprop_no_reset_tb.sv
-	! $(call xprop,build/tb/xprop/xprop_no_reset_tb.sv) > build/tb/xprop/no_reset.log 2>&1
-	grep -q "unknown after reset" build/tb/xprop/no_reset.log
+	mkdir -p $(VERIFY_BUILD)/xprop
+	sed 's/^    apply_reset();$$/    #300;/' tests/xprop_tb.sv > $(VERIFY_BUILD)/xprop/xprop_no_reset_tb.sv
+	! $(call xprop,$(VERIFY_BUILD)/xprop/xprop_no_reset_tb.sv) > $(VERIFY_BUILD)/xprop/no_reset.log 2>&1
+	grep -q "unknown after reset" $(VERIFY_BUILD)/xprop/no_reset.log
 
 # TOP-LEVEL BENCH IN FOUR STATES
 # Each run of design.json's bench, with the functional clock period added last as sign-off does.
@@ -24,12 +25,12 @@ BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("de
 
 .PHONY: check-bench-4state
 check-bench-4state:
-	mkdir -p build/tb/bench4
+	mkdir -p $(VERIFY_BUILD)/bench4
 	for run in $(BENCH_RUNS); do \
 	    args=$$(echo $$run | tr ',' ' '); \
 	    poppy sim -nospecify -DFUNCTIONAL -DUNIT_DELAY= --timescale 1ns/1ps --top dambulla_pta_tb $(XPROP_MODELS) $(XPROP_RTL) \
-	        $(BENCH_FILES) $$args +period_ns=12.475 > build/tb/bench4/$$run.log 2>&1; \
-	    grep -v "^poppy: " build/tb/bench4/$$run.log | tail -1 | grep -qx "BENCH PASS" || { echo "$$run failed"; exit 1; }; \
+	        $(BENCH_FILES) $$args +period_ns=12.475 > $(VERIFY_BUILD)/bench4/$$run.log 2>&1; \
+	    grep -v "^poppy: " $(VERIFY_BUILD)/bench4/$$run.log | tail -1 | grep -qx "BENCH PASS" || { echo "$$run failed"; exit 1; }; \
 	    echo "$$run passed"; \
 	done
 
