@@ -1191,6 +1191,21 @@ module dambulla_pta_tb;
     pattern = 9;
     $display("halt_run: momentum row %0d used by %0d crossings", momentum_row, count[momentum_row]);
 
+    // The window and weight writes below move fits to other code rows, so the rows of every
+    // crossing are loaded for the tables before, between and after those writes.
+    model.clear_usage();
+    for (int step = 0; step < 3; step++) begin
+      if (step == 1)
+        model.window[window_table][window_row] ^= 32'h0000_0700;
+      if (step == 2)
+        model.weight[pattern][1] ^= 12'h005;
+      foreach (plan[i])
+        void'(model.predict(plan[i].x));
+    end
+    model.window[window_table][window_row] ^= 32'h0000_0700;
+    model.weight[pattern][1] ^= 12'h005;
+    load_used();
+
     check_counters("before running");
     set_run(1);
     fork
