@@ -1129,17 +1129,26 @@ module dambulla_pta_tb;
     return ((p + w) % 2) ? ~value : value;
   endfunction
 
+  function automatic logic [31:0] extended(logic [11:0] value);
+    return {{20{value[11]}}, value};
+  endfunction
+
   task automatic check_every_weight();
     for (int p = 0; p < 10; p++)
       for (int w = 0; w < 16; w++)
         write_reg(weight_address(p, w), {rnd() & 20'hFFFFF, weight_probe(p, w)});
     for (int p = 0; p < 10; p++) begin
-      for (int w = 0; w < 16; w++) begin
-        logic [11:0] value;
-        value = weight_probe(p, w);
-        check_reg(weight_address(p, w), (w < 12) ? {{20{value[11]}}, value} : 32'd0, "weight of every number");
-      end
+      for (int w = 0; w < 16; w++)
+        check_reg(weight_address(p, w), (w < 12) ? extended(weight_probe(p, w)) : 32'd0, "weight of every number");
       loaded_pattern[p] = 0;
+    end
+
+    // number 11 was written last, so a write to number 0 must now leave it alone
+    for (int p = 0; p < 10; p++)
+      write_reg(weight_address(p, 0), {20'd0, ~weight_probe(p, 0)});
+    for (int p = 0; p < 10; p++) begin
+      check_reg(weight_address(p, 0), extended(~weight_probe(p, 0)), "weight 0 written again");
+      check_reg(weight_address(p, 11), extended(weight_probe(p, 11)), "weight 11 after weight 0 was written again");
     end
   endtask
 
