@@ -1422,6 +1422,23 @@ module dambulla_pta_tb;
     wait_traffic();
     wait_core(WORD1_LATENCY + 6);
     check_counters("after a core reset pin pulse in test mode");
+
+    // a STATUS read outstanding over a short core reset in mid-traffic sees the pipeline empty
+    for (int i = 100; i < 120; i++)
+      traffic.push_back(plan[i]);
+    wait_core(30);
+    raise_request(0, ADDR_STATUS, 0);
+    #30;
+    core_reset_pulse(15.0);
+    await_ack(data, ok);
+    if (ok)
+      accesses_done++;
+    release_request();
+    if (data !== 32'd0)
+      fail($sformatf("STATUS outstanding over a core reset in mid-traffic read %h", data));
+    wait_traffic();
+    wait_core(WORD1_LATENCY + 6);
+    check_counters("after a short core reset in mid-traffic");
     halt_and_drain();
   endtask
 
