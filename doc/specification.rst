@@ -411,3 +411,11 @@ Spare groups cover every 100 um square of free core. Each group has one scan
 flop with asynchronous reset on an ungated ``clk_core`` leaf and in a chain,
 two MUX2, AND2, NAND2, NOR2, XOR2 and two inverters, one of them strong
 enough to repeat a long net.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 93de21d, after the first full pass to GDS and a
+whole sign-off run (runs r03 and r04 in *Runs*). A later change to it needs a
+reason from a report, a review or a failing test, and is listed here with
+that reason. None has been made.
