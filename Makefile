@@ -149,6 +149,7 @@ check-layout: $(VIEWS)/.done
 	    --config flow/config.mk $(CHECK_LEFS)
 
 check-port-skew: $(VIEWS)/.done
+	mkdir -p $(CHECK_DIR)
 	for corner in slow fast; do \
 	    LAYOUT_DB=$(RESULTS)/6_final.odb VIEW_CORNER=$$corner VIEWS_DIR=$(VIEWS) \
 	        $(call layout_script,scripts/check_port_skew.tcl) > $(CHECK_DIR)/port_skew_$$corner.log 2>&1 \
@@ -157,6 +158,7 @@ check-port-skew: $(VIEWS)/.done
 	done
 
 check-momentum: $(VIEWS)/.done
+	mkdir -p $(CHECK_DIR)
 	LAYOUT_DB=$(RESULTS)/6_final.odb VIEWS_DIR=$(VIEWS) $(call layout_script,scripts/check_momentum_slack.tcl) \
 	    > $(CHECK_DIR)/momentum.log 2>&1 || { tail -12 $(CHECK_DIR)/momentum.log; exit 1; }
 	tail -1 $(CHECK_DIR)/momentum.log
@@ -196,6 +198,7 @@ check-timing-bad: $(VIEWS)/.done
 	grep "^FAIL" $(CHECK_DIR)/momentum_bad.log
 
 check-scan-shift-bad: $(VIEWS)/.done
+	mkdir -p $(CHECK_DIR)
 	! $(call scan_shift,$(VIEWS)/$(TOP).v,$(SRAM_MODELS),$$(cat tests/cases/chain_lengths_bad.args)) \
 	    > $(CHECK_DIR)/scan_shift_bad.log 2>&1
 	grep -m 3 "chain 3" $(CHECK_DIR)/scan_shift_bad.log
