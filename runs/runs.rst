@@ -45,6 +45,15 @@ the table.
      - 0
      - 0
      - 584,081
+   * - r04_signoff_from_clean
+     - 30983f5
+     - GDS, sign-off PASS
+     - +0.422
+     - 0.000
+     - +0.124
+     - 0
+     - 0
+     - 579,661
 
 .. toctree::
    :maxdepth: 1
@@ -52,3 +61,4 @@ the table.
    r01_first_synthesis
    r02_first_placement
    r03_first_full_pass
+   r04_signoff_from_clean
