@@ -16,8 +16,10 @@ Placement at the chip
   to sit. Candidate outputs are on the east edge, toward the muon sorter. The
   register port, both clocks, both resets and the scan pins are on the south
   edge. ``clk_core`` is the first pin east of the keep-out.
-- Signals use met1 to met4 inside the block. Supplies ``VPWR`` and ``VGND``
-  are pins on met5 straps, and the chip grid joins them from above.
+- Signals use met1 to met4 inside the block. The supplies ``VDD`` and
+  ``VSS`` are pins on the met5 straps, and the chip grid joins them from
+  above. The block's own static drop is 0.05% with every strap fed (run
+  r04), so nearly all of the 3% budget is left for the levels above it.
 
 Clocks and resets
 -----------------
