@@ -225,8 +225,8 @@ link crossbar and weight fetch                 E6          E7
 fit products                                   E7, E8      E8, E9
 fit sums, codes and out-of-range flag          E9, E10     E10, E11
 ghost cancellation                             E12, E13
-code table address into the SRAM input latches E14 (word 1), E15 (word 2)
-output register                                E15 (word 1), E16 (word 2)
+code table address, words 1 and 2              E14, E15
+output register, words 1 and 2                 E15, E16
 ============================================== =========== ===========
 
 The latency is 16 cycles for every crossing: word 1 is loaded into the output

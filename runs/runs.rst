@@ -55,10 +55,9 @@ the table.
      - 0
      - 579,661
 
-.. toctree::
-   :maxdepth: 1
+Records:
 
-   r01_first_synthesis
-   r02_first_placement
-   r03_first_full_pass
-   r04_signoff_from_clean
+- r01_first_synthesis
+- r02_first_placement
+- r03_first_full_pass
+- r04_signoff_from_clean
