@@ -64,3 +64,9 @@ min = 2.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 18
+
+# OUTLINE
+# The die of the 46% starting-utilization floorplan, fixed at RTL freeze.
+[[goal]]
+figure = "die_area_um2"
+max = 5640000
