@@ -318,7 +318,9 @@ The first synthesis at two lanes gave 32,818 cells and 355,225 um2 of cell
 area (run r01 in *Runs*). One lane would give about 22,000 cells and three
 about 43,600, so two lanes are the nearest to the requirements' estimate of
 37,000, and the planned size is corrected to about 33,000 cells before
-layout. The one-lane seed selection (the two best seeds by quality) and a
+layout. The cell figure in the specification's limits (74,000) is not the
+planned size but the ceiling of the size check, set at twice the estimate
+because synthesis settings alone can move a count by half. The one-lane seed selection (the two best seeds by quality) and a
 third lane are therefore not built.
 
 Floorplan
@@ -340,6 +342,10 @@ keep-out takes 30% of the width by 35% of the height, 10.5% of the core, so
 edges are set so that the top edge of every SRAM that lies flush with a core
 edge is 0.9 to 1.1 um above a multiple of 6.9 um, where the macros' pins
 route cleanly.
+
+The die outline was fixed at RTL freeze from this floorplan. Its area,
+5,639,160 um2, is the figure behind the specification's outline limit of at
+most 5,640,000 um2, so a later change must fit the same die.
 
 The 46% is the starting utilization. The spare groups (338 groups, 32,141
 um2, 5.5% of cell area) are added after global placement, and the clock
