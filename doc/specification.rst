@@ -344,7 +344,7 @@ edge is 0.9 to 1.1 um above a multiple of 6.9 um, where the macros' pins
 route cleanly.
 
 The die outline was fixed at RTL freeze from this floorplan. Its area,
-5,639,160 um2, is the figure behind the specification's outline limit of at
+5,639,116 um2, is the figure behind the specification's outline limit of at
 most 5,640,000 um2, so a later change must fit the same die.
 
 The 46% is the starting utilization. The spare groups (338 groups, 32,141
