@@ -5,6 +5,7 @@ SHELL = /bin/bash
 include tools/flow.mk
 include tools/sim.mk
 include tools/verify.mk
+include tools/presence.mk
 
 TOP = dambulla_pta
 LANES = 2
@@ -28,7 +29,7 @@ CTS_SCRIPTS = flow/clock_tree.tcl flow/post_cts.tcl
 GLOBAL_ROUTE_SCRIPTS = flow/global_route.tcl flow/antennas.tcl
 VIEWS = $(BUILD)/views
 
-.PHONY: all synth floorplan place cts route finish views picture signoff checks ci ci-flow eqcheck check-floorplan \
+.PHONY: all synth floorplan place cts route finish views picture signoff checks ci ci-flow equivalence check-floorplan \
     check-floorplan-bad clean FORCE
 all: place
 
@@ -249,7 +250,7 @@ check-floorplan-bad:
 # The sign-off groups that need no layout, the flow through global placement with its checks, the
 # equivalence of its netlist, the floorplan and four-state checks with their bad inputs, and the early
 # sign-off of the placed DEF.
-ci: ci-flow eqcheck check-floorplan-bad check-xprop check-xprop-bad
+ci: tools-present ci-flow equivalence check-floorplan-bad check-xprop check-xprop-bad
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/ci/function
 	signoff run $(SIGNOFF_CONFIG) --early $(CHECK_DIR)/global_place.def --out build/ci/early
 
@@ -258,5 +259,5 @@ clean:
 
 # EQUIVALENCE
 # The last netlist of the CI flow against the RTL.
-eqcheck: $(RESULTS)/3_3_place_gp.odb $(SYNTH_DIR)/$(TOP).v
-	$(call equivalence,$(BUILD)/eqcheck,$<,$(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(foreach macro,$(SRAM_MACROS),$(BUILD)/macros/$(macro).lib),$(RTL_FILES))
+equivalence: $(RESULTS)/3_3_place_gp.odb $(SYNTH_DIR)/$(TOP).v
+	$(call equivalence,$(BUILD)/equivalence,$<,$(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(foreach macro,$(SRAM_MACROS),$(BUILD)/macros/$(macro).lib),$(RTL_FILES))
