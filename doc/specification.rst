@@ -418,6 +418,59 @@ flop with asynchronous reset on an ungated ``clk_core`` leaf and in a chain,
 two MUX2, AND2, NAND2, NOR2, XOR2 and two inverters, one of them strong
 enough to repeat a long net.
 
+Gate-level plan
+~~~~~~~~~~~~~~~
+
+The respin takes every spare by query, as the nearest free spare of the
+needed kind to the pins that it joins, and finds the nets below by the
+register that drives them or, where synthesis lost the name, by their
+function in the base netlist. Nets are cut and joined on met1 and above
+only: each change moves the input pins of existing cells from one net to
+another and ties nothing below mcon.
+
+The winner register holds the candidate with the curvature code in bits
+43:34, the curvature sign in bit 3 and the out-of-range flag in bit 2.
+
+=========== ====================== ==========================================================
+Change      Spares taken           Connections
+=========== ====================== ==========================================================
+Saturation  1 strong inverter      ``INV(sign)``, the nine lower data inputs below
+            10 MUX2                bit i: select = flag, 0 = code bit i, 1 = sign for bit 9
+                                   and the inverted sign for bits 0 to 8. The output takes
+                                   over the load of code bit i that leads to the momentum
+                                   table's address bit i; the flop's other loads (its own
+                                   load mux, the next scan flop) stay.
+Station     3 AND2, NAND2, NOR2    decode of address 0x0003: ``G1 = AND2(a1, a0)``,
+enable                             ``G2 = NAND2(G1, A3A2_ZERO)``, ``SEL = NOR2(HIGH_SET, G2)``,
+                                   ``RSEL = AND2(SEL, START)``, ``WE = AND2(RSEL, WRITE)``
+            4 flops                disable bit n. D is cut from its tie cell. Clock, reset,
+                                   scan input and scan enable stay, so the flop stays on its
+                                   leaf and in its chain.
+            4 inverters            ``INV(data n)``, the written value
+            4 MUX2                 write: select = WE, 0 = the flop's Q, 1 = inverted data
+            4 strong inverters     ``E_n = INV(Q)``, the enable bit, a long net
+            4 AND2                 ``AND2(valid n, E_n)`` takes over every functional load of
+                                   the valid register of station n; its scan output to the
+                                   next flop stays
+            4 MUX2                 read-back: select = RSEL, 0 = the net on the D pin of
+                                   read data bit n, 1 = ``E_n``, into that D pin
+=========== ====================== ==========================================================
+
+Saturation takes 11 gates. The station enable takes 29, flops included: five
+for the decode and six for each station, which are the flop, both inverters,
+both MUX2 and the AND2 of one spare group. The nets that the decode reads
+are the held address bits 0 and 1 and the held write bit (registers of the
+register port), and three nets of the RUN register's write decode, found by
+function: bits 3 and 2 of the held address both zero, any of bits 15 to 4
+set, and the control page's access start. The read-back mux overrides read
+data bit n only in the cycle that starts an access to 0x0003, where the base
+loads 0, so no other address reads differently.
+
+Both changes keep the base's timing structure. The saturation mux adds one
+MUX2 to a path that kept at least 3.0 ns of slack. The station enable adds an
+AND2 after the valid register, and its own flops are timed on the core clock
+like the RUN register.
+
 RTL freeze
 ----------
 
