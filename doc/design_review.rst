@@ -161,3 +161,62 @@ Second reading
      - ``RUN`` is sampled in cycle A only, so a crossing is accepted whole or
        not at all, and counted by the same rule.
      - bench run ``halt_run``
+
+Review of the respin's gate-level plan
+--------------------------------------
+
+The gate-level plan in *Dambulla-PTA specification*, section *Respin
+provisions*, was read by a reviewer who had no part in it, with the
+requirements, the specification and the base netlist and layout. Four cases
+were shown. The gate counts, the decode nets found by function, the spare
+flops' leaves, resets and chains, and the slack of the momentum address and
+valid paths held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Each station's six spares taken from the group beside its valid
+       register left the write enable, the data bits and the read-back nets
+       about 1 mm long on size-1 drivers, at least nine nets over the 0.5 ns
+       slew limit, with one spare gate left for repeaters.
+     - high
+     - Flops, inverters and both MUX2 of each station come from the groups
+       beside the control page. Only the enable bit, on a strong inverter,
+       crosses to the AND2 beside the valid register.
+     - the respin's sign-off run (electrical, slack) and the spare count
+   * - E2
+     - Address bit 4 reads the code through an inverter that also feeds the
+       winner register's hold logic. Moving that inverter's input would load
+       the saturated value back into the register, and the respin would no
+       longer match the patched RTL.
+     - medium
+     - Each tap is found by tracing back from the address pin to a load that
+       leads only to the address, and the saturated value is taken in that
+       net's polarity.
+     - the respin's equivalence proofs (sign-off equiv and rtl, and the
+       project's equivalence step)
+   * - E3
+     - The out-of-range flag, on a size-2 flop, would span about 750 um and
+       ten select pins, about 1 ns of slew against 0.5 ns.
+     - medium
+     - A strong inverter repeats the flag and the muxes take it with swapped
+       inputs (12 gates). The mux of the distant address bit comes from the
+       group beside its gate.
+     - the respin's sign-off run (electrical) and the momentum address check
+   * - E4
+     - A ``STATION_ENABLE`` write while running can act between the two
+       cycles of an accepted crossing, and the interface note gave no outcome.
+       It also did not say what a core reset does to the register.
+     - low
+     - The interface note states that a write acts from the next cycle loaded
+       into the input register, so a crossing may keep one cycle's segments
+       of the station and drop the other's, and that a core reset sets the
+       register to 0xF.
+     - the respin bench's write-while-running and reset cases

@@ -434,12 +434,14 @@ The winner register holds the candidate with the curvature code in bits
 =========== ====================== ==========================================================
 Change      Spares taken           Connections
 =========== ====================== ==========================================================
-Saturation  1 strong inverter      ``INV(sign)``, the nine lower data inputs below
-            10 MUX2                bit i: select = flag, 0 = code bit i, 1 = sign for bit 9
-                                   and the inverted sign for bits 0 to 8. The output takes
-                                   over the load of code bit i that leads to the momentum
-                                   table's address bit i; the flop's other loads (its own
-                                   load mux, the next scan flop) stay.
+Saturation  2 strong inverters     ``FLAG_N = INV(flag)`` drives the ten selects, and
+                                   ``SIGN_N = INV(sign)`` the saturated data inputs
+            10 MUX2                bit i: select = ``FLAG_N``, 1 = the code net of bit i,
+                                   0 = the saturated value of bit i (sign for bit 9, the
+                                   inverted sign for bits 0 to 8), taken in the polarity
+                                   of the code net. The output takes over the one load of
+                                   that net which leads only to the momentum table's
+                                   address bit i.
 Station     3 AND2, NAND2, NOR2    decode of address 0x0003: ``G1 = AND2(a1, a0)``,
 enable                             ``G2 = NAND2(G1, A3A2_ZERO)``, ``SEL = NOR2(HIGH_SET, G2)``,
                                    ``RSEL = AND2(SEL, START)``, ``WE = AND2(RSEL, WRITE)``
@@ -448,7 +450,8 @@ enable                             ``G2 = NAND2(G1, A3A2_ZERO)``, ``SEL = NOR2(H
                                    leaf and in its chain.
             4 inverters            ``INV(data n)``, the written value
             4 MUX2                 write: select = WE, 0 = the flop's Q, 1 = inverted data
-            4 strong inverters     ``E_n = INV(Q)``, the enable bit, a long net
+            4 strong inverters     ``E_n = INV(Q)``, the enable bit, which crosses to the
+                                   input registers
             4 AND2                 ``AND2(valid n, E_n)`` takes over every functional load of
                                    the valid register of station n; its scan output to the
                                    next flop stays
@@ -456,12 +459,25 @@ enable                             ``G2 = NAND2(G1, A3A2_ZERO)``, ``SEL = NOR2(H
                                    read data bit n, 1 = ``E_n``, into that D pin
 =========== ====================== ==========================================================
 
-Saturation takes 11 gates. The station enable takes 29, flops included: five
-for the decode and six for each station, which are the flop, both inverters,
-both MUX2 and the AND2 of one spare group. The nets that the decode reads
-are the held address bits 0 and 1 and the held write bit (registers of the
-register port), and three nets of the RUN register's write decode, found by
-function: bits 3 and 2 of the held address both zero, any of bits 15 to 4
+The code net of each address bit is found by tracing back from the momentum
+table's address pin through the address mux to the first net that carries
+the code bit or its complement and has a load that leads only to the
+address. Moving a load of the flop's own output is not enough, because
+synthesis shares an inverted code bit between the address mux and the winner
+register's hold logic, and the saturated value must not reach the register.
+The flag crosses about 750 um to ten selects, so it is repeated by a strong
+inverter, and the mux of the bit whose address gate lies apart is taken from
+the group beside that gate.
+
+Saturation takes 12 gates. The station enable takes 29, flops included: five
+for the decode and six for each station. Each station's flop, both inverters
+and both MUX2 come from the groups beside the control page, so the write
+enable, the access start, the data bits and the read-back stay short, and
+only the enable bit ``E_n``, on a strong inverter, crosses about 950 um to
+the AND2 from the group nearest the valid register. The nets that the decode
+reads are the held address bits 0 and 1 and the held write bit (registers of
+the register port), and three nets of the RUN register's write decode, found
+by function: bits 3 and 2 of the held address both zero, any of bits 15 to 4
 set, and the control page's access start. The read-back mux overrides read
 data bit n only in the cycle that starts an access to 0x0003, where the base
 loads 0, so no other address reads differently.
