@@ -63,8 +63,17 @@ export MAX_ROUTING_LAYER = met4
 export HOLD_SLACK_MARGIN = 0.15
 
 # CLOCK TREE
+# The builder's own tree from the pin. CLOCK_TRUNK = 1 places a trunk from the pin to the centre of the registers
+# and grows the leaves from a tap for each region and behind each clock gate; it measured worse (run r05).
 export PRE_CTS_TCL = flow/clock_tree.tcl
-export CTS_ARGS = -max_skew 0.2
+export CLOCK_TRUNK = 0
+export CLOCK_TRUNK_STEP = 700
+export CLOCK_LEAF_ARGS = -max_skew 0.2
+ifeq ($(CLOCK_TRUNK),1)
+export CTS_ARGS = -keep_tree
+else
+export CTS_ARGS = $(CLOCK_LEAF_ARGS)
+endif
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/post_cts.tcl
 export LAYOUT_SDC = constraints/layout.sdc
