@@ -294,6 +294,78 @@ There are two modes:
 
 ``test_mode`` holds both synchronized resets inactive.
 
+Core clock tree
+~~~~~~~~~~~~~~~
+
+``clk_core`` enters on the south edge in the 60 um channel between the
+keep-out and T23. The centre of the register mass, counting every register
+behind a clock gate, lies at about (1,562, 1,450) um, 1,590 um from the pin
+in a straight line and 2,110 um along the channel and the rows. Of the 8,432
+registers on ``clk_core``, 7,136 sit behind the 37 clock gates, which are
+placed within 450 um of that centre. The rest are the input
+registers, the output register, the control page and the 338 spare flops,
+which are spread over all free core. The 14 SRAM clock pins lie on the
+macro edges, 550 to 1,100 um from the centre.
+
+The tree is the builder's own, grown from the pin with ``-max_skew 0.2``.
+Its first three buffers form a trunk of ``buf_16`` cells from the pin up the
+channel to the centre. Below that it balances the gated branches against
+the ungated registers and the SRAM pins, which gives 12 to 16 levels and
+1,405 buffers. Every gated branch stays under its own gate, since the
+builder does not copy clock gates.
+
+We also built the structure that the floorplan suggests: a placed trunk of
+``clkbuf_16`` cells at 700 um steps from the pin to the centre, on met3 and
+met4 with double width and spacing, and a tap at the centre of each region
+(input band, lanes, fit, output and control) from which the builder grows the
+leaves and the trees behind the gates. The builder then balances each tap
+and each gate on its own and not against each other, so the registers
+spread over 5.4 ns at ss. The trunk stays in the clock tree script behind
+the flow variable ``CLOCK_TRUNK``, which is off. Run r05 in *Runs* has the
+figures.
+
+Both port budgets count from the mean arrival of ``clk_core`` at the
+registers, so the insertion delay itself drops out of every port path. What
+remains on a port path is the port register's offset from that mean and
+the 5% derates on the part of the tree that the port register does not share
+with the register that stands for the mean. We derive the targets from
+these:
+
+- Setup at ss does not bound the tree. An input gets 12.475 - 5.0 - 0.4 =
+  7.075 ns inside the block and an output 12.475 - 6.2 - 0.4 = 5.875 ns.
+  The longest pin-to-register path takes 1.8 ns with its hold buffers and
+  the longest clock-to-pin path 3.3 ns, which leaves 4.4 ns and 2.2 ns of
+  slack.
+- Hold at ff bounds the port registers. The minimum port delays are 0 from
+  the mean, so an input register clocked late by its offset needs that
+  offset plus the 0.05 ns hold uncertainty as extra delay on its path. We
+  keep the offset to 0.10 ns, so that both together stay within the 0.15 ns
+  hold margin of timing repair.
+- The derates charge 10% of the unshared part of the tree to every register
+  path, launch late against capture early. At ss this charge must stay
+  within the 0.4 ns setup uncertainty, which bounds the insertion to 4.0 ns.
+  At ff the tree runs at about 0.38 times its ss delay, so the same tree
+  gives about 1.5 ns and a charge of 0.15 ns, equal to the hold margin of
+  repair.
+- Skew over all registers adds to the derate charge on register paths. It
+  must stay within the setup uncertainty at ss and within the hold margin
+  at ff.
+
+=========================================== =========== =========== ===========
+Clock tree figure (ns)                      Target      ss          ff
+=========================================== =========== =========== ===========
+insertion delay, mean over the registers    4.0 / 1.5   3.916       1.431
+port registers, largest offset from mean    0.10        0.089       0.040
+spread over all registers                   0.40 / 0.15 0.352       0.100
+SRAM clock pins, largest offset from mean   0.25        0.241       0.059
+=========================================== =========== =========== ===========
+
+The targets are given for ss and ff in that order. The figures are those of
+the routed layout with extracted parasitics (run r05 in *Runs*). The
+sign-off limit on port register skew is 0.30 ns, and the flow stops after
+the tree when an SRAM clock pin lies more than 0.25 ns from the mean.
+The SRAM figure at ss comes within 9 ps of that limit (T12, ``clk1``).
+
 Scan and clock gating
 ---------------------
 
