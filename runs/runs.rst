@@ -54,6 +54,24 @@ the table.
      - 0
      - 0
      - 579,661
+   * - r05_clock_structure, builder's tree
+     - 089e4b5
+     - views
+     - +0.309 (views)
+     - 0.000
+     - +0.124
+     - 0
+     - 0 (router)
+     - 579,661
+   * - r05_clock_structure, trunk with taps
+     - 089e4b5
+     - clock tree and repair
+     - -0.524
+     - \-
+     - +0.116 (ss: -0.052)
+     - \-
+     - \-
+     - \-
 
 Records:
 
@@ -61,3 +79,4 @@ Records:
 - r02_first_placement
 - r03_first_full_pass
 - r04_signoff_from_clean
+- r05_clock_structure
