@@ -6,3 +6,10 @@ GATE_MODELS = $(KIT)/sky130_fd_sc_hd/verilog/primitives.v $(KIT)/sky130_fd_sc_hd
 # flops switch one step after their clock, so that the zero-delay clock tree cannot race the chains.
 scan_shift = $(SIM_TOOL) sim -nospecify -DFUNCTIONAL -DUNIT_DELAY=\#1 --top scan_shift_tb $(GATE_MODELS) $(2) $(1) \
     tests/scan_shift_tb.sv $(3)
+
+# TESTBENCH ON RTL
+# One run of the top-level testbench: $(1) RTL files, $(2) bench files, $(3) the run's plusargs, $(4) its log. The
+# functional clock period comes last, as in sign-off, and the run passes when its last line is BENCH PASS.
+bench_run = $(SIM_TOOL) sim -nospecify -DFUNCTIONAL -DUNIT_DELAY= --timescale 1ns/1ps --top dambulla_pta_tb $(GATE_MODELS) \
+    $(foreach macro,$(SRAM_MACROS),$(KIT)/sky130_sram_macros/verilog/$(macro).v) $(1) $(2) $(3) +period_ns=12.475 > $(4) 2>&1 \
+    && grep -v "^poppy: " $(4) | tail -1 | grep -qx "BENCH PASS"
