@@ -1286,6 +1286,20 @@ module dambulla_pta_tb;
     check_reg(weight_address(pattern, 1), weight_readback(pattern, 1), "weight written while draining");
   endtask
 
+  // MUTANTS THAT NO PORT SHOWS
+  // Two survivors of the sign-off mutant draws change nothing at the ports, so no run can catch them:
+  // - u_segment_input.compare_valid without its reset. After a reset only a lane that holds a seed
+  //   reads the compare copy, and the first seed after a reset finds the copy reloaded for its own
+  //   crossing one edge before its in-window stage.
+  // - u_ghost_cancel.candidate[157] inverted, the curvature sign of the phase A track of the station 2
+  //   seed in the hold register. The inversion also feeds the register's hold path, so the bit
+  //   toggles at each edge without a load, and the winner register takes it exactly two edges after
+  //   the load, inverted twice. Loads are two cycles apart at least, because a cycle A cannot follow
+  //   a cycle A.
+  // The reset term of the SEEDS and TRACKS gate enables shows only when test mode ends a core reset
+  // after one core edge. A functional reset spans two edges at least, and the lanes' valid bits are
+  // already clear at the second.
+
   // CORE RESET
   task automatic test_reset_core();
     logic [31:0] data;
@@ -1439,6 +1453,45 @@ module dambulla_pta_tb;
     wait_traffic();
     wait_core(WORD1_LATENCY + 6);
     check_counters("after a short core reset in mid-traffic");
+
+    // SEEDS and TRACKS read in the first core cycle after a core reset that met both lanes busy,
+    // with the pin edges at eight phases of the core clock
+    for (int k = 0; k < 8; k++) begin
+      set_run(1);
+      for (int i = 0; i < 40; i++)
+        traffic.push_back(plan[i]);
+      wait_core(30);
+      raise_request(0, ADDR_COUNTERS + 16'(1 + k % 2), 0);
+      #(20.0 + 1.5 * k);
+      core_reset_pulse(40.0 + 3.5 * k);
+      await_ack(data, ok);
+      if (ok)
+        accesses_done++;
+      release_request();
+      if (data !== 32'd0)
+        fail($sformatf("counter %h read right after a core reset in mid-traffic: %0d", ADDR_COUNTERS + 16'(1 + k % 2), data));
+      wait_traffic();
+    end
+    check_counters("after core resets with both lanes busy");
+
+    // Test mode entered with the core reset pin low releases the reset at once. With one core edge
+    // inside the reset, the seeds and tracks that it cleared must not be counted after it.
+    for (int k = 0; k < 2; k++) begin
+      set_run(1);
+      for (int i = 0; i < 40; i++)
+        traffic.push_back(plan[i]);
+      wait_core(30 + k);
+      rst_core_n = 0;
+      core_reset_time = $realtime;
+      core_reset_asserted();
+      @(negedge clk_core);
+      test_mode = 1;
+      check_reg(ADDR_COUNTERS + 16'd1, 32'd0, "SEEDS after a core reset ended by test mode");
+      check_reg(ADDR_COUNTERS + 16'd2, 32'd0, "TRACKS after a core reset ended by test mode");
+      test_mode_release(rst_core_n);
+      wait_traffic();
+    end
+    check_counters("after core resets ended by test mode");
     halt_and_drain();
   endtask
 
