@@ -260,3 +260,47 @@ clean:
 # The last netlist of the CI flow against the RTL.
 eqcheck: $(RESULTS)/3_3_place_gp.odb $(SYNTH_DIR)/$(TOP).v
 	$(call equivalence,$(BUILD)/eqcheck,$<,$(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(foreach macro,$(SRAM_MACROS),$(BUILD)/macros/$(macro).lib),$(RTL_FILES))
+
+# RESPIN RTL
+# The respin's saturation and station enable are patches in eco/ on copies of the frozen RTL, the reference
+# model and the testbench, so that the base keeps building from rtl/ and tb/. A patch must apply exactly.
+RESPIN = build/respin
+RESPIN_SOURCES = $(RESPIN)/src
+RESPIN_PATCHES = eco/saturation.patch eco/station_enable.patch eco/respin_model.patch eco/respin_bench.patch
+RESPIN_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design_respin.json"))["files"]))')
+RESPIN_BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design_respin.json"))["bench"]["files"]))')
+RESPIN_BENCH_RUNS = $(shell python3 -c 'import json; print(" ".join(p.replace(" ", ",") for p in json.load(open("design_respin.json"))["bench"]["plusargs"]))')
+
+.PHONY: respin-sources respin-synth respin-bench
+respin-sources: $(RESPIN_SOURCES)/.done
+$(RESPIN_SOURCES)/.done: $(RESPIN_PATCHES) $(RTL_FILES) tb/pta_model.sv tb/dambulla_pta_tb.sv
+	rm -rf $(RESPIN_SOURCES) && mkdir -p $(RESPIN_SOURCES)
+	cp -r rtl tb $(RESPIN_SOURCES)/
+	for patch in $(RESPIN_PATCHES); do \
+	    patch -d $(RESPIN_SOURCES) -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -r - < $$patch \
+	        || { echo "$$patch does not apply to the frozen sources"; exit 1; }; \
+	done
+	touch $@
+
+# Synthesized as the base is, with the same script and constraints.
+respin-synth: $(RESPIN)/synth/$(TOP).v
+$(RESPIN)/synth/$(TOP).v: $(RESPIN_SOURCES)/.done design_respin.json constraints/layout.sdc tools/synth.tcl tools/flow.mk \
+    $(BUILD)/macros/.done
+	rm -rf $(RESPIN)/synth && mkdir -p $(RESPIN)/synth
+	$(call synthesize,$(RESPIN)/synth,constraints/layout.sdc,$(RESPIN_RTL_FILES))
+	cat $(RESPIN)/synth/synth_units.tsv
+
+# Every run of the patched testbench on the patched RTL; all runs are made before the verdict.
+respin-bench: $(RESPIN_SOURCES)/.done
+	rm -rf $(RESPIN)/bench && mkdir -p $(RESPIN)/bench
+	status=0; \
+	for run in $(RESPIN_BENCH_RUNS); do \
+	    name=$$(echo $$run | tr -d '+'); \
+	    if $(call bench_run,$(RESPIN_RTL_FILES),$(RESPIN_BENCH_FILES),$$(echo $$run | tr ',' ' '),$(RESPIN)/bench/$$name.log); then \
+	        echo "$$name passed"; \
+	    else \
+	        echo "$$name FAILED, see $(RESPIN)/bench/$$name.log"; status=1; \
+	    fi; \
+	done; \
+	grep -h "^FIGURE" $(RESPIN)/bench/test=workload.log; \
+	exit $$status

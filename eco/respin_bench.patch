@@ -1,0 +1,401 @@
+--- a/tb/dambulla_pta_tb.sv
++++ b/tb/dambulla_pta_tb.sv
+@@ -249,6 +249,10 @@
+     int          seen;         // -1 open, 0 refused, 1 accepted, 2 undecided
+     bit          first_expected;
+     bit          first_zero;
++    result_t     option [3];   // old enables, cycle A old and B new, new enables
++    int          options;
++    bit [2:0]    alive;
++    int          enable_window;
+   } record_t;
+ 
+   record_t     records [$];
+@@ -262,12 +266,31 @@
+   bit          observed_valid [int unsigned];
+   logic [39:0] observed_word [int unsigned];
+ 
++  // STATION ENABLE
++  // While a write is in flight a crossing may see the old enables, the new ones, or the old in
++  // cycle A and the new in cycle B.
++  logic [3:0]  station_enable = 4'hF;
++  logic [3:0]  enable_before = 4'hF;
++  bit          enable_changing = 0;
++  int          enable_window = 0;
++
+   function automatic void expect_crossing(int unsigned edge_a, crossing_t x);
+     record_t rec;
+-    model.clear_usage();
+-    rec.result = model.predict(x);
+-    if (!usage_loaded())
+-      fail("testbench: a crossing indexes a row that was not loaded");
++    if (enable_changing && run_state == EITHER)
++      fail("testbench: STATION_ENABLE written across a run change");
++    rec.options = enable_changing ? 3 : 1;
++    for (int n = 0; n < rec.options; n++) begin
++      model.clear_usage();
++      model.enable[0] = (enable_changing && n < 2) ? enable_before : station_enable;
++      model.enable[1] = (enable_changing && n < 1) ? enable_before : station_enable;
++      rec.option[n] = model.predict(x);
++      if (!usage_loaded())
++        fail("testbench: a crossing indexes a row that was not loaded");
++    end
++    model.enable = {station_enable, station_enable};
++    rec.result = rec.option[0];
++    rec.alive = 3'b111;
++    rec.enable_window = enable_window;
+     rec.edge_a = edge_a;
+     rec.accept = run_state;
+     rec.window = run_window;
+@@ -292,6 +315,8 @@
+       owner.delete(edges[i]);
+     epoch++;
+     run_state = REFUSED;
++    station_enable = 4'hF;
++    model.enable = '1;
+   endfunction
+ 
+   // OUTPUT SCOREBOARD
+@@ -301,6 +326,7 @@
+   logic [39:0] mon_expected;
+   bit          mon_is_expected;
+   bit          mon_is_zero;
++  bit [2:0]    mon_alive;
+ 
+   always @(negedge clk_core) begin
+     last_sampled_edge = edge_count;
+@@ -320,7 +346,19 @@
+         mon_valid = mon_word ? records[mon_index].result.valid2 : records[mon_index].result.valid1;
+         mon_expected = mon_word ? records[mon_index].result.word2 : records[mon_index].result.word1;
+       end
+-      if (mon_index < 0 || records[mon_index].accept == ACCEPTED) begin
++      if (mon_index >= 0 && records[mon_index].options > 1) begin
++        mon_alive = records[mon_index].alive;
++        for (int n = 0; n < records[mon_index].options; n++) begin
++          result_t option;
++          option = records[mon_index].option[n];
++          if (cand_valid !== (mon_word ? option.valid2 : option.valid1) || cand_word !== (mon_word ? option.word2 : option.word1))
++            mon_alive &= ~(3'b001 << n);
++        end
++        records[mon_index].alive = mon_alive;
++        if (mon_alive == 3'b000)
++          fail($sformatf("candidate word %0d of crossing at edge %0d during a STATION_ENABLE write: %b %h fits no enables",
++                         mon_word + 1, records[mon_index].edge_a, cand_valid, cand_word));
++      end else if (mon_index < 0 || records[mon_index].accept == ACCEPTED) begin
+         if (cand_valid !== mon_valid || cand_word !== mon_expected)
+           fail($sformatf("candidate %0s: expected %b %h, seen %b %h", mon_index < 0 ? "idle" :
+                          $sformatf("word %0d of crossing at edge %0d", mon_word + 1, records[mon_index].edge_a),
+@@ -363,6 +401,34 @@
+     end
+   endfunction
+ 
++  // Crossings around one STATION_ENABLE write must take the new enables once and keep them, and at
++  // most one of them is split between the old and the new.
++  int split_crossings = 0;
++  int window_crossings = 0;
++
++  function automatic void check_enable_windows();
++    int step [int];
++    foreach (records[i]) begin
++      int w;
++      int n;
++      if (records[i].options < 2 || records[i].accept != ACCEPTED)
++        continue;
++      window_crossings++;
++      if (records[i].alive == 3'b010)
++        split_crossings++;
++      w = records[i].enable_window;
++      if (!step.exists(w))
++        step[w] = 0;
++      n = step[w];
++      while (n < 3 && !((records[i].alive >> n) & 1))
++        n++;
++      if (n == 3)
++        fail($sformatf("STATION_ENABLE write %0d: crossing at edge %0d went back to the old enables", w, records[i].edge_a));
++      else
++        step[w] = (n == 1) ? 2 : n;
++    end
++  endfunction
++
+   // COUNTERS
+   function automatic int increment(int counter, result_t r);
+     case (counter)
+@@ -374,6 +440,24 @@
+     endcase
+   endfunction
+ 
++  function automatic int least(int counter, record_t rec);
++    int value;
++    value = increment(counter, rec.option[0]);
++    for (int n = 1; n < rec.options; n++)
++      if (increment(counter, rec.option[n]) < value)
++        value = increment(counter, rec.option[n]);
++    return value;
++  endfunction
++
++  function automatic int most(int counter, record_t rec);
++    int value;
++    value = increment(counter, rec.option[0]);
++    for (int n = 1; n < rec.options; n++)
++      if (increment(counter, rec.option[n]) > value)
++        value = increment(counter, rec.option[n]);
++    return value;
++  endfunction
++
+   // A count may include events from the request to the acknowledge of its read.
+   function automatic void counter_bounds(int counter, int unsigned req_edge, int unsigned ack_edge,
+                                          output longint low, output longint high);
+@@ -389,9 +473,9 @@
+       possible = certain || (records[i].seen != REFUSED);
+       lag = (counter == 0) ? 2 : 20;
+       if (certain && records[i].edge_a + lag < req_edge)
+-        low += increment(counter, records[i].result);
++        low += least(counter, records[i]);
+       if (possible && records[i].edge_a <= ack_edge)
+-        high += increment(counter, records[i].result);
++        high += most(counter, records[i]);
+     end
+   endfunction
+ 
+@@ -913,6 +997,14 @@
+       fail($sformatf("testbench scenario %s gives %b %h %b %h", name, r.valid1, r.word1, r.valid2, r.word2));
+   endfunction
+ 
++  function automatic void expect_code(string name, crossing_t x, logic [7:0] code, logic sign, logic flag);
++    result_t r;
++    model.clear_usage();
++    r = model.predict(x);
++    if (!r.valid1 || r.word1[39:32] !== code || r.word1[1] !== sign || r.word1[0] !== flag)
++      fail($sformatf("testbench scenario %s gives %b %h", name, r.valid1, r.word1));
++  endfunction
++
+   task automatic run_directed(string name);
+     load_plan();
+     set_run(1);
+@@ -1092,8 +1184,8 @@
+     check_status(32'd0, "halted");
+     write_reg(ADDR_STATUS, 32'hFFFF_FFFF);
+     check_status(32'd0, "after a write");
+-    write_reg(ADDR_STATION_ENABLE, 32'h0000_000F);
+-    check_reg(ADDR_STATION_ENABLE, 32'd0, "STATION_ENABLE");
++    write_reg(ADDR_STATION_ENABLE, 32'hFFFF_FFFF);
++    check_reg(ADDR_STATION_ENABLE, 32'h0000_000F, "STATION_ENABLE");
+     for (int c = 0; c < 5; c++)
+       write_reg(ADDR_COUNTERS + 16'(c), 32'h1234_5678);
+     check_counters("after writes to the counters");
+@@ -1725,21 +1817,33 @@
+   task automatic test_fit();
+     crossing_t x;
+     int        cases [5][3] = '{'{511, 511, 1}, '{512, 0, 0}, '{-512, 0, 0}, '{-512, 0, -1}, '{600, 0, 0}};
++    logic [7:0] case_code [5] = '{8'hA5, 8'hA5, 8'h5A, 8'h5A, 8'hA5};
++    logic       case_sign [5] = '{1'b0, 1'b0, 1'b1, 1'b1, 1'b0};
++    logic       case_flag [5] = '{1'b0, 1'b1, 1'b0, 1'b1, 1'b1};
+ 
+     generate_tables();
+     open_windows(0, 0, 20, 10);
+     open_windows(255, 0, 20, 10);
+ 
+-    // curvature of 2^24 and -2^24 plus change: out of range, wrapped and counted
++    // Rows 511 and 512 hold values that no other row holds, so that a wrapped lookup shows.
++    model.momentum[511] = 8'hA5;
++    model.momentum[512] = 8'h5A;
++    foreach (model.momentum[row])
++      if (row != 511 && row != 512 && (model.momentum[row] == 8'hA5 || model.momentum[row] == 8'h5A))
++        model.momentum[row] ^= 8'h01;
++
++    // curvature of 2^24 and -2^24 plus change: out of range, saturated and counted
+     for (int w = 0; w < 12; w++)
+       set_weight(9, w, (w % 3 == 0) ? -2048 : 0);
+     x = blank_crossing();
+     for (int st = 1; st <= 4; st++)
+       put(x, st, 0, make_segment(-2048, 0, 7, 9));
++    expect_code("curvature 2^24", x, 8'hA5, 1'b0, 1'b1);
+     add(x, 0);
+     x = blank_crossing();
+     for (int st = 1; st <= 4; st++)
+       put(x, st, 3, make_segment(2047, 0, 5, 200));
++    expect_code("curvature below -2^24", x, 8'h5A, 1'b1, 1'b1);
+     add(x, 0);
+ 
+     // range edges of the code: C = 1024 x1 + 2 b1 + b2 on stations 1 and 2
+@@ -1752,6 +1856,7 @@
+       x = blank_crossing();
+       put(x, 1, 0, make_segment(cases[i][0], 2 * (cases[i][1] >> 1) + (cases[i][1] & 1), 3, 40));
+       put(x, 2, 1, make_segment(cases[i][0], cases[i][2], 2, 41));
++      expect_code($sformatf("curvature range case %0d", i), x, case_code[i], case_sign[i], case_flag[i]);
+       add(x, i % 2);
+     end
+     run_directed("curvature range");
+@@ -1834,6 +1939,164 @@
+     run_directed("every pattern");
+   endtask
+ 
++  // STATION ENABLE
++  task automatic write_station_enable(logic [3:0] value);
++    enable_before = station_enable;
++    station_enable = value;
++    enable_window++;
++    enable_changing = 1;
++    write_reg(ADDR_STATION_ENABLE, {rnd() & 28'hFFF_FFFF, value});
++    enable_changing = 0;
++    model.enable = {value, value};
++  endtask
++
++  // Rows for every pair of enables that a crossing can see across one write
++  task automatic load_plan_enables(logic [3:0] enables [$]);
++    model.clear_usage();
++    foreach (enables[a])
++      foreach (enables[b]) begin
++        model.enable = {enables[b], enables[a]};
++        foreach (plan[i])
++          void'(model.predict(plan[i].x));
++      end
++    model.enable = {station_enable, station_enable};
++    load_used();
++  endtask
++
++  task automatic test_station_enable();
++    logic [3:0]  enables [$] = '{4'hF, 4'hE, 4'hD, 4'hB, 4'h7, 4'h6, 4'h9};
++    logic [31:0] data;
++    bit          ok;
++
++    // read-back of every value, with garbage in the unused bits
++    check_reg(ADDR_STATION_ENABLE, 32'h0000_000F, "STATION_ENABLE after reset");
++    for (int v = 0; v < 16; v++) begin
++      write_station_enable(4'(v ^ 5));
++      check_reg(ADDR_STATION_ENABLE, 32'(v ^ 5), "STATION_ENABLE read back");
++    end
++    write_station_enable(4'hF);
++
++    // traffic with strong segments on every station
++    generate_tables();
++    make_palette(6);
++    plan.delete();
++    plan_crossings(100, '{seed_percent: 100, link_percent: 95, noise_percent: 30, near_percent: 30,
++                          valid_low_percent: 5, miss_percent: 5}, 10, 0);
++    load_plan_enables(enables);
++
++    // the plan must depend on each station
++    for (int s = 0; s < 4; s++) begin
++      int differ;
++      differ = 0;
++      foreach (plan[i]) begin
++        result_t on;
++        result_t off;
++        model.enable = '1;
++        on = model.predict(plan[i].x);
++        model.enable = {2{~(4'b0001 << s)}};
++        off = model.predict(plan[i].x);
++        if (on != off)
++          differ++;
++      end
++      if (differ < 20)
++        fail($sformatf("testbench: disabling station %0d changes only %0d crossings", s + 1, differ));
++    end
++    model.enable = '1;
++
++    // each station disabled alone in mid-traffic, then enabled again, all while running
++    set_run(1);
++    fork
++      repeat (10) send_plan();
++      begin
++        for (int s = 0; s < 4; s++) begin
++          logic [3:0] one_off;
++          one_off = ~(4'b0001 << s);
++          wait_core(30);
++          write_station_enable(one_off);
++          check_reg(ADDR_STATION_ENABLE, {28'd0, one_off}, "STATION_ENABLE with one station off");
++          wait_core(40);
++          check_counters($sformatf("station %0d disabled", s + 1));
++          write_station_enable(4'hF);
++          wait_core(30);
++        end
++        write_station_enable(4'h6);
++        wait_core(60);
++        check_counters("stations 1 and 4 disabled");
++
++        // register reset alone in mid-traffic: the enables are kept, read in the first cycle after it
++        reg_reset_begin();
++        #60;
++        @(posedge clk_reg);
++        #5;
++        rst_reg_n = 1;
++        check_reg(ADDR_STATION_ENABLE, 32'h0000_0006, "STATION_ENABLE after a register reset");
++        wait_core(20);
++
++        // and a write in the first cycle after another one
++        reg_reset_begin();
++        #60;
++        @(posedge clk_reg);
++        #5;
++        rst_reg_n = 1;
++        write_station_enable(4'h9);
++        wait_core(60);
++        check_counters("stations 2 and 3 disabled");
++
++        // core reset alone in mid-traffic: a read outstanding over it is performed in the first core
++        // cycle after the release and finds every station enabled
++        raise_request(0, ADDR_STATION_ENABLE, 0);
++        #30;
++        core_reset_pulse(60.0);
++        await_ack(data, ok);
++        if (ok)
++          accesses_done++;
++        release_request();
++        if (data !== 32'h0000_000F)
++          fail($sformatf("STATION_ENABLE outstanding over a core reset read %h", data));
++      end
++    join
++    wait_traffic();
++    wait_core(WORD1_LATENCY + 6);
++    check_counters("after a core reset with stations disabled");
++
++    // traffic after a core reset alone, with STATION_ENABLE never written since: every station enabled
++    set_run(1);
++    send_plan();
++    wait_traffic();
++    wait_core(WORD1_LATENCY + 6);
++    check_counters("every station enabled after a core reset");
++    halt_and_drain();
++
++    // a write outstanding over a core reset is performed in the first core cycle after the release
++    raise_request(1, ADDR_STATION_ENABLE, 32'h0000_0009);
++    #30;
++    core_reset_pulse(60.0);
++    await_ack(data, ok);
++    if (ok)
++      accesses_done++;
++    release_request();
++    station_enable = 4'h9;
++    model.enable = {2{4'h9}};
++    check_reg(ADDR_STATION_ENABLE, 32'h0000_0009, "STATION_ENABLE written over a core reset");
++    set_run(1);
++    send_plan();
++    wait_traffic();
++    wait_core(WORD1_LATENCY + 6);
++    check_counters("after a write over a core reset");
++
++    // written while halted: the next crossing takes the new enables whole
++    halt_and_drain();
++    write_station_enable(4'hB);
++    set_run(1);
++    send_plan();
++    wait_traffic();
++    wait_core(WORD1_LATENCY + 6);
++    check_counters("after a write while halted");
++    halt_and_drain();
++    check_enable_windows();
++    $display("station_enable: %0d crossings sent during writes, %0d of them split", window_crossings, split_crossings);
++  endtask
++
+   // RUN
+   initial begin
+     rng_state ^= 64'(seed) * 64'h2545_F491_4F6C_DD1D;
+@@ -1847,6 +2110,7 @@
+       "random":     test_random();
+       "ghost":      test_ghost();
+       "fit":        test_fit();
++      "station_enable": test_station_enable();
+       default:      fail({"unknown run ", test_name});
+     endcase
+     check_run_windows();
