@@ -86,9 +86,9 @@ First review
      - medium
      - The respin stores disable bits and reads back their complement. Spare
        flops hang only on ungated ``clk_core`` leaves.
-     - spare-cell check of each spare flop's clock net. The respin's bench
-       case (a core reset alone, then traffic without writing the register)
-       comes with the respin, which is not built yet.
+     - spare-cell check of each spare flop's clock net, and respin bench run
+       ``station_enable`` (a core reset alone in mid-traffic with two stations
+       disabled, then traffic without writing the register)
    * - 9
      - ``rst_core_n`` falling just before a table write edge cleared the access
        state asynchronously, so chip select, write enable and address could
@@ -161,3 +161,32 @@ Second reading
      - ``RUN`` is sampled in cycle A only, so a crossing is accepted whole or
        not at all, and counted by the same rule.
      - bench run ``halt_run``
+
+Respin
+------
+
+This case was found while the respin's patched RTL and testbench were
+written, and is shown by the testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A ``STATION_ENABLE`` write with ``RUN`` = 1 whose core cycle ends one
+       edge after a crossing's cycle A was sampled. That crossing is judged
+       with the old enables in cycle A and the new ones in cycle B, so a
+       disabled station's cycle-A segments still link.
+     - low
+     - None in logic. Holding the enables from cycle A would take four more
+       flops and their muxes, and the change already uses 29 of its 30 spare
+       gates. The interface states the split, and that a master writes the
+       register with ``RUN`` = 0 to keep crossings whole.
+     - respin bench run ``station_enable``, which accepts a split only for a
+       crossing inside a write's window and at most one per write, and prints
+       how many were split (5 of the 100 crossings sent during writes)

@@ -91,7 +91,7 @@ Address         Name                Access Reset    Content
 0x0000          ``ID``              RO     \-       0x5054_0100 plus ``LANES`` in bits 7:0
 0x0001          ``CONTROL``         RW     0        bit 0 ``RUN``, other bits read 0
 0x0002          ``STATUS``          RO     0        bit 0 ``RUN``, bit 1 ``BUSY`` (an accepted crossing is in the pipeline)
-0x0003          ``STATION_ENABLE``  RO     0        reserved for the respin, reads 0 in the base
+0x0003          ``STATION_ENABLE``  RO     0        reserved for the respin, reads 0 in the base (see *Respin*)
 0x0010          ``CROSSINGS``       RO     0        accepted crossings
 0x0011          ``SEEDS``           RO     0        seeds that entered a lane
 0x0012          ``TRACKS``          RO     0        seeds that linked
@@ -115,9 +115,7 @@ Address         Name                Access Reset    Content
   Writes to read-only registers are ignored. Every access is acknowledged.
 - Weights and tables are not initialised and are kept through both resets.
 
-After the respin, ``STATION_ENABLE`` is read-write: bit ``n - 1`` enables
-station ``n``, the reset value is 0xF (all enabled), and a station whose bit
-is 0 has no present segment.
+After the respin, ``STATION_ENABLE`` is read-write (see *Respin*).
 
 Accesses and the trigger
 ------------------------
@@ -183,3 +181,49 @@ Register reset (``rst_reg_n`` low):
 - After the release the port takes a request that is held high once the core
   has finished any access it was performing, within five ``clk_reg`` cycles.
 - The core, its pipeline and its counters are not affected.
+
+Respin
+------
+
+The metal-only respin changes the momentum code of an out-of-range candidate
+and makes ``STATION_ENABLE`` read-write. All else in this note holds for both
+revisions.
+
+Momentum code
+~~~~~~~~~~~~~
+
+A candidate with the out-of-range flag set carries row 511 of the momentum
+table when its curvature sign is 0 and row 512 when it is 1, instead of the
+row that the wrapped code gives. The flag, the sign and the ``OUT_OF_RANGE``
+count are as in the base.
+
+Station enable
+~~~~~~~~~~~~~~
+
+===== ==========================================================
+Bits  Content
+===== ==========================================================
+3:0   bit ``n - 1`` enables station ``n`` (1 enabled, 0 disabled)
+31:4  ignored on write, read as 0
+===== ==========================================================
+
+A disabled station has no present segment. Its segments neither seed nor
+match, whatever its bus and valid bit carry, and its seeds are not counted in
+``SEEDS``.
+
+- A write is performed at once, whether the trigger runs or not, in one core
+  cycle between the request and the acknowledge. The new value applies to the
+  station cycles that the input register samples at the ``clk_core`` edge that
+  ends that core cycle and at every later edge. Station cycles sampled earlier
+  keep the old value through the rest of the pipeline.
+- The write does not wait for a cycle A, as ``RUN`` does. A crossing whose
+  cycle A was sampled one edge before the write's edge is judged with the old
+  value in cycle A and the new value in cycle B, so one write splits at most
+  one crossing. A master that needs every crossing judged whole writes the
+  register while ``RUN`` is 0.
+- A read returns the value in force in the core cycle in which it is
+  performed.
+- A core reset sets the register to 0xF. A write that is outstanding over a
+  core reset is performed after the release, as any access is, and its value
+  then holds.
+- A register reset leaves the register unchanged.
