@@ -86,9 +86,9 @@ First review
      - medium
      - The respin stores disable bits and reads back their complement. Spare
        flops hang only on ungated ``clk_core`` leaves.
-     - spare-cell check of each spare flop's clock net. The respin's bench
-       case (a core reset alone, then traffic without writing the register)
-       comes with the respin, which is not built yet.
+     - spare-cell check of each spare flop's clock net, and respin bench run
+       ``station_enable`` (a core reset alone in mid-traffic with two stations
+       disabled, then traffic without writing the register)
    * - 9
      - ``rst_core_n`` falling just before a table write edge cleared the access
        state asynchronously, so chip select, write enable and address could
@@ -219,4 +219,8 @@ valid paths held.
        into the input register, so a crossing may keep one cycle's segments
        of the station and drop the other's, and that a core reset sets the
        register to 0xF.
-     - the respin bench's write-while-running and reset cases
+     - respin bench run ``station_enable``, which accepts a split only for a
+       crossing inside a write's window and at most one per write, and prints
+       how many were split (5 of the 100 crossings sent during writes). The
+       interface note also says that a master writes the register with
+       ``RUN`` = 0 to keep crossings whole.
