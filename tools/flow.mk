@@ -8,10 +8,6 @@ LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFI
     OPENROAD_EXE=$(LAYOUT_TOOL) PNR_TOOL=laypnr NUM_CORES=8
 layout_script = $(LAYOUT_TOOL) -exit -no_init -threads 8 $(1)
 
-# The router cures antennas at the end of a route, with cells where it sees fit. A metal-only change may
-# add none, so its routes take metal bridges alone.
-ECO_ROUTE_OPTIONS = -bridge_antennas
-
 # A database of the layout tool opens only in that tool, so checks in other tools read a DEF.
 write_def = LAYOUT_DB=$(1) LAYOUT_DEF=$(2) $(LAYOUT_TOOL) -exit -no_init -threads 8 tools/write_def.tcl
 
