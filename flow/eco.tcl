@@ -1,0 +1,512 @@
+read_db $::env(BASE_DB)
+source $::env(ECO_NAMES)
+set block [ord::get_db_block]
+set cells_before [llength [$block getInsts]]
+set report [open $::env(ECO_REPORT) w]
+set ::touched [dict create]
+
+proc center {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc centroid {args} {
+    set x 0
+    set y 0
+    foreach point $args {
+        set x [expr {$x + [lindex $point 0]}]
+        set y [expr {$y + [lindex $point 1]}]
+    }
+    list [expr {$x / [llength $args]}] [expr {$y / [llength $args]}]
+}
+
+proc distance {x0 y0 x1 y1} {
+    expr {abs($x1 - $x0) + abs($y1 - $y0)}
+}
+
+# An inverted copy of the write data serves if it lies within this many database units of the write mux for
+# each unit of its driver's strength.
+set ::inverted_reach [ord::microns_to_dbu 100]
+
+proc driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    utl::error FLW 960 "[$net getName] has no driving cell"
+}
+
+proc find_net {name} {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL"} {
+        utl::error FLW 961 "no net $name"
+    }
+    return $net
+}
+
+proc find_inst {name} {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} {
+        utl::error FLW 962 "no instance $name"
+    }
+    return $inst
+}
+
+# SPARE CELLS
+# A spare is free while its inputs hang on its group's tie net and, for a gate, its output is open. The flop
+# keeps its clock, reset and scan connections in use as well.
+set ::spares {}
+foreach inst [$block getInsts] {
+    if {[regexp {^spare_\d+_\d+_} [$inst getName]]} {
+        lappend ::spares $inst
+    }
+}
+set ::used {}
+
+proc is_free {inst} {
+    if {[lsearch -exact $::used $inst] >= 0} {
+        return 0
+    }
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set pin [[$iterm getMTerm] getName]
+        set net [$iterm getNet]
+        if {$pin in {CLK SCD SCE RESET_B Q}} {
+            continue
+        }
+        if {[$iterm isOutputSignal]} {
+            if {$net ne "NULL"} {
+                return 0
+            }
+        } elseif {$net eq "NULL" || ![string match spare_*_low [$net getName]]} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# Nearest free spare of a kind to a point, marked as used
+proc take_spare {kind point} {
+    lassign $point x y
+    set best ""
+    foreach inst $::spares {
+        if {[[$inst getMaster] getName] ne "sky130_fd_sc_hd__$kind" || ![is_free $inst]} {
+            continue
+        }
+        lassign [center $inst] cx cy
+        set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $inst
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        utl::error FLW 963 "no free spare $kind left"
+    }
+    lappend ::used $best
+    return $best
+}
+
+# Nearest spare group with every kind given free, each kind marked as used. A penalty proc may add to the
+# distance of a group, given the group's first cell.
+proc take_group {kinds point {penalty ""}} {
+    lassign $point x y
+    set groups [dict create]
+    foreach inst $::spares {
+        regexp {^(spare_\d+_\d+)_} [$inst getName] -> prefix
+        dict lappend groups $prefix $inst
+    }
+    set best ""
+    dict for {prefix members} $groups {
+        set chosen [dict create]
+        foreach kind $kinds {
+            foreach inst $members {
+                if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__$kind" && [is_free $inst]
+                    && $inst ni [dict values $chosen]} {
+                    dict set chosen $kind-[dict size $chosen] $inst
+                    break
+                }
+            }
+        }
+        if {[dict size $chosen] != [llength $kinds]} {
+            continue
+        }
+        set first [lindex [dict values $chosen] 0]
+        lassign [center $first] cx cy
+        set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+        if {$penalty ne ""} {
+            set distance [expr {$distance + [$penalty $first]}]
+        }
+        if {$best eq "" || $distance < $best_distance} {
+            set best [dict values $chosen]
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        utl::error FLW 968 "no spare group with $kinds free"
+    }
+    lappend ::used {*}$best
+    return $best
+}
+
+proc touch {net} {
+    if {$net ne "NULL"} {
+        dict set ::touched [$net getName] $net
+    }
+}
+
+# Spare gates and tie cells are dont_touch; the flag is lifted for the edit and set again after it.
+set ::held {}
+proc connect {inst pin net} {
+    if {[$inst isDoNotTouch]} {
+        $inst setDoNotTouch 0
+        lappend ::held $inst
+    }
+    foreach held_net [list $net [[$inst findITerm $pin] getNet]] {
+        if {$held_net ne "NULL" && [$held_net isDoNotTouch]} {
+            $held_net setDoNotTouch 0
+            lappend ::held $held_net
+        }
+    }
+    set iterm [$inst findITerm $pin]
+    touch [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $net
+    touch $net
+}
+
+proc new_net {name} {
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    if {$net eq "NULL"} {
+        utl::error FLW 964 "net $name exists already"
+    }
+    return $net
+}
+
+# Drive strength of a cell, from the size in its name
+proc strength {inst} {
+    if {[regexp {_(\d+)$} [[$inst getMaster] getName] -> size] && $size > 0} {
+        return $size
+    }
+    return 0.5
+}
+
+# Of a net and the copies that buffers and inverters make of it, the pin nearest to a point on a copy of the
+# given polarity (0 for the net itself, 1 for its complement), with the distance divided by the strength of
+# the copy's driver, since a branch loads a weak driver most. Returns the copy and the pin's place, or {}.
+proc nearest_tap {net point polarity} {
+    lassign $point x y
+    set best {}
+    set queue [list $net 0]
+    set seen {}
+    while {[llength $queue]} {
+        set queue [lassign $queue current inverted]
+        if {[dict exists $seen [$current getName]]} {
+            continue
+        }
+        dict set seen [$current getName] 1
+        foreach iterm [$current getITerms] {
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {$inverted == $polarity} {
+                lassign [center $inst] cx cy
+                set distance [expr {double(abs($cx - $x) + abs($cy - $y)) / [strength [driver $current]]}]
+                if {![llength $best] || $distance < [lindex $best 2]} {
+                    set best [list $current [list $cx $cy] $distance]
+                }
+            }
+            if {![$iterm isInputSignal] || ![regexp {__(buf|clkbuf|inv|clkinv|dlygate\w*|dlymetal\w*)_\d+$} $master]} {
+                continue
+            }
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend queue [$output getNet] [expr {$inverted ^ [string match *inv* $master]}]
+                }
+            }
+        }
+    }
+    if {[llength $best]} {
+        utl::info FLW 969 "[$net getName] tapped on [[lindex $best 0] getName] at [lindex $best 1]"
+    }
+    return [lrange $best 0 1]
+}
+
+proc record {change role inst} {
+    puts $::report "$change\t$role\t[$inst getName]\t[[$inst getMaster] getName]\t[join [center $inst] { }]"
+}
+
+# SATURATION
+# Each row mux sits by the address mux input that it takes over and gets the row bit from the net that fed
+# that input, in the polarity found there. Where the input sees the code inverted, the saturated value is
+# inverted too. Select and sign fan out to all ten muxes, so strong inverters a third of the way from the
+# winner register to the muxes drive them, and the muxes take the inverted select with their inputs swapped.
+set address_points {}
+for {set bit 0} {$bit < 10} {incr bit} {
+    lassign $eco_name(address_load_$bit) load_name load_pin
+    lappend address_points [center [find_inst $load_name]]
+}
+set row_point [centroid {*}$address_points]
+
+lassign [nearest_tap [find_net $eco_name(out_of_range)] $row_point 0] out_of_range tap_point
+set select_inverter [take_spare inv_8 [centroid $tap_point $tap_point $row_point]]
+record saturation select_inverter $select_inverter
+set in_range [new_net eco_curvature_in_range]
+connect $select_inverter A $out_of_range
+connect $select_inverter Y $in_range
+
+lassign [nearest_tap [find_net $eco_name(curvature_sign)] $row_point 0] curvature_sign tap_point
+set sign_inverter [take_spare inv_8 [centroid $tap_point $tap_point $row_point]]
+record saturation sign_inverter $sign_inverter
+set sign_inverted [new_net eco_curvature_sign_n]
+connect $sign_inverter A $curvature_sign
+connect $sign_inverter Y $sign_inverted
+
+# Muxes go to the bits nearest first, with the distance divided by the strength of the bit's driver, so that
+# no weak driver is left with a far mux.
+set free_muxes [lmap inst $::spares {expr {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__mux2_1" && [is_free $inst] ? $inst : [continue]}}]
+set pairs {}
+for {set bit 0} {$bit < 10} {incr bit} {
+    lassign $eco_name(address_load_$bit) load_name load_pin
+    set source [driver [[[find_inst $load_name] findITerm $load_pin] getNet]]
+    foreach mux $free_muxes {
+        set length [distance {*}[center [find_inst $load_name]] {*}[center $mux]]
+        lappend pairs [list [expr {double($length) / [strength $source]}] $bit $mux]
+    }
+}
+foreach pair [lsort -real -index 0 $pairs] {
+    lassign $pair weighted bit mux
+    if {![info exists row_mux($bit)] && [lsearch -exact $::used $mux] < 0} {
+        set row_mux($bit) $mux
+        lappend ::used $mux
+    }
+}
+
+set sign_points {}
+set sign_muxes {}
+for {set bit 0} {$bit < 10} {incr bit} {
+    lassign $eco_name(address_load_$bit) load_name load_pin
+    set load [find_inst $load_name]
+    set mux $row_mux($bit)
+    record saturation row_mux_$bit $mux
+    set row [[$load findITerm $load_pin] getNet]
+    set row_out [new_net eco_momentum_row_$bit]
+    connect $mux S $in_range
+    connect $mux A1 $row
+    connect $mux X $row_out
+    connect $load $load_pin $row_out
+    if {($bit == 9) != $eco_name(row_inverted_$bit)} {
+        lappend sign_points [center $mux]
+        lappend sign_muxes $mux
+    } else {
+        connect $mux A0 $sign_inverted
+    }
+}
+
+# Bits that saturate to the sign itself take it from the strong inverter through a second strong inverter.
+if {[llength $sign_points]} {
+    set sign_repeater [take_spare inv_8 [centroid {*}$sign_points]]
+    record saturation sign_repeater $sign_repeater
+    set sign_again [new_net eco_curvature_sign]
+    connect $sign_repeater A $sign_inverted
+    connect $sign_repeater Y $sign_again
+    foreach mux $sign_muxes {
+        connect $mux A0 $sign_again
+    }
+}
+
+# STATION READ-BACK
+# The read data path is tight and its last gate is weak, so each read-back mux is the spare mux nearest to
+# that gate.
+set control_point [centroid {*}[lmap station {0 1 2 3} {center [find_inst $eco_name(read_flop_$station)]}]]
+for {set station 0} {$station < 4} {incr station} {
+    set read_flop [find_inst $eco_name(read_flop_$station)]
+    set read_muxes($station) [take_spare mux2_1 [center [driver [[$read_flop findITerm D] getNet]]]]
+    record station_enable read_mux_$station $read_muxes($station)
+}
+
+# STATION DISABLE BITS
+# Each station takes one spare group near its read-back mux for its flop, write mux, data inverter and strong
+# inverter, which alone drives a long net, north to the station input register. Groups whose flop has a long scan hop are passed
+# over, since the flop then drives the strong inverter too.
+proc scan_hop {flop} {
+    set length 0
+    lassign [center $flop] x y
+    foreach iterm [[[$flop findITerm Q] getNet] getITerms] {
+        set length [expr {$length + [distance $x $y {*}[center [$iterm getInst]]]}]
+    }
+    return [expr {3 * $length}]
+}
+for {set station 0} {$station < 4} {incr station} {
+    lassign [take_group {sdfrtp_1 mux2_1 inv_8 inv_1} [center $read_muxes($station)] scan_hop] \
+        flop write_mux enable_inverter data_inverter
+    set station_cells($station) [list $flop $write_mux $enable_inverter $data_inverter]
+    record station_enable disable_flop_$station $flop
+    record station_enable write_mux_$station $write_mux
+    record station_enable enable_inverter_$station $enable_inverter
+}
+
+# STATION ENABLE DECODE
+# Each input is tapped from the nearest copy of its net to the control page, and the decode gathers in one
+# group by the taps.
+# The read and write selects reach all four stations, so strong inverters drive them.
+set decode_taps {}
+foreach name {address_1 address_0 upper_zero page_nonzero start write} {
+    set tap($name) [nearest_tap [find_net $eco_name($name)] $control_point 0]
+    lappend decode_taps [lindex $tap($name) 1]
+}
+set decode_point [centroid {*}$decode_taps]
+lassign [take_group {nor2_1 and2_1 inv_8 nand2_1} $decode_point] select read_select read_strobe page_miss
+lassign [take_group {nand2_1 inv_8} [center $read_select]] write_gate write_strobe
+
+lassign $tap(address_1) address_1 address_1_point
+lassign $tap(address_0) address_0 address_0_point
+set low_pair [take_spare and2_1 [centroid $address_1_point $address_0_point [center $page_miss]]]
+record station_enable address_low_pair $low_pair
+set low_pair_net [new_net eco_station_address_low]
+connect $low_pair A $address_1
+connect $low_pair B $address_0
+connect $low_pair X $low_pair_net
+
+set upper_zero [lindex $tap(upper_zero) 0]
+record station_enable address_miss $page_miss
+set page_miss_net [new_net eco_station_address_miss]
+connect $page_miss A $low_pair_net
+connect $page_miss B $upper_zero
+connect $page_miss Y $page_miss_net
+
+set page_nonzero [lindex $tap(page_nonzero) 0]
+record station_enable address_select $select
+set select_net [new_net eco_station_select]
+connect $select A $page_nonzero
+connect $select B $page_miss_net
+connect $select Y $select_net
+
+set start [lindex $tap(start) 0]
+record station_enable read_select $read_select
+set read_select_net [new_net eco_station_read_select]
+connect $read_select A $select_net
+connect $read_select B $start
+connect $read_select X $read_select_net
+
+record station_enable read_select_driver $read_strobe
+set read_select_n [new_net eco_station_read_select_n]
+connect $read_strobe A $read_select_net
+connect $read_strobe Y $read_select_n
+
+set write [lindex $tap(write) 0]
+record station_enable write_gate $write_gate
+set write_enable_n [new_net eco_station_write_enable_n]
+connect $write_gate A $read_select_net
+connect $write_gate B $write
+connect $write_gate Y $write_enable_n
+
+record station_enable write_enable_driver $write_strobe
+set write_enable_net [new_net eco_station_write_enable]
+connect $write_strobe A $write_enable_n
+connect $write_strobe Y $write_enable_net
+
+# STATION CONNECTIONS
+# The write data is taken inverted from a strong enough inverter already on its way, else a spare inverter
+# makes it. The read-back mux takes the inverted read select, so its inputs are swapped.
+for {set station 0} {$station < 4} {incr station} {
+    lassign $station_cells($station) flop write_mux enable_inverter data_inverter
+    set read_mux $read_muxes($station)
+    set read_flop [find_inst $eco_name(read_flop_$station)]
+    set read_next [[$read_flop findITerm D] getNet]
+    set disabled [[$flop findITerm Q] getNet]
+
+    set data_tap [nearest_tap [find_net $eco_name(data_$station)] [center $write_mux] 1]
+    if {[llength $data_tap] && [distance {*}[center $write_mux] {*}[lindex $data_tap 1]]
+        <= $::inverted_reach * [strength [driver [lindex $data_tap 0]]]} {
+        set data_inverted [lindex $data_tap 0]
+        set ::used [lsearch -all -inline -not -exact $::used $data_inverter]
+    } else {
+        lassign [nearest_tap [find_net $eco_name(data_$station)] [center $data_inverter] 0] data
+        record station_enable data_inverter_$station $data_inverter
+        set data_inverted [new_net eco_station_data_n_$station]
+        connect $data_inverter A $data
+        connect $data_inverter Y $data_inverted
+    }
+
+    set next_disabled [new_net eco_station_disable_next_$station]
+    set enabled [new_net eco_station_enabled_$station]
+    set read_out [new_net eco_station_read_$station]
+    connect $write_mux S $write_enable_net
+    connect $write_mux A0 $disabled
+    connect $write_mux A1 $data_inverted
+    connect $write_mux X $next_disabled
+    connect $flop D $next_disabled
+    connect $enable_inverter A $disabled
+    connect $enable_inverter Y $enabled
+    connect $read_mux S $read_select_n
+    connect $read_mux A0 $enabled
+    connect $read_mux A1 $read_next
+    connect $read_mux X $read_out
+    connect $read_flop D $read_out
+
+    # The gate sits by the loads that it takes over, fed from the copy of the valid bit that drove them. The
+    # scan data input of the chain's next flop stays on the valid bit.
+    set load_points {}
+    set valid_copies {}
+    foreach load $eco_name(valid_loads_$station) {
+        lassign $load load_name load_pin
+        lappend load_points [center [find_inst $load_name]]
+        lappend valid_copies [[[find_inst $load_name] findITerm $load_pin] getNet]
+    }
+    set valid_copies [lsort -unique $valid_copies]
+    set valid [expr {[llength $valid_copies] == 1 ? [lindex $valid_copies 0] : [find_net $eco_name(valid_$station)]}]
+    set valid_gate [take_spare and2_1 [centroid {*}$load_points]]
+    record station_enable valid_gate_$station $valid_gate
+    set valid_on [new_net eco_station_on_$station]
+    foreach load $eco_name(valid_loads_$station) {
+        lassign $load load_name load_pin
+        connect [find_inst $load_name] $load_pin $valid_on
+    }
+    connect $valid_gate A $valid
+    connect $valid_gate B $enabled
+    connect $valid_gate X $valid_on
+}
+close $report
+foreach object [lsort -unique $::held] {
+    $object setDoNotTouch 1
+}
+
+# ROUTING
+# Only the nets whose pins changed lose their wires. The tie nets that the spares left are among them.
+source flow/global_route.tcl
+set_routing_layers -signal met1-met4 -clock met3-met4
+global_route -start_incremental
+dict for {name net} $::touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+global_route -end_incremental
+utl::info FLW 965 "[dict size $::touched] nets rerouted"
+
+set route_args [list -bottom_routing_layer met1 -top_routing_layer met4 -droute_end_iter 64 -verbose 1 \
+    -output_drc $::env(ECO_DRC_REPORT) {*}$::env(ECO_ROUTE_OPTIONS)]
+detailed_route {*}$route_args
+
+# ANTENNAS
+# Violations are mended by metal jumpers alone, since the respin may add no diode.
+if {[check_antennas]} {
+    repair_antennas -jumper_only
+    detailed_route {*}$route_args
+}
+set antenna_violations [check_antennas -report_file $::env(ECO_ANTENNA_REPORT)]
+
+# NO NEW CELLS
+set cells_after [llength [$block getInsts]]
+if {$cells_after != $cells_before} {
+    utl::error FLW 966 "the change added [expr {$cells_after - $cells_before}] cells"
+}
+if {$antenna_violations} {
+    utl::error FLW 967 "$antenna_violations antenna violations left"
+}
+global_connect
+write_db $::env(RESPIN_DB)
