@@ -5,6 +5,7 @@ SHELL = /bin/bash
 include tools/flow.mk
 include tools/sim.mk
 include tools/verify.mk
+include tools/eco.mk
 
 TOP = dambulla_pta
 LANES = 2
@@ -205,6 +206,127 @@ check-scan-shift-bad: $(VIEWS)/.done
 
 check-spares-bad:
 	! python3 scripts/check_spares.py --def tests/cases/spares_bad.def --config tests/cases/floorplan_bad.mk $(KIT_LEFS)
+
+# RESPIN LAYOUT
+# The respin is a metal-only change on the base's final database. Spare cells found by query take the
+# saturation and the station enable, only their nets are routed again, and the flow's last steps write the
+# final database, DEF, netlist and GDS.
+RESPIN = build/respin/flow
+RESPIN_ECO = $(RESPIN)/eco
+RESPIN_WORK = $(RESPIN)/orfs
+RESPIN_RESULTS = $(RESPIN_WORK)/results/sky130hd/$(TOP)/respin
+RESPIN_VIEWS = $(RESPIN)/views
+RESPIN_CHECKS = $(RESPIN)/checks
+RESPIN_SIGNOFF_CONFIG = signoff/$(TOP)_respin.toml
+SLOW_LIB = $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+.PHONY: respin respin-checks respin-checks-bad respin-eqcheck check-respin-xor check-respin-spares \
+    check-respin-momentum
+
+$(eval $(call stamp,respin,$(RESULTS)/6_final.odb scripts/eco_nets.py flow/eco.tcl flow/global_route.tcl tools/eco.mk))
+respin: $(RESPIN_RESULTS)/6_final.gds
+$(RESPIN_RESULTS)/6_final.gds: $(STAMPS)/respin.sha256 $(RESULTS)/6_final.gds
+	rm -rf $(RESPIN_WORK) $(RESPIN_ECO) && mkdir -p $(RESPIN_ECO) $(RESPIN_RESULTS)
+	python3 scripts/eco_nets.py --netlist $(RESULTS)/6_final.v --liberty $(SLOW_LIB) --tcl $(RESPIN_ECO)/names.tcl \
+	    > $(RESPIN_ECO)/names.log || { tail -5 $(RESPIN_ECO)/names.log; exit 1; }
+	BASE_DB=$(RESULTS)/6_final.odb ECO_NAMES=$(RESPIN_ECO)/names.tcl ECO_REPORT=$(RESPIN_ECO)/spares.tsv \
+	ECO_DRC_REPORT=$(RESPIN_ECO)/route_drc.rpt ECO_ANTENNA_REPORT=$(RESPIN_ECO)/antennas.rpt \
+	ECO_ROUTE_OPTIONS="$(ECO_ROUTE_OPTIONS)" RESPIN_DB=$(RESPIN_RESULTS)/6_1_fill.odb \
+	    $(call layout_script,flow/eco.tcl) > $(RESPIN_ECO)/eco.log 2>&1 || { tail -20 $(RESPIN_ECO)/eco.log; exit 1; }
+	grep "FLW-0965\|Number of violations\|ANT-0002" $(RESPIN_ECO)/eco.log | tail -3
+	cp $(RESULTS)/5_route.sdc $(RESULTS)/6_1_fill.sdc $(RESPIN_RESULTS)/
+	$(LAYOUT_FLOW) WORK_HOME=$(RESPIN_WORK) FLOW_VARIANT=respin do-6_final.sdc do-6_report do-gds \
+	    > $(RESPIN_ECO)/finish.log 2>&1 || { tail -20 $(RESPIN_ECO)/finish.log; exit 1; }
+
+# RESPIN VIEWS
+views: $(RESPIN_VIEWS)/.done
+$(RESPIN_VIEWS)/.done: $(RESPIN_RESULTS)/6_final.gds $(CONSTRAINTS) flow/views.tcl flow/final_timing.tcl
+	rm -rf $(RESPIN_VIEWS) && mkdir -p $(RESPIN_VIEWS)
+	cp $(RESPIN_RESULTS)/6_final.gds $(RESPIN_VIEWS)/$(TOP).gds
+	cp $(RESPIN_RESULTS)/6_final.v $(RESPIN_VIEWS)/$(TOP).v
+	$(call write_def,$(RESPIN_RESULTS)/6_final.odb,$(RESPIN_VIEWS)/$(TOP).def) > $(RESPIN_VIEWS)/write_def.log 2>&1
+	for corner in slow typical fast; do \
+	    LAYOUT_DB=$(RESPIN_RESULTS)/6_final.odb VIEW_CORNER=$$corner VIEWS_DIR=$(RESPIN_VIEWS) \
+	        $(call layout_script,flow/views.tcl) > $(RESPIN_VIEWS)/views_$$corner.log 2>&1 \
+	        || { tail -30 $(RESPIN_VIEWS)/views_$$corner.log; exit 1; }; \
+	done
+	for mode in func shift; do \
+	    for corner in slow fast; do \
+	        TIMING_MODE=$$mode LAYOUT_DB=$(RESPIN_RESULTS)/6_final.odb VIEW_CORNER=$$corner VIEWS_DIR=$(RESPIN_VIEWS) \
+	            $(call layout_script,flow/final_timing.tcl) > $(RESPIN_VIEWS)/timing_$${mode}_$$corner.log 2>&1 \
+	            || { tail -30 $(RESPIN_VIEWS)/timing_$${mode}_$$corner.log; exit 1; }; \
+	        echo "respin $$mode $$corner:" $$(grep -h "^worst slack\|^tns" $(RESPIN_VIEWS)/timing_$${mode}_$$corner.rpt); \
+	    done; \
+	done
+	touch $@
+
+# RESPIN CHECKS
+# The layer XOR, the spare count of each change and the momentum address reserve, then the base's own
+# layout, port skew, scan shift and spare group checks on the respin.
+respin-checks: check-respin-xor check-respin-spares check-respin-momentum
+	mkdir -p $(RESPIN_CHECKS)
+	python3 scripts/check_floorplan.py --routed --utilization 49 --tolerance 3 --def $(RESPIN_VIEWS)/$(TOP).def \
+	    --config flow/config.mk $(CHECK_LEFS)
+	for corner in slow fast; do \
+	    LAYOUT_DB=$(RESPIN_RESULTS)/6_final.odb VIEW_CORNER=$$corner VIEWS_DIR=$(RESPIN_VIEWS) \
+	        $(call layout_script,scripts/check_port_skew.tcl) > $(RESPIN_CHECKS)/port_skew_$$corner.log 2>&1 \
+	        || { tail -5 $(RESPIN_CHECKS)/port_skew_$$corner.log; exit 1; }; \
+	    grep "^pass\|^FAIL" $(RESPIN_CHECKS)/port_skew_$$corner.log; \
+	done
+	$(call scan_shift,$(RESPIN_VIEWS)/$(TOP).v,$(SRAM_MODELS),$$(cat $(CHECK_DIR)/chain_lengths.args)) \
+	    > $(RESPIN_CHECKS)/scan_shift.log 2>&1 || { grep -v "Reading\|Writing" $(RESPIN_CHECKS)/scan_shift.log | tail -20; exit 1; }
+	grep "^chain\|scan shift" $(RESPIN_CHECKS)/scan_shift.log
+	python3 scripts/check_spares.py --def $(RESPIN_VIEWS)/$(TOP).def --config flow/config.mk $(CHECK_LEFS)
+respin-checks: $(RESPIN_VIEWS)/.done $(VIEWS)/.done $(CHECK_DIR)/chain_lengths.args tests/scan_shift_tb.sv
+
+# Four workers of two threads each took about four minutes for the whole die.
+check-respin-xor: $(RESPIN_VIEWS)/.done $(VIEWS)/.done
+	mkdir -p $(RESPIN_CHECKS)
+	$(PYTHON_EXE) scripts/layer_xor.py --workers 4 --threads 2 $(VIEWS)/$(TOP).gds $(RESPIN_VIEWS)/$(TOP).gds \
+	    > $(RESPIN_CHECKS)/layer_xor.log 2>&1 || { cat $(RESPIN_CHECKS)/layer_xor.log; exit 1; }
+	grep -v "^pass" $(RESPIN_CHECKS)/layer_xor.log
+
+check-respin-spares: $(RESPIN_VIEWS)/.done $(VIEWS)/.done
+	python3 scripts/check_respin_spares.py --base $(VIEWS)/$(TOP).def --respin $(RESPIN_VIEWS)/$(TOP).def
+
+check-respin-momentum: $(RESPIN_VIEWS)/.done
+	mkdir -p $(RESPIN_CHECKS)
+	LAYOUT_DB=$(RESPIN_RESULTS)/6_final.odb VIEWS_DIR=$(RESPIN_VIEWS) $(call layout_script,scripts/check_momentum_slack.tcl) \
+	    > $(RESPIN_CHECKS)/momentum.log 2>&1 || { tail -12 $(RESPIN_CHECKS)/momentum.log; exit 1; }
+	tail -1 $(RESPIN_CHECKS)/momentum.log
+
+# RESPIN BAD INPUTS
+# The XOR must reject a changed li1 shape, a missing layer, a missing GDS and a GDS with metal alone; the
+# spare count a change of 31 spares and a resized spare; the momentum check a slow address on the respin.
+respin-checks-bad: $(RESPIN_VIEWS)/.done
+	mkdir -p $(RESPIN_CHECKS)/bad
+	$(PYTHON_EXE) tests/cases/layer_xor_bad.py $(RESPIN_CHECKS)/bad
+	for respin in li1_moved layer_missing absent; do \
+	    ! $(PYTHON_EXE) scripts/layer_xor.py --workers 1 --threads 1 $(RESPIN_CHECKS)/bad/base.gds \
+	        $(RESPIN_CHECKS)/bad/$$respin.gds > $(RESPIN_CHECKS)/bad/xor_$$respin.log 2>&1; \
+	    grep -m 2 "^FAIL" $(RESPIN_CHECKS)/bad/xor_$$respin.log; \
+	done
+	! $(PYTHON_EXE) scripts/layer_xor.py --workers 1 --threads 1 $(RESPIN_CHECKS)/bad/metal_only.gds \
+	    $(RESPIN_CHECKS)/bad/metal_only.gds > $(RESPIN_CHECKS)/bad/xor_metal_only.log 2>&1
+	grep "^FAIL" $(RESPIN_CHECKS)/bad/xor_metal_only.log
+	python3 tests/cases/respin_spares_bad.py $(RESPIN_CHECKS)/bad
+	! python3 scripts/check_respin_spares.py --base $(RESPIN_CHECKS)/bad/spares_base.def \
+	    --respin $(RESPIN_CHECKS)/bad/spares_respin.def > $(RESPIN_CHECKS)/bad/spares.log 2>&1
+	grep "^FAIL" $(RESPIN_CHECKS)/bad/spares.log
+	LAYOUT_DB=$(RESPIN_RESULTS)/6_final.odb BAD_DB=$(RESPIN_CHECKS)/bad/timing_bad.odb \
+	    $(call layout_script,tests/cases/timing_bad.tcl) > $(RESPIN_CHECKS)/bad/timing_bad.log 2>&1
+	! LAYOUT_DB=$(RESPIN_CHECKS)/bad/timing_bad.odb VIEWS_DIR=$(RESPIN_VIEWS) \
+	    $(call layout_script,scripts/check_momentum_slack.tcl) > $(RESPIN_CHECKS)/bad/momentum.log 2>&1
+	grep -m 3 "^FAIL" $(RESPIN_CHECKS)/bad/momentum.log
+
+# RESPIN EQUIVALENCE
+# The respin's final netlist against the patched RTL, with the patched synthesis's stages as hints.
+RESPIN_DESIGN = design_respin.json
+RESPIN_SYNTH_DIR = build/respin/synth
+RESPIN_RTL_FILES = $(if $(wildcard $(RESPIN_DESIGN)),$(shell python3 -c 'import json; print(" ".join(json.load(open("$(RESPIN_DESIGN)"))["files"]))'))
+respin-eqcheck: SYNTH_DIR = $(RESPIN_SYNTH_DIR)
+respin-eqcheck: $(RESPIN_RESULTS)/6_final.gds $(RESPIN_SYNTH_DIR)/$(TOP).v
+	test -n "$(RESPIN_RTL_FILES)"
+	$(call equivalence,$(RESPIN)/eqcheck,$(RESPIN_RESULTS)/6_final.odb,$(SLOW_LIB) $(foreach macro,$(SRAM_MACROS),$(BUILD)/macros/$(macro).lib),$(RESPIN_RTL_FILES))
 
 # SIGN-OFF
 # From an empty build folder to GDS, then the sign-off command and the project's own checks, which run
