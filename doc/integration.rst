@@ -58,4 +58,48 @@ Respin
 
 The base carries spare groups in every 100 um square of free core. The second
 stepping changes only mcon, met1 to met5 and vias, so the chip's base layers
-stay valid for both revisions.
+stay valid for both revisions. Its layout is made from the base's final
+database by rewiring spare cells (``make respin``), and ``make views`` writes
+the hand-off views of both revisions, the base's under ``build/flow/views``
+and the respin's under ``build/respin/flow/views``.
+
+What differs at the ports and registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The port list, the register map and the timing budgets are the same in both
+revisions. Two behaviours change:
+
+=================== ==================================== ====================================
+Item                Base                                 Respin
+=================== ==================================== ====================================
+momentum field of   table row taken from the curvature   row 511 for a positive and row 512
+``cand_word``       code, which wraps when the fit flags for a negative curvature whenever the
+                    it out of range                      out-of-range flag is set
+``STATION_ENABLE``  read-only, reads 0                   read-write, bits 3:0 enable stations
+(0x0003)                                                 1 to 4, reset value 0xF
+station valid bits  every valid segment is used          a station whose bit is 0 has no
+                                                         present segment
+=================== ==================================== ====================================
+
+A core reset clears the four disable flops, so both revisions behave alike
+after reset until ``STATION_ENABLE`` is written. Software that never writes it
+sees the base's behaviour except for out-of-range candidates.
+
+Views
+~~~~~
+
+- The abstract has the same size, pins, pin shapes and layers in both
+  revisions. Only a few of its met1 to met4 obstruction shapes differ, where
+  the rewired nets run, so the chip must be routed against the abstract of the
+  revision that it builds.
+- Liberty models of the two revisions have the same pins and arcs and differ
+  only in delay values of a few picoseconds. The SDC files are the same.
+- Netlist, SPEF and GDS belong to one revision each and must not be mixed.
+  Gate-level simulation and timing of the chip take the netlist and SPEF of
+  the revision being checked.
+- The scan chains keep their lengths and order, since the four spare flops
+  that hold the station disable bits stay where they were in their chains. Test
+  patterns must still be generated from the respin's netlist, because the
+  rewired spares change the capture logic.
+- The layer XOR of the two GDS files (``make check-respin-xor``) shows changes
+  on mcon, met1 to met4 and the vias only.
