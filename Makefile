@@ -261,7 +261,7 @@ $(RESPIN_VIEWS)/.done: $(RESPIN_RESULTS)/6_final.gds $(CONSTRAINTS) flow/views.t
 
 # RESPIN CHECKS
 # The layer XOR, the spare count of each change and the momentum address reserve, then the base's own
-# layout, port skew, scan shift and spare group checks on the respin.
+# layout, port skew, scan shift, spare group and four-state checks on the respin.
 respin-checks: check-respin-xor check-respin-spares check-respin-momentum
 	mkdir -p $(RESPIN_CHECKS)
 	python3 scripts/check_floorplan.py --routed --utilization 49 --tolerance 3 --def $(RESPIN_VIEWS)/$(TOP).def \
@@ -276,6 +276,9 @@ respin-checks: check-respin-xor check-respin-spares check-respin-momentum
 	    > $(RESPIN_CHECKS)/scan_shift.log 2>&1 || { grep -v "Reading\|Writing" $(RESPIN_CHECKS)/scan_shift.log | tail -20; exit 1; }
 	grep "^chain\|scan shift" $(RESPIN_CHECKS)/scan_shift.log
 	python3 scripts/check_spares.py --def $(RESPIN_VIEWS)/$(TOP).def --config flow/config.mk $(CHECK_LEFS)
+	$(call xprop_netlist,$(RESPIN_VIEWS)/$(TOP).v,tests/xprop_tb.sv) > $(RESPIN_CHECKS)/xprop.log 2>&1 \
+	    || { tail -20 $(RESPIN_CHECKS)/xprop.log; exit 1; }
+	grep "XPROP" $(RESPIN_CHECKS)/xprop.log
 respin-checks: $(RESPIN_VIEWS)/.done $(VIEWS)/.done $(CHECK_DIR)/chain_lengths.args tests/scan_shift_tb.sv
 
 # Four workers of two threads each took about four minutes for the whole die.
@@ -329,13 +332,15 @@ respin-eqcheck: $(RESPIN_RESULTS)/6_final.gds $(RESPIN_SYNTH_DIR)/$(TOP).v
 	$(call equivalence,$(RESPIN)/eqcheck,$(RESPIN_RESULTS)/6_final.odb,$(SLOW_LIB) $(foreach macro,$(SRAM_MACROS),$(BUILD)/macros/$(macro).lib),$(RESPIN_RTL_FILES))
 
 # SIGN-OFF
-# From an empty build folder to GDS, then the sign-off command and the project's own checks, which run
-# even when the command fails.
+# From an empty build folder to GDS for both revisions, then the sign-off command on each configuration and
+# the project's own checks on each, which run even when the command fails.
 SIGNOFF_ARGS =
-signoff: $(VIEWS)/.done
+signoff: $(VIEWS)/.done $(RESPIN_VIEWS)/.done $(RESPIN_SYNTH_DIR)/$(TOP).v
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory checks check-xprop check-xprop-netlist || status=1; \
+	signoff run $(RESPIN_SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory respin-checks respin-eqcheck || status=1; \
 	exit $$status
 
 # CI FLOW
