@@ -66,7 +66,7 @@ reason = "the core's done level crosses from clk_core back into clk_reg through 
 [[crossing]]
 scheme = "qualified"
 from = ["u_config_port.held_write", "u_config_port.held_address", "u_config_port.held_data"]
-reason = "direction, address and data are loaded only while the port is idle and held until done has crossed back, so the core reads them only after the synchronized request"
+reason = "direction, address and data are loaded only while the port is idle and held until done has crossed back, so the core reads them, into the station disable register too, only after the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
