@@ -24,10 +24,6 @@ proc distance {x0 y0 x1 y1} {
     expr {abs($x1 - $x0) + abs($y1 - $y0)}
 }
 
-# An inverted copy of the write data serves if it lies within this many database units of the write mux for
-# each unit of its driver's strength.
-set ::inverted_reach [ord::microns_to_dbu 100]
-
 proc driver {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -238,6 +234,12 @@ proc record {change role inst} {
     puts $::report "$change\t$role\t[$inst getName]\t[[$inst getMaster] getName]\t[join [center $inst] { }]"
 }
 
+# INCREMENTAL ROUTING
+# The global router follows the edits from here on, with the base's layers and adjustments.
+source flow/global_route.tcl
+set_routing_layers -signal met1-met4 -clock met3-met4
+global_route -start_incremental
+
 # SATURATION
 # Each row mux sits by the address mux input that it takes over and gets the row bit from the net that fed
 # that input, in the polarity found there. Where the input sees the code inverted, the saturated value is
@@ -318,8 +320,8 @@ if {[llength $sign_points]} {
 }
 
 # STATION READ-BACK
-# The read data path is tight and its last gate is weak, so each read-back mux is the spare mux nearest to
-# that gate.
+# The gates that drive the read data registers are small, so each read-back mux is the spare mux nearest to
+# the gate that it follows.
 set control_point [centroid {*}[lmap station {0 1 2 3} {center [find_inst $eco_name(read_flop_$station)]}]]
 for {set station 0} {$station < 4} {incr station} {
     set read_flop [find_inst $eco_name(read_flop_$station)]
@@ -329,8 +331,8 @@ for {set station 0} {$station < 4} {incr station} {
 
 # STATION DISABLE BITS
 # Each station takes one spare group near its read-back mux for its flop, write mux, data inverter and strong
-# inverter, which alone drives a long net, north to the station input register. Groups whose flop has a long scan hop are passed
-# over, since the flop then drives the strong inverter too.
+# inverter, which alone drives a long net, north to the station input register. A group whose flop has a
+# long scan hop counts as farther, since that flop drives the strong inverter too.
 proc scan_hop {flop} {
     set length 0
     lassign [center $flop] x y
@@ -350,8 +352,7 @@ for {set station 0} {$station < 4} {incr station} {
 
 # STATION ENABLE DECODE
 # Each input is tapped from the nearest copy of its net to the control page, and the decode gathers in one
-# group by the taps.
-# The read and write selects reach all four stations, so strong inverters drive them.
+# group by the taps. The read and write selects reach all four stations, so strong inverters drive them.
 set decode_taps {}
 foreach name {address_1 address_0 upper_zero page_nonzero start write} {
     set tap($name) [nearest_tap [find_net $eco_name($name)] $control_point 0]
@@ -409,8 +410,10 @@ connect $write_strobe A $write_enable_n
 connect $write_strobe Y $write_enable_net
 
 # STATION CONNECTIONS
-# The write data is taken inverted from a strong enough inverter already on its way, else a spare inverter
-# makes it. The read-back mux takes the inverted read select, so its inputs are swapped.
+# The write data is taken inverted from an inverter already on its way if one lies within 100 um of the write
+# mux for each unit of its strength, else the spare inverter makes it. The read-back mux takes the inverted
+# read select, so its inputs are swapped.
+set inverted_reach [ord::microns_to_dbu 100]
 for {set station 0} {$station < 4} {incr station} {
     lassign $station_cells($station) flop write_mux enable_inverter data_inverter
     set read_mux $read_muxes($station)
@@ -420,7 +423,7 @@ for {set station 0} {$station < 4} {incr station} {
 
     set data_tap [nearest_tap [find_net $eco_name(data_$station)] [center $write_mux] 1]
     if {[llength $data_tap] && [distance {*}[center $write_mux] {*}[lindex $data_tap 1]]
-        <= $::inverted_reach * [strength [driver [lindex $data_tap 0]]]} {
+        <= $inverted_reach * [strength [driver [lindex $data_tap 0]]]} {
         set data_inverted [lindex $data_tap 0]
         set ::used [lsearch -all -inline -not -exact $::used $data_inverter]
     } else {
@@ -476,9 +479,6 @@ foreach object [lsort -unique $::held] {
 
 # ROUTING
 # Only the nets whose pins changed lose their wires. The tie nets that the spares left are among them.
-source flow/global_route.tcl
-set_routing_layers -signal met1-met4 -clock met3-met4
-global_route -start_incremental
 dict for {name net} $::touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} {

@@ -1,10 +1,8 @@
 #!/usr/bin/env python3
 import argparse
-import itertools
 import re
 import sys
 
-BUFFER = re.compile(r"sky130_fd_sc_hd__(buf|clkbuf|dlygate\w*|dlymetal\w*|clkdlybuf\w*)_\d+$")
 MOMENTUM_SRAM = "u_code_lookup.u_momentum_table.u_sram"
 SUPPORT_LIMIT = 20
 
@@ -83,16 +81,13 @@ def read_netlist(path):
             elif net.strip():
                 pins[pin] = unescape(net)
         instances[unescape(name)] = (master, pins)
-    aliases = {}
-    for left, right in re.findall(r"^\s*assign\s+(\\\S+\s|[\w\[\]]+)\s*=\s*(\\\S+\s|[\w\[\]']+)\s*;", body, re.M):
-        aliases[unescape(left)] = unescape(right)
-    return ports, instances, aliases
+    return ports, instances
 
 
 class Design:
     def __init__(self, netlist, liberty):
         self.cells = read_liberty(liberty)
-        self.ports, self.instances, self.aliases = read_netlist(netlist)
+        self.ports, self.instances = read_netlist(netlist)
         self.driver = {}
         self.loads = {}
         for name, (master, pins) in self.instances.items():
@@ -307,8 +302,7 @@ def main():
         winner[bit] = q_net(f"u_code_lookup.winner[{bit}]")
     chosen["out_of_range"] = winner[2][1]
     chosen["curvature_sign"] = winner[3][1]
-    sram_pins = [name for name in design.instances if name == MOMENTUM_SRAM]
-    if not sram_pins:
+    if MOMENTUM_SRAM not in design.instances:
         fail(f"no instance {MOMENTUM_SRAM}")
     for row_bit in range(10):
         flop, net = winner[34 + row_bit]
