@@ -46,6 +46,7 @@ the table.
      - 0
      - 584,081
    * - r04_signoff_from_clean
+- r05_respin_layout
      - 30983f5
      - GDS, sign-off PASS
      - +0.422
@@ -54,6 +55,15 @@ the table.
      - 0
      - 0
      - 579,661
+   * - r05_respin_layout
+     - 10ed801
+     - respin GDS, sign-off by groups
+     - +0.121
+     - 0.000
+     - +0.124
+     - 0
+     - \-
+     - 579,661
 
 Records:
 
@@ -61,3 +71,4 @@ Records:
 - r02_first_placement
 - r03_first_full_pass
 - r04_signoff_from_clean
+- r05_respin_layout
