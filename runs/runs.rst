@@ -72,6 +72,15 @@ the table.
      - \-
      - \-
      - \-
+   * - r06_respin_layout
+     - 10ed801
+     - respin GDS, sign-off by groups
+     - +0.121
+     - 0.000
+     - +0.124
+     - 0
+     - \-
+     - 579,661
 
 Records:
 
@@ -80,3 +89,4 @@ Records:
 - r03_first_full_pass
 - r04_signoff_from_clean
 - r05_clock_structure
+- r06_respin_layout
