@@ -1,8 +1,7 @@
 r06: respin layout on the base's final database
 ===============================================
 
-Commit 10ed801, ``make views respin-checks respin-checks-bad respin-equivalence`` (then named
-``respin-eqcheck``)
+Commit 10ed801, ``make views respin-checks respin-checks-bad`` and the respin's equivalence step
 on the base build of r04's flow, then ``signoff run
 signoff/dambulla_pta_respin.toml --only`` by groups. The patched RTL was a
 local copy for this run, synthesized with the project's synthesis script,
