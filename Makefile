@@ -104,6 +104,9 @@ finish: $(RESULTS)/6_final.gds
 $(RESULTS)/6_final.gds: $(STAMPS)/finish.sha256 $(RESULTS)/5_route.odb
 	$(LAYOUT_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
+# The final database is written with the GDS.
+$(RESULTS)/6_final.odb: $(RESULTS)/6_final.gds ;
+
 # HAND-OFF VIEWS
 # GDS, abstract, netlist, the constraints as read, and Liberty, SPEF and timing for each corner, each
 # corner in a session of its own so that no view takes another corner's delays.
