@@ -338,6 +338,7 @@ respin-equivalence: $(RESPIN_RESULTS)/6_final.gds $(RESPIN_SYNTH_DIR)/$(TOP).v
 # two side by side, and the project's own checks on each, which run even when the command fails.
 SIGNOFF_ARGS =
 signoff: $(VIEWS)/.done $(RESPIN_VIEWS)/.done $(RESPIN_SYNTH_DIR)/$(TOP).v
+	mkdir -p build; \
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 6 $(SIGNOFF_ARGS) > build/signoff_base.log 2>&1 & base=$$!; \
 	signoff run $(RESPIN_SIGNOFF_CONFIG) -j 6 $(SIGNOFF_ARGS) > build/signoff_respin.log 2>&1 & respin=$$!; \
