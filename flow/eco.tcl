@@ -240,115 +240,8 @@ source flow/global_route.tcl
 set_routing_layers -signal met1-met4 -clock met3-met4
 global_route -start_incremental
 
-# SATURATION
-# Each row mux sits by the address mux input that it takes over and gets the row bit from the net that fed
-# that input, in the polarity found there. Where the input sees the code inverted, the saturated value is
-# inverted too. Select and sign fan out to all ten muxes, so strong inverters a third of the way from the
-# winner register to the muxes drive them, and the muxes take the inverted select with their inputs swapped.
-set address_points {}
-for {set bit 0} {$bit < 10} {incr bit} {
-    lassign $eco_name(address_load_$bit) load_name load_pin
-    lappend address_points [center [find_inst $load_name]]
-}
-set row_point [centroid {*}$address_points]
-
-lassign [nearest_tap [find_net $eco_name(out_of_range)] $row_point 0] out_of_range tap_point
-set select_inverter [take_spare inv_8 [centroid $tap_point $tap_point $row_point]]
-record saturation select_inverter $select_inverter
-set in_range [new_net eco_curvature_in_range]
-connect $select_inverter A $out_of_range
-connect $select_inverter Y $in_range
-
-lassign [nearest_tap [find_net $eco_name(curvature_sign)] $row_point 0] curvature_sign tap_point
-set sign_inverter [take_spare inv_8 [centroid $tap_point $tap_point $row_point]]
-record saturation sign_inverter $sign_inverter
-set sign_inverted [new_net eco_curvature_sign_n]
-connect $sign_inverter A $curvature_sign
-connect $sign_inverter Y $sign_inverted
-
-# Muxes go to the bits nearest first, with the distance divided by the strength of the bit's driver, so that
-# no weak driver is left with a far mux.
-set free_muxes [lmap inst $::spares {expr {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__mux2_1" && [is_free $inst] ? $inst : [continue]}}]
-set pairs {}
-for {set bit 0} {$bit < 10} {incr bit} {
-    lassign $eco_name(address_load_$bit) load_name load_pin
-    set source [driver [[[find_inst $load_name] findITerm $load_pin] getNet]]
-    foreach mux $free_muxes {
-        set length [distance {*}[center [find_inst $load_name]] {*}[center $mux]]
-        lappend pairs [list [expr {double($length) / [strength $source]}] $bit $mux]
-    }
-}
-foreach pair [lsort -real -index 0 $pairs] {
-    lassign $pair weighted bit mux
-    if {![info exists row_mux($bit)] && [lsearch -exact $::used $mux] < 0} {
-        set row_mux($bit) $mux
-        lappend ::used $mux
-    }
-}
-
-set sign_points {}
-set sign_muxes {}
-for {set bit 0} {$bit < 10} {incr bit} {
-    lassign $eco_name(address_load_$bit) load_name load_pin
-    set load [find_inst $load_name]
-    set mux $row_mux($bit)
-    record saturation row_mux_$bit $mux
-    set row [[$load findITerm $load_pin] getNet]
-    set row_out [new_net eco_momentum_row_$bit]
-    connect $mux S $in_range
-    connect $mux A1 $row
-    connect $mux X $row_out
-    connect $load $load_pin $row_out
-    if {($bit == 9) != $eco_name(row_inverted_$bit)} {
-        lappend sign_points [center $mux]
-        lappend sign_muxes $mux
-    } else {
-        connect $mux A0 $sign_inverted
-    }
-}
-
-# Bits that saturate to the sign itself take it from the strong inverter through a second strong inverter.
-if {[llength $sign_points]} {
-    set sign_repeater [take_spare inv_8 [centroid {*}$sign_points]]
-    record saturation sign_repeater $sign_repeater
-    set sign_again [new_net eco_curvature_sign]
-    connect $sign_repeater A $sign_inverted
-    connect $sign_repeater Y $sign_again
-    foreach mux $sign_muxes {
-        connect $mux A0 $sign_again
-    }
-}
-
-# STATION READ-BACK
-# The gates that drive the read data registers are small, so each read-back mux is the spare mux nearest to
-# the gate that it follows.
+# CONTROL PAGE
 set control_point [centroid {*}[lmap station {0 1 2 3} {center [find_inst $eco_name(read_flop_$station)]}]]
-for {set station 0} {$station < 4} {incr station} {
-    set read_flop [find_inst $eco_name(read_flop_$station)]
-    set read_muxes($station) [take_spare mux2_1 [center [driver [[$read_flop findITerm D] getNet]]]]
-    record station_enable read_mux_$station $read_muxes($station)
-}
-
-# STATION DISABLE BITS
-# Each station takes one spare group near its read-back mux for its flop, write mux, data inverter and strong
-# inverter, which alone drives a long net, north to the station input register. A group whose flop has a
-# long scan hop counts as farther, since that flop drives the strong inverter too.
-proc scan_hop {flop} {
-    set length 0
-    lassign [center $flop] x y
-    foreach iterm [[[$flop findITerm Q] getNet] getITerms] {
-        set length [expr {$length + [distance $x $y {*}[center [$iterm getInst]]]}]
-    }
-    return [expr {3 * $length}]
-}
-for {set station 0} {$station < 4} {incr station} {
-    lassign [take_group {sdfrtp_1 mux2_1 inv_8 inv_1} [center $read_muxes($station)] scan_hop] \
-        flop write_mux enable_inverter data_inverter
-    set station_cells($station) [list $flop $write_mux $enable_inverter $data_inverter]
-    record station_enable disable_flop_$station $flop
-    record station_enable write_mux_$station $write_mux
-    record station_enable enable_inverter_$station $enable_inverter
-}
 
 # STATION ENABLE DECODE
 # Each input is tapped from the nearest copy of its net to the control page, and the decode gathers in one
@@ -360,7 +253,42 @@ foreach name {address_1 address_0 upper_zero page_nonzero start write} {
 }
 set decode_point [centroid {*}$decode_taps]
 lassign [take_group {nor2_1 and2_1 inv_8 nand2_1} $decode_point] select read_select read_strobe page_miss
-lassign [take_group {nand2_1 inv_8} [center $read_select]] write_gate write_strobe
+lassign [take_group {mux2_1 inv_8} [center $read_select]] write_gate write_strobe
+
+# STATION GROUPS
+# The gates that drive the read data registers are small, so each read-back mux is the spare mux nearest to
+# the gate that it follows, the weakest gates first. Each station's flop, write mux and the strong inverter of
+# its enable bit come from the group nearest to that mux. A gate of size 0 gets its read-back in front of it
+# from the disable bit (see below), so there the mux comes from the flop's own group. A group
+# whose flop has a long scan hop counts as farther, since that flop drives the strong inverter too.
+set read_order [lsort -real -index 1 [lmap station {0 1 2 3} {
+    list $station [strength [driver [[[find_inst $eco_name(read_flop_$station)] findITerm D] getNet]]]
+}]]
+proc scan_hop {flop} {
+    set length 0
+    lassign [center $flop] x y
+    foreach iterm [[[$flop findITerm Q] getNet] getITerms] {
+        set length [expr {$length + [distance $x $y {*}[center [$iterm getInst]]]}]
+    }
+    return [expr {3 * $length}]
+}
+foreach entry $read_order {
+    set station [lindex $entry 0]
+    set read_driver [driver [[[find_inst $eco_name(read_flop_$station)] findITerm D] getNet]]
+    if {[lindex $entry 1] < 1} {
+        lassign [take_group {sdfrtp_1 mux2_1 mux2_1 inv_8} [center $read_driver] scan_hop] \
+            flop write_mux read_mux enable_inverter
+    } else {
+        set read_mux [take_spare mux2_1 [center $read_driver]]
+        lassign [take_group {sdfrtp_1 mux2_1 inv_8} [center $read_mux] scan_hop] flop write_mux enable_inverter
+    }
+    set station_cells($station) [list $flop $write_mux $enable_inverter]
+    set read_muxes($station) $read_mux
+    record station_enable disable_flop_$station $flop
+    record station_enable write_mux_$station $write_mux
+    record station_enable read_mux_$station $read_mux
+    record station_enable enable_inverter_$station $enable_inverter
+}
 
 lassign $tap(address_1) address_1 address_1_point
 lassign $tap(address_0) address_0 address_0_point
@@ -397,25 +325,33 @@ set read_select_n [new_net eco_station_read_select_n]
 connect $read_strobe A $read_select_net
 connect $read_strobe Y $read_select_n
 
-set write [lindex $tap(write) 0]
+# The read select drives only its strong inverter, in its own group. The write gate is a mux that passes the
+# held write bit while the inverted read select is low and its group's tie low otherwise, since a NOR2 is too
+# weak for the strong inverter after it. That inverter gives the inverted write enable, so the write muxes take
+# their inputs swapped.
+set write [lindex [nearest_tap [find_net $eco_name(write)] [center $write_gate] 0] 0]
+regexp {^(spare_\d+_\d+)_} [$write_gate getName] -> write_group
+set write_low [find_net ${write_group}_low]
 record station_enable write_gate $write_gate
-set write_enable_n [new_net eco_station_write_enable_n]
-connect $write_gate A $read_select_net
-connect $write_gate B $write
-connect $write_gate Y $write_enable_n
+set write_enable [new_net eco_station_write_enable]
+connect $write_gate S $read_select_n
+connect $write_gate A0 $write
+connect $write_gate A1 $write_low
+connect $write_gate X $write_enable
 
 record station_enable write_enable_driver $write_strobe
-set write_enable_net [new_net eco_station_write_enable]
-connect $write_strobe A $write_enable_n
-connect $write_strobe Y $write_enable_net
+set write_enable_n [new_net eco_station_write_enable_n]
+connect $write_strobe A $write_enable
+connect $write_strobe Y $write_enable_n
 
 # STATION CONNECTIONS
 # The write data is taken inverted from an inverter already on its way if one lies within 100 um of the write
-# mux for each unit of its strength, else the spare inverter makes it. The read-back mux takes the inverted
-# read select, so its inputs are swapped.
+# mux for each unit of its strength. Else a spare strong inverter by the nearest copy of the data bit makes it,
+# since the copies run far from the control page. The muxes take the inverted selects, so their inputs are
+# swapped.
 set inverted_reach [ord::microns_to_dbu 100]
 for {set station 0} {$station < 4} {incr station} {
-    lassign $station_cells($station) flop write_mux enable_inverter data_inverter
+    lassign $station_cells($station) flop write_mux enable_inverter
     set read_mux $read_muxes($station)
     set read_flop [find_inst $eco_name(read_flop_$station)]
     set read_next [[$read_flop findITerm D] getNet]
@@ -425,9 +361,9 @@ for {set station 0} {$station < 4} {incr station} {
     if {[llength $data_tap] && [distance {*}[center $write_mux] {*}[lindex $data_tap 1]]
         <= $inverted_reach * [strength [driver [lindex $data_tap 0]]]} {
         set data_inverted [lindex $data_tap 0]
-        set ::used [lsearch -all -inline -not -exact $::used $data_inverter]
     } else {
-        lassign [nearest_tap [find_net $eco_name(data_$station)] [center $data_inverter] 0] data
+        lassign [nearest_tap [find_net $eco_name(data_$station)] [center $write_mux] 0] data data_point
+        set data_inverter [take_spare inv_8 $data_point]
         record station_enable data_inverter_$station $data_inverter
         set data_inverted [new_net eco_station_data_n_$station]
         connect $data_inverter A $data
@@ -436,19 +372,43 @@ for {set station 0} {$station < 4} {incr station} {
 
     set next_disabled [new_net eco_station_disable_next_$station]
     set enabled [new_net eco_station_enabled_$station]
-    set read_out [new_net eco_station_read_$station]
-    connect $write_mux S $write_enable_net
-    connect $write_mux A0 $disabled
-    connect $write_mux A1 $data_inverted
+    connect $write_mux S $write_enable_n
+    connect $write_mux A0 $data_inverted
+    connect $write_mux A1 $disabled
     connect $write_mux X $next_disabled
     connect $flop D $next_disabled
     connect $enable_inverter A $disabled
     connect $enable_inverter Y $enabled
-    connect $read_mux S $read_select_n
-    connect $read_mux A0 $enabled
-    connect $read_mux A1 $read_next
-    connect $read_mux X $read_out
-    connect $read_flop D $read_out
+
+    # A read data register whose next state comes from a gate of size 0 is the hold mux o21ai(L, V, nand(L, Q)),
+    # which loads the complement of V while L is low, as it is when an access starts. The read-back then goes in
+    # front of V and gives the disable bit, so the weak gate keeps its short net.
+    set read_driver [driver $read_next]
+    if {[strength $read_driver] < 1} {
+        set hold_gate [driver [[$read_driver findITerm B1] getNet]]
+        set hold_inputs [lmap pin {A B} {[$hold_gate findITerm $pin] getNet}]
+        set hold_select [[$read_driver findITerm A1] getNet]
+        set read_state [[$read_flop findITerm Q] getNet]
+        if {![string match *o21ai* [[$read_driver getMaster] getName]]
+            || ![string match *nand2* [[$hold_gate getMaster] getName]]
+            || $hold_select ni $hold_inputs || $read_state ni $hold_inputs} {
+            utl::error FLW 972 "[$read_driver getName] drives read data bit $station and is no o21ai hold mux"
+        }
+        set value_net [[$read_driver findITerm A2] getNet]
+        set read_out [new_net eco_station_read_value_$station]
+        connect $read_mux S $read_select_n
+        connect $read_mux A0 $disabled
+        connect $read_mux A1 $value_net
+        connect $read_mux X $read_out
+        connect $read_driver A2 $read_out
+    } else {
+        set read_out [new_net eco_station_read_$station]
+        connect $read_mux S $read_select_n
+        connect $read_mux A0 $enabled
+        connect $read_mux A1 $read_next
+        connect $read_mux X $read_out
+        connect $read_flop D $read_out
+    }
 
     # The gate sits by the loads that it takes over, fed from the copy of the valid bit that drove them. The
     # scan data input of the chain's next flop stays on the valid bit.
@@ -472,6 +432,85 @@ for {set station 0} {$station < 4} {incr station} {
     connect $valid_gate B $enabled
     connect $valid_gate X $valid_on
 }
+# SATURATION
+# Each row mux sits by the address mux input that it takes over and gets the row bit from the net that fed
+# that input, in the polarity found there. Where the input sees the code inverted, the saturated value is
+# inverted too. Select and sign fan out to all ten muxes, so strong inverters two thirds of the way from the
+# winner register to the muxes drive them, and the muxes take the inverted select with their inputs swapped.
+set address_points {}
+for {set bit 0} {$bit < 10} {incr bit} {
+    lassign $eco_name(address_load_$bit) load_name load_pin
+    lappend address_points [center [find_inst $load_name]]
+}
+set row_point [centroid {*}$address_points]
+
+# The bits with the weakest drivers take their muxes first. A driver of size 1 or less gets the free mux
+# nearest to itself, so that its net stays as short as it was and the mux drives the way to the address mux
+# instead. A stronger driver's mux sits by the address mux input.
+set row_order [lsort -real -index 1 [lmap bit {0 1 2 3 4 5 6 7 8 9} {
+    lassign $eco_name(address_load_$bit) load_name load_pin
+    list $bit [strength [driver [[[find_inst $load_name] findITerm $load_pin] getNet]]]
+}]]
+foreach entry $row_order {
+    set bit [lindex $entry 0]
+    lassign $eco_name(address_load_$bit) load_name load_pin
+    set source [driver [[[find_inst $load_name] findITerm $load_pin] getNet]]
+    if {[lindex $entry 1] <= 1} {
+        set row_mux($bit) [take_spare mux2_1 [center $source]]
+    } else {
+        set row_mux($bit) [take_spare mux2_1 [center [find_inst $load_name]]]
+    }
+}
+
+set mux_point [centroid {*}[lmap bit {0 1 2 3 4 5 6 7 8 9} {center $row_mux($bit)}]]
+
+lassign [nearest_tap [find_net $eco_name(out_of_range)] $row_point 0] out_of_range tap_point
+set select_inverter [take_spare inv_8 [centroid $tap_point $mux_point $mux_point]]
+record saturation select_inverter $select_inverter
+set in_range [new_net eco_curvature_in_range]
+connect $select_inverter A $out_of_range
+connect $select_inverter Y $in_range
+
+lassign [nearest_tap [find_net $eco_name(curvature_sign)] $row_point 0] curvature_sign tap_point
+set sign_inverter [take_spare inv_8 [centroid $tap_point $mux_point $mux_point]]
+record saturation sign_inverter $sign_inverter
+set sign_inverted [new_net eco_curvature_sign_n]
+connect $sign_inverter A $curvature_sign
+connect $sign_inverter Y $sign_inverted
+
+set sign_points {}
+set sign_muxes {}
+for {set bit 0} {$bit < 10} {incr bit} {
+    lassign $eco_name(address_load_$bit) load_name load_pin
+    set load [find_inst $load_name]
+    set mux $row_mux($bit)
+    record saturation row_mux_$bit $mux
+    set row [[$load findITerm $load_pin] getNet]
+    set row_out [new_net eco_momentum_row_$bit]
+    connect $mux S $in_range
+    connect $mux A1 $row
+    connect $mux X $row_out
+    connect $load $load_pin $row_out
+    if {($bit == 9) != $eco_name(row_inverted_$bit)} {
+        lappend sign_points [center $mux]
+        lappend sign_muxes $mux
+    } else {
+        connect $mux A0 $sign_inverted
+    }
+}
+
+# Bits that saturate to the sign itself take it from the strong inverter through a second strong inverter.
+if {[llength $sign_points]} {
+    set sign_repeater [take_spare inv_8 [centroid {*}$sign_points]]
+    record saturation sign_repeater $sign_repeater
+    set sign_again [new_net eco_curvature_sign]
+    connect $sign_repeater A $sign_inverted
+    connect $sign_repeater Y $sign_again
+    foreach mux $sign_muxes {
+        connect $mux A0 $sign_again
+    }
+}
+
 close $report
 foreach object [lsort -unique $::held] {
     $object setDoNotTouch 1
