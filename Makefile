@@ -379,11 +379,12 @@ check-floorplan-bad:
 	    $(foreach macro,$(SRAM_MACROS),--lef $(KIT)/sky130_sram_macros/lef/$(macro).lef)
 
 # CI
-# The sign-off groups that need no layout, the flow through global placement with its checks, the
-# equivalence of its netlist, the floorplan and four-state checks with their bad inputs, and the early
-# sign-off of the placed DEF.
-ci: tools-present ci-flow equivalence check-floorplan-bad check-xprop check-xprop-bad
+# The sign-off groups that need no layout, for the base and for the respin's patched RTL and bench, the flow
+# through global placement with its checks, the equivalence of its netlist, the floorplan and four-state
+# checks with their bad inputs, and the early sign-off of the placed DEF.
+ci: tools-present ci-flow equivalence check-floorplan-bad check-xprop check-xprop-bad respin-sources
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/ci/function
+	signoff run $(RESPIN_SIGNOFF_CONFIG) --only lock,design,bench --out build/ci/respin_function
 	signoff run $(SIGNOFF_CONFIG) --early $(CHECK_DIR)/global_place.def --out build/ci/early
 
 clean:
