@@ -554,6 +554,36 @@ set, and the control page's access start. The read-back mux overrides read
 data bit n only in the cycle that starts an access to 0x0003, where the base
 loads 0, so no other address reads differently.
 
+As built
+~~~~~~~~
+
+The layout of the respin showed that size-1 spares cannot drive the nets of
+the plan within the 0.5 ns slew limit at ss (run r06 in *Runs*), so the
+function stayed and the structure changed, within the same limit of 30 gates:
+
+- Saturation takes 13 gates: the ten MUX2, the strong inverter of the flag,
+  the strong inverter of the sign, and a second strong inverter that gives
+  the sign back to the bits that saturate to it. The muxes of the bits with
+  the weakest drivers are chosen first, and a driver of size 1 gets the mux
+  nearest to itself.
+- The station enable takes 30. The decode has seven: ``AND2(a1, a0)``,
+  the NAND2 and NOR2 of the plan, ``AND2(SEL, START)`` and its strong
+  inverter, a MUX2 that passes the held write bit while the inverted read
+  select is low and its group's tie-low otherwise, and a strong inverter of
+  that write enable. Each station has its flop, its write MUX2, its read-back
+  MUX2, the strong inverter of its enable bit and its AND2. Its written data
+  is inverted by a strong inverter beside the nearest copy of the held data
+  bit, because every copy runs 600 um or more from the control page, unless
+  an inverted copy already passes within reach (station 1 in the current
+  base). The muxes take the inverted selects with their inputs swapped.
+- Read data bit 2 is driven by a hold mux of size 0 (o21ai with a NAND2 of its
+  own output). Its read-back mux goes in front of the gate's data input and
+  passes the disable bit while an access to 0x0003 starts, which the gate
+  inverts into the enable bit.
+
+The station enable is exactly at the limit. A base rebuilt without an
+inverted copy of a held data bit near the control page would need 31 gates.
+
 Both changes keep the base's timing structure. The saturation mux adds one
 MUX2 to a path that kept at least 3.0 ns of slack. The station enable adds an
 AND2 after the valid register, and its own flops are timed on the core clock

@@ -86,3 +86,47 @@ rests on random cycles for 652 of 24,992 compare points in the track fit.
 A try that moved the read-back mux of bit 2 in front of a stronger input of
 that o21ai_0 moved the miss onto the disable flop's output instead. The
 bench, gatesim, coverage, mutants, power and IR were not run on the respin.
+
+Slew burn-down
+--------------
+
+The misses were then taken net by net, each with its load read from the
+flow's extraction of the respin (``report_net`` on the slow corner), and the
+spare choice in ``flow/eco.tcl`` was changed at the cause:
+
+- ``net2075``, the copy of ``held_data[3]`` that fed the data inverter, had
+  156 fF of wire: its inv_4 stood 1 mm from the control page. Every copy of a
+  held data bit runs 600 um or more from there, so the data is now inverted
+  by a strong inverter beside the nearest copy, which then drives the long
+  net.
+- The read select (and2_1) carried a strong inverter and the write NAND of
+  another group, 47 fF. It now drives its own group's strong inverter only,
+  and the write gate is a MUX2 on the inverted read select, which drives its
+  strong inverter better than a NOR2 did (0.60 ns).
+- ``read_data[2]`` is loaded through an o21ai_0, which reached 0.68 ns with
+  the 40 um to the nearest spare mux. Its read-back now goes in front of the
+  gate's data input, from the disable flop of a group chosen beside it.
+- The row muxes of the weakest drivers are chosen first, and a driver of
+  size 1 gets the mux nearest to itself, so the flop of bit 7 and the inv_1
+  of bit 4 keep their short nets. The strong inverters of the flag and sign
+  stand two thirds of the way to the muxes, which balances the flag net
+  against the ten select pins.
+
+=============================================== ============ ================
+Attempt                                         Pins > 0.5   Worst slew (ns)
+=============================================== ============ ================
+1, the plan's placement (first try)             \-           3.36
+2, gathered at the control page (10ed801)       20           0.78
+3, spares chosen by drive (5f5a275)             21           0.57
+=============================================== ============ ================
+
+Attempts 1 and 2 are sign-off figures, attempt 3 the flow's extraction at
+ss (run r07 has its sign-off figure). Steps within attempt 3 traded one
+net against another: placing the flag's inverter halfway moved the miss to
+the select pins (0.58 ns), and a heavier penalty on long scan hops moved
+the station group of bit 2 away from its gate (0.74 ns). What remains are
+the flag's flop (sdfxtp_2) with its strong inverter, the sign's strong
+inverter with the ten data inputs, and one disable flop whose scan hop and
+strong inverter load it to 0.51 ns. The station enable has no gate left
+for a repeater. The saturation has 17 left, and repeating the flag and the
+sign with more strong inverters was not tried.
