@@ -7,8 +7,8 @@ import sys
 
 SPARE = re.compile(r"^spare_\d+_\d+_\w+$")
 FLOP = re.compile(r"__s?df\w*_\d+$")
-# Nets that every spare group shares, which do not tie one change to another
-SHARED = re.compile(r"^(spare_\d+_\d+_low|spare_\d+_\d+_flop_scan_q)$")
+# Tie nets, which every spare group has, do not tie one change to another
+SHARED = re.compile(r"^spare_\d+_\d+_low$")
 
 
 def read_def(path):
@@ -90,10 +90,11 @@ def main():
             name = parent[name]
         return name
 
+    # A scan chain runs through the spare flops, so the scan input of a flop joins no change.
     by_net = collections.defaultdict(list)
     for name in changed:
-        for net in respin_pins[name].values():
-            if not SHARED.match(net):
+        for pin, net in respin_pins[name].items():
+            if pin != "SCD" and not SHARED.match(net):
                 by_net[net].append(name)
     for members in by_net.values():
         for name in members[1:]:
