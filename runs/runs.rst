@@ -81,6 +81,24 @@ the table.
      - 0
      - \-
      - 579,661
+   * - r07_release_base
+     - 4b4c5a7
+     - GDS, sign-off PASS (release)
+     - +0.422
+     - 0.000
+     - +0.124
+     - 0
+     - 0
+     - 579,661
+   * - r08_respin_signoff
+     - 5f5a275
+     - respin GDS, sign-off R08_VERDICT
+     - R08_SETUP
+     - 0.000
+     - R08_HOLD
+     - 0
+     - R08_DRC
+     - 579,661
 
 Records:
 
@@ -90,3 +108,5 @@ Records:
 - r04_signoff_from_clean
 - r05_clock_structure
 - r06_respin_layout
+- r07_release_base
+- r08_respin_signoff
