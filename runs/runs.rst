@@ -92,12 +92,12 @@ the table.
      - 579,661
    * - r08_respin_signoff
      - 5f5a275
-     - respin GDS, sign-off R08_VERDICT
-     - R08_SETUP
+     - respin GDS, sign-off OPEN (slew)
+     - +0.128
      - 0.000
-     - R08_HOLD
+     - +0.124
      - 0
-     - R08_DRC
+     - 0
      - 579,661
 
 Records:

@@ -6,59 +6,81 @@ inputs of up to six segments per bunch crossing, links the inner stations'
 seeds to the outer stations through window tables, fits curvature and inverse
 velocity, cancels ghosts and sends the best two candidates of each crossing to
 the muon sorter. It is one flat sky130hd block with seven SRAM macros, clocked
-at 80.16 MHz, with full scan, clock gating and spare cells for a metal-only
-respin.
+at 80.16 MHz, with full scan, clock gating and spare cells. It comes in two
+revisions: the base, and a metal-only respin that adds curvature saturation
+and a station-enable register with spare cells.
 
-![Routed layout](doc/layout.png)
+<img src="doc/layout.png" alt="Routed layout" width="480">
 
-The picture (`make picture`, from run r04) shows the routed block: the window tables T12 and T13 in the west
-column above the keep-out (dark, southwest), T23 and T24 in the south row,
-and the velocity table, momentum table and T14 in the east column.
+The picture (`make picture`, base layout) shows the window tables T12 and T13
+in the west column above the keep-out (southwest), T23 and T24 in the south
+row, and the velocity table, momentum table and T14 in the east column, with
+the placement density of the logic between them.
 
-## Status
+## Release 1.0
 
-Figures below come from commit `30983f5` (run r04 in `runs/`, a full
-`make signoff` from an empty build folder), except where a row names another
-run. That run gave **SIGNOFF PASS** for the base design, and the project's
-own checks passed on the same build. The lock is compared by CI on every
-landing (it had nothing to compare in the release folder). The respin is not
-built yet, so the hand-off of both revisions is still open.
+Release 1.0 is tagged `v1.0`. Its figures come from commit `4b4c5a7` for the
+base and commit `5f5a275` for the respin (the base flow is the same at both),
+each built by `make` from a clean checkout. Later commits changed documents,
+the CI target and the respin's spare count script, which was run again on the
+same build. The runs are r07 (base) and r08 (respin) in `runs/`.
 
-| Target (specification) | Limit | Measured | Run |
-|---|---|---|---|
-| Core clock at ss, 1.60 V, 100 C, 5% OCV, 0.4 ns setup uncertainty | 12.475 ns, slack >= 0 | setup slack +0.422 ns | r04 |
-| Hold at ff (also ss and tt), 50 ps uncertainty | slack >= 0 | hold slack +0.124 ns | r04 |
-| Register-port clock and scan shift mode | 50 ns, slack >= 0 | setup +19.888 ns, hold +0.124 ns | r04 |
-| Station input, candidate output and register-port budgets | 5.0, 6.2 and 22 ns | met (port skew 0.22 ns) | r04 |
-| Latency, segment input register to candidate output register | at most 18 cycles | 16 cycles | r04, bench `workload` |
-| Throughput | 2 seeds per crossing per lane | 2.0 | r04, bench `workload` |
-| Static IR drop per rail, 5 mW per SRAM | at most 3% | 0.047% (VDD), 0.045% (VSS), estimate | r04 |
-| Spare cells | at least 2% of cell area, a group with a flop in every 100 um square of free core | 5.5%, 338 groups, every free square | r04 |
-| Utilization | 46% starting | 45.9% at the floorplan, 49.4% routed | r02, r04 |
-| Southwest keep-out, 30% x 35% | no cells, no routing | 836.74 x 699.04 um, nothing inside | r04 |
-| Full scan and clock gating | every flop in a chain | 9 chains (8 x 1,054 and 87 flops), 37 clock gates | r04 |
-| Momentum address reserve for the respin | at least 3.0 ns at ss | 9.41 ns | r04 |
-| Coverage and mutants | 90% lines and branches, 26 of 30 and 14 of 20 mutants | 100%, 99.4%, 27 of 30 and 18 of 20 | r04 |
-| Planned size | about 37,000 cells | 32,818 synthesized at `LANES` = 2 | r01 |
+- **Base: SIGNOFF PASS** in a `--release` run (r07), and every project check
+  passed on the same build.
+- **Respin: not signed off.** Its sign-off run (r08) gives SIGNOFF OPEN and
+  fails only `electrical`: 23 pins over the 0.5 ns slew limit at ss, worst
+  0.565 ns, on nets of size-1 and size-2 drivers that the spares now load.
+  The item stays open in `signoff/pending` after three attempts at the spare
+  choice (run r06), so release 1.0 is not signed off on the respin.
+  Everything else passed, including the equivalence to the patched RTL and
+  the frozen base layers, and its `--release` run was not made.
 
-Power on the workload is 84.7 mW at tt, 63.3 mW of it in the SRAMs. The
-SRAMs have typical views only, so power and drop are estimates.
+| Target (specification) | Limit | Base | Respin | Run |
+|---|---|---|---|---|
+| Core clock at ss, 1.60 V, 100 C, 5% OCV, 0.4 ns setup uncertainty | 12.475 ns, slack >= 0 | +0.422 ns | +0.128 ns | r07, r08 |
+| Hold at ff (also ss and tt), 50 ps uncertainty | slack >= 0 | +0.124 ns | +0.124 ns | r07, r08 |
+| Scan shift mode at 20 MHz | slack >= 0 | met | met | r07, r08 |
+| Station input, candidate output and register-port budgets | 5.0, 6.2 and 22 ns | met, port skew 0.090 ns | met, port skew 0.089 ns | r07, r08 |
+| Slew, capacitance, fanout | Liberty and 0.5 ns | met | **open**: 23 pins over 0.5 ns, worst 0.565 ns | r07, r08 |
+| Latency, segment input register to candidate output register | at most 18 cycles | 16 cycles | 16 cycles | bench `workload` |
+| Throughput | 2 seeds per crossing per lane | 2.0 | 2.0 | bench `workload` |
+| Static IR drop per rail, 5 mW per SRAM | at most 3% | 0.047% (estimate) | 0.047% (estimate) | r07, r08 |
+| Spare cells | at least 2% of cell area, a group with a flop in every 100 um square of free core | 5.54%, 338 groups | same cells | r07 |
+| Spare gates for each respin change | at most 30 | \- | saturation 13, station enable 30 (26 gates, 4 flops) | r08 |
+| Metal-only respin | no cell added, removed, resized or moved; no change below mcon | \- | 0 cells changed; layer XOR clean below mcon | r08 |
+| Die area (outline fixed at RTL freeze) | at most 5,640,000 um2 | 5,639,116 um2 | same | r07 |
+| Utilization | 46% starting | 45.9% at the floorplan, 49.4% routed | same | r04 |
+| Southwest keep-out, 30% x 35% | no cells, no routing | 836.74 x 699.04 um, empty | same | r07 |
+| Full scan and clock gating | every flop in a chain | 9 chains (8 x 1,054 and 87 flops), 37 clock gates | same | r07, r08 |
+| Momentum address reserve for the respin | at least 3.0 ns at ss | 9.41 ns | 7.32 ns after saturation | r07, r08 |
+| Coverage and mutants | 90% lines and branches; 85% of 30 and 70% of 20 mutants | 100%, 99.4%; 29 of 30, 20 of 20 | 100%, 99.4%; 29 of 30, 20 of 20 | r07, r08 |
+| Planned size | about 37,000 cells | 32,831 synthesized at `LANES` = 2 (planned size corrected to about 33,000) | 32,480 (patched RTL, for its equivalence proof) | r07, r08 |
+
+Power on the workload is 85.0 mW at tt for the base and 85.1 mW for the respin, 63.3 mW of it in the SRAMs. The SRAMs have typical views only,
+so power, drop and the paths through the SRAMs are estimates.
+
+Closed in this release: the designed clock structure was measured against the
+builder's tree and the builder's tree kept (r05), the base's whole sign-off
+from a clean checkout, the respin's patched RTL, model and bench, its
+gate-level plan and review, the metal-only ECO stage, its equivalence proof,
+layer XOR and spare count, and the hand-off views of both revisions.
 
 Open items:
 
-- The respin (saturation and station enable as a metal-only change with its
-  own sign-off configuration, and the layer XOR) is not built.
-- The locked limits plan 74,000 cells where the requirements estimate about
-  37,000 (row `cells_limit` in `signoff/pending`).
-- Mutants: the bench of r04 caught 27 of 30 and 18 of 20. The bench was
-  then improved, and at commit `066f36e` it catches 29 of 30 and 20 of 20 on
-  the default draw. The survivor (`compare_valid` never reset) changes
-  nothing at the ports, because every crossing reloads that register before
-  a lane reads it.
+- The respin's slew misses (above). The saturation still has 17 spare gates
+  for repeaters of its flag and sign, which were not tried; the station
+  enable has none left.
+- Mutants: `compare_valid` without reset survives the default draw and
+  `ghost_cancel` candidate bit 157 inverted survives the seed-2 draw. Neither
+  changes anything at the ports (see the notes in the testbench).
+- The station enable uses all 30 spare gates because station 1's write data
+  comes from an inverter already in the base. A base rebuilt without such an
+  inverter near the control page would need 31.
+- IR drop is fed at every met5 supply pin, so it is a block-only figure.
 
-The RTL is frozen at commit `93de21d`. A change after it needs a reason from
-a report, a review or a failing test. Timing is flat, because the block has
-no hardened partition.
+The RTL is frozen at commit `93de21d`; the respin's changes are patches in
+`eco/` that make applies to a copy. Timing is flat, because the block has no
+hardened partition.
 
 ## Building and testing
 
@@ -66,20 +88,29 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the sign-off command's function checks (lock, design, bench, mutants,
-coverage), synthesis and the flow through global placement with its
-constraint, macro and supply checks, an equivalence proof of that netlist
-against the RTL, the floorplan and scan check with its bad input, the
-four-state reset check with its bad input, and the sign-off command's early
-checks on the placed design.
+It checks that the tools are installed, runs the sign-off command's function
+checks (lock, design, bench, mutants, coverage) on the base and the lock,
+design and bench checks on the respin's patched sources, synthesis and the
+flow through global placement with its constraint, macro and supply checks,
+an equivalence proof of that netlist against the RTL, the floorplan and scan
+check with its bad input, the four-state reset check with its bad input, and
+the sign-off command's early checks on the placed design.
 
     make signoff
 
-rebuilds everything from an empty `build/` to GDS and the hand-off views
-(GDS, LEF, Liberty at three corners, netlist, SPEF, SDC in `build/flow/views`)
-and runs the sign-off command and the project's own checks. Single stages are
-`make synth`, `floorplan`, `place`, `cts`, `route`, `finish`, `views`,
-`checks` and `picture`. Each stage reruns only when the content of its inputs
+rebuilds both revisions from an empty `build/` to GDS and their hand-off
+views (GDS, LEF, Liberty at ss, tt and ff, netlist, SPEF, SDC by mode; the
+base's in `build/flow/views`, the respin's in `build/respin/flow/views`),
+runs the sign-off command on `signoff/dambulla_pta.toml` and
+`signoff/dambulla_pta_respin.toml` side by side, and the project's own checks
+on both: layout and scan targets, port register skew, momentum address
+reserve, scan shift through every chain, spare cells, the four-state reset
+check on RTL and netlists, and for the respin the layer XOR against the base,
+the spare count of each change and the equivalence proof against the patched
+RTL. Single stages are `make synth`, `floorplan`, `place`, `cts`, `route`,
+`finish`, `views`, `checks`, `picture`, and for the respin `respin-sources`,
+`respin-synth`, `respin-bench`, `respin`, `respin-checks` and
+`respin-equivalence`. Each stage reruns only when the content of its inputs
 changes.
 
 The project needs the machine's `signoff` command, OpenROAD-flow-scripts, the
@@ -91,13 +122,14 @@ tool runs each step.
 
 | Folder | Content |
 |---|---|
-| `rtl/` | SystemVerilog, one module per file, top `dambulla_pta` |
+| `rtl/` | SystemVerilog, one module per file, top `dambulla_pta` (frozen base) |
+| `eco/` | the respin's RTL, model and testbench changes as patches |
 | `tb/` | reference model and self-checking testbench |
 | `tests/` | four-state and scan shift benches, bad inputs for the project's checks in `tests/cases/` |
 | `constraints/` | SDC by mode (`func.sdc`, `shift.sdc`) and for the layout |
-| `flow/` | flow settings and the floorplan, macro, pin, grid, scan, spare, clock, routing and view scripts |
-| `scripts/` | the project's own layout checks |
-| `signoff/` | sign-off configuration, the specification's limits and the open items |
+| `flow/` | flow settings and the floorplan, macro, pin, grid, scan, spare, clock, routing, view and respin ECO scripts |
+| `scripts/` | the project's own layout checks, the respin's net finder, layer XOR and spare count |
+| `signoff/` | sign-off configurations of both revisions, the specification's limits and the open items |
 | `doc/` | specification, interface, integration notes, design review record |
 | `runs/` | table and records of the deciding runs |
 | `tools/` | tool commands, synthesis script and tool notes |
