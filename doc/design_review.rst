@@ -190,7 +190,10 @@ valid paths held.
      - Flops, inverters and both MUX2 of each station come from the groups
        beside the control page. Only the enable bit, on a strong inverter,
        crosses to the AND2 beside the valid register.
-     - the respin's sign-off run (electrical, slack) and the spare count
+     - the respin's sign-off run (electrical, slack) and the spare count.
+       Run r08 keeps the station enable within 30 gates, but 23 pins still
+       miss the slew limit (worst 0.565 ns), so the item stays open in
+       the sign-off's pending list
    * - E2
      - Address bit 4 reads the code through an inverter that also feeds the
        winner register's hold logic. Moving that inverter's input would load
@@ -209,7 +212,9 @@ valid paths held.
      - A strong inverter repeats the flag and the muxes take it with swapped
        inputs (12 gates). The mux of the distant address bit comes from the
        group beside its gate.
-     - the respin's sign-off run (electrical) and the momentum address check
+     - the respin's sign-off run (electrical) and the momentum address check.
+       The flag's net is still the worst slew of run r08 (0.565 ns), open;
+       the momentum address keeps 7.32 ns
    * - E4
      - A ``STATION_ENABLE`` write while running can act between the two
        cycles of an accepted crossing, and the interface note gave no outcome.
