@@ -93,7 +93,8 @@ Views
   the rewired nets run, so the chip must be routed against the abstract of the
   revision that it builds.
 - Liberty models of the two revisions have the same pins and arcs and differ
-  only in delay values of a few picoseconds. The SDC files are the same.
+  only in delay values, which were not compared arc by arc. The SDC files are
+  the same.
 - Netlist, SPEF and GDS belong to one revision each and must not be mixed.
   Gate-level simulation and timing of the chip take the netlist and SPEF of
   the revision being checked.
