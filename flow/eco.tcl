@@ -346,9 +346,10 @@ connect $write_strobe Y $write_enable_n
 
 # STATION CONNECTIONS
 # The write data is taken inverted from an inverter already on its way if one lies within 100 um of the write
-# mux for each unit of its strength. Else a spare strong inverter by the nearest copy of the data bit makes it,
-# since the copies run far from the control page. The muxes take the inverted selects, so their inputs are
-# swapped.
+# mux for each unit of its strength. Else a spare strong inverter makes it from the nearest copy of the data
+# bit, since the copies run far from the control page. The way from that copy to the write mux is shared
+# between the copy's driver and the strong inverter (of strength 8) in proportion to their strengths. The
+# muxes take the inverted selects, so their inputs are swapped.
 set inverted_reach [ord::microns_to_dbu 100]
 for {set station 0} {$station < 4} {incr station} {
     lassign $station_cells($station) flop write_mux enable_inverter
@@ -363,7 +364,11 @@ for {set station 0} {$station < 4} {incr station} {
         set data_inverted [lindex $data_tap 0]
     } else {
         lassign [nearest_tap [find_net $eco_name(data_$station)] [center $write_mux] 0] data data_point
-        set data_inverter [take_spare inv_8 $data_point]
+        set share [expr {double([strength [driver $data]]) / ([strength [driver $data]] + 8)}]
+        lassign $data_point x0 y0
+        lassign [center $write_mux] x1 y1
+        set data_inverter [take_spare inv_8 [list [expr {round($x0 + ($x1 - $x0) * $share)}] \
+            [expr {round($y0 + ($y1 - $y0) * $share)}]]]
         record station_enable data_inverter_$station $data_inverter
         set data_inverted [new_net eco_station_data_n_$station]
         connect $data_inverter A $data
@@ -435,8 +440,7 @@ for {set station 0} {$station < 4} {incr station} {
 # SATURATION
 # Each row mux sits by the address mux input that it takes over and gets the row bit from the net that fed
 # that input, in the polarity found there. Where the input sees the code inverted, the saturated value is
-# inverted too. Select and sign fan out to all ten muxes, so strong inverters two thirds of the way from the
-# winner register to the muxes drive them, and the muxes take the inverted select with their inputs swapped.
+# inverted too. Select and sign fan out to all ten muxes through trees of strong inverters (below).
 set address_points {}
 for {set bit 0} {$bit < 10} {incr bit} {
     lassign $eco_name(address_load_$bit) load_name load_pin
@@ -444,42 +448,164 @@ for {set bit 0} {$bit < 10} {incr bit} {
 }
 set row_point [centroid {*}$address_points]
 
-# The bits with the weakest drivers take their muxes first. A driver of size 1 or less gets the free mux
-# nearest to itself, so that its net stays as short as it was and the mux drives the way to the address mux
-# instead. A stronger driver's mux sits by the address mux input.
-set row_order [lsort -real -index 1 [lmap bit {0 1 2 3 4 5 6 7 8 9} {
-    lassign $eco_name(address_load_$bit) load_name load_pin
-    list $bit [strength [driver [[[find_inst $load_name] findITerm $load_pin] getNet]]]
-}]]
-foreach entry $row_order {
-    set bit [lindex $entry 0]
-    lassign $eco_name(address_load_$bit) load_name load_pin
-    set source [driver [[[find_inst $load_name] findITerm $load_pin] getNet]]
-    if {[lindex $entry 1] <= 1} {
-        set row_mux($bit) [take_spare mux2_1 [center $source]]
-    } else {
-        set row_mux($bit) [take_spare mux2_1 [center [find_inst $load_name]]]
+# A mux costs a bit the wire that the row's driver gains on the way to it, per unit of the driver's strength,
+# plus the wire that the mux (of strength 1) drives on to the address mux. The muxes are matched to the bits
+# so that the largest cost is least: the lowest bound at which every bit finds its own mux, by augmenting
+# paths, each bit trying its cheapest muxes first.
+set free_muxes {}
+foreach inst $::spares {
+    if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__mux2_1" && [is_free $inst]} {
+        lappend free_muxes $inst
     }
 }
+set bound_list {}
+for {set bit 0} {$bit < 10} {incr bit} {
+    lassign $eco_name(address_load_$bit) load_name load_pin
+    set source [driver [[[find_inst $load_name] findITerm $load_pin] getNet]]
+    set source_point [center $source]
+    set load_point [center [find_inst $load_name]]
+    set edges [lmap mux $free_muxes {
+        set mux_point [center $mux]
+        list $mux [expr {[distance {*}$source_point {*}$mux_point] / [strength $source]
+            + [distance {*}$mux_point {*}$load_point]}]
+    }]
+    set ::row_edges($bit) [lrange [lsort -real -index 1 $edges] 0 15]
+    lappend bound_list {*}[lmap edge $::row_edges($bit) {lindex $edge 1}]
+}
 
-set mux_point [centroid {*}[lmap bit {0 1 2 3 4 5 6 7 8 9} {center $row_mux($bit)}]]
+proc try_bit {bit bound} {
+    foreach edge $::row_edges($bit) {
+        lassign $edge mux cost
+        if {$cost > $bound} {
+            break
+        }
+        if {[info exists ::seen($mux)]} {
+            continue
+        }
+        set ::seen($mux) 1
+        if {![info exists ::owner($mux)] || [try_bit $::owner($mux) $bound]} {
+            set ::owner($mux) $bit
+            return 1
+        }
+    }
+    return 0
+}
 
+proc match_rows {bound} {
+    array unset ::owner
+    for {set bit 0} {$bit < 10} {incr bit} {
+        array unset ::seen
+        if {![try_bit $bit $bound]} {
+            return 0
+        }
+    }
+    return 1
+}
+
+set bounds [lsort -real -unique $bound_list]
+set low 0
+set high [expr {[llength $bounds] - 1}]
+if {![match_rows [lindex $bounds $high]]} {
+    utl::error FLW 973 "no matching of row muxes among the cheapest free muxes"
+}
+while {$low < $high} {
+    set middle [expr {($low + $high) / 2}]
+    if {[match_rows [lindex $bounds $middle]]} {
+        set high $middle
+    } else {
+        set low [expr {$middle + 1}]
+    }
+}
+match_rows [lindex $bounds $low]
+foreach mux [array names ::owner] {
+    set row_mux($::owner($mux)) $mux
+    lappend ::used $mux
+}
+utl::info FLW 974 "row muxes matched with a largest cost of [ord::dbu_to_microns [expr {round([lindex $bounds $low])}]] um"
+
+# FAN-OUT OF FLAG AND SIGN
+# The flag and the sign each reach all ten muxes, more than one strong inverter drives at the slow corner.
+# So each source feeds a single strong inverter by its tap, which keeps the source's net short, and that
+# drives one strong inverter for each half of the muxes, at the half's centroid. The halves split the muxes
+# along the axis of their larger spread.
+proc split_halves {insts} {
+    set xs [lmap inst $insts {lindex [center $inst] 0}]
+    set ys [lmap inst $insts {lindex [center $inst] 1}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+        >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set ordered [lsort -integer -index 1 [lmap inst $insts {list $inst [lindex [center $inst] $axis]}]]
+    set half [expr {([llength $ordered] + 1) / 2}]
+    list [lmap entry [lrange $ordered 0 [expr {$half - 1}]] {lindex $entry 0}] \
+        [lmap entry [lrange $ordered $half end] {lindex $entry 0}]
+}
+
+proc points {insts} {
+    lmap inst $insts {center $inst}
+}
+
+set mux_list [lmap bit {0 1 2 3 4 5 6 7 8 9} {set row_mux($bit)}]
+set halves [split_halves $mux_list]
+
+# The select: the inverter by the tap gives the in-range bit, the inverters of the halves the out-of-range
+# bit again, so the muxes pass the row on input 0 and the saturated value on input 1.
 lassign [nearest_tap [find_net $eco_name(out_of_range)] $row_point 0] out_of_range tap_point
-set select_inverter [take_spare inv_8 [centroid $tap_point $mux_point $mux_point]]
+set select_inverter [take_spare inv_8 $tap_point]
 record saturation select_inverter $select_inverter
 set in_range [new_net eco_curvature_in_range]
 connect $select_inverter A $out_of_range
 connect $select_inverter Y $in_range
+foreach half {0 1} {
+    set muxes [lindex $halves $half]
+    set driver [take_spare inv_8 [centroid {*}[points $muxes]]]
+    record saturation select_driver_$half $driver
+    set out_of_range_half [new_net eco_curvature_out_of_range_$half]
+    connect $driver A $in_range
+    connect $driver Y $out_of_range_half
+    foreach mux $muxes {
+        connect $mux S $out_of_range_half
+    }
+}
 
+# The sign: the inverter by the tap gives its complement, the inverters of the halves the sign again, and
+# where a half's muxes want the complement, a third inverter among them gives it.
+set saturated_sign {}
+for {set bit 0} {$bit < 10} {incr bit} {
+    dict set saturated_sign $row_mux($bit) [expr {($bit == 9) != $eco_name(row_inverted_$bit)}]
+}
 lassign [nearest_tap [find_net $eco_name(curvature_sign)] $row_point 0] curvature_sign tap_point
-set sign_inverter [take_spare inv_8 [centroid $tap_point $mux_point $mux_point]]
+set sign_inverter [take_spare inv_8 $tap_point]
 record saturation sign_inverter $sign_inverter
 set sign_inverted [new_net eco_curvature_sign_n]
 connect $sign_inverter A $curvature_sign
 connect $sign_inverter Y $sign_inverted
+foreach half {0 1} {
+    set muxes [lindex $halves $half]
+    set driver [take_spare inv_8 [centroid {*}[points $muxes]]]
+    record saturation sign_driver_$half $driver
+    set sign_half [new_net eco_curvature_sign_$half]
+    connect $driver A $sign_inverted
+    connect $driver Y $sign_half
+    set complement_muxes {}
+    foreach mux $muxes {
+        if {[dict get $saturated_sign $mux]} {
+            connect $mux A1 $sign_half
+        } else {
+            lappend complement_muxes $mux
+        }
+    }
+    if {[llength $complement_muxes]} {
+        set repeater [take_spare inv_8 [centroid {*}[points $complement_muxes]]]
+        record saturation sign_repeater_$half $repeater
+        set sign_n_half [new_net eco_curvature_sign_n_$half]
+        connect $repeater A $sign_half
+        connect $repeater Y $sign_n_half
+        foreach mux $complement_muxes {
+            connect $mux A1 $sign_n_half
+        }
+    }
+}
 
-set sign_points {}
-set sign_muxes {}
+# ROW MUXES
 for {set bit 0} {$bit < 10} {incr bit} {
     lassign $eco_name(address_load_$bit) load_name load_pin
     set load [find_inst $load_name]
@@ -487,28 +613,9 @@ for {set bit 0} {$bit < 10} {incr bit} {
     record saturation row_mux_$bit $mux
     set row [[$load findITerm $load_pin] getNet]
     set row_out [new_net eco_momentum_row_$bit]
-    connect $mux S $in_range
-    connect $mux A1 $row
+    connect $mux A0 $row
     connect $mux X $row_out
     connect $load $load_pin $row_out
-    if {($bit == 9) != $eco_name(row_inverted_$bit)} {
-        lappend sign_points [center $mux]
-        lappend sign_muxes $mux
-    } else {
-        connect $mux A0 $sign_inverted
-    }
-}
-
-# Bits that saturate to the sign itself take it from the strong inverter through a second strong inverter.
-if {[llength $sign_points]} {
-    set sign_repeater [take_spare inv_8 [centroid {*}$sign_points]]
-    record saturation sign_repeater $sign_repeater
-    set sign_again [new_net eco_curvature_sign]
-    connect $sign_repeater A $sign_inverted
-    connect $sign_repeater Y $sign_again
-    foreach mux $sign_muxes {
-        connect $mux A0 $sign_again
-    }
 }
 
 close $report
