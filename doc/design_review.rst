@@ -191,9 +191,11 @@ valid paths held.
        beside the control page. Only the enable bit, on a strong inverter,
        crosses to the AND2 beside the valid register.
      - the respin's sign-off run (electrical, slack) and the spare count.
-       Run r08 keeps the station enable within 30 gates, but 23 pins still
-       miss the slew limit (worst 0.565 ns), so the item stays open in
-       the sign-off's pending list
+       Run r08 kept the station enable within 30 gates but left 23 pins over
+       the slew limit (worst 0.565 ns). Run r09, with the write data
+       inverters placed by the strengths on each side, has every pin within
+       0.5 ns at ss (worst 0.492 ns, the output of a disable flop) and the
+       station enable still at 30
    * - E2
      - Address bit 4 reads the code through an inverter that also feeds the
        winner register's hold logic. Moving that inverter's input would load
@@ -209,12 +211,14 @@ valid paths held.
      - The out-of-range flag, on a size-2 flop, would span about 750 um and
        ten select pins, about 1 ns of slew against 0.5 ns.
      - medium
-     - A strong inverter repeats the flag and the muxes take it with swapped
-       inputs (12 gates). The mux of the distant address bit comes from the
-       group beside its gate.
+     - A strong inverter beside the winner register takes the flag, and one
+       strong inverter for each half of the muxes drives their selects; the
+       sign goes the same way (18 gates in all). The mux of the distant
+       address bit comes from the group beside its gate.
      - the respin's sign-off run (electrical) and the momentum address check.
-       The flag's net is still the worst slew of run r08 (0.565 ns), open;
-       the momentum address keeps 7.32 ns
+       The flag's net was the worst slew of run r08 (0.565 ns); in run r09
+       the flag's and sign's nets are within 0.5 ns, and the momentum
+       address keeps 7.32 ns
    * - E4
      - A ``STATION_ENABLE`` write while running can act between the two
        cycles of an accepted crossing, and the interface note gave no outcome.

@@ -561,21 +561,30 @@ The layout of the respin showed that size-1 spares cannot drive the nets of
 the plan within the 0.5 ns slew limit at ss (run r06 in *Runs*), so the
 function stayed and the structure changed, within the same limit of 30 gates:
 
-- Saturation takes 13 gates: the ten MUX2, the strong inverter of the flag,
-  the strong inverter of the sign, and a second strong inverter that gives
-  the sign back to the bits that saturate to it. The muxes of the bits with
-  the weakest drivers are chosen first, and a driver of size 1 gets the mux
-  nearest to itself.
+- Saturation takes 18 gates: the ten MUX2 and eight strong inverters. The
+  flag and the sign each feed one strong inverter beside the copy of their
+  net nearest the muxes, so that the winner register's own nets stay short.
+  That inverter drives one strong inverter for each half of the muxes
+  (split along their wider spread), which drives the half's selects or, for
+  the sign, the muxes of the bits that saturate to the sign; a third strong
+  inverter among the half's other muxes gives them its complement. The
+  muxes take the flag in its own polarity: input 0 is the code net, input 1
+  the saturated value. The muxes are matched to the bits so that the largest
+  cost, the wire that a bit's driver gains over that driver's strength plus
+  the wire that the mux drives on, is least.
 - The station enable takes 30. The decode has seven: ``AND2(a1, a0)``,
   the NAND2 and NOR2 of the plan, ``AND2(SEL, START)`` and its strong
   inverter, a MUX2 that passes the held write bit while the inverted read
   select is low and its group's tie-low otherwise, and a strong inverter of
   that write enable. Each station has its flop, its write MUX2, its read-back
   MUX2, the strong inverter of its enable bit and its AND2. Its written data
-  is inverted by a strong inverter beside the nearest copy of the held data
-  bit, because every copy runs 600 um or more from the control page, unless
-  an inverted copy already passes within reach (station 1 in the current
-  base). The muxes take the inverted selects with their inputs swapped.
+  is inverted by a strong inverter on the way from the nearest copy of the
+  held data bit to the write mux, because every copy runs 600 um or more
+  from the control page, unless an inverted copy already passes within reach
+  (station 1 in the current base). The inverter takes the share of the way
+  that the strengths give: for a copy driven at size 4, a third of the way
+  from the copy. The muxes take the inverted selects with their inputs
+  swapped.
 - Read data bit 2 is driven by a hold mux of size 0 (o21ai with a NAND2 of its
   own output). Its read-back mux goes in front of the gate's data input and
   passes the disable bit while an access to 0x0003 starts, which the gate
@@ -584,8 +593,9 @@ function stayed and the structure changed, within the same limit of 30 gates:
 The station enable is exactly at the limit. A base rebuilt without an
 inverted copy of a held data bit near the control page would need 31 gates.
 
-Both changes keep the base's timing structure. The saturation mux adds one
-MUX2 to a path that kept at least 3.0 ns of slack. The station enable adds an
+Both changes keep the base's timing structure. The saturation adds one MUX2,
+and up to three inverters on the select, to paths that kept at least 3.0 ns
+of slack. The station enable adds an
 AND2 after the valid register, and its own flops are timed on the core clock
 like the RUN register.
 

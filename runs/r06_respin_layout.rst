@@ -130,3 +130,7 @@ inverter with the ten data inputs, and one disable flop whose scan hop and
 strong inverter load it to 0.51 ns. The station enable has no gate left
 for a repeater. The saturation has 17 left, and repeating the flag and the
 sign with more strong inverters was not tried.
+
+A fourth attempt, with inverter trees for the flag and the sign, row muxes
+matched by cost and the write data inverters placed by strength, brought
+every pin within the limit; it is recorded in r09.

@@ -21,11 +21,11 @@ dambulla_pta_respin,core_area_um2,5.56814e+06
 dambulla_pta_respin,die_area_um2,5.63912e+06
 dambulla_pta_respin,excepted_endpoints,588
 dambulla_pta_respin,exceptions,10
-dambulla_pta_respin,hold_slack_ns,0.123595
+dambulla_pta_respin,hold_slack_ns,0.123907
 dambulla_pta_respin,max_delays_ns,62.475
 dambulla_pta_respin,period_ns,12.475
-dambulla_pta_respin,power_mw,85.0502
-dambulla_pta_respin,setup_slack_ns,0.128221
+dambulla_pta_respin,power_mw,85.0504
+dambulla_pta_respin,setup_slack_ns,0.110219
 dambulla_pta_respin,synth_cells,32480
 dambulla_pta_respin,timed_endpoints,34746
-dambulla_pta_respin,wire_length_um,2.9678e+06
+dambulla_pta_respin,wire_length_um,2.96822e+06
