@@ -95,6 +95,11 @@ Views
 - Liberty models of the two revisions have the same pins and arcs and differ
   only in delay values, which were not compared arc by arc. The SDC files are
   the same.
+- Each Liberty model is written in a session of its own corner, so no model
+  carries another corner's delays. Its arcs hold no drive delay at the
+  inputs: the base's fast model written once without the SDC's board-side
+  driving cell was byte for byte the same as the one written with it. The
+  chip's timing gives each input its real drive.
 - Netlist, SPEF and GDS belong to one revision each and must not be mixed.
   Gate-level simulation and timing of the chip take the netlist and SPEF of
   the revision being checked.

@@ -91,9 +91,29 @@ the table.
      - 0
      - 579,661
    * - r08_respin_signoff
+- r09_respin_slews
+- r10_release
      - 5f5a275
      - respin GDS, sign-off OPEN (slew)
      - +0.128
+     - 0.000
+     - +0.124
+     - 0
+     - 0
+     - 579,661
+   * - r09_respin_slews
+     - 34a71e6
+     - respin GDS, sign-off recording run (slews met; stale pending row)
+     - +0.110
+     - 0.000
+     - +0.124
+     - 0
+     - 0
+     - 579,661
+   * - r10_release
+     - 34a71e6 (base), e2d0b0a (respin)
+     - both revisions' GDS, sign-off PASS (release)
+     - +0.422 / +0.110
      - 0.000
      - +0.124
      - 0
@@ -110,3 +130,5 @@ Records:
 - r06_respin_layout
 - r07_release_base
 - r08_respin_signoff
+- r09_respin_slews
+- r10_release

@@ -19,42 +19,44 @@ the placement density of the logic between them.
 
 ## Release 1.0
 
-Release 1.0 is tagged `v1.0`. Its figures come from commit `4b4c5a7` for the
-base and commit `5f5a275` for the respin (the base flow is the same at both),
-each built by `make` from a clean checkout. Later commits changed documents,
-the CI target and the respin's spare count script, which was run again on the
-same build. The runs are r07 (base) and r08 (respin) in `runs/`.
+Release 1.0 is tagged `v1.0`. Both revisions are signed off: SIGNOFF PASS in
+`--release` runs (r10) in a clean clone, the base's at commit `34a71e6` and
+the respin's at commit `e2d0b0a`. Both judged the clone's one build, which
+`make` brought up to date at `34a71e6`: only the respin's stage, its views
+and checks ran again, since the base's inputs have not changed since r07.
+The commit between the two runs records the respin's figures in
+`runs/signoff.csv` (from its recording run, r09) and changes documents;
+later commits change documents only.
 
-- **Base: SIGNOFF PASS** in a `--release` run (r07), and every project check
-  passed on the same build.
-- **Respin: not signed off.** Its sign-off run (r08) gives SIGNOFF OPEN and
-  fails only `electrical`: 23 pins over the 0.5 ns slew limit at ss, worst
-  0.565 ns, on nets of size-1 and size-2 drivers that the spares now load.
-  The item stays open in `signoff/pending` after three attempts at the spare
-  choice (run r06), so release 1.0 is not signed off on the respin.
-  Everything else passed, including the equivalence to the patched RTL and
-  the frozen base layers, and its `--release` run was not made.
+- **Base: SIGNOFF PASS** (r10; also r07 at `4b4c5a7`, the same layout), and
+  every project check passed on the same build.
+- **Respin: SIGNOFF PASS** (r10). Every slew is within 0.5 ns at ss since
+  the fourth choice of spares (r09): the saturation's flag and sign go
+  through trees of strong inverters, and the station enable's write data
+  inverters stand where the drive strengths share the way. Its equivalence
+  to the patched RTL, the frozen base layers, the layer XOR and the spare
+  count passed.
 
 | Target (specification) | Limit | Base | Respin | Run |
 |---|---|---|---|---|
-| Core clock at ss, 1.60 V, 100 C, 5% OCV, 0.4 ns setup uncertainty | 12.475 ns, slack >= 0 | +0.422 ns | +0.128 ns | r07, r08 |
-| Hold at ff (also ss and tt), 50 ps uncertainty | slack >= 0 | +0.124 ns | +0.124 ns | r07, r08 |
-| Scan shift mode at 20 MHz | slack >= 0 | met | met | r07, r08 |
-| Station input, candidate output and register-port budgets | 5.0, 6.2 and 22 ns | met, port skew 0.090 ns | met, port skew 0.089 ns | r07, r08 |
-| Slew, capacitance, fanout | Liberty and 0.5 ns | met | **open**: 23 pins over 0.5 ns, worst 0.565 ns | r07, r08 |
+| Core clock at ss, 1.60 V, 100 C, 5% OCV, 0.4 ns setup uncertainty | 12.475 ns, slack >= 0 | +0.422 ns | +0.110 ns | r10 |
+| Hold at ff (also ss and tt), 50 ps uncertainty | slack >= 0 | +0.124 ns | +0.124 ns | r10 |
+| Scan shift mode at 20 MHz | slack >= 0 | met | met | r10 |
+| Station input, candidate output and register-port budgets | 5.0, 6.2 and 22 ns | met, port skew 0.089 ns | met, port skew 0.089 ns | r10, r09 |
+| Slew, capacitance, fanout | Liberty and 0.5 ns | met | met, worst rewired pin 0.492 ns | r10, r09 |
 | Latency, segment input register to candidate output register | at most 18 cycles | 16 cycles | 16 cycles | bench `workload` |
 | Throughput | 2 seeds per crossing per lane | 2.0 | 2.0 | bench `workload` |
-| Static IR drop per rail, 5 mW per SRAM | at most 3% | 0.047% (estimate) | 0.047% (estimate) | r07, r08 |
-| Spare cells | at least 2% of cell area, a group with a flop in every 100 um square of free core | 5.54%, 338 groups | same cells | r07 |
-| Spare gates for each respin change | at most 30 | \- | saturation 13, station enable 30 (26 gates, 4 flops) | r08 |
-| Metal-only respin | no cell added, removed, resized or moved; no change below mcon | \- | 0 cells changed; layer XOR clean below mcon | r08 |
-| Die area (outline fixed at RTL freeze) | at most 5,640,000 um2 | 5,639,116 um2 | same | r07 |
-| Utilization | 46% starting | 45.9% at the floorplan, 49.4% routed | same | r04 |
-| Southwest keep-out, 30% x 35% | no cells, no routing | 836.74 x 699.04 um, empty | same | r07 |
-| Full scan and clock gating | every flop in a chain | 9 chains (8 x 1,054 and 87 flops), 37 clock gates | same | r07, r08 |
-| Momentum address reserve for the respin | at least 3.0 ns at ss | 9.41 ns | 7.32 ns after saturation | r07, r08 |
-| Coverage and mutants | 90% lines and branches; 85% of 30 and 70% of 20 mutants | 100%, 99.4%; 29 of 30, 20 of 20 | 100%, 99.4%; 29 of 30, 20 of 20 | r07, r08 |
-| Planned size | about 37,000 cells | 32,831 synthesized at `LANES` = 2 (planned size corrected to about 33,000) | 32,480 (patched RTL, for its equivalence proof) | r07, r08 |
+| Static IR drop per rail, 5 mW per SRAM | at most 3% | 0.047% (estimate) | 0.047% (estimate) | r10 |
+| Spare cells | at least 2% of cell area, a group with a flop in every 100 um square of free core | 5.54%, 338 groups | same cells | r10 |
+| Spare gates for each respin change | at most 30 | \- | saturation 18, station enable 30 (26 gates, 4 flops) | r09 |
+| Metal-only respin | no cell added, removed, resized or moved; no change below mcon | \- | 0 cells changed; layer XOR clean below mcon | r10, r09 |
+| Die area (outline fixed at RTL freeze) | at most 5,640,000 um2 | 5,639,116 um2 | same | r10 |
+| Utilization | 46% starting | 45.9% at the floorplan, 49.4% routed | same | r04, r09 |
+| Southwest keep-out, 30% x 35% | no cells, no routing | 836.74 x 699.04 um, empty | same | r10, r09 |
+| Full scan and clock gating | every flop in a chain | 9 chains (8 x 1,054 and 87 flops), 37 clock gates | same | r10, r09 |
+| Momentum address reserve for the respin | at least 3.0 ns at ss | 9.41 ns | 7.32 ns after saturation | r07, r09 |
+| Coverage and mutants | 90% lines and branches; 85% of 30 and 70% of 20 mutants | 100%, 99.4%; 29 of 30, 20 of 20 | 100%, 99.4%; 29 of 30, 20 of 20 | r10 |
+| Planned size | about 37,000 cells | 32,831 synthesized at `LANES` = 2 (planned size corrected to about 33,000) | 32,480 (patched RTL, for its equivalence proof) | r10 |
 
 Power on the workload is 85.0 mW at tt for the base and 85.1 mW for the respin, 63.3 mW of it in the SRAMs. The SRAMs have typical views only,
 so power, drop and the paths through the SRAMs are estimates.
@@ -62,21 +64,23 @@ so power, drop and the paths through the SRAMs are estimates.
 Closed in this release: the designed clock structure was measured against the
 builder's tree and the builder's tree kept (r05), the base's whole sign-off
 from a clean checkout, the respin's patched RTL, model and bench, its
-gate-level plan and review, the metal-only ECO stage, its equivalence proof,
-layer XOR and spare count, and the hand-off views of both revisions.
+gate-level plan and review, the metal-only ECO stage and its slews (r09),
+its equivalence proof, layer XOR and spare count, the sign-off of both
+revisions, and the hand-off views of both revisions.
 
 Open items:
 
-- The respin's slew misses (above). The saturation still has 17 spare gates
-  for repeaters of its flag and sign, which were not tried; the station
-  enable has none left.
 - Mutants: `compare_valid` without reset survives the default draw and
   `ghost_cancel` candidate bit 157 inverted survives the seed-2 draw. Neither
   changes anything at the ports (see the notes in the testbench).
 - The station enable uses all 30 spare gates because station 1's write data
   comes from an inverter already in the base. A base rebuilt without such an
   inverter near the control page would need 31.
-- IR drop is fed at every met5 supply pin, so it is a block-only figure.
+- The respin's margins are thin: setup +0.110 ns at ss (window table T23
+  through the read-back muxes into `read_data`), and the output of station
+  1's disable flop at 0.492 ns against the 0.5 ns slew limit.
+- IR drop is fed at every met5 supply pin, so it is a block-only figure. DRC
+  density was not checked.
 
 The RTL is frozen at commit `93de21d`; the respin's changes are patches in
 `eco/` that make applies to a copy. Timing is flat, because the block has no
