@@ -93,6 +93,7 @@ the table.
    * - r08_respin_signoff
 - r09_respin_slews
 - r10_release
+- r11_release_from_empty
      - 5f5a275
      - respin GDS, sign-off OPEN (slew)
      - +0.128
@@ -111,8 +112,18 @@ the table.
      - 0
      - 579,661
    * - r10_release
+- r11_release_from_empty
      - 34a71e6 (base), e2d0b0a (respin)
      - both revisions' GDS, sign-off PASS (release)
+     - +0.422 / +0.110
+     - 0.000
+     - +0.124
+     - 0
+     - 0
+     - 579,661
+   * - r11_release_from_empty
+     - 81f87d2
+     - empty build to both GDS, sign-off PASS (release)
      - +0.422 / +0.110
      - 0.000
      - +0.124
@@ -132,3 +143,4 @@ Records:
 - r08_respin_signoff
 - r09_respin_slews
 - r10_release
+- r11_release_from_empty

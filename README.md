@@ -26,7 +26,9 @@ the respin's at commit `e2d0b0a`. Both judged the clone's one build, which
 and checks ran again, since the base's inputs have not changed since r07.
 The commit between the two runs records the respin's figures in
 `runs/signoff.csv` (from its recording run, r09) and changes documents;
-later commits change documents only.
+later commits change documents only. From an empty build at commit
+`81f87d2`, `make signoff SIGNOFF_ARGS=--release` gave the same two passes
+and the same figures, with every project check passed (r11).
 
 - **Base: SIGNOFF PASS** (r10; also r07 at `4b4c5a7`, the same layout), and
   every project check passed on the same build.
