@@ -182,6 +182,21 @@ check-scan-shift: $(VIEWS)/.done $(CHECK_DIR)/chain_lengths.args tests/scan_shif
 check-spares: $(VIEWS)/.done
 	python3 scripts/check_spares.py --def $(VIEWS)/$(TOP).def --config flow/config.mk $(CHECK_LEFS)
 
+# CLOCK AND HOLD REPORT
+# The core clock tree by level, gate and leaf, and the hold buffers by class, on the final layout at ss and ff.
+# It holds the tree to the release 1.1 targets (700 buffers, nine levels, 1,500 hold buffers, 2.5 ns mean
+# insertion at ss) and fails while one is missed, so it is not yet among the checks.
+.PHONY: clock-report
+clock-report: $(VIEWS)/.done
+	mkdir -p $(CHECK_DIR)
+	status=0; \
+	for corner in slow fast; do \
+	    LAYOUT_DB=$(RESULTS)/6_final.odb LAYOUT_SPEF=$(VIEWS)/$(TOP)_$$corner.spef VIEW_CORNER=$$corner \
+	        $(call layout_script,scripts/clock_report.tcl) > $(CHECK_DIR)/clock_report_$$corner.log 2>&1 || status=1; \
+	    grep "^pass\|^FAIL" $(CHECK_DIR)/clock_report_$$corner.log || status=1; \
+	done; \
+	exit $$status
+
 # BAD INPUTS
 # Each check must reject its bad case: wires and a cell in the keep-out, a late port register and a slow
 # momentum address, a chain length off by one, and spare groups that are short, gated, unchained or missing.
