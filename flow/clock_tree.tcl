@@ -1,153 +1,330 @@
 # A tie cell beside some cells breaks npc.2, so it keeps a site free on each side.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
-if {!$::env(CLOCK_TRUNK)} {
+if {$::env(CLOCK_TREE) ne "designed"} {
     return
 }
 
+# The flow sources this script inside a procedure, so the names that the procedures below share are global.
+global block dbu density_bin_um wire_ff_per_um sizes
 set block [ord::get_db_block]
-set trunk_cell sky130_fd_sc_hd__clkbuf_16
-set trunk_step [ord::microns_to_dbu $::env(CLOCK_TRUNK_STEP)]
+set dbu [$block getDbUnitsPerMicron]
 
-proc clock_loads {net} {
+# CELLS
+# One family of clock buffers keeps rise and fall alike down the tree. The strongest drives the trunk and every
+# net above the leaves; the leaves take the size that their load needs.
+set strong_buffer sky130_fd_sc_hd__clkbuf_16
+set gate_cell sky130_fd_sc_hd__sdlclkp_4
+
+# LOADS
+# Limits are on the estimate below, which reads about twice the placement parasitics on a leaf: 280 fF puts
+# about 130 fF and 22 registers on a leaf, with an edge near 0.2 ns at ss at the registers.
+set leaf_load_ff 280.0
+set driver_load_ff 300.0
+set area_load_ff 1200.0
+set upper_fanout 4
+set stand_in_buffer sky130_fd_sc_hd__clkbuf_4
+set register_pin_ff 2.0
+set buffer_pin_ff 7.5
+set wire_ff_per_um 0.2
+set density_bin_um 100.0
+
+proc input_loads {net} {
     lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}
 }
 
-proc centre {iterms} {
-    set x_sum 0
-    set y_sum 0
-    foreach iterm $iterms {
-        lassign [$iterm getAvgXY] - x y
-        incr x_sum $x
-        incr y_sum $y
-    }
-    list [expr {$x_sum / [llength $iterms]}] [expr {$y_sum / [llength $iterms]}]
+proc location {iterm} {
+    lassign [$iterm getAvgXY] - x y
+    list $x $y
 }
 
-# LOADS OF THE CORE CLOCK
-# Registers, clock gates and SRAM clock pins. The centre of the register mass counts the registers behind
-# each gate, not the gate.
-set port_net [[$block findBTerm clk_core] getNet]
-set loads [clock_loads $port_net]
-set registers {}
-foreach iterm $loads {
-    set gated_clock [[$iterm getInst] findITerm GCLK]
-    if {$gated_clock eq "NULL"} {
-        lappend registers $iterm
+proc centre {items} {
+    set x_sum 0.0
+    set y_sum 0.0
+    foreach item $items {
+        set x_sum [expr {$x_sum + [lindex $item 0]}]
+        set y_sum [expr {$y_sum + [lindex $item 1]}]
+    }
+    list [expr {round($x_sum / [llength $items])}] [expr {round($y_sum / [llength $items])}]
+}
+
+# Items are {x y iterm}. The load of a set is its pins and a Steiner estimate of its wire from a driver at its
+# centre. A set is cut in two at the median of its longer side until each part's load is within the limit.
+proc load_ff {items pin_ff} {
+    global dbu wire_ff_per_um
+    set xs [lmap item $items {lindex $item 0}]
+    set ys [lmap item $items {lindex $item 1}]
+    set width [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / $dbu}]
+    set height [expr {double([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
+    set wire [expr {max($width + $height, 0.8 * sqrt([llength $items] * ($width + 1.0) * ($height + 1.0)))}]
+    expr {[llength $items] * $pin_ff + $wire * $wire_ff_per_um}
+}
+
+proc partition {items pin_ff limit_ff} {
+    global dbu
+    if {[llength $items] <= 1 || [load_ff $items $pin_ff] <= $limit_ff} {
+        return [list $items]
+    }
+    set xs [lmap item $items {lindex $item 0}]
+    set ys [lmap item $items {lindex $item 1}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $items]
+    set half [expr {[llength $sorted] / 2}]
+    concat [partition [lrange $sorted 0 [expr {$half - 1}]] $pin_ff $limit_ff] \
+        [partition [lrange $sorted $half end] $pin_ff $limit_ff]
+}
+
+# Each part gets a buffer at its centre, or at the place given, that takes over its loads. Returns the new
+# buffers' input pins as items.
+proc buffer_parts {parts cell prefix {place {}}} {
+    global block dbu
+    set inputs {}
+    foreach part $parts {
+        lassign [expr {$place eq {} ? [centre $part] : $place}] x y
+        set pins [lmap item $part {
+            set iterm [lindex $item 2]
+            get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        }]
+        dict incr ::clock_names $prefix
+        set name ${prefix}_[dict get $::clock_names $prefix]
+        set buffer [insert_buffer -load_pins $pins -buffer_cell $cell -buffer_name $name -net_name $name \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]]
+        set inst [$block findInst [get_full_name $buffer]]
+        set input [$inst findITerm A]
+        lappend inputs [list {*}[location $input] $input]
+    }
+    return $inputs
+}
+
+# Register spacing of a group, from the count in each occupied square of density_bin_um; reported only.
+proc spacing_um {items} {
+    global dbu density_bin_um
+    set bins [dict create]
+    foreach item $items {
+        dict incr bins [expr {int([lindex $item 0] / ($density_bin_um * $dbu))}],[expr {int([lindex $item 1] / ($density_bin_um * $dbu))}]
+    }
+    expr {$density_bin_um * sqrt(double([dict size $bins]) / [llength $items])}
+}
+
+set ::clock_names [dict create]
+
+# SINKS OF THE CORE CLOCK
+# Registers behind a clock gate form the gate's group. Ungated registers form one group for each top-level
+# unit, and the spare flops one of their own, since they are spread at one a 100 um square.
+set clock_net [[$block findBTerm clk_core] getNet]
+set groups [dict create]
+set gates {}
+set sram_pins {}
+foreach iterm [input_loads $clock_net] {
+    set inst [$iterm getInst]
+    set gated_clock [$inst findITerm GCLK]
+    if {$gated_clock ne "NULL"} {
+        lappend gates $inst
+        foreach load [input_loads [$gated_clock getNet]] {
+            dict lappend groups gate:[$inst getName] [list {*}[location $load] $load]
+        }
+    } elseif {[[$inst getMaster] getType] eq "BLOCK"} {
+        lappend sram_pins [list {*}[location $iterm] $iterm]
+    } elseif {[string match spare_* [$inst getName]]} {
+        dict lappend groups spares [list {*}[location $iterm] $iterm]
     } else {
-        lappend registers {*}[clock_loads [$gated_clock getNet]]
+        regexp {^[^.]+} [$inst getName] unit
+        dict lappend groups unit:$unit [list {*}[location $iterm] $iterm]
     }
 }
-lassign [centre $registers] centre_x centre_y
+
+# CLOCK GATES AT THEIR LOADS
+# Each gate moves to the centre of its registers, so that the wire behind it stays short and toggles only
+# while it is enabled. The enable path is repaired after the tree like any other.
+foreach gate $gates {
+    lassign [centre [dict get $groups gate:[$gate getName]]] x y
+    $gate setLocation $x $y
+    if {[[$gate getMaster] getName] ne $gate_cell} {
+        replace_cell [get_cells [$gate getName]] $gate_cell
+    }
+}
+detailed_placement
+
+# LEAVES
+# The load limit sets each leaf's fanout and span from the spacing of its group's registers.
+set leaf_inputs [dict create]
+dict for {group sinks} $groups {
+    set parts [partition $sinks $register_pin_ff $leaf_load_ff]
+    utl::info FLW 970 [format "%s: %d sinks, spacing %.0f um, %d leaves" $group [llength $sinks] [spacing_um $sinks] [llength $parts]]
+    dict set leaf_inputs $group [buffer_parts $parts $strong_buffer clock_leaf]
+}
+
+# DRIVERS
+# Behind each gate, drivers stand beside the gate and each drives the leaves of one part of the gate's area, so
+# that the gate itself sees only their inputs. Ungated registers get the same structure with a buffer in the
+# gate's place, one for each area of a few drivers.
+set level_five {}
+dict for {group inputs} $leaf_inputs {
+    if {[string match gate:* $group]} {
+        set gate [$block findInst [string range $group 5 end]]
+        lassign [$gate getLocation] x y
+        buffer_parts [partition $inputs $buffer_pin_ff $driver_load_ff] $strong_buffer clock_driver [list $x $y]
+        set clock_pin [$gate findITerm CLK]
+        lappend level_five [list {*}[location $clock_pin] $clock_pin]
+        continue
+    }
+    foreach area [partition $inputs $buffer_pin_ff $area_load_ff] {
+        set place [centre $area]
+        set drivers [buffer_parts [partition $area $buffer_pin_ff $driver_load_ff] $strong_buffer clock_driver $place]
+        lappend level_five {*}[buffer_parts [list $drivers] $stand_in_buffer clock_stand_in $place]
+    }
+}
+
+# SRAM CLOCK PINS
+# Both clock pins of an SRAM share one buffer at the macro edge, and a stand-in for the gate drives it, so that
+# the pins pass as many levels as a register.
+set sram_parts [dict create]
+foreach item $sram_pins {
+    dict lappend sram_parts [[[lindex $item 2] getInst] getName] $item
+}
+set sram_leaves [buffer_parts [dict values $sram_parts] $strong_buffer clock_sram_leaf]
+foreach leaf $sram_leaves {
+    set drivers [buffer_parts [list [list $leaf]] $strong_buffer clock_sram_driver]
+    lappend level_five {*}[buffer_parts [list $drivers] $stand_in_buffer clock_stand_in]
+}
+
+# UPPER LEVELS
+# Each buffer above the gates drives up to four of the level below.
+proc split_count {items count} {
+    if {[llength $items] <= $count} {
+        return [list $items]
+    }
+    set xs [lmap item $items {lindex $item 0}]
+    set ys [lmap item $items {lindex $item 1}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $items]
+    set half [expr {[llength $sorted] / 2}]
+    concat [split_count [lrange $sorted 0 [expr {$half - 1}]] $count] [split_count [lrange $sorted $half end] $count]
+}
+set upper $level_five
+while {[llength $upper] > 1} {
+    set upper [buffer_parts [split_count $upper $upper_fanout] $strong_buffer clock_upper]
+}
 
 # TRUNK
-# From the pin north through the channel between the keep-out and T23, east above the south row, and north
-# to the centre. Buffers stand on the path, so that each net between two of them is one straight run.
+# The trunk runs from the pin north through the channel beside the keep-out and on to the top of the tree, with
+# a buffer at the pin and one halfway.
 set pin_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
 set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
 set pin_y [$pin_box yMax]
+lassign [lindex $upper 0] top_x top_y
+set trunk [buffer_parts [list $upper] $strong_buffer clock_trunk [list [expr {($pin_x + $top_x) / 2}] [expr {($pin_y + $top_y) / 2}]]]
+set root [buffer_parts [list $trunk] $strong_buffer clock_root [list $pin_x [expr {$pin_y + 10 * $dbu}]]]
+dict for {prefix count} $::clock_names {
+    utl::info FLW 971 "$prefix: $count buffers"
+}
+
+# BALANCE
+# Each gate and stand-in is brought toward the median register's arrival, on placement parasitics at the slow
+# corner: an early one gets weaker drivers below it, a late stand-in stronger cells. A late gate stays late.
+proc pin_arrival {iterm} {
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    sta::with_output_to_variable text {report_arrival -scene slow -digits 4 $pin}
+    if {![regexp {\(clk_core \^\) r ([0-9.eE+-]+):([0-9.eE+-]+)} $text -> early late]} {
+        utl::error FLW 973 "no rising clk_core arrival at [get_full_name $pin]"
+    }
+    expr {($early + $late) / 2.0}
+}
+proc tree_sinks {net} {
+    set sinks {}
+    foreach iterm [input_loads $net] {
+        set inst [$iterm getInst]
+        set output [expr {[$inst findITerm GCLK] ne "NULL" ? [$inst findITerm GCLK] : [$inst findITerm X]}]
+        if {[string match clock_* [$inst getName]] || [$inst findITerm GCLK] ne "NULL"} {
+            lappend sinks {*}[tree_sinks [$output getNet]]
+        } else {
+            lappend sinks $iterm
+        }
+    }
+    return $sinks
+}
+set sizes {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 \
+    sky130_fd_sc_hd__clkbuf_16}
+proc resize {inst step} {
+    global sizes
+    set index [expr {[lsearch $sizes [[$inst getMaster] getName]] + $step}]
+    if {$index < 0 || $index >= [llength $sizes]} {
+        return 0
+    }
+    replace_cell [get_cells [$inst getName]] [lindex $sizes $index]
+    return 1
+}
+set nodes {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] && [string match *u_table_t23* [$inst getName]]} {
-        set turn_y [expr {[[$inst getBBox] yMax] + [ord::microns_to_dbu 30]}]
+    if {[$inst findITerm GCLK] ne "NULL"} {
+        set drivers [lmap iterm [input_loads [[$inst findITerm GCLK] getNet]] {$iterm getInst}]
+        lappend nodes [list $inst $drivers [tree_sinks [[$inst findITerm GCLK] getNet]]]
+    } elseif {[string match clock_stand_in_* [$inst getName]]} {
+        set sinks [tree_sinks [[$inst findITerm X] getNet]]
+        set cells [list $inst]
+        # An SRAM's branch has one cell a level, and each of them may slow down.
+        if {[[[[lindex $sinks 0] getInst] getMaster] getType] eq "BLOCK"} {
+            set driver [[lindex [input_loads [[$inst findITerm X] getNet]] 0] getInst]
+            set leaf [[lindex [input_loads [[$driver findITerm X] getNet]] 0] getInst]
+            set cells [list $inst $driver $leaf]
+        }
+        lappend nodes [list $inst $cells $sinks]
     }
 }
-set corners [list [list $pin_x $pin_y] [list $pin_x $turn_y] [list $centre_x $turn_y] [list $centre_x $centre_y]]
-
-set places [list [lindex $corners 0]]
-set travelled 0
-foreach from [lrange $corners 0 end-1] to [lrange $corners 1 end] {
-    lassign $from x0 y0
-    lassign $to x1 y1
-    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-    while {$travelled + $trunk_step < $length} {
-        incr travelled $trunk_step
-        set share [expr {double($travelled) / $length}]
-        lappend places [list [expr {round($x0 + $share * ($x1 - $x0))}] [expr {round($y0 + $share * ($y1 - $y0))}]]
+set tolerance 0.08
+set_propagated_clock [all_clocks]
+for {set round 0} {$round < 4} {incr round} {
+    estimate_parasitics -placement
+    set weighted {}
+    set means {}
+    foreach node $nodes {
+        set arrivals [lmap sink [lindex $node 2] {pin_arrival $sink}]
+        set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+        lappend means $mean
+        lappend weighted {*}[lrepeat [llength $arrivals] $mean]
     }
-    set travelled [expr {$travelled - $length}]
-}
-lappend places [list $centre_x $centre_y]
-
-# Each new buffer is put in front of the loads, so the trunk grows from the centre back to the pin.
-set trunk_nets {}
-for {set index [expr {[llength $places] - 1}]} {$index >= 0} {incr index -1} {
-    lassign [lindex $places $index] x y
-    set buffer [insert_buffer -net clk_core -buffer_cell $trunk_cell -buffer_name clock_trunk_$index \
-        -net_name clock_trunk_$index -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]]
-    lappend trunk_nets [get_full_name [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]]
-}
-set hub [lindex $trunk_nets 0]
-utl::info FLW 961 [format "clock trunk of %d buffers from %.1f %.1f to %.1f %.1f" [llength $places] \
-    [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $pin_y] [ord::dbu_to_microns $centre_x] [ord::dbu_to_microns $centre_y]]
-
-create_ndr -name clock_trunk -width {met3:met4 *2} -spacing {met3:met4 *2}
-assign_ndr -ndr clock_trunk -net clk_core
-foreach net [lrange $trunk_nets 1 end] {
-    assign_ndr -ndr clock_trunk -net $net
-}
-
-# TAPS BY REGION
-# Each unit's registers, gates and SRAM clock pins hang on the tap of the region where the unit is placed.
-# The window tables serve the lanes and the code tables the output. Spare flops join the nearest tap.
-set regions {
-    input_band {u_segment_input.*}
-    lanes      {g_lane*.u_link_lane.* u_table_t*}
-    fit        {g_lane*.u_track_fit.* u_weight_file.*}
-    output     {u_code_lookup.* u_ghost_cancel.*}
-    control    {u_control_page.* u_config_port.* u_crossing_track.* u_core_reset.*}
-}
-set spares {}
-foreach iterm [clock_loads [$block findNet $hub]] {
-    set name [[$iterm getInst] getName]
-    set region ""
-    foreach {candidate patterns} $regions {
-        foreach pattern $patterns {
-            if {[string match $pattern $name]} {
-                set region $candidate
+    # The target is the median register's arrival of the first round, so it does not climb as early nodes slow.
+    if {$round == 0} {
+        set target [lindex [lsort -real $weighted] [expr {[llength $weighted] / 2}]]
+    }
+    set changed 0
+    foreach node $nodes mean $means {
+        lassign $node inst drivers
+        set gated [expr {[$inst findITerm GCLK] ne "NULL"}]
+        if {$mean < $target - $tolerance} {
+            foreach driver $drivers {
+                incr changed [resize $driver -1]
+            }
+        } elseif {$mean > $target + $tolerance && !$gated} {
+            foreach driver $drivers {
+                incr changed [resize $driver 1]
             }
         }
     }
-    if {$region ne ""} {
-        dict lappend tap_loads $region $iterm
-    } elseif {[string match spare_* $name]} {
-        lappend spares $iterm
-    } else {
-        utl::error FLW 962 "no clock region for $name"
+    utl::info FLW 972 [format "balance round %d: target %.3f ns, node means %.3f to %.3f, %d cells resized" $round $target \
+        [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] $changed]
+    if {$changed == 0} {
+        break
     }
 }
-dict for {region iterms} $tap_loads {
-    dict set tap_places $region [centre $iterms]
-}
-foreach iterm $spares {
-    lassign [$iterm getAvgXY] - x y
-    set nearest ""
-    dict for {region place} $tap_places {
-        set distance [expr {abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y)}]
-        if {$nearest eq "" || $distance < $best} {
-            set nearest $region
-            set best $distance
-        }
-    }
-    dict lappend tap_loads $nearest $iterm
-}
 
-set leaf_nets [list [[[$block findBTerm clk_reg] getNet] getName]]
-dict for {region iterms} $tap_loads {
-    lassign [dict get $tap_places $region] x y
-    set pins [lmap iterm $iterms {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
-    set buffer [insert_buffer -load_pins $pins -buffer_cell $trunk_cell -buffer_name clock_tap_$region \
-        -net_name clock_tap_$region -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]]
-    lappend leaf_nets [get_full_name [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]]
-    utl::info FLW 963 [format "tap %s at %.1f %.1f for %d loads" $region [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] \
-        [llength $iterms]]
-}
-
-# LEAVES
-# The builder grows a tree from every tap and behind every clock gate.
+# UPPER NETS
+# The nets from the pin down to the gates and their stand-ins run long and never stop toggling, so they take
+# double width and spacing on met3 and met4.
+create_ndr -name clock_upper -width {met3:met4 *2} -spacing {met3:met4 *2}
 foreach inst [$block getInsts] {
-    set gated_clock [$inst findITerm GCLK]
-    if {$gated_clock ne "NULL"} {
-        lappend leaf_nets [[$gated_clock getNet] getName]
+    if {[regexp {^clock_(root|trunk|upper)_} [$inst getName]]} {
+        assign_ndr -ndr clock_upper -net [[[$inst findITerm X] getNet] getName]
     }
 }
-clock_tree_synthesis -clk_nets $leaf_nets {*}$::env(CLOCK_LEAF_ARGS)
+
+# REGISTER-PORT CLOCK
+# Its 87 registers sit by the register port, so leaves hang straight on a buffer at the pin.
+set reg_net [[$block findBTerm clk_reg] getNet]
+set sinks [lmap iterm [input_loads $reg_net] {list {*}[location $iterm] $iterm}]
+set leaves [buffer_parts [partition $sinks $register_pin_ff $leaf_load_ff] $strong_buffer clock_reg_leaf]
+set pin_box [[lindex [[$block findBTerm clk_reg] getBPins] 0] getBBox]
+buffer_parts [list $leaves] $strong_buffer clock_reg_root \
+    [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {[$pin_box yMax] + 10 * $dbu}]]

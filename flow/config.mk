@@ -63,16 +63,15 @@ export MAX_ROUTING_LAYER = met4
 export HOLD_SLACK_MARGIN = 0.15
 
 # CLOCK TREE
-# The builder's own tree from the pin. CLOCK_TRUNK = 1 places a trunk from the pin to the centre of the registers
-# and grows the leaves from a tap for each region and behind each clock gate; it measured worse (run r05).
+# The released tree is the builder's own from the pin under -max_skew 0.2. CLOCK_TREE = designed builds the
+# structure of flow/clock_tree.tcl instead (run r12); its registers still spread over 1.4 ns at ss and two SRAMs
+# miss the 0.25 ns check after the tree, so it is not yet the default.
+export CLOCK_TREE ?= builder
 export PRE_CTS_TCL = flow/clock_tree.tcl
-export CLOCK_TRUNK = 0
-export CLOCK_TRUNK_STEP = 700
-export CLOCK_LEAF_ARGS = -max_skew 0.2
-ifeq ($(CLOCK_TRUNK),1)
-export CTS_ARGS = -keep_tree
+ifeq ($(CLOCK_TREE),designed)
+export CTS_ARGS = -keep_tree -apply_ndr none
 else
-export CTS_ARGS = $(CLOCK_LEAF_ARGS)
+export CTS_ARGS = -max_skew 0.2
 endif
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/post_cts.tcl
