@@ -119,3 +119,17 @@ reason = "the kit's SRAM views limit address slew to 0.04 ns, which no standard 
 what = "unread_input"
 names = ["st1_seg"]
 reason = "station 1 only seeds, from slot 0, and is never a target station, so its neighbour slots 1 and 2 (bits 101:34) are not used"
+
+# RELEASE 1.1
+# Clock and hold power recovery on the workload at tt, with no more cell area than release 1.0 had.
+[[goal]]
+figure = "clock_power_mw"
+max = 6.5
+
+[[goal]]
+figure = "power_mw"
+max = 82.5
+
+[[goal]]
+figure = "cell_area_um2"
+max = 579661
