@@ -17,12 +17,14 @@ set strong_buffer sky130_fd_sc_hd__clkbuf_16
 set gate_cell sky130_fd_sc_hd__sdlclkp_4
 
 # LOADS
-# Limits are on the estimate below, which reads about twice the placement parasitics on a leaf: 280 fF puts
-# about 130 fF and 22 registers on a leaf, with an edge near 0.2 ns at ss at the registers.
-set leaf_load_ff 280.0
+# Limits are on the estimate below, which reads about twice the placement parasitics on a leaf. Routed leaves
+# carry more, and 280 fF left half the registers' edges over 150 ps at tt, so leaves take 180 fF. The spare flops
+# lie 100 um apart, and their leaves take 120 fF, since their wire ends far from the buffer.
+set leaf_load_ff 180.0
+set spare_leaf_load_ff 120.0
 set driver_load_ff 300.0
-set area_load_ff 1200.0
-set upper_fanout 4
+set area_load_ff 600.0
+set upper_fanout 3
 set stand_in_buffer sky130_fd_sc_hd__clkbuf_4
 set register_pin_ff 2.0
 set buffer_pin_ff 7.5
@@ -50,19 +52,24 @@ proc centre {items} {
 
 # Items are {x y iterm}. The load of a set is its pins and a Steiner estimate of its wire from a driver at its
 # centre. A set is cut in two at the median of its longer side until each part's load is within the limit.
-proc load_ff {items pin_ff} {
+# A driver placed elsewhere than the centre also drives the run from its place to the centre.
+proc load_ff {items pin_ff {origin {}}} {
     global dbu wire_ff_per_um
     set xs [lmap item $items {lindex $item 0}]
     set ys [lmap item $items {lindex $item 1}]
     set width [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / $dbu}]
     set height [expr {double([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
     set wire [expr {max($width + $height, 0.8 * sqrt([llength $items] * ($width + 1.0) * ($height + 1.0)))}]
+    if {$origin ne {}} {
+        lassign [centre $items] x y
+        set wire [expr {$wire + double(abs($x - [lindex $origin 0]) + abs($y - [lindex $origin 1])) / $dbu}]
+    }
     expr {[llength $items] * $pin_ff + $wire * $wire_ff_per_um}
 }
 
-proc partition {items pin_ff limit_ff} {
+proc partition {items pin_ff limit_ff {origin {}}} {
     global dbu
-    if {[llength $items] <= 1 || [load_ff $items $pin_ff] <= $limit_ff} {
+    if {[llength $items] <= 1 || [load_ff $items $pin_ff $origin] <= $limit_ff} {
         return [list $items]
     }
     set xs [lmap item $items {lindex $item 0}]
@@ -71,8 +78,8 @@ proc partition {items pin_ff limit_ff} {
     set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
     set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $items]
     set half [expr {[llength $sorted] / 2}]
-    concat [partition [lrange $sorted 0 [expr {$half - 1}]] $pin_ff $limit_ff] \
-        [partition [lrange $sorted $half end] $pin_ff $limit_ff]
+    concat [partition [lrange $sorted 0 [expr {$half - 1}]] $pin_ff $limit_ff $origin] \
+        [partition [lrange $sorted $half end] $pin_ff $limit_ff $origin]
 }
 
 # Each part gets a buffer at its centre, or at the place given, that takes over its loads. Returns the new
@@ -150,8 +157,8 @@ detailed_placement
 # The load limit sets each leaf's fanout and span from the spacing of its group's registers.
 set leaf_inputs [dict create]
 dict for {group sinks} $groups {
-    set parts [partition $sinks $register_pin_ff $leaf_load_ff]
-    utl::info FLW 970 [format "%s: %d sinks, spacing %.0f um, %d leaves" $group [llength $sinks] [spacing_um $sinks] [llength $parts]]
+    set parts [partition $sinks $register_pin_ff [expr {$group eq "spares" ? $spare_leaf_load_ff : $leaf_load_ff}]]
+    utl::info FLW 980 [format "%s: %d sinks, spacing %.0f um, %d leaves" $group [llength $sinks] [spacing_um $sinks] [llength $parts]]
     dict set leaf_inputs $group [buffer_parts $parts $strong_buffer clock_leaf]
 }
 
@@ -164,33 +171,33 @@ dict for {group inputs} $leaf_inputs {
     if {[string match gate:* $group]} {
         set gate [$block findInst [string range $group 5 end]]
         lassign [$gate getLocation] x y
-        buffer_parts [partition $inputs $buffer_pin_ff $driver_load_ff] $strong_buffer clock_driver [list $x $y]
+        buffer_parts [partition $inputs $buffer_pin_ff $driver_load_ff [list $x $y]] $strong_buffer clock_driver [list $x $y]
         set clock_pin [$gate findITerm CLK]
         lappend level_five [list {*}[location $clock_pin] $clock_pin]
         continue
     }
     foreach area [partition $inputs $buffer_pin_ff $area_load_ff] {
         set place [centre $area]
-        set drivers [buffer_parts [partition $area $buffer_pin_ff $driver_load_ff] $strong_buffer clock_driver $place]
+        set drivers [buffer_parts [partition $area $buffer_pin_ff $driver_load_ff $place] $strong_buffer clock_driver $place]
         lappend level_five {*}[buffer_parts [list $drivers] $stand_in_buffer clock_stand_in $place]
     }
 }
 
 # SRAM CLOCK PINS
-# Both clock pins of an SRAM share one buffer at the macro edge, and a stand-in for the gate drives it, so that
-# the pins pass as many levels as a register.
+# The two clock pins of an SRAM lie on opposite corners, so each gets a leaf beside it. A driver between them
+# and a stand-in for the gate give the pins as many levels as a register.
 set sram_parts [dict create]
 foreach item $sram_pins {
-    dict lappend sram_parts [[[lindex $item 2] getInst] getName] $item
+    set leaf [buffer_parts [list [list $item]] $strong_buffer clock_sram_leaf]
+    dict lappend sram_parts [[[lindex $item 2] getInst] getName] {*}$leaf
 }
-set sram_leaves [buffer_parts [dict values $sram_parts] $strong_buffer clock_sram_leaf]
-foreach leaf $sram_leaves {
-    set drivers [buffer_parts [list [list $leaf]] $strong_buffer clock_sram_driver]
+foreach leaves [dict values $sram_parts] {
+    set drivers [buffer_parts [list $leaves] $strong_buffer clock_sram_driver]
     lappend level_five {*}[buffer_parts [list $drivers] $stand_in_buffer clock_stand_in]
 }
 
 # UPPER LEVELS
-# Each buffer above the gates drives up to four of the level below.
+# Each buffer above the gates drives up to three of the level below, which keeps the long nets near 0.5 ns at ss.
 proc split_count {items count} {
     if {[llength $items] <= $count} {
         return [list $items]
@@ -218,7 +225,7 @@ lassign [lindex $upper 0] top_x top_y
 set trunk [buffer_parts [list $upper] $strong_buffer clock_trunk [list [expr {($pin_x + $top_x) / 2}] [expr {($pin_y + $top_y) / 2}]]]
 set root [buffer_parts [list $trunk] $strong_buffer clock_root [list $pin_x [expr {$pin_y + 10 * $dbu}]]]
 dict for {prefix count} $::clock_names {
-    utl::info FLW 971 "$prefix: $count buffers"
+    utl::info FLW 981 "$prefix: $count buffers"
 }
 
 # BALANCE
@@ -228,7 +235,7 @@ proc pin_arrival {iterm} {
     set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
     sta::with_output_to_variable text {report_arrival -scene slow -digits 4 $pin}
     if {![regexp {\(clk_core \^\) r ([0-9.eE+-]+):([0-9.eE+-]+)} $text -> early late]} {
-        utl::error FLW 973 "no rising clk_core arrival at [get_full_name $pin]"
+        utl::error FLW 983 "no rising clk_core arrival at [get_full_name $pin]"
     }
     expr {($early + $late) / 2.0}
 }
@@ -259,36 +266,70 @@ proc resize {inst step} {
 set nodes {}
 foreach inst [$block getInsts] {
     if {[$inst findITerm GCLK] ne "NULL"} {
-        set drivers [lmap iterm [input_loads [[$inst findITerm GCLK] getNet]] {$iterm getInst}]
-        lappend nodes [list $inst $drivers [tree_sinks [[$inst findITerm GCLK] getNet]]]
+        lappend nodes [list $inst {} [tree_sinks [[$inst findITerm GCLK] getNet]]]
     } elseif {[string match clock_stand_in_* [$inst getName]]} {
         set sinks [tree_sinks [[$inst findITerm X] getNet]]
         set cells [list $inst]
-        # An SRAM's branch has one cell a level, and each of them may slow down.
+        # An SRAM's leaves drive one pin each, so they may slow down with the stand-in.
         if {[[[[lindex $sinks 0] getInst] getMaster] getType] eq "BLOCK"} {
             set driver [[lindex [input_loads [[$inst findITerm X] getNet]] 0] getInst]
-            set leaf [[lindex [input_loads [[$driver findITerm X] getNet]] 0] getInst]
-            set cells [list $inst $driver $leaf]
+            set cells [concat [list $inst] [lmap iterm [input_loads [[$driver findITerm X] getNet]] {$iterm getInst}]]
         }
         lappend nodes [list $inst $cells $sinks]
     }
 }
-set tolerance 0.08
-set_propagated_clock [all_clocks]
-for {set round 0} {$round < 4} {incr round} {
+proc node_means {nodes} {
+    detailed_placement
     estimate_parasitics -placement
-    set weighted {}
-    set means {}
-    foreach node $nodes {
+    lmap node $nodes {
         set arrivals [lmap sink [lindex $node 2] {pin_arrival $sink}]
-        set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-        lappend means $mean
-        lappend weighted {*}[lrepeat [llength $arrivals] $mean]
+        expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
     }
-    # The target is the median register's arrival of the first round, so it does not climb as early nodes slow.
-    if {$round == 0} {
-        set target [lindex [lsort -real $weighted] [expr {[llength $weighted] / 2}]]
+}
+proc node_input {inst} {
+    expr {[$inst findITerm GCLK] ne "NULL" ? [$inst findITerm CLK] : [$inst findITerm A]}
+}
+set_propagated_clock [all_clocks]
+set means [node_means $nodes]
+set weighted {}
+foreach node $nodes mean $means {
+    lappend weighted {*}[lrepeat [llength [lindex $node 2]] $mean]
+}
+set target [lindex [lsort -real $weighted] [expr {[llength $weighted] / 2}]]
+
+# A node more than a quarter of a nanosecond early hangs one buffer deeper, and one as late moves up to the
+# net above its upper-level buffer.
+set padded 0
+set promoted 0
+foreach node $nodes mean $means {
+    set input [node_input [lindex $node 0]]
+    if {$mean < $target - 0.25} {
+        buffer_parts [list [list [list {*}[location $input] $input]]] $strong_buffer clock_pad
+        incr padded
+    } elseif {$mean > $target + 0.25} {
+        set net [$input getNet]
+        set upper [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
+        if {![string match clock_upper_* [$upper getName]]} {
+            continue
+        }
+        $input disconnect
+        $input connect [[$upper findITerm A] getNet]
+        incr promoted
+        if {[llength [input_loads $net]] == 0} {
+            [$upper findITerm A] disconnect
+            [$upper findITerm X] disconnect
+            odb::dbInst_destroy $upper
+            odb::dbNet_destroy $net
+        }
     }
+}
+utl::info FLW 985 [format "target %.3f ns: %d nodes hang one level deeper, %d one level higher" $target $padded $promoted]
+
+# Each early stand-in then gets weaker, and each late one stronger. A gate's drivers keep their size, since a
+# weaker driver would miss the 0.5 ns slew limit on its long net.
+set tolerance 0.08
+for {set round 0} {$round < 4} {incr round} {
+    set means [node_means $nodes]
     set changed 0
     foreach node $nodes mean $means {
         lassign $node inst drivers
@@ -303,11 +344,15 @@ for {set round 0} {$round < 4} {incr round} {
             }
         }
     }
-    utl::info FLW 972 [format "balance round %d: target %.3f ns, node means %.3f to %.3f, %d cells resized" $round $target \
+    utl::info FLW 982 [format "balance round %d: node means %.3f to %.3f, %d cells resized" $round \
         [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] $changed]
     if {$changed == 0} {
         break
     }
+}
+foreach node $nodes mean [node_means $nodes] {
+    utl::info FLW 986 [format "%s: %d sinks at %+.3f ns from the target, cells %s" [[lindex $node 0] getName] \
+        [llength [lindex $node 2]] [expr {$mean - $target}] [lmap cell [lindex $node 1] {[$cell getMaster] getName}]]
 }
 
 # UPPER NETS

@@ -59,14 +59,12 @@ export MIN_ROUTING_LAYER = met1
 export MIN_CLK_ROUTING_LAYER = met3
 export MAX_ROUTING_LAYER = met4
 
-# REPAIR
-export HOLD_SLACK_MARGIN = 0.15
-
 # CLOCK TREE
 # The released tree is the builder's own from the pin under -max_skew 0.2. CLOCK_TREE = designed builds the
-# structure of flow/clock_tree.tcl instead (run r12); its registers still spread over 1.4 ns at ss and two SRAMs
-# miss the 0.25 ns check after the tree, so it is not yet the default.
+# structure of flow/clock_tree.tcl instead (runs r12 and r13); it misses the clock-pin slew at tt and the power
+# of the released tree, so it is not the default. SCAN_ORDER = leaf orders the chains by clock leaf after the tree.
 export CLOCK_TREE ?= builder
+export SCAN_ORDER ?= location
 export PRE_CTS_TCL = flow/clock_tree.tcl
 ifeq ($(CLOCK_TREE),designed)
 export CTS_ARGS = -keep_tree -apply_ndr none
@@ -76,6 +74,15 @@ endif
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/post_cts.tcl
 export LAYOUT_SDC = constraints/layout.sdc
+
+# REPAIR
+# The margin covers the difference between the flow's hold estimate and the extraction: 20 to 26 ps on the
+# released tree with 0.15 ns kept, and up to 18 ps on the designed tree, where 0.05 ns passed (run r13).
+ifeq ($(CLOCK_TREE),designed)
+export HOLD_SLACK_MARGIN = 0.05
+else
+export HOLD_SLACK_MARGIN = 0.15
+endif
 
 # GLOBAL ROUTE
 export PRE_GLOBAL_ROUTE_TCL = flow/global_route.tcl
