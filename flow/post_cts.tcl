@@ -1,3 +1,9 @@
+# SCAN ORDER
+# SCAN_ORDER = leaf re-orders each chain by clock leaf (run r12); the released chains keep their order by location.
+if {$::env(SCAN_ORDER) eq "leaf"} {
+    source flow/scan_order.tcl
+}
+
 # CONSTRAINTS WITH THE TREE
 # Port delays count from the tree's mean arrival, which the SDC finds only once the tree is marked built.
 set ::clock_tree_built 1
@@ -6,6 +12,11 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # REPAIR AT BOTH CORNERS
+# The re-ordered scan hops run long from size-1 flops, and timing repair leaves some of their slews.
+if {$::env(SCAN_ORDER) eq "leaf"} {
+    repair_design
+    estimate_parasitics -placement
+}
 repair_timing_helper
 detailed_placement
 check_placement -verbose
