@@ -233,3 +233,142 @@ valid paths held.
        how many were split (5 of the 100 crossings sent during writes). The
        interface note also says that a master writes the register with
        ``RUN`` = 0 to keep crossings whole.
+
+Release 1.1 clock and hold plan
+-------------------------------
+
+The plan to redesign the core clock tree and the hold repair for release 1.1
+was read for cases that break it. Rows R1 to R5 are the cases found with the
+plan. Rows F1 to F8 come from a fresh reading of the plan and its first
+measured tree against the requirements and the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A new base moves the spare cells' neighbours and clock leaves, so the
+       respin's choice of spares can need more than 30 gates or leave a
+       rewired pin over 0.5 ns, and the respin cannot add or resize a cell to
+       mend it.
+     - high
+     - Every candidate base is judged with the respin's spare selection and
+       timing applied before it is routed; only a base on which each change
+       fits in 30 spare gates and every rewired pin stays within 0.5 ns at ss
+       is routed.
+     - open: run r13 ran the respin's ECO on four routed candidates. It
+       stopped on one and fitted 30 and 18 gates on three; their rewired
+       slews were not read and no respin was signed off.
+   * - R2
+     - A new SRAM clock target moves the window tables' read clock, and the
+       paths from the tables through the read-back muxes to ``read_data`` had
+       only +0.110 ns of setup at ss in release 1.0.
+     - high
+     - The SRAM pins keep their own arrival target at the registers' mean,
+       and the respin's setup at ss on these paths is judged on every
+       candidate base.
+     - open: with a leaf beside each pin the SRAMs lie within 0.18 ns of
+       the mean (run r13, F1), and the respin's setup at ss in the views was
+       -0.196, +0.193 and -0.391 ns on three candidates
+   * - R3
+     - A lockup latch between clock leaves would be barred and would stop
+       the scan check, which follows a chain only through scan data pins and
+       buffers.
+     - medium
+     - Chains are re-ordered by leaf within each chain, on one clock and one
+       edge, with no lockup latch.
+     - run r13, candidate C: the floorplan and scan check (102 items) and
+       the scan shift bench through all nine chains passed on the re-ordered
+       routed netlist
+   * - R4
+     - The hold budget of the specification derives the ff tree targets from
+       the 0.15 ns repair margin, which a new tree's cells and wire rule
+       change.
+     - medium
+     - The margin is set from the measured difference between the flow's
+       estimate and the sign-off extraction on hold paths of the first routed
+       new tree, with a stated allowance, and the budget is rewritten from it.
+     - run r13: on the first routed designed tree the extraction read
+       0.077 ns more to 0.018 ns less slack than the estimate, and the
+       specification's budget now names the margin of each tree
+   * - R5
+     - A release 1.1 target that stays missed would make a ``--release`` run
+       fail, since such a run allows nothing open.
+     - medium
+     - The release 1.1 goals stand in both configurations and each miss is a
+       row of the pending list with its figure; release 1.0 stays the
+       hand-off and no release 1.1 is tagged while a row stands.
+     - the pending list and the README's open items (run r12)
+   * - F1
+     - Each SRAM's one leaf stood midway between ``clk0`` and ``clk1``, which
+       lie on opposite corners 809 to 1,028 um apart, so the leaf drove about
+       235 fF and the pins came 0.2 to 0.5 ns early. Resizing the stand-in
+       cannot move them, and the flow stops at its 0.25 ns check.
+     - high
+     - Each SRAM clock pin gets a leaf beside it, and the balancing pass
+       resizes those leaves with the stand-in.
+     - run r13: the SRAM pins lie -0.18 to +0.06 ns (B) and -0.15 to +0.06
+       ns (C) from the registers' mean at ss, and the flow's check passes
+   * - F2
+     - Leaves of 280 fF on the estimate carry about 140 fF once placed, over
+       the 132 fF at which ``clkbuf_16`` reaches 150 ps at tt.
+     - high
+     - Leaves take 180 fF, the spare flops' leaves 120 fF.
+     - run r13: 273 ps at tt on A, 222 ps on B; C below. The buffer count then
+       passes 700, which stays a missed target
+   * - F3
+     - Resizing a gate's drivers to ``clkbuf_8`` or smaller breaks the 0.5 ns
+       slew limit on their long nets.
+     - high
+     - Gate drivers keep ``clkbuf_16``; only stand-ins and SRAM leaves are
+       resized, and early gates hang one buffer deeper.
+     - run r13: 125 pins over 0.5 ns on A (drivers at 1.12 ns), 22 on B, all
+       on nets above the gates
+   * - F4
+     - Late gates are never corrected, so the registers spread over 1.4 to
+       1.6 ns at ss, and the balancing aims at the median, not the mean.
+     - high
+     - Late nodes move one level up, early ones one level down; the spread
+       still stands.
+     - open: 0.9 to 1.0 ns at ss on the routed candidates (run r13)
+   * - F5
+     - Eight levels at ss put the gated registers near 3.2 ns at best, so a
+       mean insertion of 2.5 ns is out of reach of the structure.
+     - medium
+     - None within this placement; the target stays and is missed.
+     - runs r12 and r13 (best routed mean 4.28 ns with the designed tree,
+       3.92 ns with the builder's)
+   * - F6
+     - Ungated clock capacitance alone costs 5.3 mW at tt, of which the spare
+       flops' own leaves take about 2.5 mW, so 6.5 mW is not in reach of a
+       new tree alone.
+     - medium
+     - Not fixed: the spare leaves would need clock gates tied off in the
+       base and enabled in metal by the respin, or the spare flops would
+       need to hang on functional leaves.
+     - run r13: 8.23 mW on A, 9.27 mW on B
+   * - F7
+     - The 20 to 26 ps between the flow's hold estimate and the extraction was
+       measured on the builder's tree, whose upper nets had no double-width
+       rule.
+     - medium
+     - The difference was measured on the first routed designed tree, and
+       the released tree keeps its 0.15 ns margin.
+     - run r13: extraction reads 0.077 ns more to 0.018 ns less slack on A;
+       a margin of 0.04 ns missed hold by 7 ps on B, 0.05 ns passed on A and
+       C
+   * - F8
+     - The station enable fits 30 gates only through an inverted held-data
+       copy near the control page that the base has by chance, the respin's
+       read-back paths had +0.110 ns, and the ECO expects the base's exact
+       read data gates.
+     - high
+     - Open: each candidate base runs the respin's ECO stage and views.
+     - run r13: the ECO stopped on A (read data bit 2 no longer an ``o21ai``
+       hold mux), fitted 30 and 18 gates on B, C and D, and gave -0.196 ns
+       (B), +0.193 ns (C) and -0.391 ns (D) of setup at ss in the views

@@ -324,6 +324,42 @@ spread over 5.4 ns at ss. The trunk stays in the clock tree script behind
 the flow variable ``CLOCK_TRUNK``, which is off. Run r05 in *Runs* has the
 figures.
 
+Release 1.1 is to cut the tree to at most 700 buffers and nine levels with a
+mean insertion of at most 2.5 ns at ss, and the clock network to 6.5 mW on
+the workload (run r12 in *Runs*). The released tree spends levels 4 to 9 on
+splits in twos and threes at about 0.2 ns each, reaches the gates at 2.0 to
+3.0 ns, and leaves 412 of its 912 leaves with eight registers or fewer. Its
+gates stand up to 966 um from the centre of their registers.
+
+The clock tree script also holds a designed structure, built when the flow
+variable ``CLOCK_TREE`` is ``designed``:
+
+- Each gate is moved to the centre of its registers and sized to
+  ``sdlclkp_4``.
+- Leaves of ``clkbuf_16`` are cut from each gate's registers, from each
+  unit's ungated registers and from the spare flops, by an estimated load of
+  180 fF (120 fF for the spare flops), which keeps a leaf near 90 fF once
+  placed and about 15 registers.
+- Drivers of ``clkbuf_16`` stand beside each gate, each feeding the leaves of
+  one part of its area. Ungated areas get a ``clkbuf_4`` stand-in in the
+  gate's place with drivers beside it. Each SRAM clock pin has a leaf beside
+  it, and a driver and stand-in serve both pins.
+- Three loads a buffer above the gates and stand-ins, and a trunk of two
+  ``clkbuf_16`` from the pin, with double width and spacing on the nets above
+  the gates.
+- A balancing pass hangs each gate or stand-in that is a quarter of a
+  nanosecond early one buffer deeper, moves each as late one level up, and
+  resizes stand-ins and SRAM leaves toward the median register.
+
+Routed, it has 807 buffers and 9 to 11 levels, a mean insertion of 4.55 ns at
+ss with the registers spread from 3.98 to 4.91 ns, and 1,605 hold buffers
+with the chains ordered by leaf (run r13 in *Runs*). At ss a ``clkbuf_16``
+takes 0.3 to 0.7 ns with the nets of this floorplan and a gate 0.45 to 0.6
+ns, so a gated register needs about 3.2 ns even with one driver level, and
+the 2.5 ns target is out of reach of this placement. Leaves that keep the
+register edges under 150 ps at tt bring the clock power back to release
+1.0's. The released tree stays the default.
+
 Both port budgets count from the mean arrival of ``clk_core`` at the
 registers, so the insertion delay itself drops out of every port path. What
 remains on a port path is the port register's offset from that mean and
@@ -366,13 +402,26 @@ sign-off limit on port register skew is 0.30 ns, and the flow stops after
 the tree when an SRAM clock pin lies more than 0.25 ns from the mean.
 The SRAM figure at ss comes within 9 ps of that limit (T12, ``clk1``).
 
+The budget above holds for the released tree and its repair margin of 0.15
+ns. Repair already sees the derates, the uncertainty and the skew, so its
+margin only has to cover the difference between the flow's estimate and the
+extraction on hold paths. On the first routed designed tree that difference
+ranged from 0.077 ns in favour of the extraction to 0.018 ns against it, a
+margin of 0.04 ns missed hold at ff by 7 ps and 0.05 ns passed (run r13), so
+the designed tree takes 0.05 ns.
+
 Scan and clock gating
 ---------------------
 
 Every flip-flop is a scan flip-flop. The flops are swapped after the
 floorplan and stitched by location after the first global placement into nine
 chains, ``scan_in[i]`` to ``scan_out[i]``: chains 0 to 7 on ``clk_core`` and
-chain 8 on ``clk_reg``. No chain ends on the first stage of a synchronizer.
+chain 8 on ``clk_reg``. No chain ends on the first stage of a synchronizer. With the flow variable
+``SCAN_ORDER`` set to ``leaf``, each chain is ordered again after the clock
+tree so that neighbouring flops share a leaf or a parent, keeping its flops,
+its first and last flop and every spare flop's hop; this cut the scan data
+hold buffers from 1,118 to 262 on the released tree (run r13), but the
+released chains keep their order by location.
 The RTL declares the scan ports, leaves ``scan_in`` unread and ties
 ``scan_out`` low. In the layout ``scan_out[i]`` is the output of the last flop
 of chain ``i``, so it follows the chain's contents in functional use.

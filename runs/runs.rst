@@ -91,9 +91,6 @@ the table.
      - 0
      - 579,661
    * - r08_respin_signoff
-- r09_respin_slews
-- r10_release
-- r11_release_from_empty
      - 5f5a275
      - respin GDS, sign-off OPEN (slew)
      - +0.128
@@ -112,7 +109,6 @@ the table.
      - 0
      - 579,661
    * - r10_release
-- r11_release_from_empty
      - 34a71e6 (base), e2d0b0a (respin)
      - both revisions' GDS, sign-off PASS (release)
      - +0.422 / +0.110
@@ -130,6 +126,24 @@ the table.
      - 0
      - 0
      - 579,661
+   * - r12_clock_structure
+     - 2540a4f (placed database)
+     - clock tree and repair, three structures (not routed)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - r13_routed_candidates
+     - e62a75a (C, D); A and B uncommitted
+     - four candidates to views; sign-off power, clocks and electrical (FAIL)
+     - +0.450 (C)
+     - 0.000
+     - +0.091 (C)
+     - 0
+     - 0
+     - \-
 
 Records:
 
@@ -144,3 +158,5 @@ Records:
 - r09_respin_slews
 - r10_release
 - r11_release_from_empty
+- r12_clock_structure
+- r13_routed_candidates

@@ -25,10 +25,12 @@ the respin's at commit `e2d0b0a`. Both judged the clone's one build, which
 `make` brought up to date at `34a71e6`: only the respin's stage, its views
 and checks ran again, since the base's inputs have not changed since r07.
 The commit between the two runs records the respin's figures in
-`runs/signoff.csv` (from its recording run, r09) and changes documents;
-later commits change documents only. From an empty build at commit
-`81f87d2`, `make signoff SIGNOFF_ARGS=--release` gave the same two passes
-and the same figures, with every project check passed (r11).
+`runs/signoff.csv` (from its recording run, r09) and changes documents.
+From an empty build at commit `81f87d2`, `make signoff
+SIGNOFF_ARGS=--release` gave the same two passes and the same figures, with
+every project check passed (r11). Later commits add the release 1.1 work
+below behind flow variables that are off by default, and its goals; the
+default flow's final netlist and DEF are still those of release 1.0.
 
 - **Base: SIGNOFF PASS** (r10; also r07 at `4b4c5a7`, the same layout), and
   every project check passed on the same build.
@@ -83,6 +85,42 @@ Open items:
   1's disable flop at 0.492 ns against the 0.5 ns slew limit.
 - IR drop is fed at every met5 supply pin, so it is a block-only figure. DRC
   density was not checked.
+- The release 1.1 targets above are missed (runs r12, r13), and the clock and
+  block power goals stand open in both configurations. The designed tree
+  still breaks the clock-pin slew at tt and the 0.5 ns slew on nets above
+  the gates, and the respin's ECO has not been signed off on any new base.
+
+## Release 1.1 targets (not met)
+
+Release 1.1 set out to recover clock and hold power on both revisions. Its
+goals stand in both sign-off configurations, and its tree targets in the
+project's clock report (`make clock-report`, which reads the final layout at
+ss and ff and fails while a target is missed). No layout met them all, so
+release 1.0 above stays the hand-off, no release 1.1 is tagged, and the two
+power goals are listed as open in `signoff/pending`. The default flow still
+builds release 1.0's layout (its final netlist and DEF are unchanged), so a
+sign-off run of main now ends SIGNOFF OPEN on those goals.
+
+| Release 1.1 target | Limit | Release 1.0 | Best candidate | Run |
+|---|---|---|---|---|
+| Clock network power, workload at tt | at most 6.5 mW | 9.28 mW | 8.23 mW (candidate A, whose register edges reach 273 ps at tt) | r13 |
+| Block power, workload at tt | at most 82.5 mW | 85.03 mW | 84.04 mW (A) | r13 |
+| Cell area | at most 579,661 um2 | 579,661 um2 | not measured on the candidates | \- |
+| Core clock buffers | at most 700 | 1,405 | 560 (A) | r13 |
+| Levels from the pin to a register | at most 9 | 12 to 16 | 7 to 9 (A, B) | r13 |
+| Mean insertion at ss | at most 2.5 ns | 3.92 ns | 3.93 ns (builder's tree, D); 4.28 ns (designed tree, B) | r13 |
+| Hold buffers | at most 1,500 | 2,965 | 1,605 (C) | r13 |
+
+The designed tree (`CLOCK_TREE = designed`) places each clock gate at its
+registers and builds leaves, drivers and upper levels by script, and the
+chains can be ordered by clock leaf after the tree (`SCAN_ORDER = leaf`),
+which cut the scan data hold buffers from 1,118 to 262 on the released tree.
+What limits the rest is recorded in runs r12 and r13: at ss each buffer level
+of this floorplan takes 0.3 to 0.7 ns and a gate 0.45 to 0.6 ns, so a gated
+register needs about 3.2 ns; the registers of each gate are interleaved with
+other gates' over 250 to 620 um, so leaves that keep the 150 ps edge at tt
+cost as much power as the released tree; and the spare flops' own leaves,
+which never stop, take about 2.5 mW.
 
 The RTL is frozen at commit `93de21d`; the respin's changes are patches in
 `eco/` that make applies to a copy. Timing is flat, because the block has no
@@ -114,7 +152,7 @@ reserve, scan shift through every chain, spare cells, the four-state reset
 check on RTL and netlists, and for the respin the layer XOR against the base,
 the spare count of each change and the equivalence proof against the patched
 RTL. Single stages are `make synth`, `floorplan`, `place`, `cts`, `route`,
-`finish`, `views`, `checks`, `picture`, and for the respin `respin-sources`,
+`finish`, `views`, `checks`, `clock-report`, `picture`, and for the respin `respin-sources`,
 `respin-synth`, `respin-bench`, `respin`, `respin-checks` and
 `respin-equivalence`. Each stage reruns only when the content of its inputs
 changes.
