@@ -80,6 +80,10 @@ proc walk_tree {clock} {
         foreach iterm [input_loads $net] {
             set inst [$iterm getInst]
             set master [[$inst getMaster] getName]
+            # Antenna diodes on clock nets are loads, not sinks.
+            if {[string match *diode* $master]} {
+                continue
+            }
             if {[string match *dlclkp* $master]} {
                 dict lappend tree gates [list $inst [expr {$level + 1}]]
                 lappend queue [list [[$inst findITerm GCLK] getNet] [expr {$level + 1}] $inst]
