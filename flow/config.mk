@@ -60,16 +60,17 @@ export MIN_CLK_ROUTING_LAYER = met3
 export MAX_ROUTING_LAYER = met4
 
 # CLOCK TREE
-# The released tree is the builder's own from the pin under -max_skew 0.2. CLOCK_TREE = designed builds the
-# structure of flow/clock_tree.tcl instead (runs r12 and r13); it misses the clock-pin slew at tt and the power
-# of the released tree, so it is not the default. SCAN_ORDER = leaf orders the chains by clock leaf after the tree.
+# The builder grows the tree from the pin with the options that tools/flow.mk gives it. Its leaves take up to
+# 24 registers, as many as the edge that sign-off allows at the registers carries (run r14). CLOCK_TREE = designed
+# builds the structure of flow/clock_tree.tcl instead (runs r12 and r13), which misses that edge and the power
+# of the builder's tree. SCAN_ORDER = leaf orders the chains by clock leaf after the tree (run r13).
 export CLOCK_TREE ?= builder
 export SCAN_ORDER ?= location
 export PRE_CTS_TCL = flow/clock_tree.tcl
 ifeq ($(CLOCK_TREE),designed)
-export CTS_ARGS = -keep_tree -apply_ndr none
+export CTS_ARGS = $(TREE_KEEP_OPTIONS) -apply_ndr none
 else
-export CTS_ARGS = -max_skew 0.2
+export CTS_ARGS = $(TREE_BUILDER_OPTIONS) -sink_clustering_size 24
 endif
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/post_cts.tcl
@@ -77,7 +78,8 @@ export LAYOUT_SDC = constraints/layout.sdc
 
 # REPAIR
 # The margin covers the difference between the flow's hold estimate and the extraction: 20 to 26 ps on the
-# released tree with 0.15 ns kept, and up to 18 ps on the designed tree, where 0.05 ns passed (run r13).
+# builder's tree of release 1.0, with 0.15 ns kept, and up to 18 ps on the designed tree, where 0.05 ns passed
+# (run r13).
 ifeq ($(CLOCK_TREE),designed)
 export HOLD_SLACK_MARGIN = 0.05
 else
