@@ -60,17 +60,20 @@ export MIN_CLK_ROUTING_LAYER = met3
 export MAX_ROUTING_LAYER = met4
 
 # CLOCK TREE
-# The builder grows the tree from the pin with the options that tools/flow.mk gives it. Its leaves take up to
-# 24 registers, as many as the edge that sign-off allows at the registers carries (run r14). CLOCK_TREE = designed
-# builds the structure of flow/clock_tree.tcl instead (runs r12 and r13), which misses that edge and the power
-# of the builder's tree. SCAN_ORDER = leaf orders the chains by clock leaf after the tree (run r13).
+# The released tree is the builder's own from the pin, with the options that tools/flow.mk gives it.
+# CLOCK_TREE = relaxed lets its leaves take up to 24 registers at the slew aim that sign-off's edge at tt allows
+# (run r14); CLOCK_TREE = designed builds the structure of flow/clock_tree.tcl (runs r12 and r13). Neither meets
+# the release 1.1 targets with the respin, so neither is the default. SCAN_ORDER = leaf orders the chains by
+# clock leaf after the tree (run r13).
 export CLOCK_TREE ?= builder
 export SCAN_ORDER ?= location
 export PRE_CTS_TCL = flow/clock_tree.tcl
 ifeq ($(CLOCK_TREE),designed)
 export CTS_ARGS = $(TREE_KEEP_OPTIONS) -apply_ndr none
+else ifeq ($(CLOCK_TREE),relaxed)
+export CTS_ARGS = $(TREE_BUILDER_OPTIONS) $(TREE_SLEW_OPTIONS) -sink_clustering_size 24
 else
-export CTS_ARGS = $(TREE_BUILDER_OPTIONS) -sink_clustering_size 24
+export CTS_ARGS = $(TREE_BUILDER_OPTIONS)
 endif
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/post_cts.tcl
