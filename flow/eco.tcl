@@ -33,6 +33,16 @@ proc driver {net} {
     utl::error FLW 960 "[$net getName] has no driving cell"
 }
 
+# A net that buffers copied, traced back to the net that the first other cell drives
+proc unbuffered {net} {
+    set inst [driver $net]
+    while {[regexp {__(buf|clkbuf|dlygate|clkdlybuf|dlymetal)} [[$inst getMaster] getName]]} {
+        set net [[$inst findITerm A] getNet]
+        set inst [driver $net]
+    }
+    return $net
+}
+
 proc find_net {name} {
     set net [[ord::get_db_block] findNet $name]
     if {$net eq "NULL"} {
@@ -391,9 +401,9 @@ for {set station 0} {$station < 4} {incr station} {
     set read_driver [driver $read_next]
     if {[strength $read_driver] < 1} {
         set hold_gate [driver [[$read_driver findITerm B1] getNet]]
-        set hold_inputs [lmap pin {A B} {[$hold_gate findITerm $pin] getNet}]
-        set hold_select [[$read_driver findITerm A1] getNet]
-        set read_state [[$read_flop findITerm Q] getNet]
+        set hold_inputs [lmap pin {A B} {unbuffered [[$hold_gate findITerm $pin] getNet]}]
+        set hold_select [unbuffered [[$read_driver findITerm A1] getNet]]
+        set read_state [unbuffered [[$read_flop findITerm Q] getNet]]
         if {![string match *o21ai* [[$read_driver getMaster] getName]]
             || ![string match *nand2* [[$hold_gate getMaster] getName]]
             || $hold_select ni $hold_inputs || $read_state ni $hold_inputs} {
