@@ -279,7 +279,7 @@ puts [format "Register-port clock: %d registers, %d buffers, insertion %.3f ns m
     [tcl::mathfunc::min {*}$reg_arrivals] [tcl::mathfunc::max {*}$reg_arrivals]]
 
 # TARGETS
-# Buffer, level and hold buffer counts hold at every corner; the insertion target is set at ss.
+# Buffer, level and hold buffer counts and the SRAM offsets hold at every corner; the insertion target is set at ss.
 puts ""
 set targets [list \
     [list "core clock buffers" [llength $buffers] 700 %d] \
@@ -287,6 +287,10 @@ set targets [list \
     [list "hold buffers" $hold_total 1500 %d]]
 if {$corner eq "slow"} {
     lappend targets [list "mean insertion delay at ss (ns)" $insertion 2.5 %.3f]
+}
+if {[llength $sram_offsets] > 0} {
+    lappend targets [list "SRAM clock pins, largest offset from the mean (ns)" \
+        [tcl::mathfunc::max {*}[lmap offset $sram_offsets {expr {abs($offset)}}]] 0.25 %.3f]
 }
 foreach target $targets {
     lassign $target name value limit format
