@@ -274,7 +274,9 @@ measured tree against the requirements and the specification.
        candidate base.
      - open: with a leaf beside each pin the SRAMs lie within 0.18 ns of
        the mean (run r13, F1), and the respin's setup at ss in the views was
-       -0.196, +0.193 and -0.391 ns on three candidates
+       -0.196, +0.193 and -0.391 ns on three candidates. On the relaxed
+       builder's tree, delay buffers that brought the SRAM pins within 0.25
+       ns left the T24 read-back path at -0.086 ns (run r14)
    * - R3
      - A lockup latch between clock leaves would be barred and would stop
        the scan check, which follows a chain only through scan data pins and
@@ -368,7 +370,10 @@ measured tree against the requirements and the specification.
        read-back paths had +0.110 ns, and the ECO expects the base's exact
        read data gates.
      - high
-     - Open: each candidate base runs the respin's ECO stage and views.
+     - Each candidate base runs the respin's ECO stage and views, and the ECO
+       now traces buffered copies of the hold mux's inputs back through
+       buffers (run r14, candidate G). The held-data copy is not yet made
+       deliberate.
      - run r13: the ECO stopped on A (read data bit 2 no longer an ``o21ai``
        hold mux), fitted 30 and 18 gates on B, C and D, and gave -0.196 ns
        (B), +0.193 ns (C) and -0.391 ns (D) of setup at ss in the views

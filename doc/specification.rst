@@ -360,6 +360,16 @@ the 2.5 ns target is out of reach of this placement. Leaves that keep the
 register edges under 150 ps at tt bring the clock power back to release
 1.0's. The released tree stays the default.
 
+The builder itself does better once its leaves may carry the edge that
+sign-off allows. Aimed at 220 ps at ss, which gave 137 ps at tt, it drives
+12.2 registers a leaf with 973 buffers and 3.29 ns of mean insertion, and the
+clock network takes 7.30 mW (run r14, ``CLOCK_TREE = relaxed``). Its SRAM
+clock pins then end 0.14 to 0.35 ns before the registers once extracted,
+although the estimate after the tree shows them within 0.11 ns. A delay
+buffer at the early pins brings them back but takes the respin's read-back
+path from T24 to 0.086 ns below zero, so the SRAM clock target and the
+respin's margin bound the tree from both sides.
+
 Both port budgets count from the mean arrival of ``clk_core`` at the
 registers, so the insertion delay itself drops out of every port path. What
 remains on a port path is the port register's offset from that mean and

@@ -144,6 +144,24 @@ the table.
      - 0
      - 0
      - \-
+   * - r14_relaxed_builder
+     - 0692da6, 64fa69a (E); F and G uncommitted
+     - three candidates to views; sign-off power, clocks, electrical and slack on E (PASS)
+     - +0.447 (E)
+     - 0.000
+     - +0.124 (E)
+     - 0
+     - 0
+     - \-
+   * - r15_signoff_with_goals
+     - 92834a0
+     - both revisions, sign-off OPEN (release 1.1 goals)
+     - +0.422 / +0.110
+     - 0.000
+     - +0.124
+     - 0
+     - 0
+     - 579,661
 
 Records:
 
@@ -160,3 +178,5 @@ Records:
 - r11_release_from_empty
 - r12_clock_structure
 - r13_routed_candidates
+- r14_relaxed_builder
+- r15_signoff_with_goals

@@ -99,28 +99,33 @@ ss and ff and fails while a target is missed). No layout met them all, so
 release 1.0 above stays the hand-off, no release 1.1 is tagged, and the two
 power goals are listed as open in `signoff/pending`. The default flow still
 builds release 1.0's layout (its final netlist and DEF are unchanged), so a
-sign-off run of main now ends SIGNOFF OPEN on those goals.
+sign-off run of main now ends SIGNOFF OPEN on those goals (r15), with every
+other check and every project check passed.
 
 | Release 1.1 target | Limit | Release 1.0 | Best candidate | Run |
 |---|---|---|---|---|
-| Clock network power, workload at tt | at most 6.5 mW | 9.28 mW | 8.23 mW (candidate A, whose register edges reach 273 ps at tt) | r13 |
-| Block power, workload at tt | at most 82.5 mW | 85.03 mW | 84.04 mW (A) | r13 |
+| Clock network power, workload at tt | at most 6.5 mW | 9.28 mW | 7.30 mW (relaxed builder, E, whose SRAM pins end 0.35 ns early) | r14 |
+| Block power, workload at tt | at most 82.5 mW | 85.03 mW | 83.15 mW (E) | r14 |
 | Cell area | at most 579,661 um2 | 579,661 um2 | not measured on the candidates | \- |
-| Core clock buffers | at most 700 | 1,405 | 560 (A) | r13 |
+| Core clock buffers | at most 700 | 1,405 | 560 (designed tree, A, whose register edges reach 273 ps at tt); 973 (E) | r13, r14 |
 | Levels from the pin to a register | at most 9 | 12 to 16 | 7 to 9 (A, B) | r13 |
-| Mean insertion at ss | at most 2.5 ns | 3.92 ns | 3.93 ns (builder's tree, D); 4.28 ns (designed tree, B) | r13 |
-| Hold buffers | at most 1,500 | 2,965 | 1,605 (C) | r13 |
+| Mean insertion at ss | at most 2.5 ns | 3.92 ns | 3.29 ns (E) | r14 |
+| Hold buffers | at most 1,500 | 2,965 | 1,605 (designed tree with chains by leaf, C) | r13 |
 
-The designed tree (`CLOCK_TREE = designed`) places each clock gate at its
-registers and builds leaves, drivers and upper levels by script, and the
-chains can be ordered by clock leaf after the tree (`SCAN_ORDER = leaf`),
-which cut the scan data hold buffers from 1,118 to 262 on the released tree.
-What limits the rest is recorded in runs r12 and r13: at ss each buffer level
-of this floorplan takes 0.3 to 0.7 ns and a gate 0.45 to 0.6 ns, so a gated
-register needs about 3.2 ns; the registers of each gate are interleaved with
-other gates' over 250 to 620 um, so leaves that keep the 150 ps edge at tt
-cost as much power as the released tree; and the spare flops' own leaves,
-which never stop, take about 2.5 mW.
+Three flow variables hold the candidates, all off by default. `CLOCK_TREE =
+relaxed` lets the builder's leaves carry the edge that sign-off allows at tt,
+which passed sign-off's power, clock, electrical and slack checks with the
+clock network 21% lower, but its SRAM clock pins end up to 0.35 ns before
+the registers, and delaying them took the respin's read-back path below zero
+(r14). `CLOCK_TREE = designed` places each clock gate at its registers and
+builds leaves, drivers and upper levels by script (r12, r13).
+`SCAN_ORDER = leaf` orders the chains by clock leaf after the tree, which
+cut the scan data hold buffers from 1,118 to 262 on the released tree (r13).
+What limits the rest: at ss each buffer level of this floorplan takes 0.3 to
+0.7 ns and a gate 0.45 to 0.6 ns, so a gated register needs about 3 ns; the
+registers of each gate are interleaved with other gates' over 250 to 620 um,
+so leaves that keep the 150 ps edge at tt cost as much power as the released
+tree; and the spare flops' own leaves, which never stop, take about 2.5 mW.
 
 The RTL is frozen at commit `93de21d`; the respin's changes are patches in
 `eco/` that make applies to a copy. Timing is flat, because the block has no
