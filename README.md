@@ -30,7 +30,8 @@ From an empty build at commit `81f87d2`, `make signoff
 SIGNOFF_ARGS=--release` gave the same two passes and the same figures, with
 every project check passed (r11). Later commits add the release 1.1 work
 below behind flow variables that are off by default, and its goals; the
-default flow's final netlist and DEF are still those of release 1.0.
+default flow's final netlists and DEFs of both revisions are still those of
+release 1.0 byte for byte (checked at commit `07f1195`).
 
 - **Base: SIGNOFF PASS** (r10; also r07 at `4b4c5a7`, the same layout), and
   every project check passed on the same build.
