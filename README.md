@@ -86,10 +86,11 @@ Open items:
   1's disable flop at 0.492 ns against the 0.5 ns slew limit.
 - IR drop is fed at every met5 supply pin, so it is a block-only figure. DRC
   density was not checked.
-- The release 1.1 targets above are missed (runs r12, r13), and the clock and
-  block power goals stand open in both configurations. The designed tree
+- The release 1.1 targets below are missed (runs r12 to r14), and the clock
+  and block power goals stand open in both configurations. The designed tree
   still breaks the clock-pin slew at tt and the 0.5 ns slew on nets above
-  the gates, and the respin's ECO has not been signed off on any new base.
+  the gates, the relaxed builder's tree leaves the SRAM clock pins up to
+  0.35 ns early, and the respin has not been signed off on any new base.
 
 ## Release 1.1 targets (not met)
 
