@@ -51,15 +51,23 @@ not taken.
   flop's state through a buffer; ``flow/eco.tcl`` now traces such copies back
   through buffers before it matches the mux.
 
+- H put a ``clkbuf_16`` (about 0.2 ns) beside each SRAM clock pin that the
+  estimate showed less than 0.05 ns after the registers, to keep the delay
+  short for the respin. The estimate then put T23's ``clk0`` 0.288 ns after
+  the registers, and the flow's check stopped the run after the tree. Pins
+  that the estimate shows on time still end 0.15 ns early once extracted,
+  and the shift differs from pin to pin (0.05 to 0.25 ns), so no threshold on
+  the estimate picks the pins that need the delay.
+
 So the SRAM offsets and the respin's read-back margin pull the SRAM clocks in
 opposite directions on this tree, and no candidate kept both. The default
 stays the tree of release 1.0, and E remains ``CLOCK_TREE = relaxed``. The
-delay buffers of G were taken out of the flow again.
+delay buffers of G and H were taken out of the flow again.
 
 Not checked
 -----------
 
-DRC, LVS, antennas, IR drop and the function checks were not run on E, F or
-G, and no respin of them was signed off. The sign-off figures of E come
+DRC, LVS, antennas, IR drop and the function checks were not run on E, F,
+G or H, and no respin of them was signed off. The sign-off figures of E come
 from its first build. The final layout of the default flow is still release
 1.0's.
