@@ -62,7 +62,7 @@ not taken.
 So the SRAM offsets and the respin's read-back margin pull the SRAM clocks in
 opposite directions on this tree, and no candidate kept both. The default
 stays the tree of release 1.0, and E remains ``CLOCK_TREE = relaxed``. The
-delay buffers of G and H were taken out of the flow again.
+delay buffers of G and H are not in the flow.
 
 Not checked
 -----------

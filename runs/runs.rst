@@ -145,8 +145,8 @@ the table.
      - 0
      - \-
    * - r14_relaxed_builder
-     - 0692da6, 64fa69a (E); F and G uncommitted
-     - three candidates to views; sign-off power, clocks, electrical and slack on E (PASS)
+     - 0692da6, 64fa69a (E); F, G and H uncommitted
+     - E to G to views, H stopped after the tree; sign-off power, clocks, electrical and slack on E (PASS)
      - +0.447 (E)
      - 0.000
      - +0.124 (E)
