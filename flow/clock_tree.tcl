@@ -11,8 +11,8 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # CELLS
-# One family of clock buffers keeps rise and fall alike down the tree. The strongest drives the trunk and every
-# net above the leaves; the leaves take the size that their load needs.
+# One family of clock buffers keeps rise and fall alike down the tree. The strongest drives every net; only the
+# stand-ins for a gate's delay and the SRAM leaves take other sizes, which the balancing sets.
 set strong_buffer sky130_fd_sc_hd__clkbuf_16
 set gate_cell sky130_fd_sc_hd__sdlclkp_4
 
