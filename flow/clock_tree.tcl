@@ -1,9 +1,12 @@
 # A tie cell beside some cells breaks npc.2, so it keeps a site free on each side.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
-if {$::env(CLOCK_TREE) ne "designed"} {
+if {$::env(CLOCK_TREE) ni {designed cloned}} {
     return
 }
+# CLOCK_TREE = designed keeps one gate a branch with drivers beside it (runs r12 and r13). CLOCK_TREE = cloned
+# copies each gate to its leaves, so that a gate drives a few leaves beside it and no driver level is needed.
+set cloned [expr {$::env(CLOCK_TREE) eq "cloned"}]
 
 # The flow sources this script inside a procedure, so the names that the procedures below share are global.
 global block dbu density_bin_um wire_ff_per_um sizes
@@ -20,7 +23,12 @@ set gate_cell sky130_fd_sc_hd__sdlclkp_4
 # Limits are on the estimate below, which reads about twice the placement parasitics on a leaf. Routed leaves
 # carry more, and 280 fF left half the registers' edges over 150 ps at tt, so leaves take 180 fF. The spare flops
 # lie 100 um apart, and their leaves take 120 fF, since their wire ends far from the buffer.
-set leaf_load_ff 180.0
+set leaf_load_ff [expr {$cloned ? 150.0 : 180.0}]
+# A gate's copy drives its leaves' inputs and the wire between them; 60 fF is about 0.45 ns at ss by the
+# Liberty tables.
+set clone_load_ff 60.0
+# Buffers above the copies drive up to 300 fF each, about 0.5 ns at ss by the same tables.
+set upper_load_ff 300.0
 set spare_leaf_load_ff 120.0
 set driver_load_ff 300.0
 set area_load_ff 600.0
@@ -145,8 +153,10 @@ foreach iterm [input_loads $clock_net] {
 # Each gate moves to the centre of its registers, so that the wire behind it stays short and toggles only
 # while it is enabled. The enable path is repaired after the tree like any other.
 foreach gate $gates {
-    lassign [centre [dict get $groups gate:[$gate getName]]] x y
-    $gate setLocation $x $y
+    if {!$cloned} {
+        lassign [centre [dict get $groups gate:[$gate getName]]] x y
+        $gate setLocation $x $y
+    }
     if {[[$gate getMaster] getName] ne $gate_cell} {
         replace_cell [get_cells [$gate getName]] $gate_cell
     }
@@ -162,70 +172,151 @@ dict for {group sinks} $groups {
     dict set leaf_inputs $group [buffer_parts $parts $strong_buffer clock_leaf]
 }
 
-# DRIVERS
-# Behind each gate, drivers stand beside the gate and each drives the leaves of one part of the gate's area, so
-# that the gate itself sees only their inputs. Ungated registers get the same structure with a buffer in the
-# gate's place, one for each area of a few drivers.
-set level_five {}
-dict for {group inputs} $leaf_inputs {
-    if {[string match gate:* $group]} {
-        set gate [$block findInst [string range $group 5 end]]
-        lassign [$gate getLocation] x y
-        buffer_parts [partition $inputs $buffer_pin_ff $driver_load_ff [list $x $y]] $strong_buffer clock_driver [list $x $y]
-        set clock_pin [$gate findITerm CLK]
-        lappend level_five [list {*}[location $clock_pin] $clock_pin]
-        continue
+if {$cloned} {
+    # GATE COPIES
+    # Each gate's leaves are cut by load into parts, and each part gets a copy of the gate at its centre, with the
+    # gate's enable and test enable; the gate itself serves the first part. A copy sees only its leaves' inputs,
+    # so the branch behind a gate is one copy and one leaf, as short as an ungated register's. The copies toggle
+    # only while enabled, like the gate.
+    proc copy_gate {gate part index} {
+        global block
+        lassign [centre $part] x y
+        if {$index == 0} {
+            set copy $gate
+        } else {
+            set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_copy_$index"]
+            foreach pin {CLK GATE SCE} {
+                [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+            }
+            set net [odb::dbNet_create $block "[$gate getName]_copy_$index"]
+            [$copy findITerm GCLK] connect $net
+            foreach item $part {
+                set iterm [lindex $item 2]
+                $iterm disconnect
+                $iterm connect $net
+            }
+        }
+        $copy setLocation $x $y
+        $copy setPlacementStatus PLACED
+        set clock_pin [$copy findITerm CLK]
+        list {*}[location $clock_pin] $clock_pin
     }
-    foreach area [partition $inputs $buffer_pin_ff $area_load_ff] {
-        set place [centre $area]
-        set drivers [buffer_parts [partition $area $buffer_pin_ff $driver_load_ff $place] $strong_buffer clock_driver $place]
-        lappend level_five {*}[buffer_parts [list $drivers] $stand_in_buffer clock_stand_in $place]
+    set level_five {}
+    set copies 0
+    dict for {group inputs} $leaf_inputs {
+        set parts [partition $inputs $buffer_pin_ff $clone_load_ff]
+        if {[string match gate:* $group]} {
+            set gate [$block findInst [string range $group 5 end]]
+            set index 0
+            foreach part $parts {
+                lappend level_five [copy_gate $gate $part $index]
+                incr index
+            }
+            incr copies [expr {$index - 1}]
+            continue
+        }
+        # Ungated leaves get a stand-in for the copy's delay in its place.
+        foreach part $parts {
+            lappend level_five {*}[buffer_parts [list $part] $stand_in_buffer clock_stand_in]
+        }
     }
-}
+    global_connect
+    utl::info FLW 987 "$copies gate copies"
 
-# SRAM CLOCK PINS
-# The two clock pins of an SRAM lie on opposite corners, so each gets a leaf beside it. A driver between them
-# and a stand-in for the gate give the pins as many levels as a register.
-set sram_parts [dict create]
-foreach item $sram_pins {
-    set leaf [buffer_parts [list [list $item]] $strong_buffer clock_sram_leaf]
-    dict lappend sram_parts [[[lindex $item 2] getInst] getName] {*}$leaf
-}
-foreach leaves [dict values $sram_parts] {
-    set drivers [buffer_parts [list $leaves] $strong_buffer clock_sram_driver]
-    lappend level_five {*}[buffer_parts [list $drivers] $stand_in_buffer clock_stand_in]
-}
-
-# UPPER LEVELS
-# Each buffer above the gates drives up to three of the level below, which keeps the long nets near 0.5 ns at ss.
-proc split_count {items count} {
-    if {[llength $items] <= $count} {
-        return [list $items]
+    # SRAM CLOCK PINS
+    # Each clock pin gets a leaf beside it, and the two leaves of an SRAM a stand-in for the gate copy.
+    set sram_parts [dict create]
+    foreach item $sram_pins {
+        set leaf [buffer_parts [list [list $item]] $strong_buffer clock_sram_leaf]
+        dict lappend sram_parts [[[lindex $item 2] getInst] getName] {*}$leaf
     }
-    set xs [lmap item $items {lindex $item 0}]
-    set ys [lmap item $items {lindex $item 1}]
-    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $items]
-    set half [expr {[llength $sorted] / 2}]
-    concat [split_count [lrange $sorted 0 [expr {$half - 1}]] $count] [split_count [lrange $sorted $half end] $count]
-}
-set upper $level_five
-while {[llength $upper] > 1} {
-    set upper [buffer_parts [split_count $upper $upper_fanout] $strong_buffer clock_upper]
-}
+    foreach leaves [dict values $sram_parts] {
+        lappend level_five {*}[buffer_parts [list $leaves] $stand_in_buffer clock_stand_in]
+    }
 
-# TRUNK
-# The trunk runs from the pin north through the channel beside the keep-out and on to the top of the tree, with
-# a buffer at the pin and one halfway.
-set pin_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
-set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-set pin_y [$pin_box yMax]
-lassign [lindex $upper 0] top_x top_y
-set trunk [buffer_parts [list $upper] $strong_buffer clock_trunk [list [expr {($pin_x + $top_x) / 2}] [expr {($pin_y + $top_y) / 2}]]]
-set root [buffer_parts [list $trunk] $strong_buffer clock_root [list $pin_x [expr {$pin_y + 10 * $dbu}]]]
-dict for {prefix count} $::clock_names {
-    utl::info FLW 981 "$prefix: $count buffers"
+    # UPPER LEVELS
+    # The copies and stand-ins are cut by load into parts of up to 300 fF, each driven by a buffer at its centre,
+    # and so on up until two buffers remain.
+    set upper $level_five
+    while {[llength $upper] > 2} {
+        set upper [buffer_parts [partition $upper $buffer_pin_ff $upper_load_ff] $strong_buffer clock_upper]
+    }
+
+    # ROOT
+    # One buffer beside the pin drives the top of the tree, since the pin's own driver is weak.
+    set pin_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [$pin_box yMax]
+    set root [buffer_parts [list $upper] $strong_buffer clock_root [list $pin_x [expr {$pin_y + 10 * $dbu}]]]
+    dict for {prefix count} $::clock_names {
+        utl::info FLW 981 "$prefix: $count buffers"
+    }
+} else {
+    # DRIVERS
+    # Behind each gate, drivers stand beside the gate and each drives the leaves of one part of the gate's area, so
+    # that the gate itself sees only their inputs. Ungated registers get the same structure with a buffer in the
+    # gate's place, one for each area of a few drivers.
+    set level_five {}
+    dict for {group inputs} $leaf_inputs {
+        if {[string match gate:* $group]} {
+            set gate [$block findInst [string range $group 5 end]]
+            lassign [$gate getLocation] x y
+            buffer_parts [partition $inputs $buffer_pin_ff $driver_load_ff [list $x $y]] $strong_buffer clock_driver [list $x $y]
+            set clock_pin [$gate findITerm CLK]
+            lappend level_five [list {*}[location $clock_pin] $clock_pin]
+            continue
+        }
+        foreach area [partition $inputs $buffer_pin_ff $area_load_ff] {
+            set place [centre $area]
+            set drivers [buffer_parts [partition $area $buffer_pin_ff $driver_load_ff $place] $strong_buffer clock_driver $place]
+            lappend level_five {*}[buffer_parts [list $drivers] $stand_in_buffer clock_stand_in $place]
+        }
+    }
+
+    # SRAM CLOCK PINS
+    # The two clock pins of an SRAM lie on opposite corners, so each gets a leaf beside it. A driver between them
+    # and a stand-in for the gate give the pins as many levels as a register.
+    set sram_parts [dict create]
+    foreach item $sram_pins {
+        set leaf [buffer_parts [list [list $item]] $strong_buffer clock_sram_leaf]
+        dict lappend sram_parts [[[lindex $item 2] getInst] getName] {*}$leaf
+    }
+    foreach leaves [dict values $sram_parts] {
+        set drivers [buffer_parts [list $leaves] $strong_buffer clock_sram_driver]
+        lappend level_five {*}[buffer_parts [list $drivers] $stand_in_buffer clock_stand_in]
+    }
+
+    # UPPER LEVELS
+    # Each buffer above the gates drives up to three of the level below, which keeps the long nets near 0.5 ns at ss.
+    proc split_count {items count} {
+        if {[llength $items] <= $count} {
+            return [list $items]
+        }
+        set xs [lmap item $items {lindex $item 0}]
+        set ys [lmap item $items {lindex $item 1}]
+        set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+        set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $items]
+        set half [expr {[llength $sorted] / 2}]
+        concat [split_count [lrange $sorted 0 [expr {$half - 1}]] $count] [split_count [lrange $sorted $half end] $count]
+    }
+    set upper $level_five
+    while {[llength $upper] > 1} {
+        set upper [buffer_parts [split_count $upper $upper_fanout] $strong_buffer clock_upper]
+    }
+
+    # TRUNK
+    # The trunk runs from the pin north through the channel beside the keep-out and on to the top of the tree, with
+    # a buffer at the pin and one halfway.
+    set pin_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [$pin_box yMax]
+    lassign [lindex $upper 0] top_x top_y
+    set trunk [buffer_parts [list $upper] $strong_buffer clock_trunk [list [expr {($pin_x + $top_x) / 2}] [expr {($pin_y + $top_y) / 2}]]]
+    set root [buffer_parts [list $trunk] $strong_buffer clock_root [list $pin_x [expr {$pin_y + 10 * $dbu}]]]
+    dict for {prefix count} $::clock_names {
+        utl::info FLW 981 "$prefix: $count buffers"
+    }
 }
 
 # BALANCE
@@ -273,6 +364,9 @@ foreach inst [$block getInsts] {
         # An SRAM's leaves drive one pin each, so they may slow down with the stand-in.
         if {[[[[lindex $sinks 0] getInst] getMaster] getType] eq "BLOCK"} {
             set driver [[lindex [input_loads [[$inst findITerm X] getNet]] 0] getInst]
+            if {$cloned} {
+                set driver $inst
+            }
             set cells [concat [list $inst] [lmap iterm [input_loads [[$driver findITerm X] getNet]] {$iterm getInst}]]
         }
         lappend nodes [list $inst $cells $sinks]

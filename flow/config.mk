@@ -62,13 +62,13 @@ export MAX_ROUTING_LAYER = met4
 # CLOCK TREE
 # The released tree is the builder's own from the pin, with the options that tools/flow.mk gives it.
 # CLOCK_TREE = relaxed lets its leaves take up to 24 registers at the slew aim that sign-off's edge at tt allows
-# (run r14); CLOCK_TREE = designed builds the structure of flow/clock_tree.tcl (runs r12 and r13). Neither meets
-# the release 1.1 targets with the respin, so neither is the default. SCAN_ORDER = leaf orders the chains by
-# clock leaf after the tree (run r13).
+# (run r14); CLOCK_TREE = designed builds the structure of flow/clock_tree.tcl (runs r12 and r13), and
+# CLOCK_TREE = cloned the same with a copy of each clock gate beside its leaves (run r16). None meets the release
+# 1.1 targets, so none is the default. SCAN_ORDER = leaf orders the chains by clock leaf after the tree (run r13).
 export CLOCK_TREE ?= builder
 export SCAN_ORDER ?= location
 export PRE_CTS_TCL = flow/clock_tree.tcl
-ifeq ($(CLOCK_TREE),designed)
+ifneq ($(filter designed cloned,$(CLOCK_TREE)),)
 export CTS_ARGS = $(TREE_KEEP_OPTIONS) -apply_ndr none
 else ifeq ($(CLOCK_TREE),relaxed)
 export CTS_ARGS = $(TREE_BUILDER_OPTIONS) $(TREE_SLEW_OPTIONS) -sink_clustering_size 24
@@ -83,7 +83,7 @@ export LAYOUT_SDC = constraints/layout.sdc
 # The margin covers the difference between the flow's hold estimate and the extraction: 20 to 26 ps on the
 # builder's tree of release 1.0, with 0.15 ns kept, and up to 18 ps on the designed tree, where 0.05 ns passed
 # (run r13).
-ifeq ($(CLOCK_TREE),designed)
+ifneq ($(filter designed cloned,$(CLOCK_TREE)),)
 export HOLD_SLACK_MARGIN = 0.05
 else
 export HOLD_SLACK_MARGIN = 0.15
