@@ -197,6 +197,19 @@ clock-report: $(VIEWS)/.done
 	done; \
 	exit $$status
 
+# The clock network's power on the workload split by part of the core tree: gated and ungated, leaves and upper
+# levels, the spare flops' leaves and the gates. It reads the per-instance power of a sign-off run of the same
+# layout, by default that of make signoff; give another run's folder as POWER_RUN.
+POWER_RUN ?= build/signoff/$(TOP)
+.PHONY: clock-power
+clock-power: $(VIEWS)/.done
+	mkdir -p $(CHECK_DIR)
+	LAYOUT_DB=$(RESULTS)/6_final.odb TREE_PARTS=$(CHECK_DIR)/clock_tree_parts.tsv \
+	    $(call layout_script,scripts/clock_tree_parts.tcl) > $(CHECK_DIR)/clock_tree_parts.log 2>&1
+	python3 scripts/clock_tree_power.py $(CHECK_DIR)/clock_tree_parts.tsv $(POWER_RUN)/power/instances.tsv \
+	    $(POWER_RUN)/report.json > $(CHECK_DIR)/clock_power.txt || { cat $(CHECK_DIR)/clock_power.txt; exit 1; }
+	cat $(CHECK_DIR)/clock_power.txt
+
 # BAD INPUTS
 # Each check must reject its bad case: wires and a cell in the keep-out, a late port register and a slow
 # momentum address, a chain length off by one, and spare groups that are short, gated, unchained or missing.
