@@ -188,7 +188,7 @@ if {$cloned} {
             foreach pin {CLK GATE SCE} {
                 [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
             }
-            set net [odb::dbNet_create $block "[$gate getName]_copy_$index"]
+            set net [odb::dbNet_create $block "[$gate getName]_copy_${index}_clock"]
             [$copy findITerm GCLK] connect $net
             foreach item $part {
                 set iterm [lindex $item 2]
