@@ -344,7 +344,8 @@ measured tree against the requirements and the specification.
      - medium
      - None within this placement; the target stays and is missed.
      - runs r12 and r13 (best routed mean 4.28 ns with the designed tree,
-       3.92 ns with the builder's)
+       3.92 ns with the builder's); run r16 (copies of the gates beside their
+       leaves: 6 to 8 levels, 3.71 ns on the estimate, 4.06 ns routed)
    * - F6
      - Ungated clock capacitance alone costs 5.3 mW at tt, of which the spare
        flops' own leaves take about 2.5 mW, so 6.5 mW is not in reach of a
@@ -353,7 +354,13 @@ measured tree against the requirements and the specification.
      - Not fixed: the spare leaves would need clock gates tied off in the
        base and enabled in metal by the respin, or the spare flops would
        need to hang on functional leaves.
-     - run r13: 8.23 mW on A, 9.27 mW on B
+     - run r13: 8.23 mW on A, 9.27 mW on B. Corrected by run r16, which
+       splits the measured clock power on the workload by part of the tree
+       (``make clock-power``): the part that never stops takes 8.0 mW of
+       release 1.0's 9.28 mW and 6.3 of E's 7.30 mW, the leaves that hold
+       spare flops 3.2 and 3.0 mW of it, and the gated branches only 1.1 and
+       0.85 mW, since the gates are closed most of the workload. The finding
+       stands with these figures in place of the estimate.
    * - F7
      - The 20 to 26 ps between the flow's hold estimate and the extraction was
        measured on the builder's tree, whose upper nets had no double-width

@@ -370,6 +370,25 @@ buffer at the early pins brings them back but takes the respin's read-back
 path from T24 to 0.086 ns below zero, so the SRAM clock target and the
 respin's margin bound the tree from both sides.
 
+A third structure (``CLOCK_TREE = cloned``) keeps the designed tree's
+leaves and puts a copy of each gate, with its enable and test enable, at the
+centre of each 60 fF part of its leaves, so that no driver level stands
+behind a gate. The upper levels must then reach 271 copies besides the gates,
+stand-ins and SRAM leaves: with 923 buffers and 6 to 8 levels the mean
+insertion is 3.71 ns at ss before routing and 4.06 ns routed (run r16 in
+*Runs*). Each level above the gates takes 0.45 to 0.6 ns at ss on this
+floorplan, and one pin on the south edge must reach gates spread over the
+core, so a gated register needs about six stages and 2.7 ns or more; the
+mean insertion target of 2.5 ns is not met by any of the four structures.
+
+On the workload the clock gates are closed most of the time. Of release
+1.0's 9.28 mW of clock power, the gated branches take 1.1 mW and the part of
+the tree that never stops 8.0 mW: 4.2 mW in the upper levels from the pin to
+the gates and 3.8 mW in the ungated leaves, whose 1,310 registers include the
+338 spare flops (run r16, ``make clock-power``). The clock power target
+therefore bounds the ungated part of the tree, its buffer count and sizes
+and the spare flops' leaves, and not the gated branches.
+
 Both port budgets count from the mean arrival of ``clk_core`` at the
 registers, so the insertion delay itself drops out of every port path. What
 remains on a port path is the port register's offset from that mean and

@@ -162,6 +162,15 @@ the table.
      - 0
      - 0
      - 579,661
+   * - r16_clock_power_and_gate_copies
+     - 4e42a20
+     - clock power split (1.0, E); gate copies routed to views
+     - +0.704
+     - 0.000
+     - +0.038
+     - \-
+     - \-
+     - 588,369
 
 Records:
 
@@ -180,3 +189,4 @@ Records:
 - r13_routed_candidates
 - r14_relaxed_builder
 - r15_signoff_with_goals
+- r16_clock_power_and_gate_copies

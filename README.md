@@ -86,8 +86,10 @@ Open items:
   1's disable flop at 0.492 ns against the 0.5 ns slew limit.
 - IR drop is fed at every met5 supply pin, so it is a block-only figure. DRC
   density was not checked.
-- The release 1.1 targets below are missed (runs r12 to r14), and the clock
-  and block power goals stand open in both configurations. The designed tree
+- The release 1.1 targets below are missed (runs r12 to r14 and r16), and the
+  clock and block power goals stand open in both configurations. The mean
+  insertion target of 2.5 ns at ss is out of reach of this floorplan with
+  any of the four tree structures tried. The designed tree
   still breaks the clock-pin slew at tt and the 0.5 ns slew on nets above
   the gates, the relaxed builder's tree leaves the SRAM clock pins up to
   0.35 ns early, and the respin has not been signed off on any new base.
@@ -101,33 +103,40 @@ ss and ff and fails while a target is missed). No layout met them all, so
 release 1.0 above stays the hand-off, no release 1.1 is tagged, and the two
 power goals are listed as open in `signoff/pending`. The default flow still
 builds release 1.0's layout (its final netlist and DEF are unchanged), so a
-sign-off run of main now ends SIGNOFF OPEN on those goals (r15), with every
-other check and every project check passed.
+sign-off run of main now ends SIGNOFF OPEN on those goals (r15, commit
+`92834a0`), with every other check and every project check passed; the
+default flow's final database, netlists and DEFs were rebuilt byte for byte
+again at commit `7435ba5` (r16).
 
 | Release 1.1 target | Limit | Release 1.0 | Best candidate | Run |
 |---|---|---|---|---|
-| Clock network power, workload at tt | at most 6.5 mW | 9.28 mW | 7.30 mW (relaxed builder, E, whose SRAM pins end 0.35 ns early) | r14 |
+| Clock network power, workload at tt | at most 6.5 mW | 9.28 mW | 7.30 mW (relaxed builder, E, whose SRAM pins end 0.35 ns early) | r14, r16 |
 | Block power, workload at tt | at most 82.5 mW | 85.03 mW | 83.15 mW (E) | r14 |
-| Cell area | at most 579,661 um2 | 579,661 um2 | not measured on the candidates | \- |
+| Cell area | at most 579,661 um2 | 579,661 um2 | 564,076 um2 (E) | r16 |
 | Core clock buffers | at most 700 | 1,405 | 560 (designed tree, A, whose register edges reach 273 ps at tt); 973 (E) | r13, r14 |
-| Levels from the pin to a register | at most 9 | 12 to 16 | 7 to 9 (A, B) | r13 |
-| Mean insertion at ss | at most 2.5 ns | 3.92 ns | 3.29 ns (E) | r14 |
+| Levels from the pin to a register | at most 9 | 12 to 16 | 6 to 8 (gate copies, whose insertion is 4.06 ns); 7 to 9 (A, B) | r13, r16 |
+| Mean insertion at ss | at most 2.5 ns | 3.92 ns | 3.29 ns (E) | r14, r16 |
 | Hold buffers | at most 1,500 | 2,965 | 1,605 (designed tree with chains by leaf, C) | r13 |
 
-Three flow variables hold the candidates, all off by default. `CLOCK_TREE =
+Two flow variables hold the candidates, both off by default. `CLOCK_TREE =
 relaxed` lets the builder's leaves carry the edge that sign-off allows at tt,
 which passed sign-off's power, clock, electrical and slack checks with the
 clock network 21% lower, but its SRAM clock pins end up to 0.35 ns before
 the registers, and delaying them took the respin's read-back path below zero
 (r14). `CLOCK_TREE = designed` places each clock gate at its registers and
-builds leaves, drivers and upper levels by script (r12, r13).
-`SCAN_ORDER = leaf` orders the chains by clock leaf after the tree, which
+builds leaves, drivers and upper levels by script (r12, r13), and
+`CLOCK_TREE = cloned` does the same with a copy of each gate beside its
+leaves in place of the drivers (r16). `SCAN_ORDER = leaf` orders the chains by clock leaf after the tree, which
 cut the scan data hold buffers from 1,118 to 262 on the released tree (r13).
-What limits the rest: at ss each buffer level of this floorplan takes 0.3 to
-0.7 ns and a gate 0.45 to 0.6 ns, so a gated register needs about 3 ns; the
-registers of each gate are interleaved with other gates' over 250 to 620 um,
-so leaves that keep the 150 ps edge at tt cost as much power as the released
-tree; and the spare flops' own leaves, which never stop, take about 2.5 mW.
+What limits the targets: at ss each buffer level of this floorplan takes
+0.45 to 0.6 ns and a gate as much, and one pin on the south edge must reach
+37 gates, or their copies, spread over the core, so a gated register needs
+six stages, 2.7 to 3.6 ns; four tree structures gave 3.29 to 4.55 ns routed
+(r12 to r14, r16). On the workload the gates are closed most of the time, so
+the gated branches take only about 1 mW of the clock power; the rest is the
+part of the tree that never stops, 8.0 mW in release 1.0 and 6.3 mW in E,
+of which the leaves holding the 338 spare flops take about 3 mW
+(`make clock-power`, r16).
 
 The RTL is frozen at commit `93de21d`; the respin's changes are patches in
 `eco/` that make applies to a copy. Timing is flat, because the block has no
