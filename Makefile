@@ -363,15 +363,17 @@ respin-equivalence: $(RESPIN_RESULTS)/6_final.gds $(RESPIN_SYNTH_DIR)/$(TOP).v
 
 # SIGN-OFF
 # From an empty build folder to GDS for both revisions, then the sign-off command on each configuration, the
-# two side by side, and the project's own checks on each, which run even when the command fails.
+# two side by side, and the project's own checks on each, which run even when the command fails. The checks are
+# called as plain make, which takes this run's flags and variables from MAKEFLAGS, so that make -n only prints
+# this recipe instead of running it.
 SIGNOFF_ARGS =
 signoff: $(VIEWS)/.done $(RESPIN_VIEWS)/.done $(RESPIN_SYNTH_DIR)/$(TOP).v
 	mkdir -p build; \
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 6 $(SIGNOFF_ARGS) > build/signoff_base.log 2>&1 & base=$$!; \
 	signoff run $(RESPIN_SIGNOFF_CONFIG) -j 6 $(SIGNOFF_ARGS) > build/signoff_respin.log 2>&1 & respin=$$!; \
-	$(MAKE) --no-print-directory checks check-xprop check-xprop-netlist || status=1; \
-	$(MAKE) --no-print-directory respin-checks respin-equivalence || status=1; \
+	make --no-print-directory checks check-xprop check-xprop-netlist || status=1; \
+	make --no-print-directory respin-checks respin-equivalence || status=1; \
 	wait $$base || status=1; \
 	wait $$respin || status=1; \
 	cat build/signoff_base.log build/signoff_respin.log; \
