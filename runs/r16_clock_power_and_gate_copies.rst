@@ -155,7 +155,14 @@ OpenSTA's power at tt with the clock's own activity on the ungated buffers
 for E (6.28 routed) and 11.22 mW for the copies (10.72 routed), about 6 to 8%
 above the routed figure. One more variant was read so in a scratch copy and
 not committed: E with each gate moved to the centre of its registers before
-the builder ran, which gave 7.11 mW, more than E.
+the builder ran, which gave 7.11 mW, more than E. A second scratch pass
+took E's tree-stage database and gave each ungated buffer, leaves first,
+the smallest size of its family that kept the edges at its loads within
+0.22 ns at ss (or within its own edge where that was slower): 149 of 192
+buffers became smaller and the estimate fell from 6.80 to 6.46 mW, but the
+registers then spread over 3.20 to 3.66 ns at ss in place of 3.24 to 3.37.
+With 0.30 ns it gave 5.89 mW and 3.20 to 3.91 ns, and an edge of 0.30 ns at
+ss is past the 150 ps that sign-off allows at tt. Neither was routed.
 
 Why 2.5 ns is out of reach
 --------------------------
