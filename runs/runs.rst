@@ -171,6 +171,15 @@ the table.
      - \-
      - \-
      - 588,369
+   * - r17_signoff_after_tree_trials
+     - 53b18c0
+     - both revisions, sign-off OPEN (release 1.1 goals)
+     - +0.422 / +0.110
+     - 0.000
+     - +0.124
+     - 0
+     - 0
+     - 579,661
 
 Records:
 
@@ -190,3 +199,4 @@ Records:
 - r14_relaxed_builder
 - r15_signoff_with_goals
 - r16_clock_power_and_gate_copies
+- r17_signoff_after_tree_trials

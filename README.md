@@ -103,10 +103,10 @@ ss and ff and fails while a target is missed). No layout met them all, so
 release 1.0 above stays the hand-off, no release 1.1 is tagged, and the two
 power goals are listed as open in `signoff/pending`. The default flow still
 builds release 1.0's layout (its final netlist and DEF are unchanged), so a
-sign-off run of main now ends SIGNOFF OPEN on those goals (r15, commit
-`92834a0`), with every other check and every project check passed; the
-default flow's final database, netlists and DEFs were rebuilt byte for byte
-again at commit `7435ba5` (r16).
+sign-off run of main now ends SIGNOFF OPEN on those goals, with every other
+check and every project check passed: `make signoff` from an empty build at
+commit `53b18c0` (r17; before it r15 at `92834a0`), whose final layouts are
+release 1.0's byte for byte.
 
 | Release 1.1 target | Limit | Release 1.0 | Best candidate | Run |
 |---|---|---|---|---|
