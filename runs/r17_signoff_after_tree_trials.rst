@@ -5,8 +5,7 @@ A clean clone of commit 53b18c0 inside the project folder, with an empty
 build folder, ran ``make signoff``: both revisions from RTL to GDS and views,
 both sign-off configurations side by side, and the project's checks. It took
 74 minutes (the two DRC runs, which ended last, about 50 minutes each, side
-by side), and
-make ended with status 0, so every project check passed.
+by side), and make ended with status 0, so every project check passed.
 
 .. code-block:: text
 
