@@ -52,7 +52,7 @@ specification):
   4 no longer drives 1.1 mm alone.
 
 Slews of the rewired nets at ss, read by the project's own report
-(``report_check_types`` and pin slews in laypnr) on the sign-off run's
+(``report_check_types`` and pin slews in the layout tool) on the sign-off run's
 parasitics:
 
 ========================================== ========= ============================================
