@@ -44,7 +44,9 @@ and the pin.
    clock_power_mw of the run                                                                     7.299
    not in the core tree                                                                          0.073
 
-What is not in the core tree is the register-port clock's tree.
+What is not in the core tree is the register-port clock's tree. Sign-off's
+placement check on E's layout (``--only placement``) gave a cell area of
+564,076 um2, within the goal of 579,661 um2.
 
 - The gates are closed for most of the workload, so the 7,136 gated
   registers and their 1,082 buffers (254 mm of wire) take 1.08 mW in

@@ -126,8 +126,9 @@ the registers, and delaying them took the respin's read-back path below zero
 (r14). `CLOCK_TREE = designed` places each clock gate at its registers and
 builds leaves, drivers and upper levels by script (r12, r13), and
 `CLOCK_TREE = cloned` does the same with a copy of each gate beside its
-leaves in place of the drivers (r16). `SCAN_ORDER = leaf` orders the chains by clock leaf after the tree, which
-cut the scan data hold buffers from 1,118 to 262 on the released tree (r13).
+leaves in place of the drivers (r16). `SCAN_ORDER = leaf` orders the chains
+by clock leaf after the tree, which cut the scan data hold buffers from 1,118
+to 262 on the released tree (r13).
 What limits the targets: at ss each buffer level of this floorplan takes
 0.45 to 0.6 ns and a gate as much, and one pin on the south edge must reach
 37 gates, or their copies, spread over the core, so a gated register needs
