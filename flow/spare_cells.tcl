@@ -36,7 +36,7 @@ foreach {kind master_name} $::spare_kinds {
 }
 
 # NETS OF THE SPARE FLOPS
-# The flops hang on the clk_core port net, which reaches only ungated leaves once the tree is built.
+# The spare clock gates (below) take the clk_core port net and clock the flops.
 set clock_net [[$block findBTerm clk_core] getNet]
 set scan_enable [$block findNet scan_en]
 
@@ -119,12 +119,15 @@ proc span_is_free {x0 x1 y0 y1} {
 
 # Places the group from x onwards in a row, stepping over fixed cells, but never with the tie cell or its
 # free sites shifted. Returns the kinds with their places and the end of the group, or {} if it does not fit.
-proc fit_group {row x limit} {
+proc fit_group {row x limit {kinds ""}} {
+    if {$kinds eq ""} {
+        set kinds $::spare_kinds
+    }
     set box [$row getBBox]
     set y [$box yMin]
     set site_width [[$row getSite] getWidth]
     set places {}
-    foreach {kind master_name} $::spare_kinds {
+    foreach {kind master_name} $kinds {
         set width [expr {$master_name eq "" ? $site_width : [$::spare_master($kind) getWidth]}]
         set moved 1
         while {$moved} {
@@ -159,6 +162,7 @@ foreach row [$block getRows] {
 set tile $::spare_tile
 set groups 0
 set skipped 0
+set spare_flops {}
 for {set tile_y [$core yMin]} {$tile_y < [$core yMax]} {incr tile_y $tile} {
     set tile_y1 [expr {min($tile_y + $tile, [$core yMax])}]
     for {set tile_x [$core xMin]} {$tile_x < [$core xMax]} {incr tile_x $tile} {
@@ -190,6 +194,7 @@ for {set tile_y [$core yMin]} {$tile_y < [$core yMax]} {incr tile_y $tile} {
                 set fit [fit_group $row $start_x $tile_x1]
                 if {[llength $fit] && [span_is_free $start_x [lindex $fit 1] [$box yMin] [$box yMax]]} {
                     set placed [list $row [lindex $fit 0]]
+                    set fit_end [lindex $fit 1]
                     break
                 }
             }
@@ -226,19 +231,214 @@ for {set tile_y [$core yMin]} {$tile_y < [$core yMax]} {incr tile_y $tile} {
                     $inst setDoNotTouch 1
                 }
                 flop {
-                    [$inst findITerm CLK] connect $clock_net
                     [$inst findITerm SCE] connect $scan_enable
                     [$inst findITerm RESET_B] connect $reset_net
+                    lappend spare_flops $inst
                 }
                 default {
                     $inst setDoNotTouch 1
                 }
             }
         }
+        set box [$row getBBox]
+        lappend ::closed [list [lindex $places 1] [$box yMin] $fit_end [$box yMax]]
         incr groups
     }
 }
 utl::info FLW 943 "$groups spare groups placed, $skipped tiles without free room"
+
+# READ-BACK SPARES
+# The respin's station enable puts a mux in front of read data bits 0 to 3, whose next state comes from weak
+# gates of the register-port read logic. A spare MUX2 stands right beside the gate that drives each of those
+# registers, so that the weak gate drives no more wire; the groups 100 um apart leave it up to 60 um away.
+set read_mux_kinds {
+    gap      {}
+    read_mux mux2_1
+    gap      {}
+}
+set ::spare_master(read_mux) [$db findMaster sky130_fd_sc_hd__mux2_1]
+set read_reach [ord::microns_to_dbu 40]
+for {set bit 0} {$bit < 4} {incr bit} {
+    set register ""
+    foreach inst [$block getInsts] {
+        if {[regexp [format {^u_control_page\.read_data\\?\[%d\\?\]} $bit] [$inst getName]]} {
+            set register $inst
+        }
+    }
+    if {$register eq ""} {
+        utl::error FLW 946 "no register of read data bit $bit"
+    }
+    set source ""
+    foreach iterm [[[$register findITerm D] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set source [$iterm getInst]
+        }
+    }
+    if {$source eq ""} {
+        utl::error FLW 947 "nothing drives read data bit $bit"
+    }
+    set box [$source getBBox]
+    set center_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set center_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best ""
+    foreach entry $rows_by_y {
+        lassign $entry y row
+        set row_box [$row getBBox]
+        set row_distance [expr {abs($y + [$row_box dy] / 2 - $center_y)}]
+        if {$row_distance > $read_reach} {
+            continue
+        }
+        set origin_x [lindex [$row getOrigin] 0]
+        for {set x [expr {max($center_x - $read_reach, [$row_box xMin])}]} {$x < min($center_x + $read_reach, [$row_box xMax])} {incr x $site_width} {
+            set x [expr {$origin_x + (($x - $origin_x + $site_width - 1) / $site_width) * $site_width}]
+            set distance [expr {$row_distance + abs($x - $center_x)}]
+            if {$best ne "" && $distance >= [lindex $best 0]} {
+                continue
+            }
+            set fit [fit_group $row $x [$row_box xMax] $read_mux_kinds]
+            if {[llength $fit] && [span_is_free $x [lindex $fit 1] [$row_box yMin] [$row_box yMax]]} {
+                set best [list $distance $row {*}$fit]
+            }
+        }
+    }
+    if {$best eq ""} {
+        utl::error FLW 948 "no free place beside the driver of read data bit $bit"
+    }
+    lassign $best - row places end
+    set place_x [lindex $places 1]
+    set column [expr {($place_x - [$core xMin]) / $::spare_tile}]
+    set line [expr {([[$row getBBox] yMin] - [$core yMin]) / $::spare_tile}]
+    set tie_net [$block findNet spare_${column}_${line}_low]
+    if {$tie_net eq "NULL"} {
+        utl::error FLW 949 "no spare group in the square of read data bit $bit"
+    }
+    set inst [odb::dbInst_create $block $::spare_master(read_mux) spare_${column}_${line}_read_mux_$bit]
+    $inst setOrient [$row getOrient]
+    $inst setLocation $place_x [[$row getBBox] yMin]
+    $inst setPlacementStatus FIRM
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+            $iterm connect $tie_net
+        }
+    }
+    $inst setDoNotTouch 1
+    lappend ::closed [list $place_x [[$row getBBox] yMin] $end [[$row getBBox] yMax]]
+}
+
+# SPARE CLOCK GATES
+# The spare flops of each region hang behind a gate of the design's gate cell whose enable is held low, so
+# that their leaves stop in functional mode while the scan enable still opens the gate for shifting. An ECO
+# that uses a flop opens its region's gate with a metal change. A grid of 4 by 3 regions keeps the gates,
+# which are sinks of the part of the tree that never stops, few, and the region that holds the control page
+# holds all the flops that the station enable takes.
+# The enable comes from a scan flop on an ungated leaf whose data input is tied low, which holds 0 from the
+# first clock edge on. A tie cell on the enable itself would stop the clock for the timer in shift mode too,
+# since the timer does not pass a clock through a gate whose enable is constant, whatever its test enable.
+set region_columns 4
+set region_lines 3
+set gate_kinds {
+    gap       {}
+    gate_tie  conb_1
+    gap       {}
+    gate      sdlclkp_1
+    gate_hold sdfxtp_1
+}
+foreach {kind master_name} $gate_kinds {
+    if {$master_name ne ""} {
+        set ::spare_master($kind) [$db findMaster sky130_fd_sc_hd__$master_name]
+    }
+}
+set region_width [expr {double([$core dx]) / $region_columns}]
+set region_height [expr {double([$core dy]) / $region_lines}]
+set regions [dict create]
+foreach flop $spare_flops {
+    set box [$flop getBBox]
+    set column [expr {int(([$box xMin] - [$core xMin]) / $region_width)}]
+    set line [expr {int(([$box yMin] - [$core yMin]) / $region_height)}]
+    dict lappend regions ${column}_${line} $flop
+}
+
+# Each gate goes to the free place nearest to the centre of its flops, within 200 um.
+set reach [ord::microns_to_dbu 200]
+foreach region [lsort [dict keys $regions]] {
+    set members [dict get $regions $region]
+    set x_sum 0
+    set y_sum 0
+    foreach flop $members {
+        set box [$flop getBBox]
+        incr x_sum [expr {([$box xMin] + [$box xMax]) / 2}]
+        incr y_sum [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set center_x [expr {$x_sum / [llength $members]}]
+    set center_y [expr {$y_sum / [llength $members]}]
+    set candidates {}
+    foreach entry $rows_by_y {
+        lassign $entry y row
+        set height [[$row getBBox] dy]
+        if {abs($y + $height / 2 - $center_y) <= $reach} {
+            lappend candidates [list [expr {abs($y + $height / 2 - $center_y)}] $row]
+        }
+    }
+    set best ""
+    foreach entry $candidates {
+        lassign $entry row_distance row
+        set box [$row getBBox]
+        set origin_x [lindex [$row getOrigin] 0]
+        for {set x [expr {max($center_x - $reach, [$box xMin])}]} {$x < min($center_x + $reach, [$box xMax])} {incr x [expr {5 * $site_width}]} {
+            set x [expr {$origin_x + (($x - $origin_x + $site_width - 1) / $site_width) * $site_width}]
+            set distance [expr {$row_distance + abs($x - $center_x)}]
+            if {$best ne "" && $distance >= [lindex $best 0]} {
+                continue
+            }
+            set fit [fit_group $row $x [$box xMax] $gate_kinds]
+            if {[llength $fit] && [span_is_free $x [lindex $fit 1] [$box yMin] [$box yMax]]} {
+                set best [list $distance $row {*}$fit]
+            }
+        }
+    }
+    if {$best eq ""} {
+        utl::error FLW 944 "no free place for the spare gate of region $region"
+    }
+    lassign $best - row places
+    set prefix spare_gate_$region
+    set tie_net [odb::dbNet_create $block ${prefix}_low]
+    set enable_net [odb::dbNet_create $block ${prefix}_enable]
+    set gated_net [odb::dbNet_create $block ${prefix}_clock]
+    foreach {kind x} $places {
+        set name [dict get {gate {} gate_tie _tie gate_hold _hold} $kind]
+        set inst [odb::dbInst_create $block $::spare_master($kind) $prefix$name]
+        $inst setOrient [$row getOrient]
+        $inst setLocation $x [[$row getBBox] yMin]
+        $inst setPlacementStatus FIRM
+        switch $kind {
+            gate {
+                [$inst findITerm CLK] connect $clock_net
+                [$inst findITerm GATE] connect $enable_net
+                [$inst findITerm SCE] connect $scan_enable
+                [$inst findITerm GCLK] connect $gated_net
+            }
+            gate_hold {
+                [$inst findITerm CLK] connect $clock_net
+                [$inst findITerm D] connect $tie_net
+                [$inst findITerm SCE] connect $scan_enable
+                [$inst findITerm Q] connect $enable_net
+            }
+            gate_tie {
+                [$inst findITerm LO] connect $tie_net
+                set tie $inst
+            }
+        }
+    }
+
+    # The tie stays, so that no tool folds the constant into the hold flop. The gate is left free for the tree
+    # builder, as the design's gates are.
+    $tie setDoNotTouch 1
+    $tie_net setDoNotTouch 1
+    foreach flop $members {
+        [$flop findITerm CLK] connect $gated_net
+    }
+    utl::info FLW 945 "$prefix clocks [llength $members] spare flops"
+}
 global_connect
 
 source flow/scan_stitch.tcl
