@@ -212,7 +212,8 @@ clock-power: $(VIEWS)/.done
 
 # BAD INPUTS
 # Each check must reject its bad case: wires and a cell in the keep-out, a late port register and a slow
-# momentum address, a chain length off by one, and spare groups that are short, gated, unchained or missing.
+# momentum address, a chain length off by one, spare groups that are short, gated, unchained or missing, a
+# spare flop behind a functional clock gate, and spare gates that are tied high, folded away or clock nothing.
 .PHONY: check-layout-bad check-timing-bad check-scan-shift-bad check-spares-bad checks-bad
 checks-bad: check-floorplan-bad check-layout-bad check-timing-bad check-scan-shift-bad check-spares-bad
 
@@ -237,7 +238,12 @@ check-scan-shift-bad: $(VIEWS)/.done
 	grep -m 3 "chain 3" $(CHECK_DIR)/scan_shift_bad.log
 
 check-spares-bad:
-	! python3 scripts/check_spares.py --def tests/cases/spares_bad.def --config tests/cases/floorplan_bad.mk $(KIT_LEFS)
+	mkdir -p $(CHECK_DIR)
+	! python3 scripts/check_spares.py --def tests/cases/spares_bad.def --config tests/cases/floorplan_bad.mk $(KIT_LEFS) \
+	    > $(CHECK_DIR)/spares_bad.log 2>&1
+	grep "^FAIL  no spare flop behind a functional clock gate (1 found: spare_9_9_flop behind u_gate " $(CHECK_DIR)/spares_bad.log
+	grep "^FAIL  .* spare gates, each with GATE on .*spare_gate_3_1 GATE on spare_gate_3_1_high" $(CHECK_DIR)/spares_bad.log
+	grep "^FAIL  every spare gate clocks a spare flop (1 clock none: spare_gate_3_1)" $(CHECK_DIR)/spares_bad.log
 
 # RESPIN LAYOUT
 # The respin is a metal-only change on the base's final database. Spare cells found by query take the
@@ -307,7 +313,7 @@ respin-checks: check-respin-xor check-respin-spares check-respin-momentum
 	$(call scan_shift,$(RESPIN_VIEWS)/$(TOP).v,$(SRAM_MODELS),$$(cat $(CHECK_DIR)/chain_lengths.args)) \
 	    > $(RESPIN_CHECKS)/scan_shift.log 2>&1 || { grep -v "Reading\|Writing" $(RESPIN_CHECKS)/scan_shift.log | tail -20; exit 1; }
 	grep "^chain\|scan shift" $(RESPIN_CHECKS)/scan_shift.log
-	python3 scripts/check_spares.py --def $(RESPIN_VIEWS)/$(TOP).def --config flow/config.mk $(CHECK_LEFS)
+	python3 scripts/check_spares.py --opened --def $(RESPIN_VIEWS)/$(TOP).def --config flow/config.mk $(CHECK_LEFS)
 	$(call xprop_netlist,$(RESPIN_VIEWS)/$(TOP).v,tests/xprop_tb.sv) > $(RESPIN_CHECKS)/xprop.log 2>&1 \
 	    || { tail -20 $(RESPIN_CHECKS)/xprop.log; exit 1; }
 	grep "XPROP" $(RESPIN_CHECKS)/xprop.log
@@ -331,7 +337,8 @@ check-respin-momentum: $(RESPIN_VIEWS)/.done
 
 # RESPIN BAD INPUTS
 # The XOR must reject a changed li1 shape, a missing layer, a missing GDS and a GDS with metal alone; the
-# spare count a change of 31 spares and a resized spare; the momentum check a slow address on the respin.
+# spare count a change of 31 spares, a resized spare and a spare gate opened by its tie cell that no change
+# claims; the momentum check a slow address on the respin.
 respin-checks-bad: $(RESPIN_VIEWS)/.done
 	mkdir -p $(RESPIN_CHECKS)/bad
 	$(PYTHON_EXE) tests/cases/layer_xor_bad.py $(RESPIN_CHECKS)/bad
@@ -346,7 +353,12 @@ respin-checks-bad: $(RESPIN_VIEWS)/.done
 	python3 tests/cases/respin_spares_bad.py $(RESPIN_CHECKS)/bad
 	! python3 scripts/check_respin_spares.py --base $(RESPIN_CHECKS)/bad/spares_base.def \
 	    --respin $(RESPIN_CHECKS)/bad/spares_respin.def > $(RESPIN_CHECKS)/bad/spares.log 2>&1
-	grep "^FAIL" $(RESPIN_CHECKS)/bad/spares.log
+	grep "^FAIL  change 1: .*, limit 30," $(RESPIN_CHECKS)/bad/spares.log
+	grep "^FAIL  spare_3_0_inv is sky130_fd_sc_hd__inv_2 in the respin" $(RESPIN_CHECKS)/bad/spares.log
+	! python3 scripts/check_respin_spares.py --base $(RESPIN_CHECKS)/bad/gated_base.def \
+	    --respin $(RESPIN_CHECKS)/bad/tie_high_respin.def > $(RESPIN_CHECKS)/bad/spares_tie_high.log 2>&1
+	grep "^FAIL  spare_gate_1_0 opened by no change" $(RESPIN_CHECKS)/bad/spares_tie_high.log
+	grep "^FAIL  spare_gate_1_0_tie drives GATE of spare_gate_1_0 high" $(RESPIN_CHECKS)/bad/spares_tie_high.log
 	LAYOUT_DB=$(RESPIN_RESULTS)/6_final.odb BAD_DB=$(RESPIN_CHECKS)/bad/timing_bad.odb \
 	    $(call layout_script,tests/cases/timing_bad.tcl) > $(RESPIN_CHECKS)/bad/timing_bad.log 2>&1
 	! LAYOUT_DB=$(RESPIN_CHECKS)/bad/timing_bad.odb VIEWS_DIR=$(RESPIN_VIEWS) \
@@ -359,7 +371,7 @@ RESPIN_SYNTH_DIR = build/respin/synth
 respin-equivalence: SYNTH_DIR = $(RESPIN_SYNTH_DIR)
 respin-equivalence: $(RESPIN_RESULTS)/6_final.gds $(RESPIN_SYNTH_DIR)/$(TOP).v
 	test -n "$(RESPIN_RTL_FILES)"
-	$(call equivalence,$(RESPIN_FLOW)/equivalence,$(RESPIN_RESULTS)/6_final.odb,$(SLOW_LIB) $(foreach macro,$(SRAM_MACROS),$(BUILD)/macros/$(macro).lib),$(RESPIN_RTL_FILES))
+	$(call equivalence,$(RESPIN_FLOW)/equivalence,$(RESPIN_RESULTS)/6_final.odb,$(SLOW_LIB) $(foreach macro,$(SRAM_MACROS),$(BUILD)/macros/$(macro).lib),$(RESPIN_RTL_FILES),RESPIN_EQUIV_KEYS)
 
 # SIGN-OFF
 # From an empty build folder to GDS for both revisions, then the sign-off command on each configuration, the

@@ -357,23 +357,28 @@ class Netlist:
             return "Y"
         return None
 
-    def clock_path(self, instance):
-        """The port behind a clock pin, whether the way inverts, and the cells on the way."""
+    def clock_trace(self, instance):
+        """The port behind a clock pin, whether the way inverts, and each instance on the way with its master."""
         net = self.pin_net.get((instance, "CLK"))
         inverted = False
-        cells = []
+        steps = []
         for _ in range(64):
             if net is None or net not in self.drivers:
-                return None, inverted, cells
+                return None, inverted, steps
             source, pin = self.drivers[net][0]
             if source == "PIN":
-                return pin, inverted, cells
+                return pin, inverted, steps
             cell = self.master_of(source)
-            cells.append(cell)
+            steps.append((source, cell))
             if "inv" in cell:
                 inverted = not inverted
             net = self.pin_net.get((source, CLOCK_GATE_INPUT if "dlclkp" in cell else "A"))
-        return None, inverted, cells
+        return None, inverted, steps
+
+    def clock_path(self, instance):
+        """The port behind a clock pin, whether the way inverts, and the cells on the way."""
+        port, inverted, steps = self.clock_trace(instance)
+        return port, inverted, [cell for _, cell in steps]
 
     def clock_port(self, instance):
         port, inverted, _ = self.clock_path(instance)

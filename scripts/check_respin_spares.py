@@ -5,56 +5,103 @@ import os
 import re
 import sys
 
-SPARE = re.compile(r"^spare_\d+_\d+_\w+$")
+SPARE = re.compile(r"^spare_(\d+_\d+_\w+|gate_\d+_\d+(_tie|_hold)?)$")
+SPARE_GATE = re.compile(r"^spare_gate_\d+_\d+$")
 FLOP = re.compile(r"__s?df\w*_\d+$")
-# Tie nets, which every spare group has, do not tie one change to another
-SHARED = re.compile(r"^spare_\d+_\d+_low$")
+TIE = re.compile(r"__conb_\d+$")
+REPEATER = re.compile(r"__(buf|clkbuf|bufbuf|dlygate\w*|dlymetal\w*|clkdlybuf\w*|inv|clkinv|bufinv)_\d+$")
+# Tie nets, which every spare group and spare gate has, do not tie one change to another
+SHARED = re.compile(r"^spare_(gate_)?\d+_\d+_(low|enable)$")
+
+
+def fail(text):
+    print(f"FAIL  {text}")
+    sys.exit(1)
 
 
 def read_def(path):
-    """Masters of the spare cells and, for each of their pins, the net on it."""
+    """Masters and nets of all cells, the net on each pin of a spare, and the net on each A input."""
     if not os.path.isfile(path):
-        print(f"FAIL  no DEF {path}")
-        sys.exit(1)
-    masters = {}
-    pins = collections.defaultdict(dict)
+        fail(f"no DEF {path}")
+    layout = {"masters": {}, "nets": {}, "pins": collections.defaultdict(dict), "inputs": {}}
+    declared = {}
     section = None
     statement = []
 
     def finish(words):
-        if section == "COMPONENTS" and len(words) > 2 and SPARE.match(words[1]):
-            masters[words[1]] = words[2]
-        elif section == "NETS" and len(words) > 1:
-            net = words[1].replace("\\", "")
-            text = " ".join(words[2:]).split("+")[0]
-            for instance, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", text):
-                if SPARE.match(instance):
-                    pins[instance][pin] = net
+        if words[0] != "-" or len(words) < 3:
+            fail(f"{path}: unparsed {section} statement {' '.join(words[:6])}")
+        if section == "COMPONENTS":
+            layout["masters"][words[1]] = words[2]
+            return
+        text = " ".join(words[2:]).split("+")[0]
+        connections = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", text)
+        layout["nets"][words[1]] = connections
+        for instance, pin in connections:
+            if SPARE.match(instance):
+                layout["pins"][instance][pin] = words[1]
+            if pin == "A":
+                layout["inputs"][instance] = words[1]
 
     with open(path) as handle:
         for line in handle:
-            words = line.split()
-            if not words:
+            words = line.replace("\\", "").split()
+            if not words or words[0].startswith("#"):
                 continue
             if words[0] in ("COMPONENTS", "NETS") and section is None:
+                if words[0] in declared or len(words) < 2 or not words[1].isdigit():
+                    fail(f"{path}: unparsed section header {line.strip()}")
                 section = words[0]
+                declared[section] = int(words[1])
                 continue
             if words[0] == "END" and len(words) > 1 and words[1] == section:
+                if statement:
+                    fail(f"{path}: {section} statement without its end: {' '.join(statement[:6])}")
                 section = None
                 continue
             if section is None:
                 continue
-            if words[0] == "-":
-                statement = words
-            else:
-                statement.extend(words)
-            if statement and statement[-1].endswith(";"):
+            statement.extend(words)
+            if statement[-1].endswith(";"):
                 finish(statement)
                 statement = []
-    if not masters:
-        print(f"FAIL  no spare cells in {path}")
-        sys.exit(1)
-    return masters, pins
+
+    found = {"COMPONENTS": len(layout["masters"]), "NETS": len(layout["nets"])}
+    for name, count in found.items():
+        if name not in declared or section == name:
+            fail(f"{path}: no complete {name} section")
+        if count != declared[name]:
+            fail(f"{path}: {count} {name.lower()} read, {declared[name]} declared")
+    layout["spares"] = {name: master for name, master in layout["masters"].items() if SPARE.match(name)}
+    if not layout["spares"]:
+        fail(f"no spare cells in {path}")
+    return layout
+
+
+def clock_gate(layout, flop):
+    """The spare gate whose clock reaches a flop through buffers and inverters, if any."""
+    net = layout["pins"][flop].get("CLK")
+    for _ in range(64):
+        sources = [(instance, pin) for instance, pin in layout["nets"].get(net, [])
+                   if (pin == "GCLK" and SPARE_GATE.match(instance))
+                   or (pin in ("X", "Y") and REPEATER.search(layout["masters"].get(instance, "")))]
+        if not sources:
+            return None
+        instance, pin = sources[0]
+        if pin == "GCLK":
+            return instance
+        net = layout["inputs"].get(instance)
+    return None
+
+
+def links(name, pin, master):
+    """Whether a pin's net can join a spare to a change."""
+    # The scan chain, the clock and the scan enable reach spares of every change.
+    if pin == "SCD":
+        return False
+    if FLOP.search(master) and pin == "CLK":
+        return False
+    return not (SPARE_GATE.match(name) and pin in ("CLK", "SCE", "GCLK"))
 
 
 def main():
@@ -65,8 +112,9 @@ def main():
     parser.add_argument("--changes", type=int, default=2)
     options = parser.parse_args()
 
-    base_masters, base_pins = read_def(options.base)
-    respin_masters, respin_pins = read_def(options.respin)
+    base = read_def(options.base)
+    respin = read_def(options.respin)
+    base_masters, respin_masters = base["spares"], respin["spares"]
     failures = 0
     if set(base_masters) != set(respin_masters):
         print(f"FAIL  spare cells differ: {sorted(set(base_masters) ^ set(respin_masters))[:5]}")
@@ -77,11 +125,13 @@ def main():
             failures += 1
 
     # SPARES IN USE
-    changed = sorted(name for name in respin_masters
-                     if respin_pins.get(name, {}) != base_pins.get(name, {}))
-
-    # CHANGES
-    # Spares in use that share a net of their own belong to the same change.
+    # A tie cell counts once a pin of it drives a new net, not when its tie net goes away with the last load.
+    def in_use(name):
+        before, after = base["pins"].get(name, {}), respin["pins"].get(name, {})
+        if TIE.search(respin_masters[name]):
+            return any(net != before.get(pin) for pin, net in after.items())
+        return before != after
+    changed = sorted(name for name in respin_masters if in_use(name))
     parent = {name: name for name in changed}
 
     def root(name):
@@ -90,15 +140,50 @@ def main():
             name = parent[name]
         return name
 
-    # A scan chain runs through the spare flops, so the scan input of a flop joins no change.
+    def join(first, second):
+        parent[root(second)] = root(first)
+
+    # CHANGES
+    # Spares in use that share a net of their own belong to the same change.
     by_net = collections.defaultdict(list)
     for name in changed:
-        for pin, net in respin_pins[name].items():
-            if pin != "SCD" and not SHARED.match(net):
+        for pin, net in respin["pins"][name].items():
+            if links(name, pin, respin_masters[name]) and not SHARED.match(net):
                 by_net[net].append(name)
     for members in by_net.values():
         for name in members[1:]:
-            parent[root(name)] = root(members[0])
+            join(members[0], name)
+
+    # OPENED SPARE GATES
+    # An opened gate belongs to the change whose flops it clocks, unless a tie cell opens it: that opening is a
+    # change of its own, with the tie cell as a used spare.
+    behind = collections.defaultdict(list)
+    for name in changed:
+        if FLOP.search(respin_masters[name]):
+            gate = clock_gate(respin, name)
+            if gate:
+                behind[gate].append(name)
+    opened = [name for name in changed if SPARE_GATE.match(name)]
+    for gate in opened:
+        if not behind.get(gate):
+            print(f"FAIL  {gate} opened by no change: no changed spare flop behind it")
+            failures += 1
+        enable = respin["pins"][gate].get("GATE")
+        tied = any(TIE.search(respin_masters.get(cell, "")) and pin == "HI"
+                   for cell, pin in respin["nets"].get(enable, []))
+        for flop in [] if tied else behind.get(gate, []):
+            join(flop, gate)
+    for gate, flops in sorted(behind.items()):
+        if gate not in opened:
+            print(f"FAIL  {gate} stays closed, yet {' '.join(flops)} behind it changed")
+            failures += 1
+    for name in changed:
+        high = respin["pins"][name].get("HI") if TIE.search(respin_masters[name]) else None
+        for gate, pin in respin["nets"].get(high, []):
+            if pin == "GATE" and SPARE_GATE.match(gate) and not behind.get(gate):
+                print(f"FAIL  {name} drives GATE of {gate} high, and no change claims the gate")
+                failures += 1
+
     groups = collections.defaultdict(list)
     for name in changed:
         groups[root(name)].append(name)
@@ -106,12 +191,14 @@ def main():
     print(f"{len(changed)} of {len(respin_masters)} spare cells changed connections, in {len(groups)} changes")
     for index, members in enumerate(sorted(groups.values(), key=lambda members: (-len(members), members[0]))):
         flops = [name for name in members if FLOP.search(respin_masters[name])]
+        gates = [name for name in members if SPARE_GATE.match(name)]
         kinds = collections.Counter(respin_masters[name].replace("sky130_fd_sc_hd__", "") for name in members)
         verdict = "pass" if len(members) <= options.limit else "FAIL"
         if verdict == "FAIL":
             failures += 1
         print(f"{verdict:5s} change {index + 1}: {len(members) - len(flops)} gates and {len(flops)} flops "
-              f"({', '.join(f'{count} {kind}' for kind, count in sorted(kinds.items()))}), limit {options.limit}")
+              f"({', '.join(f'{count} {kind}' for kind, count in sorted(kinds.items()))}), limit {options.limit}, "
+              f"opens {' '.join(gates) or 'no spare gate'}")
     if len(groups) != options.changes:
         print(f"FAIL  {len(groups)} changes found, {options.changes} expected")
         failures += 1

@@ -8,6 +8,10 @@ import sys
 from check_floorplan import Netlist, Report, box_of, overlap, read_config, read_def, read_lef
 
 SPARE_NAME = re.compile(r"^spare_(\d+)_(\d+)_(\w+)$")
+SPARE_GATE = re.compile(r"^spare_gate_\d+_\d+$")
+SPARE_GATE_TIE = re.compile(r"^spare_gate_\d+_\d+_(tie|hold)$")
+SPARE_GATE_NET = re.compile(r"^(spare_gate_\d+_\d+)_(low|enable|clock)$")
+HOLD_CELLS = re.compile(r"sky130_fd_sc_hd__sdfxtp_\d+")
 TILE = 100.0
 MACRO_HALO = 10.0
 GROUP_SPAN = 50.0
@@ -24,6 +28,9 @@ GROUP = {
 GROUP_COUNT = {"mux": 2, "inv": 2}
 STRONG_INVERTER = 8
 CLOCK_TREE_CELLS = re.compile(r"sky130_fd_sc_hd__\w*(buf|inv)\w*_\d+")
+CLOCK_GATE_CELLS = re.compile(r"sky130_fd_sc_hd__s?dlclkp_\d+")
+SPARE_GATE_CELLS = re.compile(r"sky130_fd_sc_hd__sdlclkp_\d+")
+TIE_CELLS = re.compile(r"sky130_fd_sc_hd__conb_\d+")
 
 
 def free_spans(design, core, keepout, closed):
@@ -49,12 +56,31 @@ def free_spans(design, core, keepout, closed):
     return spans
 
 
+def source_port(netlist, net):
+    """The port behind a net through buffers and inverters, and whether the way inverts."""
+    inverted = False
+    for _ in range(256):
+        drivers = netlist.drivers.get(net)
+        if not drivers:
+            return None, inverted
+        source, pin = drivers[0]
+        if source == "PIN":
+            return pin, inverted
+        output = netlist.repeater_output(source)
+        if output is None:
+            return None, inverted
+        inverted ^= output == "Y"
+        net = netlist.pin_net.get((source, "A"))
+    return None, inverted
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--config", required=True)
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--share", type=float, default=2.0)
+    parser.add_argument("--opened", action="store_true", help="accept spare gates that a respin opened")
     options = parser.parse_args()
 
     settings = read_config(options.config)
@@ -75,6 +101,8 @@ def main():
         match = SPARE_NAME.match(name)
         if match:
             groups[(int(match.group(1)), int(match.group(2)))].append(name)
+    gates = sorted(name for name in design["components"] if SPARE_GATE.match(name))
+    gate_ties = sorted(name for name in design["components"] if SPARE_GATE_TIE.match(name))
     report.check(bool(groups), f"{len(groups)} spare groups found")
     if not groups:
         print("1 failed")
@@ -107,10 +135,11 @@ def main():
     cells = [name for name, component in design["components"].items()
              if masters[component["master"]]["class"] == "CORE" and not NOT_CELLS.match(component["master"])]
     spare_area = sum(area(name) for names in groups.values() for name in names)
+    spare_area += sum(area(name) for name in gates + gate_ties)
     cell_area = sum(area(name) for name in cells)
     share = 100.0 * spare_area / cell_area
-    report.check(share >= options.share, f"spare cells {spare_area:.0f} um2, {share:.2f}% of {cell_area:.0f} um2 of cells "
-                 f"(at least {options.share:.0f}%)")
+    report.check(share >= options.share, f"spare cells {spare_area:.0f} um2 with {len(gates)} spare gates and "
+                 f"{len(gate_ties)} gate ties and hold flops, {share:.2f}% of {cell_area:.0f} um2 of cells (at least {options.share:.0f}%)")
 
     # COVER
     # Every 100 um square of the core with a row stretch of 50 um clear of macros, their halo and the keep-out
@@ -131,13 +160,77 @@ def main():
                  f"{': none at ' + str(uncovered[0]) if uncovered else ''}")
 
     # CLOCKS
-    gated = []
-    for flop in flops.values():
-        port, inverted, path = netlist.clock_path(flop)
-        if port != "clk_core" or inverted or any(not CLOCK_TREE_CELLS.fullmatch(cell) for cell in path):
-            gated.append(f"{flop} ({port}, {' '.join(path) or 'no cells'})")
-    report.check(not gated, f"every spare flop clocked by an ungated clk_core leaf ({len(gated)} not"
-                 f"{': ' + gated[0] if gated else ''})")
+    ungated = []
+    behind = collections.defaultdict(list)
+    astray = []
+    functional = []
+    for flop in sorted(flops.values()):
+        port, inverted, steps = netlist.clock_trace(flop)
+        spare_gates = [instance for instance, cell in steps
+                       if SPARE_GATE.match(instance) and SPARE_GATE_CELLS.fullmatch(cell)]
+        others = [(instance, cell) for instance, cell in steps if instance not in spare_gates]
+        clock_gates = [f"{instance} ({cell.replace('sky130_fd_sc_hd__', '')})" for instance, cell in others
+                       if CLOCK_GATE_CELLS.fullmatch(cell)]
+        if clock_gates:
+            functional.append(f"{flop} behind {' '.join(clock_gates)}")
+        elif (port != "clk_core" or inverted or len(spare_gates) > 1
+              or any(not CLOCK_TREE_CELLS.fullmatch(cell) for _, cell in others)):
+            astray.append(f"{flop} ({port}, {' '.join(cell for _, cell in steps) or 'no cells'})")
+        elif spare_gates:
+            behind[spare_gates[0]].append(flop)
+        else:
+            ungated.append(flop)
+    report.check(not astray, f"every spare flop on the rising edge of clk_core through clock buffers and at most one "
+                 f"spare gate ({len(ungated)} on ungated leaves, {sum(map(len, behind.values()))} behind spare gates, "
+                 f"{len(astray)} not{': ' + astray[0] if astray else ''})")
+    report.check(not functional, f"no spare flop behind a functional clock gate ({len(functional)} found"
+                 f"{': ' + functional[0] if functional else ''})")
+
+    # SPARE GATES
+    # Closed but for scan shift
+    loose = []
+    opened = []
+    for gate in gates:
+        master = netlist.master_of(gate)
+        if not SPARE_GATE_CELLS.fullmatch(master):
+            loose.append(f"{gate} is {master}")
+            continue
+        tie, hold, low, held = f"{gate}_tie", f"{gate}_hold", f"{gate}_low", f"{gate}_enable"
+        enable = netlist.pin_net.get((gate, "GATE"))
+        tie_drivers = netlist.drivers.get(low, [])
+        hold_drivers = netlist.drivers.get(held, [])
+        if enable != held and options.opened and enable:
+            opened.append(f"{gate} by {enable}")
+        elif enable != held:
+            loose.append(f"{gate} GATE on {enable or 'no net'}")
+        elif hold_drivers != [(hold, "Q")] or not HOLD_CELLS.fullmatch(netlist.master_of(hold)):
+            loose.append(f"{held} driven by {' '.join(f'{instance}/{pin}' for instance, pin in hold_drivers) or 'nothing'}")
+        if hold in design["components"]:
+            port, inverted, steps = netlist.clock_trace(hold)
+            if netlist.pin_net.get((hold, "D")) != low:
+                loose.append(f"{hold} D on {netlist.pin_net.get((hold, 'D')) or 'no net'}")
+            elif port != "clk_core" or inverted or any(not CLOCK_TREE_CELLS.fullmatch(cell) for _, cell in steps):
+                loose.append(f"{hold} not on an ungated clk_core leaf")
+        else:
+            loose.append(f"{gate} has no {hold}")
+        if tie_drivers != [(tie, "LO")] or not TIE_CELLS.fullmatch(netlist.master_of(tie)):
+            loose.append(f"{low} driven by {' '.join(f'{instance}/{pin}' for instance, pin in tie_drivers) or 'nothing'}")
+        port, inverted = source_port(netlist, netlist.pin_net.get((gate, "SCE")))
+        if port != "scan_en" or inverted:
+            loose.append(f"{gate} SCE from {port or 'no port'}{' inverted' if inverted else ''}")
+    # A gate folded away by synthesis or repair leaves its tie cell or nets behind.
+    loose += [f"{tie} without its gate" for tie in gate_ties if tie.rsplit("_", 1)[0] not in gates]
+    for net in sorted(design["nets"]):
+        match = SPARE_GATE_NET.match(net)
+        if match and match.group(1) not in gates:
+            loose.append(f"net {net} without its gate")
+    report.check(not loose, f"{len(gates)} spare gates, each with GATE on its own hold flop, whose data input is "
+                 f"tied low, and SCE on scan_en "
+                 f"({len(loose)} faults{': ' + '; '.join(loose) if loose else ''}"
+                 f"{'; opened: ' + '; '.join(opened) if opened else ''})")
+    idle = [gate for gate in gates if not behind.get(gate)]
+    report.check(not idle, f"every spare gate clocks a spare flop ({len(idle)} clock none"
+                 f"{': ' + ' '.join(idle) if idle else ''})")
 
     # CHAINS
     chained = {flop for chain, _ in netlist.chains().values() for flop in chain}
