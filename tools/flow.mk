@@ -12,10 +12,16 @@ LAYOUT_TOOL = /usr/local/bin/laypnr
 TREE_BUILDER_OPTIONS = -max_skew 0.2
 TREE_SLEW_OPTIONS = -max_slew 0.22
 TREE_KEEP_OPTIONS = -keep_tree
+
+# Options of the layout tool's timing repair behind the tree and after global routing. Where the worst slack on
+# the estimate lies under its aim of 1 to 1.5% of the period, the repair sizes all cells together; on a tree
+# with 0.18 ns in hand that upsized 10,259 cells and added 24,000 um2, and after global routing four paths short
+# of the respin's reserve upsized 4,196. -few_cells changes only cells of the paths that fall short.
+TIMING_REPAIR_OPTIONS = -few_cells
 LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
     OPENROAD_EXE=$(LAYOUT_TOOL) PNR_TOOL=laypnr NUM_CORES=8 \
     TREE_BUILDER_OPTIONS="$(TREE_BUILDER_OPTIONS)" TREE_SLEW_OPTIONS="$(TREE_SLEW_OPTIONS)" \
-    TREE_KEEP_OPTIONS="$(TREE_KEEP_OPTIONS)"
+    TREE_KEEP_OPTIONS="$(TREE_KEEP_OPTIONS)" TIMING_REPAIR_OPTIONS="$(TIMING_REPAIR_OPTIONS)"
 layout_script = $(LAYOUT_TOOL) -exit -no_init -threads 8 $(1)
 
 # A database of the layout tool opens only in that tool, so checks in other tools read a DEF.
@@ -23,6 +29,12 @@ write_def = LAYOUT_DB=$(1) LAYOUT_DEF=$(2) $(LAYOUT_TOOL) -exit -no_init -thread
 
 # EQUIVALENCE
 REFERENCE_TOOL = $(SYNTH_TOOL) ref
+
+# The respin clocks the station enable's flops through a spare clock gate that its write enable opens, where
+# the patched RTL has a register with an enable. The gate's latch has no fixed state at power-up, and the
+# checker pairs the flops only from a reset of both clock domains with test mode off, held for three ticks, so
+# the respin's proof covers operation from that reset on (run r18).
+RESPIN_EQUIV_KEYS = "reset: {rst_core_n: 0, rst_reg_n: 0, test_mode: 0}" "reset_cycles: 3"
 EQUIV_TOOL = eqcheck
 EQUIV_WALL_S = 3600
 
@@ -55,6 +67,7 @@ define equivalence
 	  echo "threads: 8"; \
 	  echo "budget_wall_s: $(EQUIV_WALL_S)"; \
 	  echo "report_json: 'report.json'"; \
+	  $(if $(5),printf '%s\n' $($(5));) \
 	  echo "log_file: 'eqcheck.log'"; } > $(1)/job.yaml
 	cd $$(realpath $(1)) && $(EQUIV_TOOL) --config job.yaml
 endef
