@@ -9,3 +9,11 @@ set_input_delay -clock clk_core -max [expr {0.2 * $core_period}] [get_ports {sca
 set_input_delay -clock clk_core -min 0.0 [get_ports {scan_en test_mode}]
 
 source constraints/interfaces.sdc
+
+# RESPIN RESERVE
+# The respin puts a spare MUX2 in front of read data bits 0 to 3, which takes about 1.0 ns at ss with its
+# wire, so the layout keeps 1.2 ns of setup slack into these registers on top of the clock's uncertainty.
+set read_back [get_cells -quiet -regexp {u_control_page\.read_data\[[0-3]\].*}]
+if {[llength $read_back]} {
+    set_clock_uncertainty -setup [expr {0.4 + 1.2}] [get_pins -of_objects $read_back -filter "name == CLK"]
+}

@@ -60,13 +60,14 @@ export MIN_CLK_ROUTING_LAYER = met3
 export MAX_ROUTING_LAYER = met4
 
 # CLOCK TREE
-# The released tree is the builder's own from the pin, with the options that tools/flow.mk gives it.
+# The tree is the builder's own from the pin, with the options that tools/flow.mk gives it. The spare flops
+# hang behind spare clock gates (flow/spare_cells.tcl), so their branches stop in functional mode (run r18).
 # CLOCK_TREE = relaxed lets its leaves take up to 24 registers at the slew aim that sign-off's edge at tt allows
 # (run r14); CLOCK_TREE = designed builds the structure of flow/clock_tree.tcl (runs r12 and r13), and
-# CLOCK_TREE = cloned the same with a copy of each clock gate beside its leaves (run r16). None meets the release
-# 1.1 targets, so none is the default. SCAN_ORDER = leaf orders the chains by clock leaf after the tree (run r13).
+# CLOCK_TREE = cloned the same with a copy of each clock gate beside its leaves (run r16). The chains are ordered
+# by clock leaf after the tree, which takes most scan data hold buffers away (runs r13 and r18).
 export CLOCK_TREE ?= builder
-export SCAN_ORDER ?= location
+export SCAN_ORDER ?= leaf
 export PRE_CTS_TCL = flow/clock_tree.tcl
 ifneq ($(filter designed cloned,$(CLOCK_TREE)),)
 export CTS_ARGS = $(TREE_KEEP_OPTIONS) -apply_ndr none
@@ -76,6 +77,7 @@ else
 export CTS_ARGS = $(TREE_BUILDER_OPTIONS)
 endif
 export SKIP_CTS_REPAIR_TIMING = 1
+export TIMING_REPAIR_OPTIONS ?=
 export POST_CTS_TCL = flow/post_cts.tcl
 export LAYOUT_SDC = constraints/layout.sdc
 

@@ -8,3 +8,14 @@ set_global_routing_layer_adjustment met1 0.3
 set_global_routing_layer_adjustment met2 0.15
 set_global_routing_layer_adjustment met3 0.1
 set_global_routing_layer_adjustment met4 0.1
+
+# REPAIR OPTIONS
+# The flow's timing repair after global routing takes the options that the flow passes to the repair behind
+# the tree as well. The respin's ECO sources this file outside the flow, where there is no repair.
+if {[info exists ::env(TIMING_REPAIR_OPTIONS)] && [info commands repair_timing_helper] ne ""
+    && [info commands flow_repair_timing_helper] eq ""} {
+    rename repair_timing_helper flow_repair_timing_helper
+    proc repair_timing_helper {args} {
+        flow_repair_timing_helper {*}$args {*}$::env(TIMING_REPAIR_OPTIONS)
+    }
+}
