@@ -68,6 +68,18 @@ foreach inst [$block getInsts] {
         lappend ::spares $inst
     }
 }
+
+# The spare clock gate behind a spare flop, through the buffers and inverters of its leaf
+proc spare_gate_of {flop} {
+    set inst [driver [[$flop findITerm CLK] getNet]]
+    while {[regexp {__(clk)?(buf|inv|bufbuf|bufinv|dlybuf\w*|dlygate\w*)_\d+$} [[$inst getMaster] getName]]} {
+        set inst [driver [[$inst findITerm A] getNet]]
+    }
+    if {![regexp {^spare_gate_\d+_\d+$} [$inst getName]]} {
+        utl::error FLW 975 "[$flop getName] is clocked by [$inst getName], no spare clock gate"
+    }
+    return $inst
+}
 set ::used {}
 
 proc is_free {inst} {
@@ -192,10 +204,12 @@ proc new_net {name} {
     return $net
 }
 
-# Drive strength of a cell, from the size in its name
+# Drive strength of a cell, from the size in its name. An AOI or OAI gate pulls up or down through two
+# transistors in series, so it counts as half its size.
 proc strength {inst} {
-    if {[regexp {_(\d+)$} [[$inst getMaster] getName] -> size] && $size > 0} {
-        return $size
+    set master [[$inst getMaster] getName]
+    if {[regexp {_(\d+)$} $master -> size] && $size > 0} {
+        return [expr {[regexp {__[ao]\d+[ao]i_} $master] ? $size / 2.0 : $size}]
     }
     return 0.5
 }
@@ -263,16 +277,39 @@ foreach name {address_1 address_0 upper_zero page_nonzero start write} {
 }
 set decode_point [centroid {*}$decode_taps]
 lassign [take_group {nor2_1 and2_1 inv_8 nand2_1} $decode_point] select read_select read_strobe page_miss
-lassign [take_group {mux2_1 inv_8} [center $read_select]] write_gate write_strobe
+set write_tap [nearest_tap [find_net $eco_name(write)] [center $read_select] 0]
+lassign [take_group {mux2_1 inv_8} [lindex $write_tap 1]] write_gate write_strobe
+
+# STATION FLOPS
+# The four disable flops come from the region whose spare gate clocks the spare flop nearest to the control
+# page, so that the change opens one gate. The gate's enable is the write enable, which then holds the flops
+# between writes in place of the hold muxes.
+set nearest_flop [take_spare sdfrtp_1 $control_point]
+set ::station_gate [spare_gate_of $nearest_flop]
+set ::used [lsearch -all -inline -not -exact $::used $nearest_flop]
+utl::info FLW 976 "station enable flops behind [$::station_gate getName]"
+proc outside_region {first} {
+    regexp {^(spare_\d+_\d+)_} [$first getName] -> prefix
+    set flop [[ord::get_db_block] findInst ${prefix}_flop]
+    expr {$flop ne "NULL" && [spare_gate_of $flop] eq $::station_gate ? 0 : 1e12}
+}
 
 # STATION GROUPS
 # The gates that drive the read data registers are small, so each read-back mux is the spare mux nearest to
-# the gate that it follows, the weakest gates first. Each station's flop, write mux and the strong inverter of
-# its enable bit come from the group nearest to that mux. A gate of size 0 gets its read-back in front of it
-# from the disable bit (see below), so there the mux comes from the flop's own group. A group
-# whose flop has a long scan hop counts as farther, since that flop drives the strong inverter too.
+# the gate that it follows, hold muxes first and then the weakest gates. Each station's flop and the strong
+# inverter of its enable bit come from the group nearest to that mux. The base has a spare MUX2 beside each of
+# these gates. A gate of size 0 gets its read-back in front of it from the disable bit (see below), so there the
+# mux stands by the gate that drives the hold mux's data input, and the flop within 100 um of it. A group whose flop has a long scan hop counts as
+# farther, twice as much as the wire that its Q drives, since that flop drives the strong inverter too. A strong
+# inverter keeps its edge within 0.5 ns at ss over about 1,000 um of wire, so a group counts as much farther
+# where the enable inverter's way to the valid gate and the read mux, or the data inverter's way from the
+# nearest copy of the data bit, runs longer.
+proc read_back_in_front {gate} {
+    regexp {_0$} [[$gate getMaster] getName]
+}
 set read_order [lsort -real -index 1 [lmap station {0 1 2 3} {
-    list $station [strength [driver [[[find_inst $eco_name(read_flop_$station)] findITerm D] getNet]]]
+    set read_driver [driver [[[find_inst $eco_name(read_flop_$station)] findITerm D] getNet]]
+    list $station [expr {[read_back_in_front $read_driver] ? 0 : [strength $read_driver]}]
 }]]
 proc scan_hop {flop} {
     set length 0
@@ -280,22 +317,42 @@ proc scan_hop {flop} {
     foreach iterm [[[$flop findITerm Q] getNet] getITerms] {
         set length [expr {$length + [distance $x $y {*}[center [$iterm getInst]]]}]
     }
-    return [expr {3 * $length}]
+    set enable_wire [distance $x $y {*}$::valid_point]
+    if {$::mux_point ne ""} {
+        set enable_wire [expr {$enable_wire + [distance $x $y {*}$::mux_point]}]
+    }
+    set data_wire [distance $x $y {*}$::data_point]
+    set reach [ord::microns_to_dbu 1000]
+    set penalty [expr {6 * $length + [outside_region $flop] + 10 * max(0, $enable_wire - $reach)
+        + 10 * max(0, $data_wire - $reach)}]
+    # In front of a hold mux the read-back mux takes the flop's own output, which must reach it.
+    if {$::mux_point eq ""} {
+        set penalty [expr {$penalty + 10 * max(0, [distance $x $y {*}$::driver_point] - [ord::microns_to_dbu 100])}]
+    }
+    return $penalty
 }
 foreach entry $read_order {
     set station [lindex $entry 0]
+    set ::valid_point [centroid {*}[lmap load $eco_name(valid_loads_$station) {center [find_inst [lindex $load 0]]}]]
     set read_driver [driver [[[find_inst $eco_name(read_flop_$station)] findITerm D] getNet]]
-    if {[lindex $entry 1] < 1} {
-        lassign [take_group {sdfrtp_1 mux2_1 mux2_1 inv_8} [center $read_driver] scan_hop] \
-            flop write_mux read_mux enable_inverter
+    set ::data_point [lindex [nearest_tap [find_net $eco_name(data_$station)] [center $read_driver] 0] 1]
+    set ::driver_point [center $read_driver]
+    if {[read_back_in_front $read_driver]} {
+        set read_mux [take_spare mux2_1 [center [driver [[$read_driver findITerm A2] getNet]]]]
+        set ::mux_point ""
+        set ::driver_point [center $read_mux]
+        lassign [take_group {sdfrtp_1 inv_8} [center $read_mux] scan_hop] flop enable_inverter
     } else {
         set read_mux [take_spare mux2_1 [center $read_driver]]
-        lassign [take_group {sdfrtp_1 mux2_1 inv_8} [center $read_mux] scan_hop] flop write_mux enable_inverter
+        set ::mux_point [center $read_mux]
+        lassign [take_group {sdfrtp_1 inv_8} [center $read_mux] scan_hop] flop enable_inverter
     }
-    set station_cells($station) [list $flop $write_mux $enable_inverter]
+    if {[spare_gate_of $flop] ne $::station_gate} {
+        utl::error FLW 977 "no free spare flop behind [$::station_gate getName] for station $station"
+    }
+    set station_cells($station) [list $flop $enable_inverter]
     set read_muxes($station) $read_mux
     record station_enable disable_flop_$station $flop
-    record station_enable write_mux_$station $write_mux
     record station_enable read_mux_$station $read_mux
     record station_enable enable_inverter_$station $enable_inverter
 }
@@ -336,10 +393,11 @@ connect $read_strobe A $read_select_net
 connect $read_strobe Y $read_select_n
 
 # The read select drives only its strong inverter, in its own group. The write gate is a mux that passes the
-# held write bit while the inverted read select is low and its group's tie low otherwise, since a NOR2 is too
-# weak for the strong inverter after it. That inverter gives the inverted write enable, so the write muxes take
-# their inputs swapped.
-set write [lindex [nearest_tap [find_net $eco_name(write)] [center $write_gate] 0] 0]
+# held write bit while the inverted read select is low and its group's tie low otherwise. It sits by the copy
+# of the write bit that it takes, since the copies of that bit carry many loads. The spare clock gate
+# stands at the centre of its region, some 300 um from the control page, so a strong inverter beside the mux
+# and another at the gate carry the write enable to it.
+set write [lindex $write_tap 0]
 regexp {^(spare_\d+_\d+)_} [$write_gate getName] -> write_group
 set write_low [find_net ${write_group}_low]
 record station_enable write_gate $write_gate
@@ -354,44 +412,44 @@ set write_enable_n [new_net eco_station_write_enable_n]
 connect $write_strobe A $write_enable
 connect $write_strobe Y $write_enable_n
 
+set gate_driver [take_spare inv_8 [center $::station_gate]]
+record station_enable gate_enable_driver $gate_driver
+set gate_enable [new_net eco_station_gate_enable]
+connect $gate_driver A $write_enable_n
+connect $gate_driver Y $gate_enable
+
+record station_enable clock_gate $::station_gate
+connect $::station_gate GATE $gate_enable
+
 # STATION CONNECTIONS
-# The write data is taken inverted from an inverter already on its way if one lies within 100 um of the write
-# mux for each unit of its strength. Else a spare strong inverter makes it from the nearest copy of the data
-# bit, since the copies run far from the control page. The way from that copy to the write mux is shared
-# between the copy's driver and the strong inverter (of strength 8) in proportion to their strengths. The
-# muxes take the inverted selects, so their inputs are swapped.
-set inverted_reach [ord::microns_to_dbu 100]
+# The write data is taken inverted from an inverter already on its way if one lies within 50 um of the flop
+# for each unit of its strength. Else a spare strong inverter makes it from the nearest copy of the data bit,
+# since the copies run far from the control page. The inverter stands at the copy, because the copies' nets
+# are long already and take no more wire. The read-back muxes take the inverted read select, so their inputs
+# are swapped.
+set inverted_reach [ord::microns_to_dbu 50]
 for {set station 0} {$station < 4} {incr station} {
-    lassign $station_cells($station) flop write_mux enable_inverter
+    lassign $station_cells($station) flop enable_inverter
     set read_mux $read_muxes($station)
     set read_flop [find_inst $eco_name(read_flop_$station)]
     set read_next [[$read_flop findITerm D] getNet]
     set disabled [[$flop findITerm Q] getNet]
 
-    set data_tap [nearest_tap [find_net $eco_name(data_$station)] [center $write_mux] 1]
-    if {[llength $data_tap] && [distance {*}[center $write_mux] {*}[lindex $data_tap 1]]
+    set data_tap [nearest_tap [find_net $eco_name(data_$station)] [center $flop] 1]
+    if {[llength $data_tap] && [distance {*}[center $flop] {*}[lindex $data_tap 1]]
         <= $inverted_reach * [strength [driver [lindex $data_tap 0]]]} {
         set data_inverted [lindex $data_tap 0]
     } else {
-        lassign [nearest_tap [find_net $eco_name(data_$station)] [center $write_mux] 0] data data_point
-        set share [expr {double([strength [driver $data]]) / ([strength [driver $data]] + 8)}]
-        lassign $data_point x0 y0
-        lassign [center $write_mux] x1 y1
-        set data_inverter [take_spare inv_8 [list [expr {round($x0 + ($x1 - $x0) * $share)}] \
-            [expr {round($y0 + ($y1 - $y0) * $share)}]]]
+        lassign [nearest_tap [find_net $eco_name(data_$station)] [center $flop] 0] data data_point
+        set data_inverter [take_spare inv_8 $data_point]
         record station_enable data_inverter_$station $data_inverter
         set data_inverted [new_net eco_station_data_n_$station]
         connect $data_inverter A $data
         connect $data_inverter Y $data_inverted
     }
 
-    set next_disabled [new_net eco_station_disable_next_$station]
     set enabled [new_net eco_station_enabled_$station]
-    connect $write_mux S $write_enable_n
-    connect $write_mux A0 $data_inverted
-    connect $write_mux A1 $disabled
-    connect $write_mux X $next_disabled
-    connect $flop D $next_disabled
+    connect $flop D $data_inverted
     connect $enable_inverter A $disabled
     connect $enable_inverter Y $enabled
 
@@ -399,7 +457,7 @@ for {set station 0} {$station < 4} {incr station} {
     # which loads the complement of V while L is low, as it is when an access starts. The read-back then goes in
     # front of V and gives the disable bit, so the weak gate keeps its short net.
     set read_driver [driver $read_next]
-    if {[strength $read_driver] < 1} {
+    if {[read_back_in_front $read_driver]} {
         set hold_gate [driver [[$read_driver findITerm B1] getNet]]
         set hold_inputs [lmap pin {A B} {unbuffered [[$hold_gate findITerm $pin] getNet]}]
         set hold_select [unbuffered [[$read_driver findITerm A1] getNet]]
@@ -459,9 +517,9 @@ for {set bit 0} {$bit < 10} {incr bit} {
 set row_point [centroid {*}$address_points]
 
 # A mux costs a bit the wire that the row's driver gains on the way to it, per unit of the driver's strength,
-# plus the wire that the mux (of strength 1) drives on to the address mux. The muxes are matched to the bits
-# so that the largest cost is least: the lowest bound at which every bit finds its own mux, by augmenting
-# paths, each bit trying its cheapest muxes first.
+# plus twice the wire that the mux drives on to the address mux, since a MUX2 of size 1 is weaker than a buffer
+# of that size. The muxes are matched to the bits so that the largest cost is least: the lowest bound at which
+# every bit finds its own mux, by augmenting paths, each bit trying its cheapest muxes first.
 set free_muxes {}
 foreach inst $::spares {
     if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__mux2_1" && [is_free $inst]} {
@@ -477,7 +535,7 @@ for {set bit 0} {$bit < 10} {incr bit} {
     set edges [lmap mux $free_muxes {
         set mux_point [center $mux]
         list $mux [expr {[distance {*}$source_point {*}$mux_point] / [strength $source]
-            + [distance {*}$mux_point {*}$load_point]}]
+            + 2 * [distance {*}$mux_point {*}$load_point]}]
     }]
     set ::row_edges($bit) [lrange [lsort -real -index 1 $edges] 0 15]
     lappend bound_list {*}[lmap edge $::row_edges($bit) {lindex $edge 1}]
