@@ -103,19 +103,27 @@ proc walk_tree {clock} {
 }
 
 # CORE CLOCK
+# The spare flops stop behind their spare gates in func mode, so they and the buffers of their branches get no
+# clock there. They count among the registers, levels and buffers, and not in the arrivals.
+proc is_spare_gate {gate} {
+    expr {$gate ne "" && [regexp {^spare_gate_\d+_\d+$} [$gate getName]]}
+}
 set tree [walk_tree clk_core]
 set registers {}
+set stopped {}
 set srams {}
 foreach sink [dict get $tree sinks] {
     lassign $sink iterm level gate
     if {[[[$iterm getInst] getMaster] getType] eq "BLOCK"} {
         lappend srams $sink
+    } elseif {[is_spare_gate $gate]} {
+        lappend stopped $sink
     } else {
         lappend registers $sink
     }
 }
 set register_arrivals [lmap sink $registers {arrival [lindex $sink 0]}]
-set register_levels [lmap sink $registers {lindex $sink 1}]
+set register_levels [lmap sink [concat $registers $stopped] {lindex $sink 1}]
 set insertion [mean $register_arrivals]
 set buffers [dict get $tree buffers]
 set gates [dict get $tree gates]
@@ -123,7 +131,8 @@ set leaves [dict get $tree leaves]
 
 puts "Core clock tree at $corner, $parasitics"
 puts ""
-puts [format "%-44s %10d" "registers" [llength $registers]]
+puts [format "%-44s %10d" "registers" [expr {[llength $registers] + [llength $stopped]}]]
+puts [format "%-44s %10d" "spare flops behind spare gates" [llength $stopped]]
 puts [format "%-44s %10d" "SRAM clock pins" [llength $srams]]
 puts [format "%-44s %10d" "clock gates" [llength $gates]]
 puts [format "%-44s %10d" "clock buffers and inverters" [llength $buffers]]
@@ -140,6 +149,15 @@ if {[llength $sram_offsets] > 0} {
         [tcl::mathfunc::min {*}$sram_offsets] [tcl::mathfunc::max {*}$sram_offsets]]
 }
 
+# SRAM CLOCK PINS
+puts ""
+puts "SRAM clock pin                                     offset from the mean (ns)"
+foreach sink [lsort -command {apply {{a b} {string compare [[[lindex $a 0] getInst] getName] [[[lindex $b 0] getInst] getName]}}} $srams] {
+    set iterm [lindex $sink 0]
+    puts [format "  %-50s %+10.3f" "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" \
+        [expr {[arrival $iterm] - $insertion}]]
+}
+
 # CELLS
 puts ""
 puts "Clock cells"
@@ -154,10 +172,14 @@ foreach master [lsort [dict keys $cell_counts]] {
 # LEVELS
 # Delay of a level is the time from a buffer's input to its output, averaged over that level's buffers.
 puts ""
-puts "Buffers by level     count   ungated   mean delay (ns)   mean arrival at output (ns)"
+puts "Buffers by level, without the spare gates' branches"
+puts "Level                count   ungated   mean delay (ns)   mean arrival at output (ns)"
 set by_level [dict create]
 foreach entry $buffers {
     lassign $entry inst level input gate
+    if {[is_spare_gate $gate]} {
+        continue
+    }
     set output_arrival [arrival [output_iterm $inst]]
     dict lappend by_level $level [list [expr {$output_arrival - [arrival $input]}] $output_arrival [expr {$gate eq ""}]]
 }
@@ -188,6 +210,9 @@ puts "Clock gate                                          registers  buffers  di
 set gate_rows {}
 foreach entry $gates {
     lassign $entry gate level
+    if {[is_spare_gate $gate]} {
+        continue
+    }
     set behind [lmap sink $registers {expr {[lindex $sink 2] eq $gate ? $sink : [continue]}}]
     set branch_buffers [llength [lmap buffer $buffers {expr {[lindex $buffer 3] eq $gate ? 1 : [continue]}}]]
     set x_values [lmap sink $behind {lindex [[lindex $sink 0] getAvgXY] 1}]

@@ -47,8 +47,13 @@ proc walk {net gate} {
     list $registers $spares $buffers
 }
 
+# A dummy load that the tree builder adds to balance a net drives nothing.
 proc record {inst net gate} {
     global out
+    if {$net eq "NULL"} {
+        puts $out [join [list [$inst getName] [[$inst getMaster] getName] $gate 0 0 0 0 0.0] \t]
+        return
+    }
     set wire [$net getWire]
     set length [expr {$wire eq "NULL" ? 0.0 : [$wire getLength] / 1000.0}]
     lassign [walk $net $gate] registers spares buffers

@@ -11,7 +11,10 @@ usage: clock_tree_power.py TREE_PARTS INSTANCES REPORT_JSON
 """
 import csv
 import json
+import re
 import sys
+
+SPARE_GATE = re.compile(r"^spare_gate_\d+_\d+$")
 
 
 def fail(text):
@@ -59,16 +62,18 @@ def main():
         except ValueError:
             fail(f"unread power of {row['instance']}")
 
-    order = ["gated leaves", "gated upper levels", "ungated leaves, spare flops only",
-             "ungated leaves, with spare flops", "ungated leaves, no spare flops", "ungated upper levels",
-             "clock gates"]
+    order = ["gated leaves", "gated upper levels", "spare gate leaves", "spare gate upper levels",
+             "ungated leaves, spare flops only", "ungated leaves, with spare flops", "ungated leaves, no spare flops",
+             "ungated upper levels", "clock gates", "spare clock gates"]
     totals = {name: [0, 0, 0, 0.0, 0.0, 0.0] for name in order}
     for row in parts:
         if row["instance"] not in power:
             fail(f"no power for clock cell {row['instance']}")
         internal, switching, _ = power[row["instance"]]
         registers, spares = int(row["registers"]), int(row["spares"])
-        if row["gate"] != "-":
+        if SPARE_GATE.match(row["gate"]):
+            name = "spare gate leaves" if row["leaf"] == "1" else "spare gate upper levels"
+        elif row["gate"] != "-":
             name = "gated leaves" if row["leaf"] == "1" else "gated upper levels"
         elif row["leaf"] != "1":
             name = "ungated upper levels"
@@ -90,9 +95,10 @@ def main():
         fail("no clock gate in the power file")
     for name in gates:
         internal, switching, _ = power[name]
-        totals["clock gates"][0] += 1
-        totals["clock gates"][4] += internal
-        totals["clock gates"][5] += switching
+        part = "spare clock gates" if SPARE_GATE.match(name) else "clock gates"
+        totals[part][0] += 1
+        totals[part][4] += internal
+        totals[part][5] += switching
 
     print(f"{'part':36} {'cells':>6} {'registers':>9} {'spares':>6} {'wire mm':>8} {'internal':>9} "
           f"{'switching':>9} {'total mW':>9}")
