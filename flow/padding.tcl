@@ -1,2 +1,4 @@
 # A tie cell beside some cells breaks npc.2, so it keeps a site free on each side.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+source flow/read_back_spares.tcl
