@@ -72,7 +72,7 @@ foreach inst [$block getInsts] {
 # The spare clock gate behind a spare flop, through the buffers and inverters of its leaf
 proc spare_gate_of {flop} {
     set inst [driver [[$flop findITerm CLK] getNet]]
-    while {[regexp {__(clk)?(buf|inv|bufbuf|bufinv|dlybuf\w*|dlygate\w*)_\d+$} [[$inst getMaster] getName]]} {
+    while {[regexp {__(clk)?(buf|inv|bufbuf|bufinv|dly)\w*_\d+$} [[$inst getMaster] getName]]} {
         set inst [driver [[$inst findITerm A] getNet]]
     }
     if {![regexp {^spare_gate_\d+_\d+$} [$inst getName]]} {

@@ -9,7 +9,7 @@ SPARE = re.compile(r"^spare_(\d+_\d+_\w+|gate_\d+_\d+(_tie|_hold)?)$")
 SPARE_GATE = re.compile(r"^spare_gate_\d+_\d+$")
 FLOP = re.compile(r"__s?df\w*_\d+$")
 TIE = re.compile(r"__conb_\d+$")
-REPEATER = re.compile(r"__(buf|clkbuf|bufbuf|dlygate\w*|dlymetal\w*|clkdlybuf\w*|inv|clkinv|bufinv)_\d+$")
+REPEATER = re.compile(r"__(buf|clkbuf|bufbuf|dlygate\w*|dlymetal\w*|clkdlybuf\w*|inv|clkinv|clkinvlp|bufinv)_\d+$")
 # Tie nets, which every spare group and spare gate has, do not tie one change to another
 SHARED = re.compile(r"^spare_(gate_)?\d+_\d+_(low|enable)$")
 
