@@ -276,6 +276,13 @@ foreach name {address_1 address_0 upper_zero page_nonzero start write} {
     lappend decode_taps [lindex $tap($name) 1]
 }
 set decode_point [centroid {*}$decode_taps]
+
+# The copies of the address bits carry many loads of the read logic, so the first AND2 is taken first, by the
+# tap on the weaker copy, and the rest of the decode gathers in one group after it.
+lassign $tap(address_1) address_1 address_1_point
+lassign $tap(address_0) address_0 address_0_point
+set weaker [expr {[strength [driver $address_1]] <= [strength [driver $address_0]] ? $address_1_point : $address_0_point}]
+set low_pair [take_spare and2_1 $weaker]
 lassign [take_group {nor2_1 and2_1 inv_8 nand2_1} $decode_point] select read_select read_strobe page_miss
 set write_tap [nearest_tap [find_net $eco_name(write)] [center $read_select] 0]
 lassign [take_group {mux2_1 inv_8} [lindex $write_tap 1]] write_gate write_strobe
@@ -300,7 +307,7 @@ proc outside_region {first} {
 # inverter of its enable bit come from the group nearest to that mux. The base has a spare MUX2 beside each of
 # these gates. A gate of size 0 gets its read-back in front of it from the disable bit (see below), so there the
 # mux stands by the gate that drives the hold mux's data input, and the flop within 100 um of it. A group whose flop has a long scan hop counts as
-# farther, twice as much as the wire that its Q drives, since that flop drives the strong inverter too. A strong
+# farther, by 20 times the wire that its Q drives, since that flop drives the strong inverter too. A strong
 # inverter keeps its edge within 0.5 ns at ss over about 1,000 um of wire, so a group counts as much farther
 # where the enable inverter's way to the valid gate and the read mux, or the data inverter's way from the
 # nearest copy of the data bit, runs longer.
@@ -323,7 +330,7 @@ proc scan_hop {flop} {
     }
     set data_wire [distance $x $y {*}$::data_point]
     set reach [ord::microns_to_dbu 1000]
-    set penalty [expr {6 * $length + [outside_region $flop] + 10 * max(0, $enable_wire - $reach)
+    set penalty [expr {20 * $length + [outside_region $flop] + 10 * max(0, $enable_wire - $reach)
         + 10 * max(0, $data_wire - $reach)}]
     # In front of a hold mux the read-back mux takes the flop's own output, which must reach it.
     if {$::mux_point eq ""} {
@@ -357,9 +364,6 @@ foreach entry $read_order {
     record station_enable enable_inverter_$station $enable_inverter
 }
 
-lassign $tap(address_1) address_1 address_1_point
-lassign $tap(address_0) address_0 address_0_point
-set low_pair [take_spare and2_1 [centroid $address_1_point $address_0_point [center $page_miss]]]
 record station_enable address_low_pair $low_pair
 set low_pair_net [new_net eco_station_address_low]
 connect $low_pair A $address_1
