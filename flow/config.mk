@@ -62,20 +62,12 @@ export MAX_ROUTING_LAYER = met4
 # CLOCK TREE
 # The tree is the builder's own from the pin, with the options that tools/flow.mk gives it. The spare flops
 # hang behind spare clock gates (flow/spare_cells.tcl), so their branches stop in functional mode (run r18).
-# CLOCK_TREE = relaxed lets its leaves take up to 24 registers at the slew aim that sign-off's edge at tt allows
-# (run r14); CLOCK_TREE = designed builds the structure of flow/clock_tree.tcl (runs r12 and r13), and
-# CLOCK_TREE = cloned the same with a copy of each clock gate beside its leaves (run r16). The chains are ordered
-# by clock leaf after the tree, which takes most scan data hold buffers away (runs r13 and r18).
-export CLOCK_TREE ?= builder
+# The builder at the sign-off edge, a designed tree and a tree with copies of the gates at its leaves left the
+# flow at release 1.1; commit 2d503dc still builds them (runs r12 to r16). The chains are ordered by clock leaf
+# after the tree, which takes most scan data hold buffers away (runs r13 and r18).
 export SCAN_ORDER ?= leaf
 export PRE_CTS_TCL = flow/clock_tree.tcl
-ifneq ($(filter designed cloned,$(CLOCK_TREE)),)
-export CTS_ARGS = $(TREE_KEEP_OPTIONS) -apply_ndr none
-else ifeq ($(CLOCK_TREE),relaxed)
-export CTS_ARGS = $(TREE_BUILDER_OPTIONS) $(TREE_SLEW_OPTIONS) -sink_clustering_size 24
-else
 export CTS_ARGS = $(TREE_BUILDER_OPTIONS)
-endif
 export SKIP_CTS_REPAIR_TIMING = 1
 export TIMING_REPAIR_OPTIONS ?=
 export POST_CTS_TCL = flow/post_cts.tcl
@@ -83,13 +75,8 @@ export LAYOUT_SDC = constraints/layout.sdc
 
 # REPAIR
 # The margin covers the difference between the flow's hold estimate and the extraction: 20 to 26 ps on the
-# builder's tree of release 1.0, with 0.15 ns kept, and up to 18 ps on the designed tree, where 0.05 ns passed
-# (run r13).
-ifneq ($(filter designed cloned,$(CLOCK_TREE)),)
-export HOLD_SLACK_MARGIN = 0.05
-else
+# builder's tree of release 1.0 and up to 37 ps at ff on release 1.1's candidates (runs r13 and r18), with 0.15 ns kept.
 export HOLD_SLACK_MARGIN = 0.15
-endif
 
 # GLOBAL ROUTE
 export PRE_GLOBAL_ROUTE_TCL = flow/global_route.tcl
