@@ -6,12 +6,9 @@ synthesize = $(SYNTH_TOOL) --run-record $(1)/run.json tools/synth.tcl $(1) $(2) 
 LAYOUT_TOOL = /usr/local/bin/laypnr
 
 # Options of the layout tool's own clock tree builder, which flow/config.mk adds to the tree step. -max_skew
-# bounds the skew that the builder would otherwise spend on timing, and -keep_tree keeps a tree that a script has
-# built. The builder aims its leaves at the libraries' pace, 163 ps at ss (LPN-0154), well inside the 150 ps that
-# sign-off allows at tt; with -max_slew 0.22 it reached 137 ps at tt with 973 buffers in place of 1,405 (run r14).
+# bounds the skew that the builder would otherwise spend on timing. The builder aims its leaves at the
+# libraries' pace, 163 ps at ss (LPN-0154), well inside the 150 ps that sign-off allows at tt.
 TREE_BUILDER_OPTIONS = -max_skew 0.2
-TREE_SLEW_OPTIONS = -max_slew 0.22
-TREE_KEEP_OPTIONS = -keep_tree
 
 # Options of the layout tool's timing repair behind the tree and after global routing. Where the worst slack on
 # the estimate lies under its aim of 1 to 1.5% of the period, the repair sizes all cells together; on a tree
@@ -20,8 +17,7 @@ TREE_KEEP_OPTIONS = -keep_tree
 TIMING_REPAIR_OPTIONS = -few_cells
 LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
     OPENROAD_EXE=$(LAYOUT_TOOL) PNR_TOOL=laypnr NUM_CORES=8 \
-    TREE_BUILDER_OPTIONS="$(TREE_BUILDER_OPTIONS)" TREE_SLEW_OPTIONS="$(TREE_SLEW_OPTIONS)" \
-    TREE_KEEP_OPTIONS="$(TREE_KEEP_OPTIONS)" TIMING_REPAIR_OPTIONS="$(TIMING_REPAIR_OPTIONS)"
+    TREE_BUILDER_OPTIONS="$(TREE_BUILDER_OPTIONS)" TIMING_REPAIR_OPTIONS="$(TIMING_REPAIR_OPTIONS)"
 layout_script = $(LAYOUT_TOOL) -exit -no_init -threads 8 $(1)
 
 # A database of the layout tool opens only in that tool, so checks in other tools read a DEF.
