@@ -34,9 +34,9 @@ proc register_mean {scene} {
 set sram_clocks [get_pins -of_objects [get_cells -filter "ref_name =~ sky130_sram*" *] -filter "name =~ clk*"]
 
 # SRAM CLOCK PINS
-# Every SRAM clock pin must stay within 0.25 ns of the registers' mean. Extraction puts these pins 0.10 to 0.25
-# ns earlier than the estimate does (run r18), so a pin that the estimate shows before the mean gets a clock
-# buffer in front of it, about 0.22 ns at ss, until it is at or after the mean. The window tables' read ports
+# Every SRAM clock pin must stay within 0.25 ns of the registers' mean. Extraction puts these pins 0.10 to 0.26
+# ns earlier than the estimate does (runs r18 and r19), so a pin that the estimate shows less than 0.05 ns after
+# the mean gets a clock buffer in front of it, about 0.22 ns at ss, until it is 0.05 ns after the mean or later. The window tables' read ports
 # then end on the early side of the window once extracted, which their read-back paths to the register port
 # favour, and the checks below keep every pin within 0.25 ns on the estimate.
 set delay_cells {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_1}
@@ -44,7 +44,7 @@ set slow_scene [[lindex [sta::scenes] 0] name]
 set delayed 0
 foreach pin $sram_clocks {
     set offset [expr {[rising_arrival $pin $slow_scene] - [register_mean $slow_scene]}]
-    while {$offset < 0.0} {
+    while {$offset < 0.05} {
         if {[incr delayed] > 28} {
             utl::error FLW 953 "[get_full_name $pin] stays early behind its delay buffers"
         }
@@ -57,7 +57,7 @@ foreach pin $sram_clocks {
             replace_cell $buffer $cell
             estimate_parasitics -placement
             set next [expr {[rising_arrival $pin $slow_scene] - [register_mean $slow_scene]}]
-            if {$next >= 0.0 || $cell eq [lindex $delay_cells end]} {
+            if {$next >= 0.05 || $cell eq [lindex $delay_cells end]} {
                 break
             }
         }
