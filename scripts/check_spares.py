@@ -196,7 +196,15 @@ def main():
             loose.append(f"{gate} is {master}")
             continue
         tie, hold, low, held = f"{gate}_tie", f"{gate}_hold", f"{gate}_low", f"{gate}_enable"
+        # Timing repair may buffer the enable on its way from the hold flop.
         enable = netlist.pin_net.get((gate, "GATE"))
+        for _ in range(16):
+            drivers = netlist.drivers.get(enable, [])
+            if enable == held or len(drivers) != 1 or drivers[0][0] == "PIN":
+                break
+            if netlist.repeater_output(drivers[0][0]) != "X":
+                break
+            enable = netlist.pin_net.get((drivers[0][0], "A"))
         tie_drivers = netlist.drivers.get(low, [])
         hold_drivers = netlist.drivers.get(held, [])
         if enable != held and options.opened and enable:
