@@ -384,3 +384,212 @@ measured tree against the requirements and the specification.
      - run r13: the ECO stopped on A (read data bit 2 no longer an ``o21ai``
        hold mux), fitted 30 and 18 gates on B, C and D, and gave -0.196 ns
        (B), +0.193 ns (C) and -0.391 ns (D) of setup at ss in the views
+
+Release 1.1, spare clock gates and the always-on tree
+-----------------------------------------------------
+
+The second approach to release 1.1 hangs the spare flops behind spare clock
+gates, keeps the builder's tree with the chains ordered by leaf, delays the
+unused SRAM ports' clock pins and keeps a setup reserve on the read-back
+paths for the respin. Rows S1 to S10 are the cases found with the plan. Rows
+T1 to T13 come from a fresh reading of the built flow, the spare checks and
+the respin's ECO against the requirements and the specification, on the
+candidate layouts of run r18.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A spare gate's enable on a tie cell is a constant that synthesis,
+       repair or the power and equivalence tools could fold, and with it the
+       stopped leaves.
+     - high
+     - The spare gates are placed after synthesis, each with a tie cell of
+       its own marked dont_touch; the gate stays free for the tree builder.
+     - the spare check on every final layout (11 spare gates, each with its
+       enable on its own tie net and its test enable on ``scan_en``; a gate
+       without its tie, or a tie without its gate, fails); ``make
+       clock-power`` shows the spare gates' branches at 0 mW in sign-off's
+       power run (run r18)
+   * - S2
+     - The respin opens a spare gate, so its region's leaves run and the
+       respin's clock power rises over the base's.
+     - medium
+     - The respin's goals are judged on its own layout. Its gate opens only
+       on a write to ``STATION_ENABLE``.
+     - the respin's sign-off run (power goals)
+   * - S3
+     - Spare flops behind a closed gate do not capture in scan capture mode,
+       and their outputs feed the next flop's scan data pin.
+     - medium
+     - The spare gates take ``scan_en`` as test enable, so they open for
+       shifting only. Capture leaves the spare flops holding, which the
+       chains' expected values do not read.
+     - the scan shift bench through every chain on the final netlists of
+       both revisions; the four-state check on the final netlists
+   * - S4
+     - The station enable took exactly 30 gates in release 1.0, so an opened
+       gate counted on top breaks the limit unless the change is re-planned.
+     - high
+     - The opened gate's enable is the write enable, which replaces the four
+       write muxes; the station enable takes 29 with the gate and two strong
+       inverters that carry the write enable to it.
+     - the respin's spare count on the new base (run r18)
+   * - S5
+     - A spare gate between the pin and spare leaves far apart adds an
+       always-on net across the core.
+     - low
+     - Each gate stands at the centre of its region's flops and is one sink
+       of the always-on tree; its own branch stops.
+     - ``make clock-power`` lists the spare gates and their branches apart
+       (run r18)
+   * - S6
+     - A common SRAM target set from the extraction shift, with the flow's
+       0.25 ns check on the estimate, leaves a narrow band, and centring the
+       window tables' pins costs the read-back path up to 0.3 ns.
+     - medium
+     - Only the clock pins of the unused port 1 are moved: each that the
+       estimate puts before the registers' mean gets a clock buffer. The
+       used port-0 pins stay where the builder puts them. The 0.25 ns window
+       is judged on the extracted views by the clock report.
+     - the clock report on two builds (runs r18 and r19): largest offset
+       0.164 ns at ss, and each pin's estimate-to-extraction shift compared
+   * - S7
+     - Checking only the read-back path lets a base through whose respin
+       fails recovery into far spare flops, as run r13's candidate D did.
+     - high
+     - Each candidate's respin views are read on every class at ss and ff.
+       Recovery into the opened region's spare flops has over 3.5 ns at ss.
+     - the respin's views and sign-off slack check (run r18, r19)
+   * - S8
+     - A hold margin taken from an ff measurement fails hold at ss.
+     - medium
+     - The margin stays 0.15 ns, and hold is read at ss, tt and ff on the
+       views and in sign-off's corners.
+     - sign-off's slack and corners checks (run r19)
+   * - S9
+     - Buffers sized at sign-off's edge on the estimate break the edge and
+       the register spread once routed.
+     - medium
+     - No sizing pass on the builder's tree is in the flow (see T7); the
+       builder keeps its own pace.
+     - sign-off's clocks and electrical checks; the clock report's spread
+   * - S10
+     - A gate opened by a tie-high makes the tie cell a used spare and the
+       opening a change of its own.
+     - medium
+     - The respin's spare count counts a tie cell whose output moved as a
+       used spare, joins an opened gate to the change whose flops it clocks,
+       and fails a gate that no change claims.
+     - ``make respin-checks-bad`` (a gate opened by its tie cell's high
+       output with no changed flop behind it fails)
+   * - T1
+     - The respin's read-back mux in front of read data bit 0 missed setup
+       at ss by 0.257 ns on the first base with spare gates: the mux takes
+       about 1.0 ns with its wire, and the base kept 0.79 ns on that path.
+     - high
+     - The layout constraints keep 1.2 ns of setup slack into read data
+       bits 0 to 3 on top of the clock's uncertainty (a pin uncertainty on
+       their clock pins), so the base is built for the respin's mux. The
+       constraint finds the four registers by name and sets nothing if they
+       are missing; no check of the routed base reads that reserve.
+     - the respin's views and sign-off slack check at ss (runs r18, r19)
+   * - T2
+     - The opened gate's enable pin and two disable flops' data pins were
+       over the 0.5 ns slew limit at ss (1.07, 0.61 and 0.53 ns).
+     - high
+     - Two strong inverters carry the write enable to the gate; each data
+       inverter stands at the copy of its data bit; the write gate sits by
+       the copy of the write bit that it takes; an OAI hold mux gets its
+       read-back in front of it; the flops' groups count as farther where a
+       strong inverter would drive more than about 1,000 um.
+     - the respin's views and sign-off electrical check (runs r18, r19)
+   * - T3
+     - With the spare gates' enables on tie cells, the sign-off timer passes
+       no clock through them, in shift mode either, so the 114 scan data
+       inputs that follow a spare flop are unconstrained and the recovery of
+       the spare flops is timed in no mode.
+     - high
+     - Each spare gate's enable comes from a hold flop with its data input
+       tied low, so the timer sees a clock at every spare flop in both
+       modes, as in release 1.0.
+     - sign-off's constrained check, which failed on run r18's candidate
+       c4 and passes with the hold flops (runs r18, r19)
+   * - T4
+     - The patched RTL holds the station enable in a register with an
+       enable, the respin clocks the four flops through a spare gate, and
+       the equivalence proof found no partner for those registers.
+     - medium
+     - See run r18 for the proof's setting; the outcome stands in the
+       respin's equivalence row of the README.
+     - the respin's equivalence check (runs r18, r19)
+   * - T5
+     - The opened gate's enable is decoded from the register port's held
+       address and write bit, which are loaded on ``clk_reg``. They are held
+       while an access is in flight, but a register-port reset alone in the
+       middle of a write to ``STATION_ENABLE`` could move them inside the
+       gate's latch window.
+     - low
+     - Not fixed. The same held registers fed the write muxes in release
+       1.0; a reset of the port alone during a write is outside normal use.
+     - listed here; no bench covers it
+   * - T6
+     - No spare flop is left on a free-running leaf, so a change that needs
+       a flop loading every cycle must open a whole region with a
+       tie-high, and two changes cannot share one region's enable.
+     - medium
+     - Accepted with the plan: the respin's two changes use one region. A
+       tie-high opening counts as a change of its own.
+     - the respin's spare count (run r19)
+   * - T7
+     - 174 clock cells stand behind the 11 spare gates, and the spare flops
+       sit up to 18 levels deep, further from the 700-buffer and 9-level
+       targets.
+     - medium
+     - Not fixed: those targets are missed by every structure tried and
+       stay open; the always-on part of the tree shrank.
+     - the clock report (runs r18, r19)
+   * - T8
+     - The ECO could take a flop from another region if the station gate's
+       region ran out of free groups, and the flop would never be clocked.
+     - medium
+     - The ECO stops with an error when a station's flop is not behind the
+       opened gate, and the respin's spare count fails a changed flop behind
+       a gate that stays closed.
+     - code review of ``flow/eco.tcl``; no bad input exercises that line
+   * - T9
+     - The spare check accepts a spare flop on an ungated leaf.
+     - low
+     - As specified: a spare flop's clock is an ungated leaf or a spare
+       gate's leaf.
+     - the spare check
+   * - T10
+     - The ECO traced a flop's clock back to its gate through buffers and
+       inverters only, and would stop at a ``bufbuf`` or delay cell.
+     - low
+     - The trace takes every repeater kind.
+     - the respin's ECO stage (run r19)
+   * - T11
+     - The region border between the control page and its gate's region
+       leaves the gate about 300 um from the decode.
+     - low
+     - The write enable reaches the gate through two strong inverters (T2).
+     - the respin's electrical check
+   * - T12
+     - The specification's clock, scan and as-built sections still
+       described release 1.0.
+     - low
+     - Updated.
+     - this record and the specification
+   * - T13
+     - The clock tree script read its repair options from an environment
+       variable that the flow settings did not set.
+     - low
+     - The flow settings set an empty default.
+     - the flow run outside the make include

@@ -300,12 +300,13 @@ Core clock tree
 ``clk_core`` enters on the south edge in the 60 um channel between the
 keep-out and T23. The centre of the register mass, counting every register
 behind a clock gate, lies at about (1,562, 1,450) um, 1,590 um from the pin
-in a straight line and 2,110 um along the channel and the rows. Of the 8,432
+in a straight line and 2,110 um along the channel and the rows. Of the 8,443
 registers on ``clk_core``, 7,136 sit behind the 37 clock gates, which are
-placed within 450 um of that centre. The rest are the input
-registers, the output register, the control page and the 338 spare flops,
-which are spread over all free core. The 14 SRAM clock pins lie on the
-macro edges, 550 to 1,100 um from the centre.
+placed within 450 um of that centre, and the 338 spare flops, which are
+spread over all free core, behind the 11 spare gates. The 969 others are the
+input registers, the output register, the control page, the synchronizers
+and the spare gates' hold flops. The 14 SRAM clock pins lie on the macro
+edges, 550 to 1,100 um from the centre.
 
 The tree is the builder's own, grown from the pin with ``-max_skew 0.2``.
 Its first three buffers form a trunk of ``buf_16`` cells from the pin up the
@@ -320,8 +321,8 @@ met4 with double width and spacing, and a tap at the centre of each region
 (input band, lanes, fit, output and control) from which the builder grows the
 leaves and the trees behind the gates. The builder then balances each tap
 and each gate on its own and not against each other, so the registers
-spread over 5.4 ns at ss. The trunk stays in the clock tree script behind
-the flow variable ``CLOCK_TRUNK``, which is off. Run r05 in *Runs* has the
+spread over 5.4 ns at ss. The trunk was kept in the clock tree script
+behind a flow variable until release 1.1. Run r05 in *Runs* has the
 figures.
 
 Release 1.1 is to cut the tree to at most 700 buffers and nine levels with a
@@ -331,8 +332,8 @@ splits in twos and threes at about 0.2 ns each, reaches the gates at 2.0 to
 3.0 ns, and leaves 412 of its 912 leaves with eight registers or fewer. Its
 gates stand up to 966 um from the centre of their registers.
 
-The clock tree script also holds a designed structure, built when the flow
-variable ``CLOCK_TREE`` is ``designed``:
+We also built a designed structure (``CLOCK_TREE = designed`` up to commit
+2d503dc, which still builds it and the two structures below):
 
 - Each gate is moved to the centre of its registers and sized to
   ``sdlclkp_4``.
@@ -389,6 +390,23 @@ the gates and 3.8 mW in the ungated leaves, whose 1,310 registers include the
 therefore bounds the ungated part of the tree, its buffer count and sizes
 and the spare flops' leaves, and not the gated branches.
 
+Release 1.1 keeps the builder's tree and takes the spare flops' leaves out
+of the part that never stops: they hang behind spare gates (see *Spare
+cells*). The chains are ordered by leaf. Clock power, block power and cell
+area then meet their goals; the tree's own figures are in run r19 and the
+README. A pass that resized the always-on buffers to their edge was not put
+into the flow, since the goals were met without it and run r16 found that
+such sizing spread the registers by 0.34 ns more.
+
+Each SRAM clock pin has a target on the flow's estimate: at or after the
+registers' mean at ss and within 0.35 ns late at ss and 0.25 ns either way
+at ff. Extraction moves the pins 0.10 to 0.25 ns earlier than the estimate
+at ss (runs r18 and r19), so a pin that the estimate shows early gets a
+clock buffer in front of it (about 0.22 ns), and the window tables' read
+ports end on the early side of the 0.25 ns window once extracted, which
+their read-back paths favour. The window is judged on the extracted views
+by the clock report.
+
 Both port budgets count from the mean arrival of ``clk_core`` at the
 registers, so the insertion delay itself drops out of every port path. What
 remains on a port path is the port register's offset from that mean and
@@ -426,7 +444,8 @@ SRAM clock pins, largest offset from mean   0.25        0.241       0.059
 =========================================== =========== =========== ===========
 
 The targets are given for ss and ff in that order. The figures are those of
-the routed layout with extracted parasitics (run r05 in *Runs*). The
+release 1.0's routed layout with extracted parasitics (run r05 in *Runs*);
+release 1.1's are in run r19. The
 sign-off limit on port register skew is 0.30 ns, and the flow stops after
 the tree when an SRAM clock pin lies more than 0.25 ns from the mean.
 The SRAM figure at ss comes within 9 ps of that limit (T12, ``clk1``).
@@ -436,8 +455,11 @@ ns. Repair already sees the derates, the uncertainty and the skew, so its
 margin only has to cover the difference between the flow's estimate and the
 extraction on hold paths. On the first routed designed tree that difference
 ranged from 0.077 ns in favour of the extraction to 0.018 ns against it, a
-margin of 0.04 ns missed hold at ff by 7 ps and 0.05 ns passed (run r13), so
-the designed tree takes 0.05 ns.
+margin of 0.04 ns missed hold at ff by 7 ps and 0.05 ns passed (run r13).
+Release 1.1 keeps 0.15 ns on the builder's tree: on its candidates the
+extraction read the worst hold at ff 0.026 to 0.037 ns below the margin that
+repair kept on the estimate (+0.113 to +0.124 ns), and at ss 0.45 ns and more
+(runs r18 and r19). A per-path table of the difference was not made.
 
 Scan and clock gating
 ---------------------
@@ -445,12 +467,12 @@ Scan and clock gating
 Every flip-flop is a scan flip-flop. The flops are swapped after the
 floorplan and stitched by location after the first global placement into nine
 chains, ``scan_in[i]`` to ``scan_out[i]``: chains 0 to 7 on ``clk_core`` and
-chain 8 on ``clk_reg``. No chain ends on the first stage of a synchronizer. With the flow variable
-``SCAN_ORDER`` set to ``leaf``, each chain is ordered again after the clock
-tree so that neighbouring flops share a leaf or a parent, keeping its flops,
-its first and last flop and every spare flop's hop; this cut the scan data
-hold buffers from 1,118 to 262 on the released tree (run r13), but the
-released chains keep their order by location.
+chain 8 on ``clk_reg``. No chain ends on the first stage of a synchronizer. After the clock tree
+each chain is ordered again so that neighbouring flops share a leaf or a
+parent, keeping its flops, its first and last flop and every spare flop's
+hop (``SCAN_ORDER = leaf``, the default since release 1.1; ``location``
+keeps the stitch's order, as release 1.0 did). This cut the scan data hold
+buffers from 1,118 to 262 on release 1.0's tree (run r13).
 The RTL declares the scan ports, leaves ``scan_in`` unread and ties
 ``scan_out`` low. In the layout ``scan_out[i]`` is the output of the last flop
 of chain ``i``, so it follows the chain's contents in functional use.
@@ -459,7 +481,8 @@ Clock gates are ``sky130_fd_sc_hd__sdlclkp`` cells behind the ``clock_gate``
 wrapper, with ``scan_en`` as their test enable. They enable the plane copies
 on accepted crossings, the lane stages on seed valid, the weight words on
 write and the counters. The input registers and the control page stay on
-ungated branches.
+ungated branches. The spare flops sit behind spare gates of the same cell
+(see *Spare cells*).
 
 Size
 ----
@@ -563,10 +586,57 @@ gates each. The respin changes only mcon, met1 to met5 and vias.
   back their complement, so a reset leaves every station enabled. Every use
   of a station valid bit is taken after the point where the AND gates go.
 
+Spare cells
+~~~~~~~~~~~
+
 Spare groups cover every 100 um square of free core. Each group has one scan
-flop with asynchronous reset on an ungated ``clk_core`` leaf and in a chain,
-two MUX2, AND2, NAND2, NOR2, XOR2 and two inverters, one of them strong
-enough to repeat a long net.
+flop with asynchronous reset, in a chain, two MUX2, AND2, NAND2, NOR2, XOR2
+and two inverters, one of them strong enough to repeat a long net.
+
+The respin's read-back muxes follow weak gates of the register-port read
+logic, which cannot drive the 60 um to the nearest group's mux within the
+slew limit. So one more spare MUX2 stands beside the gate that drives each
+of read data bits 0 to 3, placed after global placement and kept there for
+detailed placement, with its inputs on the tie net of the group in its
+square. The layout constraints also keep 1.2 ns of setup slack into these
+four registers on top of the clock's uncertainty, since the respin's mux
+takes about 1.0 ns at ss with its wire. The placement of these spares and
+the reserve are part of the base's design.
+
+The spare flops sit on ``clk_core`` leaves behind spare clock gates. The core
+is divided into a grid of 4 by 3 regions, and each region that holds spare
+flops gets one gate, 11 in all, placed at the centre of its flops. A spare
+gate is an ``sdlclkp_1``, the design's gate cell. Its enable comes from a
+hold flop beside it (``sdfxtp_1`` on an ungated leaf, in a chain, without
+reset) whose data input is tied low by a tie cell of its own, so the enable
+is 0 from the first clock edge on. Its test enable is ``scan_en``. The spare
+flops therefore shift with their chains in scan shift mode, hold their state
+in functional mode and in scan capture, and clear on the core reset. Their
+leaves stop in functional mode, which takes about 3 mW of release 1.0's 9.28
+mW of clock power out of the part of the tree that never stops.
+
+A tie cell on the gate's enable itself would be simpler, but the sign-off
+timer then passes no clock through the gate in either mode, whatever the
+test enable, and every scan data input after a spare flop is left
+unconstrained (run r18). Through the hold flop the timer sees a clock at the
+spare flops in both modes, as it did in release 1.0.
+
+An ECO that uses a spare flop opens the gate of that flop's region with a
+metal change: the gate's enable pin moves from its hold flop to a net that
+the change already drives. The station enable opens its gate with its write
+enable, so the gate clocks the four disable flops only on a write, and the
+write muxes that held them are not needed. The other spare flops of that
+region then load their tied-low data input at each write, which is the value
+that reset gave them.
+
+An opened gate counts as one spare gate of the change whose flops it clocks,
+and every change stays within 30 spare gates with it. Its hold flop and tie
+cell are not counted while they stay as built. A gate opened by its tie
+cell's high output makes the tie cell a used spare and the opening a change
+of its own, and the respin's spare count fails an opened gate behind which
+no change uses a flop. The spare check fails a spare flop whose clock comes
+through a functional clock gate or from ``clk_reg``, and in the base a spare
+gate whose enable is not its hold flop's.
 
 Gate-level plan
 ~~~~~~~~~~~~~~~
@@ -595,11 +665,12 @@ Saturation  2 strong inverters     ``FLAG_N = INV(flag)`` drives the ten selects
 Station     3 AND2, NAND2, NOR2    decode of address 0x0003: ``G1 = AND2(a1, a0)``,
 enable                             ``G2 = NAND2(G1, A3A2_ZERO)``, ``SEL = NOR2(HIGH_SET, G2)``,
                                    ``RSEL = AND2(SEL, START)``, ``WE = AND2(RSEL, WRITE)``
-            4 flops                disable bit n. D is cut from its tie cell. Clock, reset,
-                                   scan input and scan enable stay, so the flop stays on its
-                                   leaf and in its chain.
+            4 flops                disable bit n, D = ``INV(data n)``. Clock, reset, scan
+                                   input and scan enable stay, so the flop stays on its
+                                   leaf and in its chain. All four sit behind one spare gate.
+            1 spare clock gate     enable = WE in place of its tie net, so the flops load
+                                   only on a write
             4 inverters            ``INV(data n)``, the written value
-            4 MUX2                 write: select = WE, 0 = the flop's Q, 1 = inverted data
             4 strong inverters     ``E_n = INV(Q)``, the enable bit, which crosses to the
                                    input registers
             4 AND2                 ``AND2(valid n, E_n)`` takes over every functional load of
@@ -619,10 +690,11 @@ The flag crosses about 750 um to ten selects, so it is repeated by a strong
 inverter, and the mux of the bit whose address gate lies apart is taken from
 the group beside that gate.
 
-Saturation takes 12 gates. The station enable takes 29, flops included: five
-for the decode and six for each station. Each station's flop, both inverters
-and both MUX2 come from the groups beside the control page, so the write
-enable, the access start, the data bits and the read-back stay short, and
+Saturation takes 12 gates. The station enable takes 26, flops and the opened
+spare gate included: five for the decode, the gate and five for each
+station. Each station's flop, both inverters and the read-back MUX2 come from
+the groups beside the control page, in the region of one spare gate, so the
+write enable, the access start, the data bits and the read-back stay short, and
 only the enable bit ``E_n``, on a strong inverter, crosses about 950 um to
 the AND2 from the group nearest the valid register. The nets that the decode
 reads are the held address bits 0 and 1 and the held write bit (registers of
@@ -650,26 +722,32 @@ function stayed and the structure changed, within the same limit of 30 gates:
   the saturated value. The muxes are matched to the bits so that the largest
   cost, the wire that a bit's driver gains over that driver's strength plus
   the wire that the mux drives on, is least.
-- The station enable takes 30. The decode has seven: ``AND2(a1, a0)``,
-  the NAND2 and NOR2 of the plan, ``AND2(SEL, START)`` and its strong
-  inverter, a MUX2 that passes the held write bit while the inverted read
-  select is low and its group's tie-low otherwise, and a strong inverter of
-  that write enable. Each station has its flop, its write MUX2, its read-back
-  MUX2, the strong inverter of its enable bit and its AND2. Its written data
-  is inverted by a strong inverter on the way from the nearest copy of the
-  held data bit to the write mux, because every copy runs 600 um or more
-  from the control page, unless an inverted copy already passes within reach
-  (station 1 in the current base). The inverter takes the share of the way
-  that the strengths give: for a copy driven at size 4, a third of the way
-  from the copy. The muxes take the inverted selects with their inputs
-  swapped.
-- Read data bit 2 is driven by a hold mux of size 0 (o21ai with a NAND2 of its
-  own output). Its read-back mux goes in front of the gate's data input and
-  passes the disable bit while an access to 0x0003 starts, which the gate
-  inverts into the enable bit.
+- The station enable takes 30 in release 1.0, on ungated leaves. The decode
+  has seven: ``AND2(a1, a0)``, the NAND2 and NOR2 of the plan,
+  ``AND2(SEL, START)`` and its strong inverter, a MUX2 that passes the held
+  write bit while the inverted read select is low and its group's tie-low
+  otherwise, and a strong inverter of that write enable. Each station has its
+  flop, its write MUX2, its read-back MUX2, the strong inverter of its enable
+  bit and its AND2, and three stations a strong inverter of their data bit.
+- In release 1.1 the four flops sit behind one spare gate and the station
+  enable takes 29: the decode's six (the write enable's strong inverter now
+  feeds a second strong inverter at the gate instead of the write muxes),
+  that second inverter, the opened gate, and for each station its flop, its
+  read-back MUX2, the strong inverter of its enable bit, its AND2 and a
+  strong inverter of its data bit. Each data inverter stands at the copy of
+  the held data bit nearest to the control page, since those copies run 600
+  um or more away and their nets are long already. The read-back MUX2 of
+  each bit is the spare placed beside that bit's driving gate (see *Spare
+  cells*), and each flop comes from the group nearest to its mux where no
+  strong inverter drives more than about 1,000 um.
+- Read data bit 2 is driven by a hold mux of size 0 (o21ai with a NAND2 of
+  its own output) in release 1.0. Its read-back mux goes in front of the
+  gate's data input and passes the disable bit while an access to 0x0003
+  starts, which the gate inverts into the enable bit. The ECO keeps this for
+  any such gate of size 0.
 
-The station enable is exactly at the limit. A base rebuilt without an
-inverted copy of a held data bit near the control page would need 31 gates.
+The station enable was exactly at the limit in release 1.0. On the release
+1.1 base it needs 29 with the opened gate.
 
 Both changes keep the base's timing structure. The saturation adds one MUX2,
 and up to three inverters on the select, to paths that kept at least 3.0 ns

@@ -172,6 +172,8 @@ the table.
      - \-
      - 588,369
    * - r17_signoff_after_tree_trials
+- r18_spare_clock_gates
+- r19_spare_gates_signoff
      - 53b18c0
      - both revisions, sign-off OPEN (release 1.1 goals)
      - +0.422 / +0.110
@@ -180,6 +182,24 @@ the table.
      - 0
      - 0
      - 579,661
+   * - r18_spare_clock_gates
+     - 2cc26bf and earlier
+     - candidates c1 to c12, views and respin views
+     - +0.018 to +0.805
+     - 0.000
+     - +0.113 to +0.130
+     - \-
+     - \-
+     - 569,770 to 607,600
+   * - r19_spare_gates_signoff
+     - f733121
+     - both revisions, make signoff from an empty build
+     - +0.193 / +0.192
+     - 0.000
+     - +0.114
+     - see record
+     - see record
+     - 574,610
 
 Records:
 
@@ -200,3 +220,5 @@ Records:
 - r15_signoff_with_goals
 - r16_clock_power_and_gate_copies
 - r17_signoff_after_tree_trials
+- r18_spare_clock_gates
+- r19_spare_gates_signoff
