@@ -12,136 +12,90 @@ and a station-enable register with spare cells.
 
 <img src="doc/layout.png" alt="Routed layout" width="480">
 
-The picture (`make picture`, base layout) shows the window tables T12 and T13
-in the west column above the keep-out (southwest), T23 and T24 in the south
-row, and the velocity table, momentum table and T14 in the east column, with
-the placement density of the logic between them.
+The picture (`make picture`, base layout of release 1.1's candidate) shows
+the window tables T12 and T13 in the west column above the keep-out
+(southwest), T23 and T24 in the south row, and the velocity table, momentum
+table and T14 in the east column, with the placement density of the logic
+between them.
 
-## Release 1.0
+## Status
 
-Release 1.0 is tagged `v1.0`. Both revisions are signed off: SIGNOFF PASS in
-`--release` runs (r10) in a clean clone, the base's at commit `34a71e6` and
-the respin's at commit `e2d0b0a`. Both judged the clone's one build, which
-`make` brought up to date at `34a71e6`: only the respin's stage, its views
-and checks ran again, since the base's inputs have not changed since r07.
-The commit between the two runs records the respin's figures in
-`runs/signoff.csv` (from its recording run, r09) and changes documents.
-From an empty build at commit `81f87d2`, `make signoff
-SIGNOFF_ARGS=--release` gave the same two passes and the same figures, with
-every project check passed (r11). Later commits add the release 1.1 work
-below behind flow variables that are off by default, and its goals; the
-default flow's final netlists and DEFs of both revisions are still those of
-release 1.0 byte for byte (checked at commit `07f1195`).
+Release 1.0 (tag `v1.0`) is the hand-off. Both its revisions are signed off:
+SIGNOFF PASS in `--release` runs (r10) at commits `34a71e6` (base) and
+`e2d0b0a` (respin), and again from an empty build at `81f87d2` (r11).
 
-- **Base: SIGNOFF PASS** (r10; also r07 at `4b4c5a7`, the same layout), and
-  every project check passed on the same build.
-- **Respin: SIGNOFF PASS** (r10). Every slew is within 0.5 ns at ss since
-  the fourth choice of spares (r09): the saturation's flag and sign go
-  through trees of strong inverters, and the station enable's write data
-  inverters stand where the drive strengths share the way. Its equivalence
-  to the patched RTL, the frozen base layers, the layer XOR and the spare
-  count passed.
+Release 1.1 set out to cut the clock and block power on both revisions
+without more cell area. Its candidate, which the default flow now builds,
+hangs the spare flops behind spare clock gates, keeps the builder's tree,
+orders the chains by leaf and rebuilds the respin's station enable around
+the opened spare gate (runs r18 and r19). It meets the block power and cell
+area goals and every check that release 1.0 met on the flow's views, but its
+clock network takes 6.72 mW against the goal of 6.5 mW, so no release 1.1 is
+tagged. The figures below come from commit `f733121` (run r19: `make signoff`
+in a clean clone, whose layouts were built from an empty folder at `2cc26bf`,
+the commit before, which changes no build input). Every other sign-off check
+of both revisions passed, DRC, LVS, antennas and IR drop among them, and so
+did the project's checks, after two reruns on the same build: the spare
+check with the fix of commit `619144d`, and the respin's equivalence proof
+alone with a longer budget (run r19).
 
-| Target (specification) | Limit | Base | Respin | Run |
-|---|---|---|---|---|
-| Core clock at ss, 1.60 V, 100 C, 5% OCV, 0.4 ns setup uncertainty | 12.475 ns, slack >= 0 | +0.422 ns | +0.110 ns | r10 |
-| Hold at ff (also ss and tt), 50 ps uncertainty | slack >= 0 | +0.124 ns | +0.124 ns | r10 |
-| Scan shift mode at 20 MHz | slack >= 0 | met | met | r10 |
-| Station input, candidate output and register-port budgets | 5.0, 6.2 and 22 ns | met, port skew 0.089 ns | met, port skew 0.089 ns | r10, r09 |
-| Slew, capacitance, fanout | Liberty and 0.5 ns | met | met, worst rewired pin 0.492 ns | r10, r09 |
-| Latency, segment input register to candidate output register | at most 18 cycles | 16 cycles | 16 cycles | bench `workload` |
-| Throughput | 2 seeds per crossing per lane | 2.0 | 2.0 | bench `workload` |
-| Static IR drop per rail, 5 mW per SRAM | at most 3% | 0.047% (estimate) | 0.047% (estimate) | r10 |
-| Spare cells | at least 2% of cell area, a group with a flop in every 100 um square of free core | 5.54%, 338 groups | same cells | r10 |
-| Spare gates for each respin change | at most 30 | \- | saturation 18, station enable 30 (26 gates, 4 flops) | r09 |
-| Metal-only respin | no cell added, removed, resized or moved; no change below mcon | \- | 0 cells changed; layer XOR clean below mcon | r10, r09 |
-| Die area (outline fixed at RTL freeze) | at most 5,640,000 um2 | 5,639,116 um2 | same | r10 |
-| Utilization | 46% starting | 45.9% at the floorplan, 49.4% routed | same | r04, r09 |
-| Southwest keep-out, 30% x 35% | no cells, no routing | 836.74 x 699.04 um, empty | same | r10, r09 |
-| Full scan and clock gating | every flop in a chain | 9 chains (8 x 1,054 and 87 flops), 37 clock gates | same | r10, r09 |
-| Momentum address reserve for the respin | at least 3.0 ns at ss | 9.41 ns | 7.32 ns after saturation | r07, r09 |
-| Coverage and mutants | 90% lines and branches; 85% of 30 and 70% of 20 mutants | 100%, 99.4%; 29 of 30, 20 of 20 | 100%, 99.4%; 29 of 30, 20 of 20 | r10 |
-| Planned size | about 37,000 cells | 32,831 synthesized at `LANES` = 2 (planned size corrected to about 33,000) | 32,480 (patched RTL, for its equivalence proof) | r10 |
+| Target (specification) | Limit | 1.1 base | 1.1 respin | 1.0 base | 1.0 respin |
+|---|---|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS | OPEN: clock power goal only | OPEN: clock power goal only | PASS | PASS |
+| Setup at ss, 0.4 ns uncertainty | slack >= 0 | +0.193 ns | +0.192 ns | +0.422 ns | +0.110 ns |
+| Hold at ff (also ss and tt) | slack >= 0 | +0.114 ns | +0.114 ns | +0.124 ns | +0.124 ns |
+| Clock network power, workload at tt | at most 6.5 mW | 6.72 mW (missed) | 6.73 mW (missed) | 9.28 mW | 9.29 mW |
+| Block power, workload at tt | at most 82.5 mW | 81.24 mW | 81.26 mW | 85.03 mW | 85.05 mW |
+| Cell area | at most 579,661 um2 | 574,610 um2 | same cells | 579,661 um2 | same cells |
+| Port register skew from the mean | 0.30 ns (sign-off); 0.10 ns in the tree's budget | 0.184 ns at ss (over the budget), 0.057 at ff | same tree | 0.089 ns, 0.040 | same tree |
+| SRAM clock pins, offset from the registers' mean | at most 0.25 ns | 0.163 ns (ss), 0.072 (ff) | same tree | 0.241 ns | same tree |
+| Spare cells | 2% of cell area, a group with a flop in every 100 um square | 5.7%, 338 groups, 11 spare gates | same cells | 5.54%, 338 groups | same cells |
+| Spare gates for each respin change | at most 30 | \- | station enable 29 (with the opened gate), saturation 18 | \- | 30, 18 |
+| Momentum address reserve | at least 3.0 ns at ss | 9.34 ns | 6.90 ns | 9.41 ns | 7.32 ns |
+| Core clock buffers (tree target) | at most 700 | 1,542 (missed) | same tree | 1,405 | same tree |
+| Levels from the pin to a register (tree target) | at most 9 | 11 to 19 (missed) | same tree | 12 to 16 | same tree |
+| Mean insertion at ss (tree target) | at most 2.5 ns | 3.95 ns (missed) | same tree | 3.92 ns | same tree |
+| Hold buffers (tree target) | at most 1,500 | 1,934 (missed): 36 port, 184 scan data, 1,714 functional | \- | 2,965 | \- |
 
-Power on the workload is 85.0 mW at tt for the base and 85.1 mW for the respin, 63.3 mW of it in the SRAMs. The SRAMs have typical views only,
-so power, drop and the paths through the SRAMs are estimates.
+The base meets the latency (16 cycles), throughput, port budgets, die area,
+keep-out, full scan and clock gating as in release 1.0; the run r19 record
+gives each check of both revisions. Power is on the workload at tt, 63.3 mW
+of it in the SRAMs, whose typical views make power, drop and the paths
+through the SRAMs estimates.
 
-Closed in this release: the designed clock structure was measured against the
-builder's tree and the builder's tree kept (r05), the base's whole sign-off
-from a clean checkout, the respin's patched RTL, model and bench, its
-gate-level plan and review, the metal-only ECO stage and its slews (r09),
-its equivalence proof, layer XOR and spare count, the sign-off of both
-revisions, and the hand-off views of both revisions.
+What limits the clock power: the spare flops' leaves now stop (their branches
+take 0 mW on the workload), the gated branches take about 1 mW, and the part
+of the tree that never stops, the builder's upper levels and the ungated
+leaves of 969 registers, varies from build to build with small changes of the
+placement, between 3.1 and 3.7 mW for the upper levels alone. Candidates of
+run r18 gave 6.31 and 6.35 mW; the final layout, with a clock buffer at nine
+SRAM clock pins and the spare gates' hold flops, 6.72 mW. A pass that sizes
+the always-on buffers down to their edge was not put into the flow.
 
 Open items:
 
+- The clock power goal of release 1.1, 6.72 mW against 6.5 mW on both
+  revisions (`signoff/pending`), and the four tree targets: the mean
+  insertion target of 2.5 ns at ss is out of reach of this floorplan with any
+  of the five structures tried (runs r12 to r19).
+- The port registers' largest offset from the registers' mean is 0.184 ns at
+  ss, over the 0.10 ns that the tree's budget in the specification allows
+  for them; the sign-off limit of 0.30 ns and hold at every corner are met.
+- The respin's equivalence proof covers operation from a reset of both clock
+  domains with test mode off; the opened spare gate's latch has no fixed
+  state at power-up (run r18).
+- A register-port reset alone in the middle of a write to `STATION_ENABLE`
+  could move the opened gate's enable inside its latch window (design review
+  T5); no bench covers it.
 - Mutants: `compare_valid` without reset survives the default draw and
   `ghost_cancel` candidate bit 157 inverted survives the seed-2 draw. Neither
   changes anything at the ports (see the notes in the testbench).
-- The station enable uses all 30 spare gates because station 1's write data
-  comes from an inverter already in the base. A base rebuilt without such an
-  inverter near the control page would need 31.
-- The respin's margins are thin: setup +0.110 ns at ss (window table T23
-  through the read-back muxes into `read_data`), and the output of station
-  1's disable flop at 0.492 ns against the 0.5 ns slew limit.
 - IR drop is fed at every met5 supply pin, so it is a block-only figure. DRC
   density was not checked.
-- The release 1.1 targets below are missed (runs r12 to r14 and r16), and the
-  clock and block power goals stand open in both configurations. The mean
-  insertion target of 2.5 ns at ss is out of reach of this floorplan with
-  any of the four tree structures tried. The designed tree
-  still breaks the clock-pin slew at tt and the 0.5 ns slew on nets above
-  the gates, the relaxed builder's tree leaves the SRAM clock pins up to
-  0.35 ns early, and the respin has not been signed off on any new base.
-
-## Release 1.1 targets (not met)
-
-Release 1.1 set out to recover clock and hold power on both revisions. Its
-goals stand in both sign-off configurations, and its tree targets in the
-project's clock report (`make clock-report`, which reads the final layout at
-ss and ff and fails while a target is missed). No layout met them all, so
-release 1.0 above stays the hand-off, no release 1.1 is tagged, and the two
-power goals are listed as open in `signoff/pending`. The default flow still
-builds release 1.0's layout (its final netlist and DEF are unchanged), so a
-sign-off run of main now ends SIGNOFF OPEN on those goals, with every other
-check and every project check passed: `make signoff` from an empty build at
-commit `53b18c0` (r17; before it r15 at `92834a0`), whose final layouts are
-release 1.0's byte for byte.
-
-| Release 1.1 target | Limit | Release 1.0 | Best candidate | Run |
-|---|---|---|---|---|
-| Clock network power, workload at tt | at most 6.5 mW | 9.28 mW | 7.30 mW (relaxed builder, E, whose SRAM pins end 0.35 ns early) | r14, r16 |
-| Block power, workload at tt | at most 82.5 mW | 85.03 mW | 83.15 mW (E) | r14 |
-| Cell area | at most 579,661 um2 | 579,661 um2 | 564,076 um2 (E) | r16 |
-| Core clock buffers | at most 700 | 1,405 | 560 (designed tree, A, whose register edges reach 273 ps at tt); 973 (E) | r13, r14 |
-| Levels from the pin to a register | at most 9 | 12 to 16 | 6 to 8 (gate copies, whose insertion is 4.06 ns); 7 to 9 (A, B) | r13, r16 |
-| Mean insertion at ss | at most 2.5 ns | 3.92 ns | 3.29 ns (E) | r14, r16 |
-| Hold buffers | at most 1,500 | 2,965 | 1,605 (designed tree with chains by leaf, C) | r13 |
-
-Two flow variables hold the candidates, both off by default. `CLOCK_TREE =
-relaxed` lets the builder's leaves carry the edge that sign-off allows at tt,
-which passed sign-off's power, clock, electrical and slack checks with the
-clock network 21% lower, but its SRAM clock pins end up to 0.35 ns before
-the registers, and delaying them took the respin's read-back path below zero
-(r14). `CLOCK_TREE = designed` places each clock gate at its registers and
-builds leaves, drivers and upper levels by script (r12, r13), and
-`CLOCK_TREE = cloned` does the same with a copy of each gate beside its
-leaves in place of the drivers (r16). `SCAN_ORDER = leaf` orders the chains
-by clock leaf after the tree, which cut the scan data hold buffers from 1,118
-to 262 on the released tree (r13).
-What limits the targets: at ss each buffer level of this floorplan takes
-0.45 to 0.6 ns and a gate as much, and one pin on the south edge must reach
-37 gates, or their copies, spread over the core, so a gated register needs
-six stages, 2.7 to 3.6 ns; four tree structures gave 3.29 to 4.55 ns routed
-(r12 to r14, r16). On the workload the gates are closed most of the time, so
-the gated branches take only about 1 mW of the clock power; the rest is the
-part of the tree that never stops, 8.0 mW in release 1.0 and 6.3 mW in E,
-of which the leaves holding the 338 spare flops take about 3 mW
-(`make clock-power`, r16).
 
 The RTL is frozen at commit `93de21d`; the respin's changes are patches in
 `eco/` that make applies to a copy. Timing is flat, because the block has no
-hardened partition.
+hardened partition. The history of the release 1.1 candidates is in `runs/`.
 
 ## Building and testing
 
