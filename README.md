@@ -29,9 +29,10 @@ without more cell area. Its candidate, which the default flow now builds,
 hangs the spare flops behind spare clock gates, keeps the builder's tree,
 orders the chains by leaf and rebuilds the respin's station enable around
 the opened spare gate (runs r18 and r19). It meets the block power and cell
-area goals and every check that release 1.0 met on the flow's views, but its
-clock network takes 6.72 mW against the goal of 6.5 mW, so no release 1.1 is
-tagged. The figures below come from commit `f733121` (run r19: `make signoff`
+area goals and every other sign-off check, but its clock network takes 6.72
+mW against the goal of 6.5 mW, so no release 1.1 is tagged, and its port
+registers sit 0.184 ns from the registers' mean, over the tree budget's 0.10
+ns that release 1.0 met. The figures below come from commit `f733121` (run r19: `make signoff`
 in a clean clone, whose layouts were built from an empty folder at `2cc26bf`,
 the commit before, which changes no build input). Every other sign-off check
 of both revisions passed, DRC, LVS, antennas and IR drop among them, and so
