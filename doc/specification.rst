@@ -333,7 +333,8 @@ splits in twos and threes at about 0.2 ns each, reaches the gates at 2.0 to
 gates stand up to 966 um from the centre of their registers.
 
 We also built a designed structure (``CLOCK_TREE = designed`` up to commit
-2d503dc, which still builds it and the two structures below):
+2d503dc, which holds it and the two structures below; none of the three was
+run on the base with spare gates):
 
 - Each gate is moved to the centre of its registers and sized to
   ``sdlclkp_4``.
