@@ -155,9 +155,11 @@ What each step found
   patched RTL ended undecided with the flops behind the opened spare gate: no
   partner was found for the four ``station_disable`` registers, and the
   checker's own clock-gate setting did not change that. Naming the reset of
-  both domains with test mode off, held three ticks, proved it equivalent in
-  20 minutes, with the RTL unchanged; the proof now covers operation from
-  that reset on.
+  both domains with test mode off, held three ticks, proved candidate c1's
+  respin equivalent in 20 minutes on four threads, with the RTL unchanged;
+  the proof now covers operation from that reset on. A patched RTL with a
+  clock gate wrapper for the register also passed with those keys, and
+  without them ended undecided.
 
 Not checked here
 ----------------

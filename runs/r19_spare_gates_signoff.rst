@@ -128,6 +128,7 @@ count (station enable 25 gates and 4 flops with the opened gate, saturation
   checks, which the failed check had stopped, ran then as well.
 - The respin's equivalence proof ran beside the two sign-off runs and ended
   undecided when its search used up its share of the hour's budget (2,925
-  s). It was run again alone on the same build with a budget of two hours.
-
-The outcomes of the two reruns are in the README.
+  s). It was run again alone on the same build with a budget of two hours
+  (``make respin-equivalence EQUIV_WALL_S=7200``) and had not ended after 38
+  minutes when work stopped, so the respin's equivalence on this layout is
+  open. The same job keys proved candidate c1's respin equivalent (run r18).

@@ -35,10 +35,12 @@ registers sit 0.184 ns from the registers' mean, over the tree budget's 0.10
 ns that release 1.0 met. The figures below come from commit `f733121` (run r19: `make signoff`
 in a clean clone, whose layouts were built from an empty folder at `2cc26bf`,
 the commit before, which changes no build input). Every other sign-off check
-of both revisions passed, DRC, LVS, antennas and IR drop among them, and so
-did the project's checks, after two reruns on the same build: the spare
-check with the fix of commit `619144d`, and the respin's equivalence proof
-alone with a longer budget (run r19).
+of both revisions passed, DRC, LVS, antennas and IR drop among them. The
+project's checks passed but for two: the spare check, which passed when run
+again on the same build with the fix of commit `619144d`, and the respin's
+equivalence proof against the patched RTL, which ran out of its budget
+beside the sign-off runs and, run again alone with two hours, had not ended
+after 38 minutes when work stopped. It is open (run r19).
 
 | Target (specification) | Limit | 1.1 base | 1.1 respin | 1.0 base | 1.0 respin |
 |---|---|---|---|---|---|
@@ -82,9 +84,12 @@ Open items:
 - The port registers' largest offset from the registers' mean is 0.184 ns at
   ss, over the 0.10 ns that the tree's budget in the specification allows
   for them; the sign-off limit of 0.30 ns and hold at every corner are met.
-- The respin's equivalence proof covers operation from a reset of both clock
-  domains with test mode off; the opened spare gate's latch has no fixed
-  state at power-up (run r18).
+- The respin's equivalence to the patched RTL is not proved on the final
+  layout: the proof ended undecided beside the sign-off runs, and its rerun
+  alone had not ended at the stop (run r19). With the same setting it proved
+  an earlier candidate's respin equivalent in 20 minutes (run r18). That
+  setting covers operation from a reset of both clock domains with test mode
+  off, since the opened spare gate's latch has no fixed state at power-up.
 - A register-port reset alone in the middle of a write to `STATION_ENABLE`
   could move the opened gate's enable inside its latch window (design review
   T5); no bench covers it.
