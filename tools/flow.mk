@@ -19,6 +19,8 @@ LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFI
     OPENROAD_EXE=$(LAYOUT_TOOL) PNR_TOOL=laypnr NUM_CORES=8 \
     TREE_BUILDER_OPTIONS="$(TREE_BUILDER_OPTIONS)" TIMING_REPAIR_OPTIONS="$(TIMING_REPAIR_OPTIONS)"
 layout_script = $(LAYOUT_TOOL) -exit -no_init -threads 8 $(1)
+# The same with its own thread count, for reports that run side by side.
+layout_script_threads = $(LAYOUT_TOOL) -exit -no_init -threads $(2) $(1)
 
 # A database of the layout tool opens only in that tool, so checks in other tools read a DEF.
 write_def = LAYOUT_DB=$(1) LAYOUT_DEF=$(2) $(LAYOUT_TOOL) -exit -no_init -threads 8 tools/write_def.tcl
