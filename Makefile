@@ -210,12 +210,51 @@ clock-power: $(VIEWS)/.done
 	    $(POWER_RUN)/report.json > $(CHECK_DIR)/clock_power.txt || { cat $(CHECK_DIR)/clock_power.txt; exit 1; }
 	cat $(CHECK_DIR)/clock_power.txt
 
+# HOLD MARGIN
+# Hold slack of every endpoint in func mode on the global-route estimate, on which the flow repairs hold last,
+# against the final layout's extraction, at each corner, and the difference by class of path. HOLD_BUILD takes
+# the databases, SRAM views and views' SPEF of another build folder, and HOLD_SIGNOFF_RUN the SPEF of a
+# sign-off run in place of the views'. The corners run side by side in one thread each.
+HOLD_BUILD ?= build
+HOLD_SIGNOFF_RUN ?=
+HOLD_DIR ?= $(CHECK_DIR)/hold_margin
+HOLD_RESULTS = $(HOLD_BUILD)/flow/orfs/results/sky130hd/$(TOP)/base
+HOLD_CORNERS = slow typical fast
+signoff_corner_slow = ss_100C_1v60
+signoff_corner_typical = tt_025C_1v80
+signoff_corner_fast = ff_n40C_1v95
+hold_spef = $(if $(HOLD_SIGNOFF_RUN),$(HOLD_SIGNOFF_RUN)/parasitics/$(signoff_corner_$(1)).spef,$(HOLD_BUILD)/flow/views/$(TOP)_$(1).spef)
+.PHONY: hold-margin check-hold-margin-bad
+
+hold-margin: $(HOLD_RESULTS)/5_1_grt.odb $(HOLD_RESULTS)/6_final.odb $(HOLD_BUILD)/flow/macros/.done \
+    $(foreach corner,$(HOLD_CORNERS),$(call hold_spef,$(corner)))
+	rm -rf $(HOLD_DIR) && mkdir -p $(HOLD_DIR)
+	$(MAKE) --no-print-directory -j 3 $(foreach corner,$(HOLD_CORNERS),$(HOLD_DIR)/hold_$(corner).tsv)
+	python3 scripts/hold_margin.py $(foreach corner,$(HOLD_CORNERS),--$(corner) $(HOLD_DIR)/hold_$(corner).tsv) \
+	    > $(HOLD_DIR)/summary.txt || { cat $(HOLD_DIR)/summary.txt; exit 1; }
+	cat $(HOLD_DIR)/summary.txt
+
+$(HOLD_DIR)/hold_%.tsv: FORCE
+	VIEW_CORNER=$* SRAM_VIEWS=$(HOLD_BUILD)/flow/macros LAYOUT_DB=$(HOLD_RESULTS)/5_1_grt.odb \
+	HOLD_ESTIMATE=$(HOLD_DIR)/estimate_$*.tsv HOLD_CELLS=$(HOLD_DIR)/cells_$*.tsv \
+	    $(call layout_script_threads,scripts/hold_margin.tcl,1) > $(HOLD_DIR)/estimate_$*.log 2>&1 \
+	    || { tail -20 $(HOLD_DIR)/estimate_$*.log; exit 1; }
+	VIEW_CORNER=$* SRAM_VIEWS=$(HOLD_BUILD)/flow/macros LAYOUT_DB=$(HOLD_RESULTS)/6_final.odb \
+	LAYOUT_SPEF=$(call hold_spef,$*) HOLD_ESTIMATE=$(HOLD_DIR)/estimate_$*.tsv HOLD_CELLS=$(HOLD_DIR)/cells_$*.tsv \
+	HOLD_TABLE=$@ $(call layout_script_threads,scripts/hold_margin.tcl,1) > $(HOLD_DIR)/extracted_$*.log 2>&1 \
+	    || { tail -40 $(HOLD_DIR)/extracted_$*.log; exit 1; }
+	grep "^Endpoints matched\|^Cells other than" $(HOLD_DIR)/extracted_$*.log | sed "s/^/$*: /"
+
+# The views' SPEF is written with the views.
+$(VIEWS)/$(TOP)_%.spef: $(VIEWS)/.done ;
+
 # BAD INPUTS
 # Each check must reject its bad case: wires and a cell in the keep-out, a late port register and a slow
 # momentum address, a chain length off by one, spare groups that are short, gated, unchained or missing, a
 # spare flop behind a functional clock gate, and spare gates that are tied high, folded away or clock nothing.
 .PHONY: check-layout-bad check-timing-bad check-scan-shift-bad check-spares-bad checks-bad
-checks-bad: check-floorplan-bad check-layout-bad check-timing-bad check-scan-shift-bad check-spares-bad
+checks-bad: check-floorplan-bad check-layout-bad check-timing-bad check-scan-shift-bad check-spares-bad \
+    check-hold-margin-bad
 
 check-layout-bad:
 	! python3 scripts/check_floorplan.py --routed --def tests/cases/layout_bad.def --config tests/cases/floorplan_bad.mk $(KIT_LEFS)
@@ -244,6 +283,25 @@ check-spares-bad:
 	grep "^FAIL  no spare flop behind a functional clock gate (1 found: spare_9_9_flop behind u_gate " $(CHECK_DIR)/spares_bad.log
 	grep "^FAIL  .* spare gates, each with GATE on .*spare_gate_3_1 GATE on spare_gate_3_1_high" $(CHECK_DIR)/spares_bad.log
 	grep "^FAIL  every spare gate clocks a spare flop (1 clock none: spare_gate_3_1)" $(CHECK_DIR)/spares_bad.log
+
+# The hold summary must reject a table with a line that does not parse, a class without endpoints and a missing
+# corner, and take the same table once the bad line is gone.
+HOLD_BAD = $(CHECK_DIR)/hold_margin_bad
+check-hold-margin-bad:
+	rm -rf $(HOLD_BAD) && mkdir -p $(HOLD_BAD)
+	grep -v "not a slack" tests/cases/hold_margin_bad.tsv > $(HOLD_BAD)/clean.tsv
+	grep -v "scan_data" $(HOLD_BAD)/clean.tsv > $(HOLD_BAD)/no_scan_data.tsv
+	! python3 scripts/hold_margin.py --slow $(HOLD_BAD)/clean.tsv --typical tests/cases/hold_margin_bad.tsv \
+	    --fast $(HOLD_BAD)/clean.tsv > $(HOLD_BAD)/unparsed.log
+	grep "^FAIL  typical: .* line 6 does not parse" $(HOLD_BAD)/unparsed.log
+	! python3 scripts/hold_margin.py --slow $(HOLD_BAD)/clean.tsv --typical $(HOLD_BAD)/clean.tsv \
+	    --fast $(HOLD_BAD)/no_scan_data.tsv > $(HOLD_BAD)/no_class.log
+	grep "^FAIL  fast: no scan_data endpoints" $(HOLD_BAD)/no_class.log
+	! python3 scripts/hold_margin.py --slow $(HOLD_BAD)/clean.tsv --typical $(HOLD_BAD)/clean.tsv \
+	    --fast $(HOLD_BAD)/absent.tsv > $(HOLD_BAD)/missing.log
+	grep "^FAIL  fast: .*absent.tsv" $(HOLD_BAD)/missing.log
+	python3 scripts/hold_margin.py --slow $(HOLD_BAD)/clean.tsv --typical $(HOLD_BAD)/clean.tsv \
+	    --fast $(HOLD_BAD)/clean.tsv > $(HOLD_BAD)/clean.log
 
 # RESPIN LAYOUT
 # The respin is a metal-only change on the base's final database. Spare cells found by query take the
