@@ -224,7 +224,7 @@ signoff_corner_slow = ss_100C_1v60
 signoff_corner_typical = tt_025C_1v80
 signoff_corner_fast = ff_n40C_1v95
 hold_spef = $(if $(HOLD_SIGNOFF_RUN),$(HOLD_SIGNOFF_RUN)/parasitics/$(signoff_corner_$(1)).spef,$(HOLD_BUILD)/flow/views/$(TOP)_$(1).spef)
-.PHONY: hold-margin check-hold-margin-bad
+.PHONY: hold-margin check-hold-margin-bad check-hold-endpoints-bad
 
 hold-margin: $(HOLD_RESULTS)/5_1_grt.odb $(HOLD_RESULTS)/6_final.odb $(HOLD_BUILD)/flow/macros/.done \
     $(foreach corner,$(HOLD_CORNERS),$(call hold_spef,$(corner)))
@@ -251,10 +251,11 @@ $(VIEWS)/$(TOP)_%.spef: $(VIEWS)/.done ;
 # BAD INPUTS
 # Each check must reject its bad case: wires and a cell in the keep-out, a late port register and a slow
 # momentum address, a chain length off by one, spare groups that are short, gated, unchained or missing, a
-# spare flop behind a functional clock gate, and spare gates that are tied high, folded away or clock nothing.
+# spare flop behind a functional clock gate, spare gates that are tied high, folded away or clock nothing, and
+# hold tables that do not parse or lack a class, a corner or an endpoint.
 .PHONY: check-layout-bad check-timing-bad check-scan-shift-bad check-spares-bad checks-bad
 checks-bad: check-floorplan-bad check-layout-bad check-timing-bad check-scan-shift-bad check-spares-bad \
-    check-hold-margin-bad
+    check-hold-margin-bad check-hold-endpoints-bad
 
 check-layout-bad:
 	! python3 scripts/check_floorplan.py --routed --def tests/cases/layout_bad.def --config tests/cases/floorplan_bad.mk $(KIT_LEFS)
@@ -302,6 +303,20 @@ check-hold-margin-bad:
 	grep "^FAIL  fast: .*absent.tsv" $(HOLD_BAD)/missing.log
 	python3 scripts/hold_margin.py --slow $(HOLD_BAD)/clean.tsv --typical $(HOLD_BAD)/clean.tsv \
 	    --fast $(HOLD_BAD)/clean.tsv > $(HOLD_BAD)/clean.log
+
+# The comparison must stop when an endpoint of the final layout has no estimate: here one taken out of the table.
+check-hold-endpoints-bad: $(HOLD_RESULTS)/5_1_grt.odb $(HOLD_RESULTS)/6_final.odb $(HOLD_BUILD)/flow/macros/.done \
+    $(call hold_spef,fast)
+	rm -rf $(HOLD_BAD)/endpoints && mkdir -p $(HOLD_BAD)/endpoints
+	VIEW_CORNER=fast SRAM_VIEWS=$(HOLD_BUILD)/flow/macros LAYOUT_DB=$(HOLD_RESULTS)/5_1_grt.odb \
+	HOLD_ESTIMATE=$(HOLD_BAD)/endpoints/estimate.tsv HOLD_CELLS=$(HOLD_BAD)/endpoints/cells.tsv \
+	    $(call layout_script_threads,scripts/hold_margin.tcl,1) > $(HOLD_BAD)/endpoints/estimate.log 2>&1
+	sed -i 1d $(HOLD_BAD)/endpoints/estimate.tsv
+	! VIEW_CORNER=fast SRAM_VIEWS=$(HOLD_BUILD)/flow/macros LAYOUT_DB=$(HOLD_RESULTS)/6_final.odb \
+	LAYOUT_SPEF=$(call hold_spef,fast) HOLD_ESTIMATE=$(HOLD_BAD)/endpoints/estimate.tsv \
+	HOLD_CELLS=$(HOLD_BAD)/endpoints/cells.tsv HOLD_TABLE=$(HOLD_BAD)/endpoints/hold.tsv \
+	    $(call layout_script_threads,scripts/hold_margin.tcl,1) > $(HOLD_BAD)/endpoints/extracted.log 2>&1
+	grep "extracted only: \|FLW-0971" $(HOLD_BAD)/endpoints/extracted.log
 
 # RESPIN LAYOUT
 # The respin is a metal-only change on the base's final database. Spare cells found by query take the
