@@ -13,3 +13,8 @@ scan_shift = $(SIM_TOOL) sim -nospecify -DFUNCTIONAL -DUNIT_DELAY=\#1 --top scan
 bench_run = $(SIM_TOOL) sim -nospecify -DFUNCTIONAL -DUNIT_DELAY= --timescale 1ns/1ps --top dambulla_pta_tb $(GATE_MODELS) \
     $(foreach macro,$(SRAM_MACROS),$(KIT)/sky130_sram_macros/verilog/$(macro).v) $(1) $(2) $(3) +period_ns=12.475 > $(4) 2>&1 \
     && grep -v "^poppy: " $(4) | tail -1 | grep -qx "BENCH PASS"
+
+# Register-port resets across writes to the station enable, on a netlist: $(1) netlist, $(2) macro models, $(3) the
+# folder of station_cells.svh, which names the station's gate and flops, $(4) plusargs.
+station_reset = $(SIM_TOOL) sim -nospecify -DFUNCTIONAL -DUNIT_DELAY=\#1 --threads 1 --top station_reset_tb -I $(3) \
+    $(GATE_MODELS) $(2) $(1) tests/station_reset_tb.sv $(4)
