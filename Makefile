@@ -371,9 +371,9 @@ $(RESPIN_VIEWS)/.done: $(RESPIN_RESULTS)/6_final.gds $(CONSTRAINTS) flow/views.t
 	touch $@
 
 # RESPIN CHECKS
-# The layer XOR, the spare count of each change and the momentum address reserve, then the base's own
-# layout, port skew, scan shift, spare group and four-state checks on the respin.
-respin-checks: check-respin-xor check-respin-spares check-respin-momentum
+# The layer XOR, the spare count of each change, the momentum address reserve and the station enable under a
+# port reset, then the base's own layout, port skew, scan shift, spare group and four-state checks on the respin.
+respin-checks: check-respin-xor check-respin-spares check-respin-momentum check-station-reset
 	mkdir -p $(RESPIN_CHECKS)
 	python3 scripts/check_floorplan.py --routed --utilization 49 --tolerance 3 --def $(RESPIN_VIEWS)/$(TOP).def \
 	    --config flow/config.mk $(CHECK_LEFS)
@@ -408,11 +408,48 @@ check-respin-momentum: $(RESPIN_VIEWS)/.done
 	    > $(RESPIN_CHECKS)/momentum.log 2>&1 || { tail -12 $(RESPIN_CHECKS)/momentum.log; exit 1; }
 	tail -1 $(RESPIN_CHECKS)/momentum.log
 
+# STATION ENABLE UNDER A PORT RESET
+# The register port is reset at points across writes to STATION_ENABLE, with clk_reg at four phases to clk_core.
+# The bench finds the opened gate and the four flops by the names that the ECO recorded. Give another build's
+# netlist and ECO record as STATION_NETLIST and STATION_SPARES; the logs stay in this build.
+STATION_NETLIST = $(RESPIN_VIEWS)/$(TOP).v
+STATION_SPARES = $(RESPIN_ECO)/spares.tsv
+STATION_CHECKS = $(RESPIN_CHECKS)/station_reset
+STATION_PHASES = 0 7.3 19.1 33.7
+.PHONY: check-station-reset check-station-reset-bad
+
+$(RESPIN_VIEWS)/$(TOP).v $(RESPIN_ECO)/spares.tsv: $(RESPIN_VIEWS)/.done ;
+
+$(STATION_CHECKS)/station_cells.svh: $(STATION_SPARES)
+	mkdir -p $(@D)
+	awk -F '\t' '$$1 == "station_enable" && $$2 == "clock_gate" { print "`define STATION_GATE dut." $$3 } \
+	    $$1 == "station_enable" && $$2 ~ /^disable_flop_[0-3]$$/ { print "`define STATION_FLOP_" substr($$2, 14) " dut." $$3 }' \
+	    $< > $@
+	test $$(wc -l < $@) -eq 5
+
+check-station-reset: $(STATION_NETLIST) $(STATION_CHECKS)/station_cells.svh tests/station_reset_tb.sv
+	for phase in $(STATION_PHASES); do \
+	    $(call station_reset,$(STATION_NETLIST),$(SRAM_MODELS),$(STATION_CHECKS),+phase_ns=$$phase) \
+	        > $(STATION_CHECKS)/phase_$$phase.log 2>&1 || { grep -v "warning" $(STATION_CHECKS)/phase_$$phase.log | tail -30; exit 1; }; \
+	    grep -A 6 "^station reset:" $(STATION_CHECKS)/phase_$$phase.log; \
+	done
+
+# The bench must reject a netlist whose station gate opens on the port's request register instead of the core's
+# access start.
+check-station-reset-bad: $(STATION_NETLIST) $(STATION_CHECKS)/station_cells.svh tests/station_reset_tb.sv
+	python3 tests/cases/station_gate_bad.py $(STATION_NETLIST) $(STATION_CHECKS)/station_gate_bad.v
+	! $(call station_reset,$(STATION_CHECKS)/station_gate_bad.v,$(SRAM_MODELS),$(STATION_CHECKS),+phase_ns=7.3) \
+	    > $(STATION_CHECKS)/bad.log 2>&1
+	grep -m 2 "in the latch's open phase" $(STATION_CHECKS)/bad.log
+	grep -m 2 "after [0-9]* pulses" $(STATION_CHECKS)/bad.log
+	rm $(STATION_CHECKS)/station_gate_bad.v
+
 # RESPIN BAD INPUTS
 # The XOR must reject a changed li1 shape, a missing layer, a missing GDS and a GDS with metal alone; the
 # spare count a change of 31 spares, a resized spare and a spare gate opened by its tie cell that no change
-# claims; the momentum check a slow address on the respin.
-respin-checks-bad: $(RESPIN_VIEWS)/.done
+# claims; the momentum check a slow address on the respin; the station enable's reset bench a gate opened by the
+# port's request register.
+respin-checks-bad: $(RESPIN_VIEWS)/.done check-station-reset-bad
 	mkdir -p $(RESPIN_CHECKS)/bad
 	$(PYTHON_EXE) tests/cases/layer_xor_bad.py $(RESPIN_CHECKS)/bad
 	for respin in li1_moved layer_missing absent; do \
