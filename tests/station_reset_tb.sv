@@ -10,8 +10,10 @@ module station_reset_tb;
   localparam int OTHER_WRITE = 1;   // the master writes 0x0002 instead
   localparam int READ_BACK = 2;     // the master reads STATION_ENABLE instead
   localparam int FOLLOWS = 3;
-  localparam int WIDTHS = 3;
-  localparam real RESET_WIDTH [WIDTHS] = '{3.0, 41.0, 130.0};
+  // A reset pulse must outlast the cell models' flop delay of 1 ns, or the models swallow it while the master
+  // takes it for a reset of the port.
+  localparam int WIDTHS = 4;
+  localparam real RESET_WIDTH [WIDTHS] = '{1.5, 3.0, 41.0, 130.0};
 
   logic         clk_core = 1'b0;
   logic         clk_reg = 1'b0;
