@@ -536,9 +536,15 @@ candidate layouts of run r18.
        middle of a write to ``STATION_ENABLE`` could move them inside the
        gate's latch window.
      - low
-     - Not fixed. The same held registers fed the write muxes in release
-       1.0; a reset of the port alone during a write is outside normal use.
-     - listed here; no bench covers it
+     - None needed. The enable also takes the control page's access start,
+       a core term that is high for one cycle, and the first take after a
+       port reset comes at least 75 ns after the abandoned write's last
+       latch closing, so the write is lost or completed whole (see *Port
+       reset during a station-enable write* in the specification).
+     - ``make check-station-reset`` on the release candidate's respin
+       netlist: 2,760 cases at four clock phases, 1,644 resets that met a
+       write, no fault; ``make check-station-reset-bad`` (a gate opened by
+       the port's request register fails)
    * - T6
      - No spare flop is left on a free-running leaf, so a change that needs
        a flop loading every cycle must open a whole region with a

@@ -226,4 +226,6 @@ match, whatever its bus and valid bit carry, and its seeds are not counted in
 - A core reset sets the register to 0xF. A write that is outstanding over a
   core reset is performed after the release, as any access is, and its value
   then holds.
-- A register reset leaves the register unchanged.
+- A register reset itself leaves the register unchanged. A write that it
+  abandons takes effect whole, if the core had already seen the request, or
+  not at all.

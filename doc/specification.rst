@@ -756,6 +756,81 @@ of slack. The station enable adds an
 AND2 after the valid register, and its own flops are timed on the core clock
 like the RUN register.
 
+Port reset during a station-enable write
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The opened gate's enable is the AND of the held write bit, the decode of
+the held address and the control page's access start. The held registers
+are ``clk_reg`` registers without reset, but the access start is a term of
+core registers (the state is idle and the synchronized request is high). It
+is high for one core cycle of each access, and the gate's latch samples the
+enable at the rising edge that ends that cycle. While the start is low, the
+decode's AND2 holds the read select low and the write gate passes its
+tie-low, so the held registers can change without moving the enable. They
+change only at a take, which needs the port's request and its synchronized
+done low and the port out of reset.
+
+A port reset clears the request and the acknowledge at once and leaves the
+held registers as they are. We take ``t0`` as the time the request clears:
+
+- The request synchronizer's first stage can last see the request at an
+  edge shortly after ``t0``, so the last start cycle that the abandoned write
+  can cause ends, and the latch closes, two core periods later, by ``t0`` +
+  25 ns. The core's done for that write falls one period after that.
+- The reset releases at the second ``clk_reg`` edge after the pin rises, so
+  the first take after it comes more than two port periods (100 ns) after
+  ``t0``. The held registers therefore stay unchanged for at least 75 ns
+  after the abandoned write's last latch closing, whatever the phase
+  between the clocks, less the reset's delay to the request register and
+  the skew between the two trees.
+- The abandoned write's done has fallen at least 12.5 ns before the done
+  synchronizer's sample that the first take could use, so the next access
+  is never acknowledged on it.
+- The next access loads the held registers while the start is low. The
+  start rises at least one core period after the take, through the request
+  synchronizer, which the one-period bound on every ``clk_reg`` to
+  ``clk_core`` path covers, as in normal operation.
+
+A port reset during a write therefore either loses the write or completes it
+cleanly. The four flops see one whole ``clk_core`` pulse with the new value
+on their data pins, or none, and never a partial load or a runt pulse. This
+is the outcome that *Dambulla-PTA interface* requires: the access is
+abandoned, the core may still perform it, and a master that repeats it
+after the release writes the same value again.
+
+The station enable's reset bench (``make check-station-reset``) resets the
+port at points across a write on the respin's final netlist, with the cell
+models and both clocks at their own periods. It sweeps the reset from 90 ns
+before the request to 300 ns after it in 1.7 ns steps, with pulses of 1.5,
+3, 41 and 130 ns. After each reset the master repeats the write, writes the
+read-only ``STATUS`` or reads ``STATION_ENABLE``. The bench fails when the
+gate's enable moves in the latch's open phase or at its closing edge, when
+a station flop's clock rises off a ``clk_core`` edge or pulses for less than
+a high phase, when a flop goes unknown, when the register holds neither the
+old nor the new value, when it holds a value that the number of pulses does
+not explain, or when the read-back after the reset differs. On the respin
+netlist of the release candidate (the build of run r19) every phase passed:
+
+======================================== ========= ========= ========= =========
+clk_reg phase to clk_core (ns)           0         7.3       19.1      33.7
+======================================== ========= ========= ========= =========
+cases                                    690       690       690       690
+resets that met the write                411       411       411       411
+reset in the enable cycle                23        23        22        23
+repeated write: new once, twice          38, 99    38, 99    39, 98    38, 99
+write then STATUS: old, new              37, 100   37, 100   37, 100   37, 100
+write then read: old, new                37, 100   37, 100   37, 100   37, 100
+faults                                   0         0         0         0
+======================================== ========= ========= ========= =========
+
+The netlist runs without delays and its flops switch 1 ns after their clock,
+so the bench shows the order of events and not the latch's setup and hold.
+Those are left to static timing (the gate's clock-gating check and the
+one-period bound on the crossings), which the bench does not read. Metastability in the synchronizers is not
+modelled; the bound above counts its extra core period. A netlist copy
+whose read select takes the port's request register in place of the access
+start fails the bench (``make check-station-reset-bad``).
+
 RTL freeze
 ----------
 

@@ -90,9 +90,6 @@ Open items:
   an earlier candidate's respin equivalent in 20 minutes (run r18). That
   setting covers operation from a reset of both clock domains with test mode
   off, since the opened spare gate's latch has no fixed state at power-up.
-- A register-port reset alone in the middle of a write to `STATION_ENABLE`
-  could move the opened gate's enable inside its latch window (design review
-  T5); no bench covers it.
 - Mutants: `compare_valid` without reset survives the default draw and
   `ghost_cancel` candidate bit 157 inverted survives the seed-2 draw. Neither
   changes anything at the ports (see the notes in the testbench).
@@ -127,12 +124,13 @@ runs the sign-off command on `signoff/dambulla_pta.toml` and
 on both: layout and scan targets, port register skew, momentum address
 reserve, scan shift through every chain, spare cells, the four-state reset
 check on RTL and netlists, and for the respin the layer XOR against the base,
-the spare count of each change and the equivalence proof against the patched
-RTL. Single stages are `make synth`, `floorplan`, `place`, `cts`, `route`,
-`finish`, `views`, `checks`, `clock-report`, `picture`, and for the respin `respin-sources`,
-`respin-synth`, `respin-bench`, `respin`, `respin-checks` and
-`respin-equivalence`. Each stage reruns only when the content of its inputs
-changes.
+the spare count of each change, register-port resets across writes to
+`STATION_ENABLE` and the equivalence proof against the patched RTL. Single
+stages are `make synth`, `floorplan`, `place`, `cts`, `route`, `finish`,
+`views`, `checks`, `clock-report`, `picture`, and for the respin
+`respin-sources`, `respin-synth`, `respin-bench`, `respin`, `respin-checks`,
+`check-station-reset` and `respin-equivalence`. Each stage reruns only when
+the content of its inputs changes.
 
 The project needs the machine's `signoff` command, OpenROAD-flow-scripts, the
 sky130A PDK with its SRAM macros, Verilator, Yosys, KLayout, Magic and
@@ -146,7 +144,7 @@ tool runs each step.
 | `rtl/` | SystemVerilog, one module per file, top `dambulla_pta` (frozen base) |
 | `eco/` | the respin's RTL, model and testbench changes as patches |
 | `tb/` | reference model and self-checking testbench |
-| `tests/` | four-state and scan shift benches, bad inputs for the project's checks in `tests/cases/` |
+| `tests/` | four-state, scan shift and station enable reset benches, bad inputs for the project's checks in `tests/cases/` |
 | `constraints/` | SDC by mode (`func.sdc`, `shift.sdc`) and for the layout |
 | `flow/` | flow settings and the floorplan, macro, pin, grid, scan, spare, clock, routing, view and respin ECO scripts |
 | `scripts/` | the project's own layout checks, the respin's net finder, layer XOR and spare count |
