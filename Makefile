@@ -253,8 +253,8 @@ $(VIEWS)/$(TOP)_%.spef: $(VIEWS)/.done ;
 # momentum address, a chain length off by one, spare groups that are short, gated, unchained or missing, a
 # spare flop behind a functional clock gate, spare gates that are tied high, folded away or clock nothing, and
 # hold tables that do not parse or lack a class, a corner or an endpoint.
-.PHONY: check-layout-bad check-timing-bad check-scan-shift-bad check-spares-bad checks-bad
-checks-bad: check-floorplan-bad check-layout-bad check-timing-bad check-scan-shift-bad check-spares-bad \
+.PHONY: check-layout-bad check-timing-bad check-port-offset-bad check-scan-shift-bad check-spares-bad checks-bad
+checks-bad: check-floorplan-bad check-layout-bad check-timing-bad check-port-offset-bad check-scan-shift-bad check-spares-bad \
     check-hold-margin-bad check-hold-endpoints-bad
 
 check-layout-bad:
@@ -270,6 +270,15 @@ check-timing-bad: $(VIEWS)/.done
 	! LAYOUT_DB=$(CHECK_DIR)/timing_bad.odb VIEWS_DIR=$(VIEWS) \
 	    $(call layout_script,scripts/check_momentum_slack.tcl) > $(CHECK_DIR)/momentum_bad.log 2>&1
 	grep "^FAIL" $(CHECK_DIR)/momentum_bad.log
+
+# Port registers that move late together stay near their own mean but leave the registers' mean.
+check-port-offset-bad: $(VIEWS)/.done
+	mkdir -p $(CHECK_DIR)
+	LAYOUT_DB=$(RESULTS)/6_final.odb BAD_DB=$(CHECK_DIR)/port_group_late.odb \
+	    $(call layout_script,tests/cases/port_group_late.tcl) > $(CHECK_DIR)/port_group_late.log 2>&1
+	! LAYOUT_DB=$(CHECK_DIR)/port_group_late.odb VIEW_CORNER=slow VIEWS_DIR=$(VIEWS) \
+	    $(call layout_script,scripts/check_port_skew.tcl) > $(CHECK_DIR)/port_offset_bad.log 2>&1
+	grep "^FAIL  clk_core at slow: mean over" $(CHECK_DIR)/port_offset_bad.log
 
 check-scan-shift-bad: $(VIEWS)/.done
 	mkdir -p $(CHECK_DIR)

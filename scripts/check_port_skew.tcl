@@ -27,6 +27,9 @@ foreach cell [concat [get_fanout -from $inputs -endpoints_only -only_cells] \
 
 # ARRIVALS
 # The latency of a register is midway between the early and late arrival of its rising clock edge.
+proc latency {pin} {
+    expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}
+}
 set failures 0
 set latencies {}
 dict for {name pin} $registers {
@@ -58,6 +61,35 @@ foreach clock {clk_core clk_reg} {
         $verdict $clock $corner [llength $values] $mean [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] \
         [lindex $worst 0] [lindex $worst 1] $limit]
 }
+# OFFSET FROM ALL REGISTERS
+# The port delays count from the mean arrival over every clk_core register, so the tree's budget of 0.10 ns
+# holds each clk_core port register against that mean and not against the port registers' own.
+set all_latencies {}
+foreach pin [all_registers -clock clk_core -edge_triggered -clock_pins] {
+    if {![string match *sram* [get_property [get_property $pin instance] ref_name]]} {
+        lappend all_latencies [latency $pin]
+    }
+}
+set all_mean [expr {[tcl::mathop::+ {*}$all_latencies] / [llength $all_latencies]}]
+set budget 0.10
+set over 0
+set worst {0.0 none}
+foreach entry [dict get $latencies clk_core] {
+    lassign $entry value name
+    set offset [expr {$value - $all_mean}]
+    if {abs($offset) > abs([lindex $worst 0])} {
+        set worst [list $offset $name]
+    }
+    if {abs($offset) > $budget} {
+        incr over
+    }
+}
+set verdict [expr {$over == 0 ? "pass" : "FAIL"}]
+if {$over} {
+    incr failures
+}
+puts [format "%s  clk_core at %s: mean over %d registers %.3f ns, port registers %+.3f ns from it at worst (%s), %d over the budget of %.2f" \
+    $verdict $corner [llength $all_latencies] $all_mean [lindex $worst 0] [lindex $worst 1] $over $budget]
 if {$failures} {
     puts "$failures failed"
     exit 1
