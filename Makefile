@@ -26,8 +26,8 @@ CONSTRAINTS = constraints/clocks.sdc constraints/interfaces.sdc constraints/layo
 FLOORPLAN_SCRIPTS = flow/config.mk flow/floorplan.tcl flow/scan_replace.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl
 GLOBAL_PLACE_SCRIPTS = flow/spare_cells.tcl flow/scan_stitch.tcl flow/pins.tcl
 DETAIL_PLACE_SCRIPTS = flow/padding.tcl flow/read_back_spares.tcl flow/timing_report.tcl
-CTS_SCRIPTS = flow/clock_tree.tcl flow/post_cts.tcl flow/scan_order.tcl
-GLOBAL_ROUTE_SCRIPTS = flow/global_route.tcl flow/antennas.tcl
+CTS_SCRIPTS = flow/tie_padding.tcl flow/post_cts.tcl flow/scan_order.tcl flow/clock_buffers.tcl flow/clock_tree_sizing.tcl
+GLOBAL_ROUTE_SCRIPTS = flow/global_route.tcl flow/antennas.tcl flow/clock_buffers.tcl flow/clock_tree_balance.tcl
 VIEWS = $(BUILD)/views
 
 .PHONY: all synth floorplan place cts route finish views picture signoff checks ci ci-flow equivalence check-floorplan \

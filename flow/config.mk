@@ -60,25 +60,41 @@ export MIN_CLK_ROUTING_LAYER = met3
 export MAX_ROUTING_LAYER = met4
 
 # CLOCK TREE
-# The tree is the builder's own from the pin, with the options that tools/flow.mk gives it. The spare flops
-# hang behind spare clock gates (flow/spare_cells.tcl), so their branches stop in functional mode (run r18).
-# The builder at the sign-off edge, a designed tree and a tree with copies of the gates at its leaves left the
-# flow at release 1.1; commit 2d503dc still builds them (runs r12 to r16). The chains are ordered by clock leaf
-# after the tree, which takes most scan data hold buffers away (runs r13 and r18).
+# The tree is the builder's own from the pin, aimed at the edge that sign-off allows, with the options that
+# tools/flow.mk gives it (run r20). The spare flops hang behind spare clock gates (flow/spare_cells.tcl), so
+# their branches stop in functional mode (run r18). After the tree, flow/clock_tree_sizing.tcl sizes the
+# always-on buffers down to the edge aim and balances the branches, and flow/clock_tree_balance.tcl balances
+# them again on the global-route estimate and brings the port registers to the registers' mean. A designed
+# tree and a tree with copies of the gates at its leaves left the flow at release 1.1; commit 2d503dc still
+# builds them (runs r12 to r16). The chains are ordered by clock leaf after the tree, which takes most scan
+# data hold buffers away (runs r13 and r18).
 export SCAN_ORDER ?= leaf
-export PRE_CTS_TCL = flow/clock_tree.tcl
+export PRE_CTS_TCL = flow/tie_padding.tcl
 export CTS_ARGS = $(TREE_BUILDER_OPTIONS)
 export SKIP_CTS_REPAIR_TIMING = 1
 export TIMING_REPAIR_OPTIONS ?=
 export POST_CTS_TCL = flow/post_cts.tcl
+
+# Always-on buffers sized to an edge of 0.20 ns at ss on the placement estimate. Extraction made register clock
+# edges up to 0.031 ns slower at ss and 0.011 ns at tt, and the tt edge is 0.66 times the ss edge, so 0.20 ns
+# keeps sign-off's 150 ps at tt (run r19). Branches are then balanced to 0.05 ns of the registers' mean.
+export CLOCK_SLEW_AIM = 0.20
+export CLOCK_BALANCE_TOLERANCE = 0.05
+# SRAM clock pins on the placement estimate at ss, from the registers' mean (flow/post_cts.tcl).
+export SRAM_CLOCK_WINDOW = 0.05 0.19
 export LAYOUT_SDC = constraints/layout.sdc
 
 # REPAIR
-# The margin covers the difference between the flow's hold estimate and the extraction: 20 to 26 ps on the
-# builder's tree of release 1.0 and up to 37 ps at ff on release 1.1's candidates (runs r13 and r18), with 0.15 ns kept.
-export HOLD_SLACK_MARGIN = 0.15
+# The margin covers the difference between the global-route estimate, on which hold is repaired last, and the
+# extraction. On the layout of run r19 the extraction read ff hold up to 0.046 ns below the estimate over the 100
+# worst endpoints of each class, and up to 0.070 ns on endpoints within 0.05 ns of the margin (make hold-margin,
+# run r20); 0.10 ns leaves 0.03 ns over that.
+export HOLD_SLACK_MARGIN = 0.10
 
 # GLOBAL ROUTE
 export PRE_GLOBAL_ROUTE_TCL = flow/global_route.tcl
+# Port registers within 0.05 ns of the registers' mean on the global-route estimate, which read within 0.05 ns
+# of the extraction at ss on the port registers of run r19, for the tree budget's 0.10 ns.
+export PORT_REGISTER_AIM = 0.05
 export SKIP_ANTENNA_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = flow/antennas.tcl
