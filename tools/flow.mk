@@ -6,9 +6,11 @@ synthesize = $(SYNTH_TOOL) --run-record $(1)/run.json tools/synth.tcl $(1) $(2) 
 LAYOUT_TOOL = /usr/local/bin/laypnr
 
 # Options of the layout tool's own clock tree builder, which flow/config.mk adds to the tree step. -max_skew
-# bounds the skew that the builder would otherwise spend on timing. The builder aims its leaves at the
-# libraries' pace, 163 ps at ss (LPN-0154), well inside the 150 ps that sign-off allows at tt.
-TREE_BUILDER_OPTIONS = -max_skew 0.2
+# bounds the skew that the builder would otherwise spend on timing. Left to itself the builder aims its leaves
+# at the libraries' pace, 163 ps at ss (LPN-0154); -max_slew 0.22 with up to 24 registers a leaf aims them at
+# the edge that sign-off's 150 ps at tt allows, which took the always-on part of the tree from 5.78 to 5.00 mW
+# on the placement estimate where sizing the default tree took it to 5.51 (run r20).
+TREE_BUILDER_OPTIONS = -max_skew 0.2 -max_slew 0.22 -sink_clustering_size 24
 
 # Options of the layout tool's timing repair behind the tree and after global routing. Where the worst slack on
 # the estimate lies under its aim of 1 to 1.5% of the period, the repair sizes all cells together; on a tree
