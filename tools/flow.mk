@@ -38,16 +38,20 @@ RESPIN_EQUIV_KEYS = "reset: {rst_core_n: 0, rst_reg_n: 0, test_mode: 0}" "reset_
 EQUIV_TOOL = eqcheck
 EQUIV_WALL_S = 3600
 
+# Four threads, because in make signoff the proof runs beside the two sign-off runs.
+EQUIV_THREADS = 4
+
 # The checker refuses inputs reached through a link or lying in its own folder, so it runs in the real folder
 # with its inputs one level below. Scan shifting is held off and the scan outputs, which the RTL ties low,
-# are taken off both sides.
-define equivalence
+# are taken off both sides. The file $(6) lists flops that an ECO made of spare flops, each with the RTL
+# register that it holds. The copy of the netlist gives each the name that synthesis gave that register, since
+# the checker pairs registers by name first and may not find such a partner by its search within the budget
+# (run r19). $(7) names an instance and two of its pins whose nets trade places, for a bad input.
+define equivalence_job
 	rm -rf $(1) && mkdir -p $(1)/in
 	LAYOUT_DB=$(2) LAYOUT_NETLIST=$(1)/in/layout.v $(LAYOUT_TOOL) -exit -no_init -threads 8 tools/write_netlist.tcl > $(1)/write_netlist.log 2>&1
-	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
-	    text = re.sub(r"\boutput\s+\[8:0\]\s+scan_out\s*;", "wire [8:0] scan_out;", text); \
-	    text = re.sub(r"(module\s+$(TOP)\s*\()([^;]*?)\);", lambda m: m.group(1) + re.sub(r",?\s*scan_out\b", "", m.group(2)) + ");", text, count=1); \
-	    open(sys.argv[2], "w").write(text)' $(1)/in/layout.v $(1)/in/net.v
+	python3 tools/equivalence_netlist.py --top $(TOP) --remove-output scan_out \
+	    $(if $(6),--names $(6) --registers $(SYNTH_DIR)/registers.tsv) $(if $(7),--swap $(7)) $(1)/in/layout.v $(1)/in/net.v
 	$(REFERENCE_TOOL) --top $(TOP) -G LANES=$(LANES) $(foreach lib,$(3),--lib $(lib)) --remove-port scan_out \
 	    --findings $(1)/in/ref.found -o $(1)/in/ref.v $(4) > $(1)/reference.log 2>&1
 	cp -r $(SYNTH_DIR)/stages $(1)/in/stages
@@ -64,11 +68,22 @@ define equivalence
 	  echo "constants: {scan_en: 0}"; \
 	  echo "control_rule: off"; \
 	  echo "hints: ['in/stages']"; \
-	  echo "threads: 8"; \
+	  echo "threads: $(EQUIV_THREADS)"; \
 	  echo "budget_wall_s: $(EQUIV_WALL_S)"; \
 	  echo "report_json: 'report.json'"; \
 	  $(if $(5),printf '%s\n' $($(5));) \
 	  echo "log_file: 'eqcheck.log'"; } > $(1)/job.yaml
+endef
+
+# Only a proof passes (exit 0). A difference (1), no answer (2) and a refused job fail.
+define equivalence
+$(call equivalence_job,$(1),$(2),$(3),$(4),$(5),$(6))
 	cd $$(realpath $(1)) && $(EQUIV_TOOL) --config job.yaml
+endef
+
+# The bad input passes only where the checker finds a difference (exit 1).
+define equivalence_bad
+$(call equivalence_job,$(1),$(2),$(3),$(4),$(5),$(6),$(7))
+	cd $$(realpath $(1)); status=0; $(EQUIV_TOOL) --config job.yaml || status=$$?; test $$status -eq 1
 endef
 comma = ,
