@@ -485,12 +485,29 @@ respin-checks-bad: $(RESPIN_VIEWS)/.done check-station-reset-bad
 	grep -m 3 "^FAIL" $(RESPIN_CHECKS)/bad/momentum.log
 
 # RESPIN EQUIVALENCE
-# The respin's final netlist against the patched RTL, with the patched synthesis's stages as hints.
+# The respin's final netlist against the patched RTL, with the patched synthesis's stages as hints. The four
+# spare flops that the ECO took for station_disable are listed with the bits they hold, so that the checker
+# can pair them by name.
 RESPIN_SYNTH_DIR = build/respin/synth
-respin-equivalence: SYNTH_DIR = $(RESPIN_SYNTH_DIR)
-respin-equivalence: $(RESPIN_RESULTS)/6_final.gds $(RESPIN_SYNTH_DIR)/$(TOP).v
+RESPIN_EQUIV_LIBS = $(SLOW_LIB) $(foreach macro,$(SRAM_MACROS),$(BUILD)/macros/$(macro).lib)
+RESPIN_EQUIV_NAMES = $(RESPIN_FLOW)/equivalence_names.txt
+.PHONY: respin-equivalence-bad
+respin-equivalence respin-equivalence-bad: SYNTH_DIR = $(RESPIN_SYNTH_DIR)
+
+$(RESPIN_EQUIV_NAMES): $(RESPIN_RESULTS)/6_final.gds
+	awk -F'\t' '$$1 == "station_enable" && sub(/^disable_flop_/, "", $$2) { print $$3, "u_control_page/station_disable[" $$2 "]" }' \
+	    $(RESPIN_ECO)/spares.tsv > $@
+	test $$(wc -l < $@) -eq 4
+
+respin-equivalence: $(RESPIN_RESULTS)/6_final.gds $(RESPIN_SYNTH_DIR)/$(TOP).v $(RESPIN_EQUIV_NAMES)
 	test -n "$(RESPIN_RTL_FILES)"
-	$(call equivalence,$(RESPIN_FLOW)/equivalence,$(RESPIN_RESULTS)/6_final.odb,$(SLOW_LIB) $(foreach macro,$(SRAM_MACROS),$(BUILD)/macros/$(macro).lib),$(RESPIN_RTL_FILES),RESPIN_EQUIV_KEYS)
+	$(call equivalence,$(RESPIN_FLOW)/equivalence,$(RESPIN_RESULTS)/6_final.odb,$(RESPIN_EQUIV_LIBS),$(RESPIN_RTL_FILES),RESPIN_EQUIV_KEYS,$(RESPIN_EQUIV_NAMES))
+
+# The same proof must find a difference where station 1's read-back mux has its two data inputs swapped.
+RESPIN_BAD_MUX = $(shell awk -F'\t' '$$1 == "station_enable" && $$2 == "read_mux_1" { print $$3 }' $(RESPIN_ECO)/spares.tsv)
+respin-equivalence-bad: $(RESPIN_RESULTS)/6_final.gds $(RESPIN_SYNTH_DIR)/$(TOP).v $(RESPIN_EQUIV_NAMES)
+	test -n "$(RESPIN_RTL_FILES)" -a -n "$(RESPIN_BAD_MUX)"
+	$(call equivalence_bad,$(RESPIN_FLOW)/equivalence_bad,$(RESPIN_RESULTS)/6_final.odb,$(RESPIN_EQUIV_LIBS),$(RESPIN_RTL_FILES),RESPIN_EQUIV_KEYS,$(RESPIN_EQUIV_NAMES),$(RESPIN_BAD_MUX) A0 A1)
 
 # SIGN-OFF
 # From an empty build folder to GDS for both revisions, then the sign-off command on each configuration, the
