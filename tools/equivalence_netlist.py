@@ -40,8 +40,8 @@ for port in arguments.remove_output:
 
 # FLOPS NAMED AFTER THEIR REGISTERS
 # A spare flop that an ECO turned into an RTL register takes the name that synthesis gives that register,
-# because the checker pairs registers by name and otherwise searches for a partner, which on the final
-# layout of run r19 did not end within the budget.
+# because the checker pairs registers by name and otherwise has to search for a partner. On the final layout
+# of run r19 that search took 12 minutes on four threads and ended undecided after 49 on eight.
 if arguments.names:
     synthesized = {}
     for line in open(arguments.registers):

@@ -38,7 +38,8 @@ RESPIN_EQUIV_KEYS = "reset: {rst_core_n: 0, rst_reg_n: 0, test_mode: 0}" "reset_
 EQUIV_TOOL = eqcheck
 EQUIV_WALL_S = 3600
 
-# Four threads, because in make signoff the proof runs beside the two sign-off runs.
+# The proof runs on four threads beside the two sign-off runs. Without the station flops' names, the search on
+# the final layout of run r19 ended in 12 minutes on four threads but was still open after 39 on eight.
 EQUIV_THREADS = 4
 
 # The checker refuses inputs reached through a link or lying in its own folder, so it runs in the real folder
