@@ -118,7 +118,12 @@ proc sample {items count} {
 # BALANCING
 # From the pin down, each always-on buffer whose registers lie on average more than the tolerance from the mean
 # of all registers at ss takes the size of its family that brings them nearest the mean without an edge over
-# the aim (or over its own edge, where that is slower). Registers are sampled, at most 64 a buffer.
+# the aim (or over its own edge, where that is slower). The mean is taken again for every size tried, since a
+# buffer high in the tree moves it too. Registers are sampled, at most 64 a buffer and 1024 for the mean.
+proc branch_offset {registers mean_sample} {
+    expr {[mean_clock_time $registers slow] - [mean_clock_time $mean_sample slow]}
+}
+
 proc balance_always_on {buffers tolerance slew_aim} {
     set samples {}
     foreach inst $buffers {
@@ -126,14 +131,13 @@ proc balance_always_on {buffers tolerance slew_aim} {
     }
     set mean_sample [sample [lindex [clock_sinks [[[ord::get_db_block] findBTerm clk_core] getNet]] 0] 1024]
     foreach round {1 2} {
-        set mean [mean_clock_time $mean_sample slow]
         set moved 0
         foreach inst $buffers {
             set registers [dict get $samples $inst]
             if {[llength $registers] == 0} {
                 continue
             }
-            set offset [expr {[mean_clock_time $registers slow] - $mean}]
+            set offset [branch_offset $registers $mean_sample]
             if {abs($offset) <= $tolerance} {
                 continue
             }
@@ -146,7 +150,7 @@ proc balance_always_on {buffers tolerance slew_aim} {
                 }
                 replace_cell [get_cells [$inst getName]] $candidate
                 if {[worst_load_slew $inst] <= $limit} {
-                    set distance [expr {abs([mean_clock_time $registers slow] - $mean)}]
+                    set distance [expr {abs([branch_offset $registers $mean_sample])}]
                     if {$distance < [lindex $best 0]} {
                         set best [list $distance $candidate]
                     }
@@ -160,5 +164,119 @@ proc balance_always_on {buffers tolerance slew_aim} {
         set arrivals [lmap pin $mean_sample {clock_time $pin slow}]
         utl::info FLW 962 [format "balancing round %d: %d buffers resized, registers %.3f to %.3f ns at ss, mean %.3f" \
             $round $moved [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [mean_clock_time $mean_sample slow]]
+    }
+}
+
+# EDGES
+# Sizing a parent down after its loads, or a load up, can slow an edge that was in aim. Each always-on buffer,
+# from the pin down, whose loads see an edge over its limit takes the next larger size until they do not. The
+# limit is the aim where the buffer drives a register or SRAM and the inner limit where it drives buffers alone.
+proc drives_registers {inst} {
+    foreach iterm [[clock_buffer_output $inst] getITerms] {
+        if {[$iterm isInputSignal] && [clock_buffer_output [$iterm getInst]] eq "NULL"} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc restore_edges {buffers slew_aim inner_limit} {
+    set upsized 0
+    foreach inst $buffers {
+        set sizes [family_sizes $inst]
+        set index [lsearch $sizes [[$inst getMaster] getName]]
+        set limit [expr {[drives_registers $inst] ? $slew_aim : $inner_limit}]
+        while {[worst_load_slew $inst] > $limit && $index < [llength $sizes] - 1} {
+            replace_cell [get_cells [$inst getName]] [lindex $sizes [incr index]]
+            incr upsized
+        }
+    }
+    utl::info FLW 963 [format "%d size steps up to keep every always-on edge within %.2f ns at registers and %.2f ns between buffers" \
+        $upsized $slew_aim $inner_limit]
+}
+
+# SRAM CLOCK PINS
+# The builder gives each SRAM clock pin a chain of buffers of its own. The buffer that drives the pin takes the
+# smallest size of its family that keeps the pin at or before the late edge, or one nearer the driver of the
+# chain where that buffer's sizes cannot; a pin still early gets a clock buffer in front, the smallest that
+# lands it before the late edge. Pins are landed 0.03 ns inside the late edge, which leaves room for the repair
+# that follows. Offsets are late arrivals at ss against the mean over every eighth register.
+proc sram_offset {pin registers} {
+    expr {[clock_time $pin slow] - [mean_clock_time $registers slow]}
+}
+
+proc own_chain {pin} {
+    set chain {}
+    set net [[[ord::get_db_block] findITerm [get_full_name $pin]] getNet]
+    while {[llength [$net getITerms]] == 2} {
+        set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
+        if {$driver eq "" || [clock_buffer_output $driver] eq "NULL"} {
+            break
+        }
+        lappend chain $driver
+        set net [[$driver findITerm A] getNet]
+    }
+    return $chain
+}
+
+proc land_in_window {pin chain late registers} {
+    foreach inst $chain {
+        set master [[$inst getMaster] getName]
+        set choice [list $master [sram_offset $pin $registers]]
+        foreach candidate [family_sizes $inst] {
+            replace_cell [get_cells [$inst getName]] $candidate
+            if {[worst_load_slew $inst] > $::env(CLOCK_SLEW_AIM)} {
+                continue
+            }
+            set offset [sram_offset $pin $registers]
+            if {$offset <= $late} {
+                set choice [list $candidate $offset]
+                break
+            }
+            if {$offset < [lindex $choice 1]} {
+                set choice [list $candidate $offset]
+            }
+        }
+        replace_cell [get_cells [$inst getName]] [lindex $choice 0]
+        if {[lindex $choice 1] <= $late} {
+            return
+        }
+    }
+}
+
+proc land_sram_pins {pins early late estimate} {
+    set registers [sample [lindex [clock_sinks [[[ord::get_db_block] findBTerm clk_core] getNet]] 0] 1024]
+    set aim [expr {$late - 0.03}]
+    set delay_cells {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+    set delayed 0
+    foreach pin $pins {
+        set before [sram_offset $pin $registers]
+        if {$before >= $early && $before <= $late} {
+            continue
+        }
+        land_in_window $pin [own_chain $pin] $aim $registers
+        set offset [sram_offset $pin $registers]
+        while {$offset < $early} {
+            if {[incr delayed] > 28} {
+                utl::error FLW 953 "[get_full_name $pin] stays early behind its delay buffers"
+            }
+            set iterm [[ord::get_db_block] findITerm [get_full_name $pin]]
+            lassign [$iterm getAvgXY] - x y
+            set name sram_clock_delay_$delayed
+            set buffer [insert_buffer -load_pins $pin -buffer_cell [lindex $delay_cells 0] -buffer_name $name \
+                -net_name $name -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]]
+            estimate_parasitics -$estimate
+            foreach cell $delay_cells {
+                replace_cell $buffer $cell
+                if {[sram_offset $pin $registers] <= $aim
+                    && [worst_load_slew [[ord::get_db_block] findInst [get_full_name $buffer]]] <= $::env(CLOCK_SLEW_AIM)} {
+                    break
+                }
+            }
+            land_in_window $pin [own_chain $pin] $aim $registers
+            set offset [sram_offset $pin $registers]
+        }
+        utl::info FLW 954 [format "%s: %+.3f to %+.3f ns on the %s estimate, chain %s" [get_full_name $pin] $before $offset \
+            $estimate [join [lmap inst [own_chain $pin] {string map {sky130_fd_sc_hd__ ""} [[$inst getMaster] getName]}] " "]]
     }
 }

@@ -80,8 +80,10 @@ export POST_CTS_TCL = flow/post_cts.tcl
 # keeps sign-off's 150 ps at tt (run r19). Branches are then balanced to 0.05 ns of the registers' mean.
 export CLOCK_SLEW_AIM = 0.20
 export CLOCK_BALANCE_TOLERANCE = 0.05
-# SRAM clock pins on the placement estimate at ss, from the registers' mean (flow/post_cts.tcl).
+# SRAM clock pins at ss, from the registers' mean, on the placement estimate after the tree and on the
+# global-route estimate (flow/post_cts.tcl, flow/clock_tree_balance.tcl).
 export SRAM_CLOCK_WINDOW = 0.05 0.19
+export SRAM_CLOCK_WINDOW_ROUTED = 0.00 0.22
 export LAYOUT_SDC = constraints/layout.sdc
 
 # REPAIR
@@ -96,5 +98,7 @@ export PRE_GLOBAL_ROUTE_TCL = flow/global_route.tcl
 # Port registers within 0.05 ns of the registers' mean on the global-route estimate, which read within 0.05 ns
 # of the extraction at ss on the port registers of run r19, for the tree budget's 0.10 ns.
 export PORT_REGISTER_AIM = 0.05
+# Edges between clock buffers above the port registers may reach 0.30 ns at ss, inside the design's 0.5 ns limit.
+export CLOCK_INNER_SLEW_LIMIT = 0.30
 export SKIP_ANTENNA_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = flow/antennas.tcl

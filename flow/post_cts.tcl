@@ -40,80 +40,15 @@ estimate_parasitics -placement
 # SRAM CLOCK PINS
 # Every SRAM clock pin must end within 0.25 ns of the registers' mean once extracted. Extraction moved these pins
 # by 0.06 ns later to 0.25 ns earlier than the placement estimate at ss (run r19), so the estimate must show each
-# pin in SRAM_CLOCK_WINDOW: from 0.05 ns after the mean to 0.25 ns less the largest late shift. The builder gives
-# each pin a chain of buffers of its own. The buffer that drives the pin takes the smallest size of its family
-# that keeps the pin inside the window, or one nearer the driver of the chain where that buffer's sizes cannot;
-# a pin still early gets a clock buffer in front, the smallest that lands it in the window.
-# The hook runs inside a procedure, so the procedures below read the window and the scene as globals. Pins
-# are landed 0.03 ns inside the late edge, which leaves room for the repair that follows.
+# pin in SRAM_CLOCK_WINDOW: from 0.05 ns after the mean to 0.25 ns less the largest late shift. The global-route
+# stage lands them again on its own estimate (flow/clock_tree_balance.tcl).
 lassign $::env(SRAM_CLOCK_WINDOW) window_early window_late
-set slow_scene [[lindex [sta::scenes] 0] name]
-set ::window_late [expr {$window_late - 0.03}]
-set ::slow_scene $slow_scene
-proc sram_offset {pin} {
-    expr {[rising_arrival $pin $::slow_scene] - [register_mean $::slow_scene]}
-}
-proc own_chain {pin} {
-    set chain {}
-    set net [[[ord::get_db_block] findITerm [get_full_name $pin]] getNet]
-    while {[llength [$net getITerms]] == 2} {
-        set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
-        if {$driver eq "" || [clock_buffer_output $driver] eq "NULL"} {
-            break
-        }
-        lappend chain $driver
-        set net [[$driver findITerm A] getNet]
-    }
-    return $chain
-}
-proc land_in_window {pin chain} {
-    foreach inst $chain {
-        set choice {}
-        foreach candidate [family_sizes $inst] {
-            replace_cell [get_cells [$inst getName]] $candidate
-            set offset [sram_offset $pin]
-            if {$offset <= $::window_late} {
-                set choice [list $candidate $offset]
-                break
-            }
-            if {$choice eq "" || $offset < [lindex $choice 1]} {
-                set choice [list $candidate $offset]
-            }
-        }
-        replace_cell [get_cells [$inst getName]] [lindex $choice 0]
-        if {[lindex $choice 1] <= $::window_late} {
-            return
-        }
-    }
-}
-set delay_cells {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
-set delayed 0
-foreach pin $sram_clocks {
-    set before [sram_offset $pin]
-    land_in_window $pin [own_chain $pin]
-    set offset [sram_offset $pin]
-    while {$offset < $window_early} {
-        if {[incr delayed] > 28} {
-            utl::error FLW 953 "[get_full_name $pin] stays early behind its delay buffers"
-        }
-        set iterm [[ord::get_db_block] findITerm [get_full_name $pin]]
-        lassign [$iterm getAvgXY] - x y
-        set name sram_clock_delay_$delayed
-        set buffer [insert_buffer -load_pins $pin -buffer_cell [lindex $delay_cells 0] -buffer_name $name \
-            -net_name $name -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]]
-        estimate_parasitics -placement
-        foreach cell $delay_cells {
-            replace_cell $buffer $cell
-            if {[sram_offset $pin] <= $window_late} {
-                break
-            }
-        }
-        land_in_window $pin [own_chain $pin]
-        set offset [sram_offset $pin]
-    }
-    utl::info FLW 954 [format "%s: %+.3f to %+.3f ns, chain %s" [get_full_name $pin] $before $offset \
-        [join [lmap inst [own_chain $pin] {string map {sky130_fd_sc_hd__ ""} [[$inst getMaster] getName]}] " "]]
-}
+land_sram_pins $sram_clocks $window_early $window_late placement
+
+# The port delays' reference register was chosen on the tree as built, so the constraints are read again.
+source $::env(LAYOUT_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 
 # REPAIR AT BOTH CORNERS
 # The re-ordered scan hops run long from size-1 flops, and timing repair leaves some of their slews.
@@ -129,6 +64,7 @@ estimate_parasitics -placement
 # SRAM CLOCK CHECK
 # The SRAM clock pins are sinks of the register tree. Their arrival must stay within 0.25 ns of the mean of
 # the registers, taken over every sixteenth register, at both corners, and at ss inside its window.
+set slow_scene [[lindex [sta::scenes] 0] name]
 foreach scene [sta::scenes] {
     set scene_name [$scene name]
     set mean [register_mean $scene_name]
