@@ -17,9 +17,13 @@ TREE_BUILDER_OPTIONS = -max_skew 0.2 -max_slew 0.22 -sink_clustering_size 24
 # with 0.18 ns in hand that upsized 10,259 cells and added 24,000 um2, and after global routing four paths short
 # of the respin's reserve upsized 4,196. -few_cells changes only cells of the paths that fall short.
 TIMING_REPAIR_OPTIONS = -few_cells
+# A build with another seed of the global placer (make PLACEMENT_SEED=2) shows how much the figures move with
+# a small change of the placement; the default is the placer's own seed.
+PLACEMENT_SEED =
 LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
     OPENROAD_EXE=$(LAYOUT_TOOL) PNR_TOOL=laypnr NUM_CORES=8 \
-    TREE_BUILDER_OPTIONS="$(TREE_BUILDER_OPTIONS)" TIMING_REPAIR_OPTIONS="$(TIMING_REPAIR_OPTIONS)"
+    TREE_BUILDER_OPTIONS="$(TREE_BUILDER_OPTIONS)" TIMING_REPAIR_OPTIONS="$(TIMING_REPAIR_OPTIONS)" \
+    $(if $(PLACEMENT_SEED),GLOBAL_PLACEMENT_ARGS="-random_seed $(PLACEMENT_SEED)")
 layout_script = $(LAYOUT_TOOL) -exit -no_init -threads 8 $(1)
 # The same with its own thread count, for reports that run side by side.
 layout_script_threads = $(LAYOUT_TOOL) -exit -no_init -threads $(2) $(1)
