@@ -261,20 +261,34 @@ proc land_sram_pins {pins early late estimate} {
                 utl::error FLW 953 "[get_full_name $pin] stays early behind its delay buffers"
             }
             set iterm [[ord::get_db_block] findITerm [get_full_name $pin]]
+            set upper [$iterm getNet]
             lassign [$iterm getAvgXY] - x y
             set name sram_clock_delay_$delayed
             set buffer [insert_buffer -load_pins $pin -buffer_cell [lindex $delay_cells 0] -buffer_name $name \
                 -net_name $name -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]]
+            set buffer_inst [[ord::get_db_block] findInst [get_full_name $buffer]]
             estimate_parasitics -$estimate
             foreach cell $delay_cells {
                 replace_cell $buffer $cell
-                if {[sram_offset $pin $registers] <= $aim
-                    && [worst_load_slew [[ord::get_db_block] findInst [get_full_name $buffer]]] <= $::env(CLOCK_SLEW_AIM)} {
+                if {[sram_offset $pin $registers] <= $aim && [worst_load_slew $buffer_inst] <= $::env(CLOCK_SLEW_AIM)} {
                     break
                 }
             }
             land_in_window $pin [own_chain $pin] $aim $registers
-            set offset [sram_offset $pin $registers]
+            set next [sram_offset $pin $registers]
+            # A pin only a little early that every delay cell carries past the late edge keeps its place.
+            if {$next > $late} {
+                set net [$iterm getNet]
+                $iterm disconnect
+                $iterm connect $upper
+                odb::dbInst_destroy $buffer_inst
+                odb::dbNet_destroy $net
+                estimate_parasitics -$estimate
+                land_in_window $pin [own_chain $pin] $aim $registers
+                set offset [sram_offset $pin $registers]
+                break
+            }
+            set offset $next
         }
         utl::info FLW 954 [format "%s: %+.3f to %+.3f ns on the %s estimate, chain %s" [get_full_name $pin] $before $offset \
             $estimate [join [lmap inst [own_chain $pin] {string map {sky130_fd_sc_hd__ ""} [[$inst getMaster] getName]}] " "]]
