@@ -271,7 +271,8 @@ check-timing-bad: $(VIEWS)/.done
 	    $(call layout_script,scripts/check_momentum_slack.tcl) > $(CHECK_DIR)/momentum_bad.log 2>&1
 	grep "^FAIL" $(CHECK_DIR)/momentum_bad.log
 
-# Port registers that move late together stay near their own mean but leave the registers' mean.
+# Port registers that move late together stay near their own mean but leave the registers' mean, and an SRAM
+# clock pin behind three more buffers leaves its window.
 check-port-offset-bad: $(VIEWS)/.done
 	mkdir -p $(CHECK_DIR)
 	LAYOUT_DB=$(RESULTS)/6_final.odb BAD_DB=$(CHECK_DIR)/port_group_late.odb \
@@ -279,6 +280,7 @@ check-port-offset-bad: $(VIEWS)/.done
 	! LAYOUT_DB=$(CHECK_DIR)/port_group_late.odb VIEW_CORNER=slow VIEWS_DIR=$(VIEWS) \
 	    $(call layout_script,scripts/check_port_skew.tcl) > $(CHECK_DIR)/port_offset_bad.log 2>&1
 	grep "^FAIL  clk_core at slow: mean over" $(CHECK_DIR)/port_offset_bad.log
+	grep "^FAIL  SRAM clock pins at slow" $(CHECK_DIR)/port_offset_bad.log
 
 check-scan-shift-bad: $(VIEWS)/.done
 	mkdir -p $(CHECK_DIR)

@@ -90,6 +90,26 @@ if {$over} {
 }
 puts [format "%s  clk_core at %s: mean over %d registers %.3f ns, port registers %+.3f ns from it at worst (%s), %d over the budget of %.2f" \
     $verdict $corner [llength $all_latencies] $all_mean [lindex $worst 0] [lindex $worst 1] $over $budget]
+# SRAM CLOCK PINS
+# Each SRAM clock pin must lie within 0.25 ns of the same mean.
+set sram_limit 0.25
+set sram_worst {0.0 none}
+set sram_over 0
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ sky130_sram*" *] -filter "name =~ clk*"] {
+    set offset [expr {[latency $pin] - $all_mean}]
+    if {abs($offset) > abs([lindex $sram_worst 0])} {
+        set sram_worst [list $offset [get_full_name $pin]]
+    }
+    if {abs($offset) > $sram_limit} {
+        incr sram_over
+    }
+}
+set verdict [expr {$sram_over == 0 ? "pass" : "FAIL"}]
+if {$sram_over} {
+    incr failures
+}
+puts [format "%s  SRAM clock pins at %s: %+.3f ns from the registers' mean at worst (%s), %d over %.2f" \
+    $verdict $corner [lindex $sram_worst 0] [lindex $sram_worst 1] $sram_over $sram_limit]
 if {$failures} {
     puts "$failures failed"
     exit 1

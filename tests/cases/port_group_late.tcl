@@ -30,4 +30,12 @@ foreach cell [lsort -unique [lmap cell $cells {get_full_name $cell}]] {
         -buffer_name port_late_$index -net_name port_late_net_$index
 }
 puts "$index port registers delayed"
+
+# LATE SRAM CLOCK PIN
+# Three small clock buffers in front of one SRAM clock pin.
+set sram_pin [lindex [get_pins -of_objects [get_cells -filter "ref_name =~ sky130_sram*" *] -filter "name =~ clk*"] 0]
+foreach stage {1 2 3} {
+    insert_buffer -load_pins $sram_pin -buffer_cell sky130_fd_sc_hd__clkbuf_1 \
+        -buffer_name sram_late_$stage -net_name sram_late_net_$stage
+}
 write_db $::env(BAD_DB)
