@@ -216,6 +216,7 @@ clock-power: $(VIEWS)/.done
 # the databases, SRAM views and views' SPEF of another build folder, and HOLD_SIGNOFF_RUN the SPEF of a
 # sign-off run in place of the views'. The corners run side by side in one thread each.
 HOLD_BUILD ?= build
+HOLD_MARGIN = $(shell sed -n 's/^export HOLD_SLACK_MARGIN = //p' flow/config.mk)
 HOLD_SIGNOFF_RUN ?=
 HOLD_DIR ?= $(CHECK_DIR)/hold_margin
 HOLD_RESULTS = $(HOLD_BUILD)/flow/orfs/results/sky130hd/$(TOP)/base
@@ -230,7 +231,7 @@ hold-margin: $(HOLD_RESULTS)/5_1_grt.odb $(HOLD_RESULTS)/6_final.odb $(HOLD_BUIL
     $(foreach corner,$(HOLD_CORNERS),$(call hold_spef,$(corner)))
 	rm -rf $(HOLD_DIR) && mkdir -p $(HOLD_DIR)
 	$(MAKE) --no-print-directory -j 3 $(foreach corner,$(HOLD_CORNERS),$(HOLD_DIR)/hold_$(corner).tsv)
-	python3 scripts/hold_margin.py $(foreach corner,$(HOLD_CORNERS),--$(corner) $(HOLD_DIR)/hold_$(corner).tsv) \
+	python3 scripts/hold_margin.py --margin $(HOLD_MARGIN) $(foreach corner,$(HOLD_CORNERS),--$(corner) $(HOLD_DIR)/hold_$(corner).tsv) \
 	    > $(HOLD_DIR)/summary.txt || { cat $(HOLD_DIR)/summary.txt; exit 1; }
 	cat $(HOLD_DIR)/summary.txt
 
@@ -303,16 +304,16 @@ check-hold-margin-bad:
 	rm -rf $(HOLD_BAD) && mkdir -p $(HOLD_BAD)
 	grep -v "not a slack" tests/cases/hold_margin_bad.tsv > $(HOLD_BAD)/clean.tsv
 	grep -v "scan_data" $(HOLD_BAD)/clean.tsv > $(HOLD_BAD)/no_scan_data.tsv
-	! python3 scripts/hold_margin.py --slow $(HOLD_BAD)/clean.tsv --typical tests/cases/hold_margin_bad.tsv \
+	! python3 scripts/hold_margin.py --margin 0.10 --slow $(HOLD_BAD)/clean.tsv --typical tests/cases/hold_margin_bad.tsv \
 	    --fast $(HOLD_BAD)/clean.tsv > $(HOLD_BAD)/unparsed.log
 	grep "^FAIL  typical: .* line 6 does not parse" $(HOLD_BAD)/unparsed.log
-	! python3 scripts/hold_margin.py --slow $(HOLD_BAD)/clean.tsv --typical $(HOLD_BAD)/clean.tsv \
+	! python3 scripts/hold_margin.py --margin 0.10 --slow $(HOLD_BAD)/clean.tsv --typical $(HOLD_BAD)/clean.tsv \
 	    --fast $(HOLD_BAD)/no_scan_data.tsv > $(HOLD_BAD)/no_class.log
 	grep "^FAIL  fast: no scan_data endpoints" $(HOLD_BAD)/no_class.log
-	! python3 scripts/hold_margin.py --slow $(HOLD_BAD)/clean.tsv --typical $(HOLD_BAD)/clean.tsv \
+	! python3 scripts/hold_margin.py --margin 0.10 --slow $(HOLD_BAD)/clean.tsv --typical $(HOLD_BAD)/clean.tsv \
 	    --fast $(HOLD_BAD)/absent.tsv > $(HOLD_BAD)/missing.log
 	grep "^FAIL  fast: .*absent.tsv" $(HOLD_BAD)/missing.log
-	python3 scripts/hold_margin.py --slow $(HOLD_BAD)/clean.tsv --typical $(HOLD_BAD)/clean.tsv \
+	python3 scripts/hold_margin.py --margin 0.10 --slow $(HOLD_BAD)/clean.tsv --typical $(HOLD_BAD)/clean.tsv \
 	    --fast $(HOLD_BAD)/clean.tsv > $(HOLD_BAD)/clean.log
 
 # The comparison must stop when an endpoint of the final layout has no estimate: here one taken out of the table.

@@ -5,6 +5,7 @@ CORNERS = ("slow", "typical", "fast")
 CLASSES = ("input_port", "scan_data", "functional")
 HEADER = ["endpoint", "class", "estimate_ns", "extracted_ns"]
 NEAREST = 100
+BAND = 0.05
 
 
 def read_table(path):
@@ -32,6 +33,7 @@ def main():
     parser = argparse.ArgumentParser()
     for corner in CORNERS:
         parser.add_argument(f"--{corner}", required=True, metavar="TSV")
+    parser.add_argument("--margin", type=float, required=True, help="the flow's hold margin in ns")
     args = parser.parse_args()
 
     tables = {}
@@ -74,9 +76,25 @@ def main():
             print(f"FAIL  {text}")
         return 1
 
+    # ENDPOINTS NEAR THE MARGIN
+    # Repair leaves many endpoints just above its margin, so the difference on those decides what the margin
+    # must cover.
     print()
     for corner in CORNERS:
-        print(f"{corner}: worst difference over the {NEAREST} worst endpoints of each class {min(nearest_worst[corner]):+.4f} ns")
+        near = [(extracted - estimate, name) for name, (_, estimate, extracted) in tables[corner].items()
+                if estimate <= args.margin + BAND]
+        if not near:
+            print(f"{corner}: worst difference over the {NEAREST} worst endpoints of each class "
+                  f"{min(nearest_worst[corner]):+.4f} ns, no endpoint within {BAND} ns of the {args.margin} ns margin")
+            continue
+        worst, name = min(near)
+        print(f"{corner}: worst difference over the {NEAREST} worst endpoints of each class "
+              f"{min(nearest_worst[corner]):+.4f} ns, over the {len(near)} endpoints within {BAND} ns of the "
+              f"{args.margin} ns margin {worst:+.4f} ns ({name})")
+    if failures:
+        for text in failures:
+            print(f"FAIL  {text}")
+        return 1
     return 0
 
 
