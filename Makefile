@@ -93,7 +93,7 @@ $(RESULTS)/5_1_grt.odb: $(STAMPS)/global_route.sha256 $(RESULTS)/4_cts.odb
 	$(LAYOUT_FLOW) do-5_1_grt
 
 # DETAILED ROUTE AND FILL CELLS
-$(eval $(call stamp,detail_route,$(RESULTS)/5_1_grt.odb flow/config.mk tools/flow.mk))
+$(eval $(call stamp,detail_route,$(RESULTS)/5_1_grt.odb flow/port_register_eco.tcl flow/clock_buffers.tcl flow/config.mk tools/flow.mk))
 route: $(RESULTS)/5_route.odb
 $(RESULTS)/5_route.odb: $(STAMPS)/detail_route.sha256 $(RESULTS)/5_1_grt.odb
 	$(LAYOUT_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc

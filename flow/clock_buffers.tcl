@@ -182,6 +182,7 @@ proc drives_registers {inst} {
 
 proc restore_edges {buffers slew_aim inner_limit} {
     set upsized 0
+    set changed {}
     foreach inst $buffers {
         set sizes [family_sizes $inst]
         set index [lsearch $sizes [[$inst getMaster] getName]]
@@ -189,10 +190,12 @@ proc restore_edges {buffers slew_aim inner_limit} {
         while {[worst_load_slew $inst] > $limit && $index < [llength $sizes] - 1} {
             replace_cell [get_cells [$inst getName]] [lindex $sizes [incr index]]
             incr upsized
+            lappend changed $inst
         }
     }
     utl::info FLW 963 [format "%d size steps up to keep every always-on edge within %.2f ns at registers and %.2f ns between buffers" \
         $upsized $slew_aim $inner_limit]
+    return [lsort -unique $changed]
 }
 
 # SRAM CLOCK PINS
@@ -293,4 +296,111 @@ proc land_sram_pins {pins early late estimate} {
         utl::info FLW 954 [format "%s: %+.3f to %+.3f ns on the %s estimate, chain %s" [get_full_name $pin] $before $offset \
             $estimate [join [lmap inst [own_chain $pin] {string map {sky130_fd_sc_hd__ ""} [[$inst getMaster] getName]}] " "]]
     }
+}
+
+# PORT REGISTERS
+# The flow's session has both corners: the late time at ss and the early time at ff are each held against the
+# mean of the same kind over every eighth register, which is taken again for every size tried.
+proc worst_port_offset {pins mean_sample} {
+    set slow_mean [mean_clock_time $mean_sample slow]
+    set fast_mean [mean_clock_time $mean_sample fast]
+    set worst 0.0
+    foreach pin $pins {
+        set worst [expr {max($worst, abs([clock_time $pin slow] - $slow_mean), abs([clock_time $pin fast] - $fast_mean))}]
+    }
+    return $worst
+}
+
+# The size with the smallest offset, with every load edge within the limit; 1 where the size changed
+proc best_size {inst sizes pins mean_sample limit} {
+    set master [[$inst getMaster] getName]
+    set best [list [worst_port_offset $pins $mean_sample] $master]
+    foreach candidate $sizes {
+        replace_cell [get_cells [$inst getName]] $candidate
+        set offset [worst_port_offset $pins $mean_sample]
+        if {[worst_load_slew $inst] <= $limit && $offset < [lindex $best 0]} {
+            set best [list $offset $candidate]
+        }
+    }
+    replace_cell [get_cells [$inst getName]] [lindex $best 1]
+    return [expr {[lindex $best 1] ne $master}]
+}
+
+# clk_core registers that a port's path starts or ends at, by clock pin name
+proc port_registers {} {
+    set registers {}
+    set inputs [get_ports {st* reg_req reg_write reg_addr* reg_wdata*}]
+    set outputs [get_ports {cand_* reg_rdata* reg_ack}]
+    foreach cell [concat [get_fanout -from $inputs -endpoints_only -only_cells] \
+                         [get_fanin -to $outputs -startpoints_only -only_cells]] {
+        set pin [get_pins -quiet -of_objects $cell -filter "name == CLK"]
+        if {[llength $pin] == 1 && [lsearch [get_property [get_property $pin clocks] full_name] clk_core] >= 0} {
+            dict set registers [get_full_name $pin] $pin
+        }
+    }
+    return $registers
+}
+
+# Each always-on buffer above port registers, from the pin down, takes the size of its family that brings the
+# farthest of those port registers nearest the mean, where it lies more than the aim away. Then each leaf of
+# port registers takes the buffer of either family that does so, for finer steps of delay. Two rounds. Sign-off's
+# clock edge limit holds at register clock pins, so a buffer that drives only buffers may take an edge up to the
+# inner limit. The buffers changed are returned.
+proc balance_port_registers {aim slew_aim inner_limit estimate} {
+    set port_registers [port_registers]
+    set leaves {}
+    dict for {name pin} $port_registers {
+        foreach iterm [[[[ord::get_db_block] findITerm $name] getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                dict lappend leaves [$iterm getInst] $pin
+            }
+        }
+    }
+    set mean_sample [sample [lindex [clock_sinks [[[ord::get_db_block] findBTerm clk_core] getNet]] 0] 1024]
+    set leaf_sizes {}
+    foreach family {sky130_fd_sc_hd__buf_ sky130_fd_sc_hd__clkbuf_} {
+        foreach size {1 2 4 6 8 12 16} {
+            if {[[ord::get_db] findMaster $family$size] ne "NULL"} {
+                lappend leaf_sizes $family$size
+            }
+        }
+    }
+    set changed {}
+    foreach round {1 2} {
+        foreach inst [always_on_buffers] {
+            set below [lmap pin [lindex [clock_sinks [clock_buffer_output $inst]] 0] {
+                expr {[dict exists $port_registers [get_full_name $pin]] ? $pin : [continue]}}]
+            if {[llength $below] > 0 && [worst_port_offset $below $mean_sample] > $aim} {
+                set limit [expr {max([drives_registers $inst] ? $slew_aim : $inner_limit, [worst_load_slew $inst])}]
+                if {[best_size $inst [family_sizes $inst] $below $mean_sample $limit]} {
+                    lappend changed $inst
+                }
+            }
+        }
+        dict for {leaf pins} $leaves {
+            if {[clock_buffer_output $leaf] ne "NULL" && [worst_port_offset $pins $mean_sample] > $aim} {
+                set limit [expr {max($slew_aim, [worst_load_slew $leaf])}]
+                if {[best_size $leaf $leaf_sizes $pins $mean_sample $limit]} {
+                    lappend changed $leaf
+                }
+            }
+        }
+    }
+    lappend changed {*}[restore_edges [always_on_buffers] $slew_aim $inner_limit]
+    set changed [lsort -unique $changed]
+    set worst_after 0.0
+    set slow_mean [mean_clock_time $mean_sample slow]
+    set fast_mean [mean_clock_time $mean_sample fast]
+    dict for {leaf pins} $leaves {
+        set offset [worst_port_offset $pins $mean_sample]
+        set worst_after [expr {max($worst_after, $offset)}]
+        if {$offset > $aim} {
+            utl::info FLW 969 [format "%s (%s): port registers up to %.3f ns from the mean, %+.3f at ss and %+.3f at ff on average" \
+                [$leaf getName] [[$leaf getMaster] getName] $offset [expr {[mean_clock_time $pins slow] - $slow_mean}] \
+                [expr {[mean_clock_time $pins fast] - $fast_mean}]]
+        }
+    }
+    utl::info FLW 966 [format "%d port registers on %d leaves, %d buffers resized, largest offset %.3f ns on the %s parasitics" \
+        [dict size $port_registers] [dict size $leaves] [llength $changed] $worst_after $estimate]
+    return $changed
 }

@@ -83,7 +83,7 @@ export CLOCK_BALANCE_TOLERANCE = 0.05
 # SRAM clock pins at ss, from the registers' mean, on the placement estimate after the tree and on the
 # global-route estimate (flow/post_cts.tcl, flow/clock_tree_balance.tcl).
 export SRAM_CLOCK_WINDOW = 0.05 0.19
-export SRAM_CLOCK_WINDOW_ROUTED = 0.00 0.22
+export SRAM_CLOCK_WINDOW_ROUTED = 0.05 0.22
 export LAYOUT_SDC = constraints/layout.sdc
 
 # REPAIR
@@ -92,6 +92,9 @@ export LAYOUT_SDC = constraints/layout.sdc
 # worst endpoints of each class, and up to 0.070 ns on endpoints within 0.05 ns of the margin (make hold-margin,
 # run r20); 0.10 ns leaves 0.03 ns over that.
 export HOLD_SLACK_MARGIN = 0.10
+# Setup is repaired to 0.10 ns on the estimates, since the extraction read the worst path of one build 0.06 ns
+# below its estimate, and the port registers still move by up to 0.1 ns after routing (run r20).
+export SETUP_SLACK_MARGIN = 0.10
 
 # GLOBAL ROUTE
 export PRE_GLOBAL_ROUTE_TCL = flow/global_route.tcl
@@ -101,4 +104,5 @@ export PORT_REGISTER_AIM = 0.05
 # Edges between clock buffers above the port registers may reach 0.30 ns at ss, inside the design's 0.5 ns limit.
 export CLOCK_INNER_SLEW_LIMIT = 0.30
 export SKIP_ANTENNA_REPAIR = 1
+export POST_DETAIL_ROUTE_TCL = flow/port_register_eco.tcl
 export POST_GLOBAL_ROUTE_TCL = flow/antennas.tcl
