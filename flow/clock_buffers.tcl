@@ -4,7 +4,7 @@
 # are counted under the buffers above their gate.
 proc clock_buffer_output {inst} {
     set master [[$inst getMaster] getName]
-    if {![regexp {^sky130_fd_sc_hd__(clk)?(buf|inv)_\d+$} $master]} {
+    if {![regexp {^sky130_fd_sc_hd__(clk)?(buf|inv|bufinv)_\d+$} $master]} {
         return NULL
     }
     foreach iterm [$inst getITerms] {
@@ -27,6 +27,37 @@ proc always_on_buffers {} {
             }
             set inst [$iterm getInst]
             set output [clock_buffer_output $inst]
+            if {$output ne "NULL"} {
+                lappend order $inst
+                lappend queue $output
+            }
+        }
+    }
+    return $order
+}
+
+# Every buffer and functional clock gate of the core tree, gated branches included, from the pin down. The
+# spare gates keep the size that the spare checks expect.
+proc clock_tree_drivers {} {
+    set block [ord::get_db_block]
+    set order {}
+    set queue [list [[$block findBTerm clk_core] getNet]]
+    while {[llength $queue] > 0} {
+        set queue [lassign $queue net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set output [clock_buffer_output $inst]
+            if {$output eq "NULL" && [string match *dlclkp* [[$inst getMaster] getName]]
+                && [[$iterm getMTerm] getName] eq "CLK"} {
+                set output [[$inst findITerm GCLK] getNet]
+                if {[string match spare_gate_* [$inst getName]]} {
+                    lappend queue $output
+                    continue
+                }
+            }
             if {$output ne "NULL"} {
                 lappend order $inst
                 lappend queue $output
@@ -82,9 +113,17 @@ proc mean_clock_time {pins corner} {
     expr {$total / [llength $pins]}
 }
 
+proc driver_output {inst} {
+    set output [clock_buffer_output $inst]
+    if {$output eq "NULL" && [$inst findITerm GCLK] ne "NULL"} {
+        set output [[$inst findITerm GCLK] getNet]
+    }
+    return $output
+}
+
 proc worst_load_slew {inst} {
     set worst 0.0
-    foreach iterm [[clock_buffer_output $inst] getITerms] {
+    foreach iterm [[driver_output $inst] getITerms] {
         if {[$iterm isInputSignal]} {
             set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
             set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
@@ -168,11 +207,12 @@ proc balance_always_on {buffers tolerance slew_aim} {
 }
 
 # EDGES
-# Sizing a parent down after its loads, or a load up, can slow an edge that was in aim. Each always-on buffer,
-# from the pin down, whose loads see an edge over its limit takes the next larger size until they do not. The
-# limit is the aim where the buffer drives a register or SRAM and the inner limit where it drives buffers alone.
+# Sizing a parent down after its loads, or a load up, can slow an edge that was in aim, and the builder itself
+# leaves some slow edges behind the clock gates. Each buffer or gate of the tree, from the pin down, whose loads
+# see an edge over its limit takes the next larger size until they do not. The limit is the aim where it
+# drives a register, gate or SRAM and the inner limit where it drives buffers alone.
 proc drives_registers {inst} {
-    foreach iterm [[clock_buffer_output $inst] getITerms] {
+    foreach iterm [[driver_output $inst] getITerms] {
         if {[$iterm isInputSignal] && [clock_buffer_output [$iterm getInst]] eq "NULL"} {
             return 1
         }
@@ -311,15 +351,31 @@ proc worst_port_offset {pins mean_sample} {
     return $worst
 }
 
-# The size with the smallest offset, with every load edge within the limit; 1 where the size changed
-proc best_size {inst sizes pins mean_sample limit} {
+# What the pins lie outside their aims, summed over both corners; targets is a list of pin and aim pairs
+proc port_excess {targets mean_sample} {
+    set slow_mean [mean_clock_time $mean_sample slow]
+    set fast_mean [mean_clock_time $mean_sample fast]
+    set excess 0.0
+    foreach {pin aim} $targets {
+        set excess [expr {$excess + max(0.0, abs([clock_time $pin slow] - $slow_mean) - $aim)
+            + max(0.0, abs([clock_time $pin fast] - $fast_mean) - $aim)}]
+    }
+    return $excess
+}
+
+# The size with the least excess over the targets, with every load edge within the limit; 1 where the size
+# changed
+proc best_size {inst sizes targets mean_sample limit} {
     set master [[$inst getMaster] getName]
-    set best [list [worst_port_offset $pins $mean_sample] $master]
+    set best [list [expr {[port_excess $targets $mean_sample] - 1e-4}] $master]
     foreach candidate $sizes {
+        if {$candidate eq $master} {
+            continue
+        }
         replace_cell [get_cells [$inst getName]] $candidate
-        set offset [worst_port_offset $pins $mean_sample]
-        if {[worst_load_slew $inst] <= $limit && $offset < [lindex $best 0]} {
-            set best [list $offset $candidate]
+        set excess [port_excess $targets $mean_sample]
+        if {[worst_load_slew $inst] <= $limit && $excess < [lindex $best 0]} {
+            set best [list $excess $candidate]
         }
     }
     replace_cell [get_cells [$inst getName]] [lindex $best 1]
@@ -341,9 +397,11 @@ proc port_registers {} {
     return $registers
 }
 
-# Each always-on buffer above port registers, from the pin down, takes the size of its family that brings the
-# farthest of those port registers nearest the mean, where it lies more than the aim away. Then each leaf of
-# port registers takes the buffer of either family that does so, for finer steps of delay. Two rounds. Sign-off's
+# Each buffer or clock gate above port registers that lie more than the aim from the mean, from the pin down,
+# takes the size of its family that leaves the least excess over the aim summed over all port registers and both
+# corners. Then each leaf of such port registers takes the buffer of either family that does so, for finer
+# steps of delay. Three rounds, with
+# edges over their limit mended first and after the second. Sign-off's
 # clock edge limit holds at register clock pins, so a buffer that drives only buffers may take an edge up to the
 # inner limit. The buffers changed are returned.
 proc balance_port_registers {aim slew_aim inner_limit estimate} {
@@ -365,14 +423,22 @@ proc balance_port_registers {aim slew_aim inner_limit estimate} {
             }
         }
     }
-    set changed {}
-    foreach round {1 2} {
-        foreach inst [always_on_buffers] {
-            set below [lmap pin [lindex [clock_sinks [clock_buffer_output $inst]] 0] {
+    # SRAM clock pins count with a 0.20 ns aim, so that no size change for the port registers moves them out.
+    set targets {}
+    foreach pin [dict values $port_registers] {
+        lappend targets $pin $aim
+    }
+    foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ sky130_sram*" *] -filter "name =~ clk*"] {
+        lappend targets $pin 0.20
+    }
+    set changed [restore_edges [clock_tree_drivers] $slew_aim $inner_limit]
+    foreach round {1 2 3} {
+        foreach inst [clock_tree_drivers] {
+            set below [lmap pin [lindex [clock_sinks [driver_output $inst]] 0] {
                 expr {[dict exists $port_registers [get_full_name $pin]] ? $pin : [continue]}}]
             if {[llength $below] > 0 && [worst_port_offset $below $mean_sample] > $aim} {
                 set limit [expr {max([drives_registers $inst] ? $slew_aim : $inner_limit, [worst_load_slew $inst])}]
-                if {[best_size $inst [family_sizes $inst] $below $mean_sample $limit]} {
+                if {[best_size $inst [family_sizes $inst] $targets $mean_sample $limit]} {
                     lappend changed $inst
                 }
             }
@@ -380,13 +446,68 @@ proc balance_port_registers {aim slew_aim inner_limit estimate} {
         dict for {leaf pins} $leaves {
             if {[clock_buffer_output $leaf] ne "NULL" && [worst_port_offset $pins $mean_sample] > $aim} {
                 set limit [expr {max($slew_aim, [worst_load_slew $leaf])}]
-                if {[best_size $leaf $leaf_sizes $pins $mean_sample $limit]} {
+                if {[best_size $leaf $leaf_sizes $targets $mean_sample $limit]} {
                     lappend changed $leaf
                 }
             }
         }
+        # Edges over their limit are mended between rounds, so that the last round sees the tree as it stays.
+        if {$round == 2} {
+            lappend changed {*}[restore_edges [clock_tree_drivers] $slew_aim $inner_limit]
+        }
     }
-    lappend changed {*}[restore_edges [always_on_buffers] $slew_aim $inner_limit]
+    # A leaf whose port registers stay more than twice the aim early at every size, on the global-route
+    # estimate, gets a clock buffer in front of its input, with the pair of sizes that leaves the least excess;
+    # where none leaves less than without it, the buffer goes again.
+    if {$estimate eq "global-route"} {
+        set delay_sizes {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8}
+        set delayed 0
+        dict for {leaf pins} $leaves {
+            set output [clock_buffer_output $leaf]
+            if {$output eq "NULL" || [mean_clock_time $pins slow] - [mean_clock_time $mean_sample slow] > -2 * $aim} {
+                continue
+            }
+            set before [port_excess $targets $mean_sample]
+            set master [[$leaf getMaster] getName]
+            set limit [expr {max($slew_aim, [worst_load_slew $leaf])}]
+            set input [$leaf findITerm A]
+            set upper [$input getNet]
+            lassign [$input getAvgXY] - x y
+            set buffer [insert_buffer -load_pins [get_pins [$leaf getName]/A] -buffer_cell [lindex $delay_sizes 0] \
+                -buffer_name port_leaf_delay_[incr delayed] -net_name port_leaf_delay_$delayed \
+                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]]
+            set buffer_inst [[ord::get_db_block] findInst [get_full_name $buffer]]
+            estimate_parasitics -global_routing
+            set best [list [expr {$before - 1e-4}] {} $master]
+            foreach delay_size $delay_sizes {
+                replace_cell $buffer $delay_size
+                foreach candidate $leaf_sizes {
+                    replace_cell [get_cells [$leaf getName]] $candidate
+                    set excess [port_excess $targets $mean_sample]
+                    if {[worst_load_slew $leaf] <= $limit && [worst_load_slew $buffer_inst] <= $inner_limit
+                        && $excess < [lindex $best 0]} {
+                        set best [list $excess $delay_size $candidate]
+                    }
+                }
+            }
+            lassign $best excess delay_size leaf_size
+            replace_cell [get_cells [$leaf getName]] $leaf_size
+            if {$delay_size eq ""} {
+                set net [$input getNet]
+                $input disconnect
+                $input connect $upper
+                odb::dbInst_destroy $buffer_inst
+                odb::dbNet_destroy $net
+                estimate_parasitics -global_routing
+                incr delayed -1
+            } else {
+                replace_cell $buffer $delay_size
+                lappend changed $leaf
+                utl::info FLW 967 [format "%s: %s in front, %s to %s, excess %.3f to %.3f ns" \
+                    [$leaf getName] $delay_size $master $leaf_size $before $excess]
+            }
+        }
+    }
     set changed [lsort -unique $changed]
     set worst_after 0.0
     set slow_mean [mean_clock_time $mean_sample slow]

@@ -20,7 +20,11 @@ estimate_parasitics -global_routing
 # Port delays count from the mean arrival over all clk_core registers, so each port register must sit within
 # 0.10 ns of that mean at ss and ff once extracted. They are brought to PORT_REGISTER_AIM of the mean here, on
 # the global-route estimate, and once more on the extracted routes (flow/port_register_eco.tcl).
+global_route -start_incremental
 balance_port_registers $::env(PORT_REGISTER_AIM) $::env(CLOCK_SLEW_AIM) $::env(CLOCK_INNER_SLEW_LIMIT) global-route
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
 
 # CONSTRAINTS
 # The port delays' reference register was chosen on the tree as built, so the constraints are read again.

@@ -28,5 +28,5 @@ utl::info FLW 961 "$resized of [llength $buffers] always-on clock buffers sized 
 # BALANCING
 # Sizing moves whole branches late, so the branches are balanced again to CLOCK_BALANCE_TOLERANCE.
 balance_always_on $buffers $::env(CLOCK_BALANCE_TOLERANCE) $slew_aim
-restore_edges $buffers $slew_aim $slew_aim
+restore_edges [clock_tree_drivers] $slew_aim $::env(CLOCK_INNER_SLEW_LIMIT)
 

@@ -101,7 +101,8 @@ export PRE_GLOBAL_ROUTE_TCL = flow/global_route.tcl
 # Port registers within 0.05 ns of the registers' mean on the global-route estimate, which read within 0.05 ns
 # of the extraction at ss on the port registers of run r19, for the tree budget's 0.10 ns.
 export PORT_REGISTER_AIM = 0.05
-# Edges between clock buffers above the port registers may reach 0.30 ns at ss, inside the design's 0.5 ns limit.
+# Edges between clock buffers, where no register sees them, may reach 0.30 ns at ss on the estimates, inside the
+# design's 0.5 ns limit; the builder left 0.517 ns on one net behind a clock gate once extracted (run r20).
 export CLOCK_INNER_SLEW_LIMIT = 0.30
 export SKIP_ANTENNA_REPAIR = 1
 export POST_DETAIL_ROUTE_TCL = flow/port_register_eco.tcl
