@@ -351,30 +351,44 @@ proc worst_port_offset {pins mean_sample} {
     return $worst
 }
 
-# What the pins lie outside their aims, summed over both corners; targets is a list of pin and aim pairs
+# What the pins lie outside their aims at both corners, the largest and the sum; targets is a list of pin and
+# aim pairs
 proc port_excess {targets mean_sample} {
     set slow_mean [mean_clock_time $mean_sample slow]
     set fast_mean [mean_clock_time $mean_sample fast]
-    set excess 0.0
+    set worst 0.0
+    set total 0.0
     foreach {pin aim} $targets {
-        set excess [expr {$excess + max(0.0, abs([clock_time $pin slow] - $slow_mean) - $aim)
-            + max(0.0, abs([clock_time $pin fast] - $fast_mean) - $aim)}]
+        foreach excess [list [expr {abs([clock_time $pin slow] - $slow_mean) - $aim}] \
+                             [expr {abs([clock_time $pin fast] - $fast_mean) - $aim}]] {
+            if {$excess > 0} {
+                set worst [expr {max($worst, $excess)}]
+                set total [expr {$total + $excess}]
+            }
+        }
     }
-    return $excess
+    list $worst $total
+}
+
+# A smaller largest excess wins, and at an equal one a smaller sum
+proc less_excess {excess than} {
+    lassign $excess worst total
+    lassign $than than_worst than_total
+    expr {$worst < $than_worst - 1e-4 || (abs($worst - $than_worst) <= 1e-4 && $total < $than_total - 1e-4)}
 }
 
 # The size with the least excess over the targets, with every load edge within the limit; 1 where the size
 # changed
 proc best_size {inst sizes targets mean_sample limit} {
     set master [[$inst getMaster] getName]
-    set best [list [expr {[port_excess $targets $mean_sample] - 1e-4}] $master]
+    set best [list [port_excess $targets $mean_sample] $master]
     foreach candidate $sizes {
         if {$candidate eq $master} {
             continue
         }
         replace_cell [get_cells [$inst getName]] $candidate
         set excess [port_excess $targets $mean_sample]
-        if {[worst_load_slew $inst] <= $limit && $excess < [lindex $best 0]} {
+        if {[worst_load_slew $inst] <= $limit && [less_excess $excess [lindex $best 0]]} {
             set best [list $excess $candidate]
         }
     }
@@ -398,8 +412,8 @@ proc port_registers {} {
 }
 
 # Each buffer or clock gate above port registers that lie more than the aim from the mean, from the pin down,
-# takes the size of its family that leaves the least excess over the aim summed over all port registers and both
-# corners. Then each leaf of such port registers takes the buffer of either family that does so, for finer
+# takes the size of its family that leaves the least excess over the aim, the largest over all port registers,
+# SRAM clock pins and both corners first and then the sum. Then each leaf of such port registers takes the buffer of either family that does so, for finer
 # steps of delay. Three rounds, with
 # edges over their limit mended first and after the second. Sign-off's
 # clock edge limit holds at register clock pins, so a buffer that drives only buffers may take an edge up to the
@@ -478,14 +492,14 @@ proc balance_port_registers {aim slew_aim inner_limit estimate} {
                 -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]]
             set buffer_inst [[ord::get_db_block] findInst [get_full_name $buffer]]
             estimate_parasitics -global_routing
-            set best [list [expr {$before - 1e-4}] {} $master]
+            set best [list $before {} $master]
             foreach delay_size $delay_sizes {
                 replace_cell $buffer $delay_size
                 foreach candidate $leaf_sizes {
                     replace_cell [get_cells [$leaf getName]] $candidate
                     set excess [port_excess $targets $mean_sample]
                     if {[worst_load_slew $leaf] <= $limit && [worst_load_slew $buffer_inst] <= $inner_limit
-                        && $excess < [lindex $best 0]} {
+                        && [less_excess $excess [lindex $best 0]]} {
                         set best [list $excess $delay_size $candidate]
                     }
                 }
@@ -503,8 +517,8 @@ proc balance_port_registers {aim slew_aim inner_limit estimate} {
             } else {
                 replace_cell $buffer $delay_size
                 lappend changed $leaf
-                utl::info FLW 967 [format "%s: %s in front, %s to %s, excess %.3f to %.3f ns" \
-                    [$leaf getName] $delay_size $master $leaf_size $before $excess]
+                utl::info FLW 967 [format "%s: %s in front, %s to %s, largest excess %.3f to %.3f ns" \
+                    [$leaf getName] $delay_size $master $leaf_size [lindex $before 0] [lindex $excess 0]]
             }
         }
     }
