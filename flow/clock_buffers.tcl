@@ -206,6 +206,58 @@ proc balance_always_on {buffers tolerance slew_aim} {
     }
 }
 
+# A driver at its largest size whose loads still see an edge near the design's 0.5 ns limit gets a copy of
+# itself on the same input beside the half of its loads on the far side of their longer spread, and that half
+# moves to the copy, so that every load keeps the same number of stages. The copy is returned.
+proc split_loads {inst} {
+    set block [ord::get_db_block]
+    set output [driver_output $inst]
+    set loads {}
+    foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [$iterm getAvgXY] - x y
+            lappend loads [list $iterm $x $y]
+        }
+    }
+    if {[llength $loads] < 4 || [$inst findITerm A] eq "NULL"} {
+        return {}
+    }
+    set xs [lmap load $loads {lindex $load 1}]
+    set ys [lmap load $loads {lindex $load 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    lassign [$inst getLocation] driver_x driver_y
+    set sorted [lsort -integer -index $axis $loads]
+    set half [expr {[llength $sorted] / 2}]
+    set near [lrange $sorted 0 [expr {$half - 1}]]
+    set far [lrange $sorted $half end]
+    if {[lindex [list - $driver_x $driver_y] $axis] > [lindex [lindex $sorted $half] $axis]} {
+        set far $near
+    }
+    set name [$inst getName]_copy
+    set copy [odb::dbInst_create $block [$inst getMaster] $name]
+    set x [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 1}]] / [llength $far]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 2}]] / [llength $far]}]
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    [$copy findITerm A] connect [[$inst findITerm A] getNet]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            [$copy findITerm [[$iterm getMTerm] getName]] connect $net
+        }
+    }
+    foreach load $far {
+        set iterm [lindex $load 0]
+        $iterm disconnect
+        $iterm connect $net
+    }
+    global_connect
+    utl::info FLW 975 "[$inst getName]: [llength $far] of [llength $loads] loads moved to a copy of it"
+    return [list $copy $inst]
+}
+
 # EDGES
 # Sizing a parent down after its loads, or a load up, can slow an edge that was in aim, and the builder itself
 # leaves some slow edges behind the clock gates. Each buffer or gate of the tree, from the pin down, whose loads
@@ -220,8 +272,9 @@ proc drives_registers {inst} {
     return 0
 }
 
-proc restore_edges {buffers slew_aim inner_limit} {
+proc restore_edges {buffers slew_aim inner_limit {split_limit 0}} {
     set upsized 0
+    set splits 0
     set changed {}
     foreach inst $buffers {
         set sizes [family_sizes $inst]
@@ -232,9 +285,13 @@ proc restore_edges {buffers slew_aim inner_limit} {
             incr upsized
             lappend changed $inst
         }
+        if {$split_limit > 0 && [worst_load_slew $inst] > $split_limit} {
+            lappend changed {*}[split_loads $inst]
+            incr splits
+        }
     }
-    utl::info FLW 963 [format "%d size steps up to keep every always-on edge within %.2f ns at registers and %.2f ns between buffers" \
-        $upsized $slew_aim $inner_limit]
+    utl::info FLW 963 [format "%d size steps up and %d nets split to keep every clock edge within %.2f ns at registers and %.2f ns between buffers" \
+        $upsized $splits $slew_aim $inner_limit]
     return [lsort -unique $changed]
 }
 
@@ -445,7 +502,12 @@ proc balance_port_registers {aim slew_aim inner_limit estimate} {
     foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ sky130_sram*" *] -filter "name =~ clk*"] {
         lappend targets $pin 0.20
     }
-    set changed [restore_edges [clock_tree_drivers] $slew_aim $inner_limit]
+    # On the global-route estimate a net whose edge stays over 0.40 ns at the largest driver is split, since
+    # the builder left 0.517 to 0.558 ns on some nets behind clock gates once extracted (run r20).
+    set changed [restore_edges [clock_tree_drivers] $slew_aim $inner_limit [expr {$estimate eq "global-route" ? 0.40 : 0}]]
+    if {$estimate eq "global-route"} {
+        estimate_parasitics -global_routing
+    }
     foreach round {1 2 3} {
         foreach inst [clock_tree_drivers] {
             set below [lmap pin [lindex [clock_sinks [driver_output $inst]] 0] {

@@ -112,7 +112,12 @@ foreach {leaf offset} $early {
 route_changes [lsort -unique $changed]
 
 # SECOND ROUND
+# The tree is sized again on the new extraction, the delay cells among it. Further rounds did not settle:
+# routing the changed nets again moved the port registers by up to 0.05 ns each time (run r20).
 read_extraction
+set registers [sample [lindex [clock_sinks [[$block findBTerm clk_core] getNet]] 0] 1024]
+utl::info FLW 976 [format "after the first round: port registers within %.3f ns of the registers' mean" \
+    [worst_port_offset [dict values [port_registers]] $registers]]
 global_route -start_incremental
 route_changes [resize_on_extraction]
 
