@@ -502,12 +502,7 @@ proc balance_port_registers {aim slew_aim inner_limit estimate} {
     foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ sky130_sram*" *] -filter "name =~ clk*"] {
         lappend targets $pin 0.20
     }
-    # On the global-route estimate a net whose edge stays over 0.40 ns at the largest driver is split, since
-    # the builder left 0.517 to 0.558 ns on some nets behind clock gates once extracted (run r20).
-    set changed [restore_edges [clock_tree_drivers] $slew_aim $inner_limit [expr {$estimate eq "global-route" ? 0.40 : 0}]]
-    if {$estimate eq "global-route"} {
-        estimate_parasitics -global_routing
-    }
+    set changed [restore_edges [clock_tree_drivers] $slew_aim $inner_limit]
     foreach round {1 2 3} {
         foreach inst [clock_tree_drivers] {
             set below [lmap pin [lindex [clock_sinks [driver_output $inst]] 0] {

@@ -1,5 +1,15 @@
 source flow/clock_buffers.tcl
 
+# SLOW CLOCK NETS
+# A net whose edge stays over 0.40 ns on this estimate at its largest driver is split, since the builder left
+# 0.517 to 0.558 ns on such nets behind clock gates once extracted (run r20). The new nets are routed before
+# anything is balanced, so that every pass below sees them.
+global_route -start_incremental
+restore_edges [clock_tree_drivers] $::env(CLOCK_SLEW_AIM) $::env(CLOCK_INNER_SLEW_LIMIT) 0.40
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+
 # BRANCHES
 # The placement estimate misreads the upper levels of the tree at ss by up to 0.15 ns and the global-route
 # estimate by up to 0.05 ns (run r19), so the branches are balanced again here.
