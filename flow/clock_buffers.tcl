@@ -207,8 +207,9 @@ proc balance_always_on {buffers tolerance slew_aim} {
 }
 
 # A driver at its largest size whose loads still see an edge near the design's 0.5 ns limit gets a copy of
-# itself on the same input beside the half of its loads on the far side of their longer spread, and that half
-# moves to the copy, so that every load keeps the same number of stages. The copy is returned.
+# itself on the same input, and the half of its loads on the far side of their longer spread moves to the copy,
+# so that every load keeps the same number of stages. The copy stands beside the driver, since one placed among
+# its loads put 0.63 ns on the shared input net. The copy is returned.
 proc split_loads {inst} {
     set block [ord::get_db_block]
     set output [driver_output $inst]
@@ -236,9 +237,7 @@ proc split_loads {inst} {
     }
     set name [$inst getName]_copy
     set copy [odb::dbInst_create $block [$inst getMaster] $name]
-    set x [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 1}]] / [llength $far]}]
-    set y [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 2}]] / [llength $far]}]
-    $copy setLocation $x $y
+    $copy setLocation $driver_x $driver_y
     $copy setPlacementStatus PLACED
     [$copy findITerm A] connect [[$inst findITerm A] getNet]
     set net [odb::dbNet_create $block ${name}_net]

@@ -6,6 +6,7 @@ source flow/clock_buffers.tcl
 # anything is balanced, so that every pass below sees them.
 global_route -start_incremental
 restore_edges [clock_tree_drivers] $::env(CLOCK_SLEW_AIM) $::env(CLOCK_INNER_SLEW_LIMIT) 0.40
+restore_edges [clock_tree_drivers] $::env(CLOCK_SLEW_AIM) $::env(CLOCK_INNER_SLEW_LIMIT)
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
