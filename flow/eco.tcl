@@ -308,7 +308,7 @@ proc outside_region {first} {
 # these gates. A gate of size 0 gets its read-back in front of it from the disable bit (see below), so there the
 # mux stands by the gate that drives the hold mux's data input, and the flop within 100 um of it. A group whose flop has a long scan hop counts as
 # farther, by 20 times the wire that its Q drives, since that flop drives the strong inverter too. A strong
-# inverter keeps its edge within 0.5 ns at ss over about 1,000 um of wire, so a group counts as much farther
+# inverter keeps its edge within 0.5 ns at ss over about 900 um of wire, so a group counts as much farther
 # where the enable inverter's way to the valid gate and the read mux, or the data inverter's way from the
 # nearest copy of the data bit, runs longer.
 proc read_back_in_front {gate} {
@@ -329,7 +329,7 @@ proc scan_hop {flop} {
         set enable_wire [expr {$enable_wire + [distance $x $y {*}$::mux_point]}]
     }
     set data_wire [distance $x $y {*}$::data_point]
-    set reach [ord::microns_to_dbu 1000]
+    set reach [ord::microns_to_dbu 900]
     set penalty [expr {20 * $length + [outside_region $flop] + 10 * max(0, $enable_wire - $reach)
         + 10 * max(0, $data_wire - $reach)}]
     # In front of a hold mux the read-back mux takes the flop's own output, which must reach it.
