@@ -498,13 +498,14 @@ for {set station 0} {$station < 4} {incr station} {
     }
     set valid_copies [lsort -unique $valid_copies]
     set valid [expr {[llength $valid_copies] == 1 ? [lindex $valid_copies 0] : [find_net $eco_name(valid_$station)]}]
-    # Where the enable inverter stands more than 800 um from the loads, the gate is taken a quarter of the way
-    # toward it, since its whole way to the loads left 0.506 ns at ss on the gate's enable input.
+    # Where the enable inverter stands more than 800 um from the loads, the gate is taken a twentieth of the way
+    # toward it: at the loads its enable input had 0.506 ns at ss, and a quarter of the way its valid input,
+    # which a register drives, had 0.653 ns.
     set gate_point [centroid {*}$load_points]
     set inverter_point [center [driver $enabled]]
     if {[distance {*}$gate_point {*}$inverter_point] > [ord::microns_to_dbu 800]} {
-        set gate_point [list [expr {round(0.75 * [lindex $gate_point 0] + 0.25 * [lindex $inverter_point 0])}] \
-            [expr {round(0.75 * [lindex $gate_point 1] + 0.25 * [lindex $inverter_point 1])}]]
+        set gate_point [list [expr {round(0.95 * [lindex $gate_point 0] + 0.05 * [lindex $inverter_point 0])}] \
+            [expr {round(0.95 * [lindex $gate_point 1] + 0.05 * [lindex $inverter_point 1])}]]
     }
     set valid_gate [take_spare and2_1 $gate_point]
     record station_enable valid_gate_$station $valid_gate
