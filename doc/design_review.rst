@@ -454,10 +454,9 @@ candidate layouts of run r18.
        0.25 ns check on the estimate, leaves a narrow band, and centring the
        window tables' pins costs the read-back path up to 0.3 ns.
      - medium
-     - Only the clock pins of the unused port 1 are moved: each that the
-       estimate puts before the registers' mean gets a clock buffer. The
-       used port-0 pins stay where the builder puts them. The 0.25 ns window
-       is judged on the extracted views by the clock report.
+     - Release 1.1's third approach lands every pin, both ports, in a window
+       on each estimate and once more on the extracted routes (row V5). The
+       0.25 ns window is judged on the extracted views by the port check.
      - the clock report on two builds (runs r18 and r19): largest offset
        0.164 ns at ss, and each pin's estimate-to-extraction shift compared
    * - S7
@@ -470,16 +469,18 @@ candidate layouts of run r18.
    * - S8
      - A hold margin taken from an ff measurement fails hold at ss.
      - medium
-     - The margin stays 0.15 ns, and hold is read at ss, tt and ff on the
-       views and in sign-off's corners.
-     - sign-off's slack and corners checks (run r19)
+     - The margin is 0.10 ns from the per-endpoint comparison at ss, tt and
+       ff (rows U3 and V7), and hold is read at ss, tt and ff on the views and
+       in sign-off's corners.
+     - sign-off's slack and corners checks (runs r19 and r21)
    * - S9
      - Buffers sized at sign-off's edge on the estimate break the edge and
        the register spread once routed.
      - medium
-     - No sizing pass on the builder's tree is in the flow (see T7); the
-       builder keeps its own pace.
+     - The third approach sizes the always-on buffers to a 0.20 ns aim and
+       mends slow edges anywhere in the tree (row V4).
      - sign-off's clocks and electrical checks; the clock report's spread
+       (run r21)
    * - S10
      - A gate opened by a tie-high makes the tie cell a used spare and the
        opening a change of its own.
@@ -591,7 +592,7 @@ candidate layouts of run r18.
      - The specification's clock, scan and as-built sections still
        described release 1.0.
      - low
-     - Updated.
+     - Updated, and again for the third approach (row V13).
      - this record and the specification
    * - T13
      - The clock tree script read its repair options from an environment
@@ -599,3 +600,194 @@ candidate layouts of run r18.
      - low
      - The flow settings set an empty default.
      - the flow run outside the make include
+
+Release 1.1, the always-on tree built for power
+-----------------------------------------------
+
+The third approach to release 1.1 aims the builder at the sign-off edge,
+sizes the always-on buffers down to an edge aim, balances the branches, the
+SRAM clock pins and the port registers on the placement estimate, on the
+global-route estimate and once more on the extracted routes, lowers the hold
+margin to what the per-endpoint comparison measured, and decides the respin's
+equivalence. Rows U1 to U5 are the cases found with the plan. Rows V1 to V14
+come from a fresh reading of the flow as built, before the first routed run,
+against the requirements and the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - U1
+     - The port register check measured each port register from the port
+       registers' own mean, while the tree's budget and the port delays count
+       from the mean over all ``clk_core`` registers, so a shift of the whole
+       port group was not seen.
+     - high
+     - The port check holds each ``clk_core`` port register against the mean
+       over all registers with the 0.10 ns budget, at ss and ff on the
+       extracted views, beside sign-off's own limit.
+     - ``make check-port-offset-bad`` (every port register one buffer late:
+       0.180 ns from its own mean, which passes, and +0.327 ns from the
+       registers' mean, which fails); the layout of run r19 fails it at
+       +0.149 ns
+   * - U2
+     - An SRAM clock delay cell chosen only to reach the window lands a pin
+       near an edge that extraction then crosses.
+     - medium
+     - The smallest cell that lands a pin 0.03 ns inside the late edge is
+       taken, the window's edges come from the shifts measured on the
+       estimates against the extraction, the pins are landed again on the
+       global-route estimate and once more on the extracted routes, and the
+       port check fails an SRAM clock pin more than 0.25 ns from the mean on
+       the extracted views.
+     - ``make check-port-offset-bad`` (one pin three buffers late, +0.517
+       ns); the port check on the final layouts (run r21)
+   * - U3
+     - A hold margin changed after the base is judged makes the signed-off
+       layout one that no check saw.
+     - medium
+     - The margin was set to 0.10 ns from the comparison on the layout of
+       run r19 before any tree of this approach was judged, and kept; the
+       comparison was repeated on the routed base.
+     - ``make hold-margin`` on the layouts of runs r19 and r21
+   * - U4
+     - A bench of the patched RTL cannot exercise the opened gate's latch
+       (design review T5), since that RTL has a register with an enable and
+       no gate.
+     - medium
+     - The handshake argument is in the specification, and a gate-level
+       bench resets the register port across writes to ``STATION_ENABLE`` on
+       the respin's final netlist.
+     - ``make check-station-reset`` in ``respin-checks``, with its bad input
+       (a gate opened by the request register fails)
+   * - U5
+     - A third miss of the clock power goal would not stop the release.
+     - low
+     - The release goes on from the best routed database with the goal in
+       ``signoff/pending``, as the requirements' Verification and sign-off
+       section says; the goal was met (run r21).
+     - the release runs (run r21)
+   * - V1
+     - The port pass measured against a registers' mean taken once, so a
+       size change high in the tree, which moves every register and the mean
+       together, counted as a gain.
+     - high
+     - The mean is taken again for every size tried, in the port pass and in
+       the balancing pass.
+     - the port check on the extracted views against the pass's own figure
+       (FLW-0973 of the route stage, run r21)
+   * - V2
+     - Nothing judged the port registers and SRAM clock pins after global
+       routing, and the repair after it may change the tree a little.
+     - high
+     - A stage after detailed routing extracts both corners, resizes the
+       tree's buffers and routes their nets again, in two rounds; the port
+       check holds the port registers and the SRAM clock pins on the
+       extracted views in ``make checks``.
+     - ``make checks`` on the final layouts (run r21)
+   * - V3
+     - The port delays' reference register was chosen on the tree as built,
+       before sizing moved it.
+     - medium
+     - The constraints are read again after each stage that changes the
+       tree, so the reference is chosen anew.
+     - sign-off's hold at ff on the input ports (run r21)
+   * - V4
+     - The sizing kept any edge of the builder's over the aim, sized leaves
+       before their parents without looking at the leaves' edges again, and
+       took the ratio of tt to ss edges from the smaller leaves of run r19.
+     - medium
+     - A pass over every buffer and gate of the tree, gated branches
+       included, sizes up any driver whose loads see an edge over 0.20 ns at
+       a register, gate or SRAM pin, or 0.30 ns between buffers, after the
+       sizing and before and between the rounds of the port pass. At global
+       route a net still over 0.40 ns at its largest driver gets a copy of
+       the driver for the far half of its loads. The builder had left up to
+       0.558 ns at ss behind the weight file's clock gates once extracted,
+       which sign-off's electrical check failed on test builds.
+     - sign-off's clocks check (clock slew at tt) and electrical check on the
+       final layouts (run r21)
+   * - V5
+     - The SRAM landing took the smallest cell with no slew check, and moved
+       the used port-0 pins too, against row S6.
+     - medium
+     - Sizes that put an edge over the aim are skipped. All fourteen pins are
+       now landed, because the window is judged on the extracted views for
+       every pin; the read-back path from T23 and T24 into ``read_data`` is
+       timed with its 1.2 ns reserve and in the respin.
+     - the respin's setup at ss (run r21)
+   * - V6
+     - The SRAM window's late edge came from the shifts of one layout.
+     - medium
+     - The global-route window comes from the shifts of two layouts (runs r19
+       and r20), the pins are judged once more on the extracted routes, and
+       the port check fails a pin outside 0.25 ns there.
+     - the port check on two builds (run r21)
+   * - V7
+     - The 0.10 ns hold margin was measured on the tree of run r19, and the
+       figure of 0.070 ns was not one that the comparison printed.
+     - medium
+     - The comparison prints the worst difference over the endpoints within
+       0.05 ns of the margin, and was run on the routed base of this tree at
+       ss, tt and ff.
+     - ``make hold-margin`` (run r21)
+   * - V8
+     - Hold buffers added behind the tree stay when the branches are
+       balanced again, and the spread over all registers was not checked.
+     - medium
+     - Not changed. The spread and the hold buffers by class are read from
+       the clock report of the final layouts.
+     - the clock report (run r21)
+   * - V9
+     - Sizing every always-on buffer down makes the mean insertion later
+       than the specification's bound of 4.0 ns at ss, which keeps the derate
+       charge within the setup uncertainty.
+     - medium
+     - Not changed. The insertion is over the bound (run r21); setup at ss
+       is met with the derates counted.
+     - the clock report and sign-off's slack check (run r21)
+   * - V10
+     - A clock power figure from one build, on the placement estimate, does
+       not show that the goal holds.
+     - high
+     - The goal is judged by sign-off's power check on two builds that
+       differ by the placer's seed.
+     - sign-off's power check on both builds (run r21)
+   * - V11
+     - Renaming the ECO's station flops in the proof's copy of the netlist
+       could hide a difference if the names were wrong.
+     - medium
+     - Only instance names change, and the names guide the checker's
+       pairing, which it still proves. With two stations' names crossed the
+       proof ended undecided after 558 s of a 600 s budget, which fails the
+       check, and a swapped mux input ends not equivalent.
+     - ``make respin-equivalence-bad``
+   * - V12
+     - The proof's keys cover operation from a reset of both domains with
+       test mode off, not a register-port reset alone during a write.
+     - medium
+     - The register-port reset case is run on the respin's final netlist by
+       the reset bench (U4); the proof's keys are stated in the
+       specification.
+     - ``make check-station-reset`` (run r21)
+   * - V13
+     - Rows S6, S8, S9 and T12 and the specification's clock tree section
+       still described the second approach.
+     - low
+     - Updated.
+     - this record and the specification
+   * - V14
+     - The port check holds ``clk_reg`` port registers only to their own
+       mean, the spare flops' branches are not sized, and the flow measures
+       late arrivals at ss and early arrivals at ff where the checks take the
+       midpoint of the two.
+     - low
+     - Not changed. The ``clk_reg`` tree has 9 buffers and its port
+       registers lie within 0.01 ns of each other; the spare branches take
+       no power on the workload; the two measures differ by the 5% derate.
+     - the port check's ``clk_reg`` line (run r21)

@@ -391,22 +391,52 @@ the gates and 3.8 mW in the ungated leaves, whose 1,310 registers include the
 therefore bounds the ungated part of the tree, its buffer count and sizes
 and the spare flops' leaves, and not the gated branches.
 
-Release 1.1 keeps the builder's tree and takes the spare flops' leaves out
-of the part that never stops: they hang behind spare gates (see *Spare
-cells*). The chains are ordered by leaf. Clock power, block power and cell
-area then meet their goals; the tree's own figures are in run r19 and the
-README. A pass that resized the always-on buffers to their edge was not put
-into the flow, since the goals were met without it and run r16 found that
-such sizing spread the registers by 0.34 ns more.
+Release 1.1 takes the spare flops' leaves out of the part that never stops:
+they hang behind spare gates (see *Spare cells*), and the chains are ordered
+by leaf. It then builds the always-on part for power (runs r20 and r21):
 
-Each SRAM clock pin has a target on the flow's estimate: at or after the
-registers' mean at ss and within 0.35 ns late at ss and 0.25 ns either way
-at ff. Extraction moves the pins 0.10 to 0.25 ns earlier than the estimate
-at ss (runs r18 and r19), so a pin that the estimate shows early gets a
-clock buffer in front of it (about 0.22 ns), and the window tables' read
-ports end on the early side of the 0.25 ns window once extracted, which
-their read-back paths favour. The window is judged on the extracted views
-by the clock report.
+- The builder is aimed at the edge that sign-off allows, 0.22 ns at ss with
+  up to 24 registers a leaf.
+- After the tree, each always-on buffer, leaves first, is sized down to the
+  smallest of its family that keeps the edges at its loads within 0.20 ns at
+  ss on the placement estimate. Extraction made register clock edges up to
+  0.031 ns slower at ss and 0.011 ns at tt, and a tt edge is about 0.66
+  times the ss edge, which keeps sign-off's 150 ps at tt. The branches are
+  then balanced to 0.05 ns of the registers' mean, and any driver of the
+  tree, gated branches included, whose loads see a slower edge than 0.20 ns
+  at a register, gate or SRAM pin, or 0.30 ns between buffers, is sized up.
+- After global routing, on its estimate, a clock net whose edge stays over
+  0.40 ns at its largest driver is split: a copy of the driver beside it, on
+  the same input, takes the far half of the loads, so that no load gains a
+  stage. The builder had left 0.52 to 0.56 ns at ss on twenty nets behind
+  the weight file's and the lanes' clock gates once extracted. The new nets
+  are routed first. Then the branches are balanced again, the SRAM clock
+  pins are landed again, and the buffers and gates above the port registers
+  are sized to bring every port register within 0.05 ns of the registers'
+  mean at ss and ff. A leaf that stays early by more than 0.10 ns gets a
+  clock buffer in front of it.
+- After detailed routing both corners are extracted, and the same pass runs
+  twice on the extracted routes, with a clock buffer put in front of each
+  leaf still early by more than 0.10 ns between the two, and the changed
+  cells' nets routed again each time.
+
+The placement estimate misreads the arrival of the upper levels at ss by up
+to 0.15 ns and the global-route estimate by up to 0.14 ns, most where weak
+buffers drive long wires, so the port registers and SRAM pins are settled
+on the extraction. The flow's figures are late arrivals at ss and early
+arrivals at ff against the mean over every eighth register; the checks take
+the midpoint of the two against the mean over all registers.
+
+Each SRAM clock pin has a window on each estimate: from 0.05 ns to 0.19 ns
+after the registers' mean at ss on the placement estimate and from 0.05 to
+0.22 ns on the global-route estimate, since extraction moved the pins 0.06
+ns later to 0.25 ns earlier than the first and 0.01 ns later to 0.24 ns
+earlier than the second (runs r19 and r20). A pin outside the window takes
+the smallest sizes of its own chain that land it 0.03 ns inside the late
+edge, and a pin still early gets the smallest clock buffer in front that
+does so. On the extracted routes a pin more than 0.20 ns from the mean is
+sized back to 0.15 ns or less. The port check holds every pin within 0.25
+ns on the extracted views.
 
 Both port budgets count from the mean arrival of ``clk_core`` at the
 registers, so the insertion delay itself drops out of every port path. What
@@ -423,44 +453,47 @@ these:
 - Hold at ff bounds the port registers. The minimum port delays are 0 from
   the mean, so an input register clocked late by its offset needs that
   offset plus the 0.05 ns hold uncertainty as extra delay on its path. We
-  keep the offset to 0.10 ns, so that both together stay within the 0.15 ns
-  hold margin of timing repair.
+  keep the offset to 0.10 ns, so that the delay that repair adds for it
+  stays small. Repair sees the offset and the uncertainty, and its own
+  margin only covers the difference between its estimate and the
+  extraction.
 - The derates charge 10% of the unshared part of the tree to every register
   path, launch late against capture early. At ss this charge must stay
   within the 0.4 ns setup uncertainty, which bounds the insertion to 4.0 ns.
   At ff the tree runs at about 0.38 times its ss delay, so the same tree
-  gives about 1.5 ns and a charge of 0.15 ns, equal to the hold margin of
-  repair.
+  gives about 1.5 ns and a charge of 0.15 ns, which repair sees.
 - Skew over all registers adds to the derate charge on register paths. It
-  must stay within the setup uncertainty at ss and within the hold margin
-  at ff.
+  must stay within the setup uncertainty at ss and within 0.15 ns at ff.
 
-=========================================== =========== =========== ===========
-Clock tree figure (ns)                      Target      ss          ff
-=========================================== =========== =========== ===========
-insertion delay, mean over the registers    4.0 / 1.5   3.916       1.431
-port registers, largest offset from mean    0.10        0.089       0.040
-spread over all registers                   0.40 / 0.15 0.352       0.100
-SRAM clock pins, largest offset from mean   0.25        0.241       0.059
-=========================================== =========== =========== ===========
+=========================================== =========== ============== ==============
+Clock tree figure (ns)                      Target      1.0, ss / ff   1.1, ss / ff
+=========================================== =========== ============== ==============
+insertion delay, mean over the registers    4.0 / 1.5   3.916 / 1.431  3.916 / 1.423
+port registers, largest offset from mean    0.10        0.089 / 0.040  0.049 / 0.038
+spread over all registers                   0.40 / 0.15 0.352 / 0.100  0.473 / 0.154
+SRAM clock pins, largest offset from mean   0.25        0.241 / 0.059  0.156 / 0.066
+=========================================== =========== ============== ==============
 
-The targets are given for ss and ff in that order. The figures are those of
-release 1.0's routed layout with extracted parasitics (run r05 in *Runs*);
-release 1.1's are in run r19. The
-sign-off limit on port register skew is 0.30 ns, and the flow stops after
-the tree when an SRAM clock pin lies more than 0.25 ns from the mean.
-The SRAM figure at ss comes within 9 ps of that limit (T12, ``clk1``).
+The figures are those of the routed layouts with extracted parasitics,
+release 1.0's from run r05 and release 1.1's from run r21 (``make checks``
+and the clock report), the spread over the registers outside the spare
+gates' branches. The sign-off limit on port register skew is 0.30 ns. The
+sizing, the routed passes and the split nets leave the registers spread over
+0.47 ns at ss and 0.154 ns at ff, over both targets; setup and hold are met
+with that spread, since repair sees it.
 
-The budget above holds for the released tree and its repair margin of 0.15
-ns. Repair already sees the derates, the uncertainty and the skew, so its
+Repair already sees the derates, the uncertainty and the skew, so its hold
 margin only has to cover the difference between the flow's estimate and the
-extraction on hold paths. On the first routed designed tree that difference
-ranged from 0.077 ns in favour of the extraction to 0.018 ns against it, a
-margin of 0.04 ns missed hold at ff by 7 ps and 0.05 ns passed (run r13).
-Release 1.1 keeps 0.15 ns on the builder's tree: on its candidates the
-extraction read the worst hold at ff 0.026 to 0.037 ns below the margin that
-repair kept on the estimate (+0.113 to +0.124 ns), and at ss 0.45 ns and more
-(runs r18 and r19). A per-path table of the difference was not made.
+extraction on hold paths. ``make hold-margin`` compares the hold slack of
+every endpoint on the global-route estimate, where hold is repaired last,
+with the final layout's extraction at ss, tt and ff, by class of path. On the
+layout of run r19 the extraction read ff hold up to 0.046 ns below the
+estimate over the 100 worst endpoints of each class and up to 0.070 ns on
+the endpoints within 0.05 ns of the margin, and every endpoint had 0.36 ns
+or more at ss. Release 1.1 therefore repairs hold to 0.10 ns, which leaves
+0.03 ns over the largest difference; run r21 repeats the comparison on the
+routed base of the final tree. Setup is repaired to 0.10 ns as well, since
+the port registers still move after routing.
 
 Scan and clock gating
 ---------------------
@@ -740,7 +773,7 @@ function stayed and the structure changed, within the same limit of 30 gates:
   um or more away and their nets are long already. The read-back MUX2 of
   each bit is the spare placed beside that bit's driving gate (see *Spare
   cells*), and each flop comes from the group nearest to its mux where no
-  strong inverter drives more than about 1,000 um.
+  strong inverter drives more than about 900 um.
 - Read data bit 2 is driven by a hold mux of size 0 (o21ai with a NAND2 of
   its own output) in release 1.0. Its read-back mux goes in front of the
   gate's data input and passes the disable bit while an access to 0x0003
@@ -830,6 +863,22 @@ one-period bound on the crossings), which the bench does not read. Metastability
 modelled; the bound above counts its extra core period. A netlist copy
 whose read select takes the port's request register in place of the access
 start fails the bench (``make check-station-reset-bad``).
+
+Equivalence of the respin
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The respin's final netlist is proved equivalent to the patched RTL with
+scan shifting held off and the scan outputs taken off both sides. The
+opened gate's latch has no fixed state at power-up, so the proof starts from
+a reset of both clock domains with test mode off, held for three ticks, and
+covers operation from that reset on. It does not cover a reset of one domain
+alone, which the reset bench above covers for the station enable, nor the
+latch's timing. The station flops are spare flops in the layout, so the
+proof's copy of the netlist gives them the names that synthesis gives the
+registers they hold, and the checker pairs them by name before it searches.
+The names only guide the pairing, which is still proved: with two stations'
+names crossed the proof ends undecided, and with a read-back mux's inputs
+swapped it ends not equivalent (``make respin-equivalence-bad``).
 
 RTL freeze
 ----------

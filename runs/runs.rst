@@ -172,8 +172,6 @@ the table.
      - \-
      - 588,369
    * - r17_signoff_after_tree_trials
-- r18_spare_clock_gates
-- r19_spare_gates_signoff
      - 53b18c0
      - both revisions, sign-off OPEN (release 1.1 goals)
      - +0.422 / +0.110
@@ -200,6 +198,24 @@ the table.
      - see record
      - see record
      - 574,610
+   * - r20_sized_tree
+     - 593335f to 25ed444
+     - hold comparison, tree candidates, routed builds of the port passes
+     - -0.124 to +0.156 (views)
+     - \-
+     - +0.025 to +0.102 (views)
+     - \-
+     - \-
+     - 570,190 to 570,294
+   * - r21_release_1_1
+     - fa96c1f (base), 3d3498d (respin)
+     - both revisions, make signoff and --release from empty builds
+     - +0.177 / +0.175
+     - 0.000
+     - +0.081
+     - see record
+     - see record
+     - 570,294
 
 Records:
 
@@ -222,3 +238,5 @@ Records:
 - r17_signoff_after_tree_trials
 - r18_spare_clock_gates
 - r19_spare_gates_signoff
+- r20_sized_tree
+- r21_release_1_1
