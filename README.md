@@ -23,8 +23,10 @@ between them.
 Release 1.1 (tag `v1.1`) is the hand-off. Both its revisions are signed off
 with every goal met: SIGNOFF PASS in `--release` runs (r21) from clean clones
 with empty build folders, the base at commit `fa96c1f` and the respin at
-`3d3498d`, which changes only the respin's ECO script. Release 1.0 (tag
-`v1.0`, commit `2540a4f`) stays signed off as before (r10, r11).
+`3d3498d`, which changes only the respin's ECO script. The commits from
+`3d3498d` to the tag change only documents.
+Release 1.0 (tag `v1.0`, commit `2540a4f`) stays signed off as before (r10,
+r11).
 
 Release 1.1 cuts the clock and block power of both revisions without more
 cell area. The spare flops hang behind spare clock gates, the builder's tree
@@ -71,9 +73,10 @@ Open items:
   against 0.40 and 0.15, after the sizing, the routed port passes and the
   split clock nets (run r21). Setup and hold are met with it.
 - A second build with seed 2 of the global placer meets the clock power
-  goal but leaves its port registers at 0.109 ns once extracted, over the
-  0.10 ns budget, and setup at ss at -0.124 ns on its views (run r21). The
-  routed port pass does not settle on every placement.
+  goal (6.02 mW) and sign-off's timing, but leaves its port registers 0.136
+  ns from the registers' mean by the flow's measure, over the 0.10 ns
+  budget, and its registers spread over 0.49 ns at ss (run r21). The routed
+  port pass does not settle on every placement.
 - Mutants: `compare_valid` without reset survives the default draw and
   `ghost_cancel` candidate bit 157 inverted survives the seed-2 draw. Neither
   changes anything at the ports (see the notes in the testbench).
