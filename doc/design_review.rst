@@ -791,3 +791,231 @@ against the requirements and the specification.
        registers lie within 0.01 ns of each other; the spare branches take
        no power on the workload; the two measures differ by the 5% derate.
      - the port check's ``clk_reg`` line (run r21)
+
+Release 1.2, the seed quality cut
+---------------------------------
+
+The plan for the third stepping (*Dambulla-PTA specification*, section
+*Third stepping: seed quality cut*) was read before the first layout of the
+change by a reviewer who had no part in it. Rows W1 to W5 are the cases found
+with the plan, and rows W6 to W17 come from reading it against the
+requirements, the specification and the respin's scripts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - A cut flop behind the station enable's opened gate would be cleared by
+       every ``STATION_ENABLE`` write, because that gate clocks every spare
+       flop of its region and they load their tied-low data. The flop would
+       also count in the station enable, which is at 29 of 30.
+     - high
+     - The flop is the nearest free spare flop behind a spare gate that no
+       change has opened, and the change opens that gate with its own write
+       enable. The spare count fails a changed flop whose gate was opened by
+       another change, since a count by difference from the respin would
+       otherwise miss the gate.
+     - ``make stepping3-equivalence`` (a cleared cut is a difference),
+       ``make stepping3-checks`` (spare count by change) and
+       ``make check-seed-cut-reset`` (no pulse at the cut flop in a
+       ``STATION_ENABLE`` write)
+   * - W2
+     - No read-back path for the cut existed at the SRAM side. The four
+       read-back MUX2 beside read data bits 0 to 3 belong to the station
+       enable, and a mux on the next state of read data bit 0 would lie on
+       the SRAMs' read path, which kept only 0.79 ns at ss on an earlier base.
+     - high
+     - The read-back enters on the read value net of bit 0, which carries
+       only register values, is constant at 0x0004 in the respin and reaches
+       read data bit 0 alone. A MUX2 with select ``SEL`` passes ``CUT_N``
+       there, which the access logic inverts.
+     - the net finder's random samples in ``make stepping3-plan``,
+       ``make stepping3-equivalence`` and ``make stepping3-equivalence-bad``
+       (the mux's data inputs swapped)
+   * - W3
+     - A cut in bit 4 of ``STATION_ENABLE`` would be set at random, because
+       both earlier steppings ignore bits 31:4 on write, their benches write
+       random values there and software may write all ones.
+     - high
+     - The cut is bit 0 of its own register ``SEED_CUT`` at 0x0004, which
+       reads 0 in the base and the respin.
+     - the respin's station enable run on the third stepping's patched bench
+       (random upper bits with the cut checked clear) and
+       ``make check-seed-cut-reset``
+   * - W4
+     - The respin's spare count joins spares that share a net. The new
+       decode's gates sit on the access start and held address nets beside
+       the station enable's decode gates, so the two changes would merge
+       into one change of 46 or more.
+     - high
+     - The third stepping's change is found as the spares whose connections
+       differ from the respin's, plus any spare of an earlier change whose
+       output it reads, so a shared spare counts in both. The count fails a
+       rewired spare of an earlier change, and the base to respin count
+       keeps its own grouping.
+     - ``make stepping3-checks`` (spare count by change with its own limit)
+       and ``make stepping3-checks-bad`` (a change of 31 and a rewired
+       respin spare)
+   * - W5
+     - Measurements on the base miss the respin's valid AND2, which now feeds
+       the seed present gates, its read-back muxes on read data bits 0 to 3
+       and every spare that the respin took, so the nets, slacks and nearest
+       free spares would be wrong.
+     - medium
+     - The nets are found in the respin's final netlist and measured on its
+       routed database with its extraction (run r22).
+     - ``make stepping3-plan``
+   * - W6
+     - ``CUT_N`` runs about 1,000 um on one strong inverter to the repeater
+       by the input registers, with a branch to the read-back mux by the
+       control page. The respin found that a strong inverter keeps its edge
+       within 0.5 ns at ss over about 900 um only, so the repeater's input
+       fails the slew limit.
+     - high
+     - The repeater is placed near the middle of the run, so that ``CUT_N``
+       with its read-back branch and ``CUT`` with both seed AND2 each stay
+       well under 900 um. Taking ``KILL_n`` as NOR2 of quality bit 2 and
+       ``CUT_N`` instead would allow an odd chain of repeaters and needs no
+       inverted quality copy. The plan must be changed before the layout.
+     - the slew of every rewired pin at ss on the views of ``make stepping3``
+       (item 2)
+   * - W7
+     - The measured nearest free flop (21 um from write data 0) lies behind
+       the station enable's opened gate, which the plan excludes. The flop
+       that the plan takes lies in another region, so the wire from the
+       nearest copy of write data bit 0, a size-1 register or one of the
+       copies that already run 600 um, to its D pin was not measured. The
+       same holds for the write enable's run to the new gate.
+     - medium
+     - The measurement reports the flop behind an unopened gate that the
+       query will take, with its distances to the data copy, the decode and
+       the input registers. The query counts the data wire as the station
+       flops' query does, and a pair of strong inverters repeats the data
+       where the estimated edge at D exceeds 0.5 ns at ss.
+     - ``make stepping3-plan`` once extended, and the rewired pins' slew on
+       the views of ``make stepping3``
+   * - W8
+     - The read-back select path runs from the held address through the
+       page-nonzero net (any of bits 15 to 4), NOR2, two AND2 and the mux's
+       select into read data bit 0. The held address keeps only 1.77 ns into
+       the read data register, the page-nonzero net has no row in the
+       table, and the spares add three size-1 levels and a select input.
+     - medium
+     - The measurement gives the page-nonzero net's row and an estimate of
+       this path at ss with the spares' wires. The read data paths must stay
+       positive at ss under the one-period bound on ``clk_reg`` to
+       ``clk_core`` paths.
+     - setup at ss on the views of ``make stepping3``. The estimate before
+       the layout is not covered.
+   * - W9
+     - The request synchronizer has no reset, so the access start stays high
+       through a core reset while a write to 0x0004 is held, and the opened
+       gate passes every edge of the reset and the edge of its release. The
+       flop is held by its asynchronous reset and loads at the first edge
+       after the release, as the RTL does.
+     - low
+     - None in the design, since recovery and removal decide the release
+       edge. The proof starts from a reset of both domains and the port
+       bench resets only the port, so the bench also gets core reset pulses
+       across ``SEED_CUT`` writes, and checks that the cut then reads 0 or
+       the written value.
+     - recovery at ss and removal at ff and ss on the final views. The core
+       reset case is not covered until the bench is extended.
+   * - W10
+     - The port reset bench finds its gate and flops in the respin's spare
+       record and writes only 0x0003, so as planned it would not watch the
+       new gate's enable or the cut flop at all.
+     - medium
+     - The bench reads both spare records, applies its faults to the new
+       gate's enable and the cut flop's clock, sweeps writes to 0x0004 with
+       random bits 31:1, reads both registers back, and fails on a pulse at
+       the cut flop in a ``STATION_ENABLE`` write or at a station flop in a
+       ``SEED_CUT`` write. A netlist whose cut gate opens on the port's
+       request register must fail it.
+     - ``make check-seed-cut-reset``. The bad netlist is not among the
+       planned targets and belongs in ``make stepping3-checks-bad``.
+   * - W11
+     - The stage starts from the respin's database and records only its own
+       spares, so proof names built from its record would name the cut flop
+       alone. The four station flops would then be paired by search, which
+       on the respin ended undecided after 49 minutes on eight threads.
+     - high
+     - The names are built from both records, five lines checked by count,
+       the cut flop under the name that synthesis gives ``seed_cut``. The
+       respin's keys stay as they are, because the new gate's enable holds 0
+       only once the request synchronizer, which has no reset, has settled
+       within the three ticks of the reset. The bad input crosses the cut flop's name with a station
+       flop's and swaps the new read-back mux's inputs.
+     - ``make stepping3-equivalence`` and ``make stepping3-equivalence-bad``
+   * - W12
+     - The cut flop loads at the edge that ends the start cycle, the edge at
+       which the input register samples, and the lanes take the seed present
+       bit one edge later, so one crossing splits as the interface states.
+       The bench's model applies the station enable inside its presence
+       test, which serves targets too, so a cut patched in there would drop
+       station 2 targets.
+     - medium
+     - None in the layout, since the path from the cut flop to the lanes'
+       seed valid registers is long and its hold is met with margin. The
+       model applies the cut per cycle and to seeding only. A seed cut run
+       writes the register at every phase of running crossings, counts the
+       split crossings, and sends low-quality station 2 slot-0 segments as
+       targets of station 1 seeds with the cut set.
+     - the third stepping's patched bench, seed cut run
+   * - W13
+     - The respin's stage removes the whole wire of every net that gains or
+       loses a pin and then repairs across the die. The held address,
+       page-nonzero, access start, held write and write data nets that the
+       new decode taps also carry the station enable's pins, so rerouting
+       them moves the respin's wiring. The stage also reports the route
+       violations left without failing on them.
+     - medium
+     - The taps avoid copies that carry a respin pin where another copy is
+       near. The routing check takes its allowed nets from the pin lists of
+       the two layouts (nets joined or split, tie nets and the opened gate's
+       hold flop output), compares every other net shape for shape, and fails
+       on any change of the respin's own ``eco_station`` and
+       ``eco_curvature`` nets. The stage fails on any route violation left.
+     - ``make stepping3-checks`` (routing difference). A moved neighbour as
+       a bad case is not covered.
+   * - W14
+     - The seed present MUX2 takes over the one load of the seed present
+       net, 36 and 61 um from the o311a_1 and o31a_1, which then drive that
+       wire as well. The seed present edges are 0.32 and 0.23 ns at ss now.
+     - low
+     - None, since the net finder takes the net ahead of the repeaters that
+       split it between the lanes, so the mux drives one nearby pin.
+     - the rewired pins' slew at ss on the views of ``make stepping3``
+   * - W15
+     - In shift mode the opened gate passes the clock through its test
+       enable, so the cut flop shifts in its chain, and the hold flop stays
+       in its chain with only the next flop's scan input on its output. The
+       cut moves the seed muxes' selects during shift, which reach only
+       functional data inputs. In capture the cut flop loads only on a
+       decoded write, as the station flops do.
+     - low
+     - None. The chain lengths are those of the base.
+     - scan shift in ``make stepping3-checks``. Scan capture is not covered.
+   * - W16
+     - The read-back mux's select is unknown after reset until the first
+       register access, because the held address has no reset. The read
+       value net is already unknown there in the respin through the same
+       address, and ``KILL_n`` is 0 from the cut's reset, so unknown quality
+       bits do not reach the lanes.
+     - low
+     - None.
+     - four-state check in ``make stepping3-checks``
+   * - W17
+     - Every ``SEED_CUT`` write now clocks the other spare flops of the new
+       gate's region, which load their tied-low data. A later change that
+       takes a flop there would be cleared by these writes, as in W1.
+     - low
+     - The specification lists each opened gate with the register whose
+       write opens it.
+     - the spare check's list of opened gates in ``make stepping3-checks``

@@ -92,6 +92,7 @@ Address         Name                Access Reset    Content
 0x0001          ``CONTROL``         RW     0        bit 0 ``RUN``, other bits read 0
 0x0002          ``STATUS``          RO     0        bit 0 ``RUN``, bit 1 ``BUSY`` (an accepted crossing is in the pipeline)
 0x0003          ``STATION_ENABLE``  RO     0        reserved for the respin, reads 0 in the base (see *Respin*)
+0x0004          ``SEED_CUT``        RO     0        reserved for the third stepping, reads 0 in the base and the respin (see *Third stepping*)
 0x0010          ``CROSSINGS``       RO     0        accepted crossings
 0x0011          ``SEEDS``           RO     0        seeds that entered a lane
 0x0012          ``TRACKS``          RO     0        seeds that linked
@@ -115,7 +116,8 @@ Address         Name                Access Reset    Content
   Writes to read-only registers are ignored. Every access is acknowledged.
 - Weights and tables are not initialised and are kept through both resets.
 
-After the respin, ``STATION_ENABLE`` is read-write (see *Respin*).
+After the respin, ``STATION_ENABLE`` is read-write (see *Respin*), and in the
+third stepping ``SEED_CUT`` is read-write too (see *Third stepping*).
 
 Accesses and the trigger
 ------------------------
@@ -229,3 +231,58 @@ match, whatever its bus and valid bit carry, and its seeds are not counted in
 - A register reset itself leaves the register unchanged. A write that it
   abandons takes effect whole, if the core had already seen the request, or
   not at all.
+
+Third stepping
+--------------
+
+The third stepping is a metal-only change on the respin that adds the seed
+quality cut. All of *Respin* holds for it.
+
+Seed cut
+~~~~~~~~
+
+===== ==========================================================
+Bits  Content
+===== ==========================================================
+0     ``CUT``: 1 keeps slot-0 segments of stations 1 and 2 with
+      quality 1, 2 or 3 from seeding
+31:1  ignored on write, read as 0
+===== ==========================================================
+
+While ``CUT`` is 1, a slot-0 segment of station 1 or 2 with quality 1, 2 or
+3 does not seed: no lane takes it and it is not counted in ``SEEDS``. It is
+still a present segment in every other respect, so a station 2 slot-0
+segment of low quality still matches a station 1 seed. Quality 4 to 7 seeds
+as before, quality 0 never seeds, and slots 1 and 2 are not affected. While
+``CUT`` is 0 the block behaves exactly as the respin.
+
+- A write is performed at once, whether the trigger runs or not, and acts
+  as a write to ``STATION_ENABLE`` does: from the station cycles that the
+  input register samples at the ``clk_core`` edge that ends the core cycle
+  of the write. One write splits at most one crossing, whose cycle A is
+  judged with the old value and cycle B with the new. A master that needs
+  every crossing judged whole writes the register while ``RUN`` is 0.
+- A read returns the value in force in the core cycle in which it is
+  performed.
+- A core reset sets ``CUT`` to 0. A write that is outstanding over a core
+  reset is performed after the release, and its value then holds.
+- A register reset leaves ``CUT`` unchanged. A write that it abandons takes
+  effect whole, if the core had already seen the request, or not at all.
+- ``STATION_ENABLE`` writes leave ``CUT`` unchanged, and ``SEED_CUT`` writes
+  leave ``STATION_ENABLE`` unchanged.
+
+Telling the steppings apart
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``ID`` is the same in all three steppings. With ``RUN`` at 0, software
+writes 0xF to ``STATION_ENABLE`` and 1 to ``SEED_CUT`` and reads both back:
+
+=============== =================== =============
+Stepping        ``STATION_ENABLE``  ``SEED_CUT``
+=============== =================== =============
+Base            0                   0
+Respin          0xF                 0
+Third stepping  0xF                 1
+=============== =================== =============
+
+It then writes ``SEED_CUT`` back to 0, or to the value it wants.

@@ -880,6 +880,124 @@ The names only guide the pairing, which is still proved: with two stations'
 names crossed the proof ends undecided, and with a read-back mux's inputs
 swapped it ends not equivalent (``make respin-equivalence-bad``).
 
+Third stepping: seed quality cut
+--------------------------------
+
+When chambers are noisy, seeds from low-quality segments make fake tracks.
+The third stepping, metal-only on the respin, adds register ``SEED_CUT`` at
+0x0004 (see *Dambulla-PTA interface*). While its bit 0 is set, a slot-0
+segment of station 1 or 2 with quality 1, 2 or 3 does not seed: no lane
+takes it and it is not counted in ``SEEDS``. Such a segment is otherwise
+present, so a station 2 slot-0 segment of low quality still matches a
+station 1 seed, and the station enable acts on it as before. With the bit
+clear the third stepping behaves exactly as the respin. In the RTL the seed
+present bit of station n becomes
+
+.. code-block:: text
+
+   seed_present[n] = present_valid[n] & (quality != 0) & !(seed_cut & !quality[2])
+
+and ``seed_cut`` is a core register with asynchronous core reset, loaded
+from write data bit 0 in the cycle that starts a write to 0x0004, as the
+station disable bits are. A write therefore acts from the station cycles
+that the input register samples at the edge that ends that cycle, and one
+write splits at most one crossing. The bit is not a fifth bit of
+``STATION_ENABLE``, because both earlier steppings ignore bits 31:4 of that
+register on write, their benches write random values there, and software
+written for them would set the cut at random.
+
+The change is made on the respin's routed database. The respin's spares keep
+their connections and wiring, and only the nets that the change joins or
+splits are routed again.
+
+Measured on the respin
+~~~~~~~~~~~~~~~~~~~~~~
+
+The nets were found in the respin's final netlist by register and by
+function (``scripts/seed_cut_nets.py``), and measured on the respin's routed
+database with its extraction (run r22 in *Runs*). The seed present bits
+exist as nets of their own: each is the output of the gate that joins the
+station's enabled valid bit (after the respin's AND2), the input phase and
+the nonzero quality, and it reaches only the two lanes' seed valid
+registers. The read value is the one net of read data bit 0's logic that
+carries only register values and takes the cut at its address: it is the
+complement of the start-cycle register value of bit 0 (an AND3 whose
+output the access logic inverts), so the read-back takes the cut's
+complement.
+
+============== ========================= =========== =========== ========= ====================
+Net            Driver                    Setup at ss Hold at ff  Edge, ss  Nearest free spares
+============== ========================= =========== =========== ========= ====================
+seed present 1 o311a_1, one load         7.10 ns     0.58 ns     0.32 ns   MUX2 36 um, NOR2 28
+seed present 2 o31a_1, one load          6.41 ns     0.65 ns     0.23 ns   MUX2 61 um, AND2 57
+read value     and3_1, one load          3.78 ns     \-          0.32 ns   MUX2 82 um
+held address   registers, 3 loads each   1.77 ns     0.22 ns     0.19 ns   AND2 39 to 66 um
+access start   inv_4, 11 loads           2.65 ns     0.54 ns     0.28 ns   AND2 140 um, MUX2 51
+held write     register, 3 loads         3.13 ns     0.21 ns     0.16 ns   AND2 40 um
+write data 0   register, 2 loads         9.38 ns     0.23 ns     0.18 ns   flop 21 um
+============== ========================= =========== =========== ========= ====================
+
+The setup slack of the held address, start and write nets is that of their
+worst path, into the read data register. Their hold at ff is that of a scan
+path. The read value keeps 3.78 ns at ss, where a MUX2 with its wire takes
+about 1.0 ns, and it lies off the SRAMs' read data path.
+
+Gate-level plan
+~~~~~~~~~~~~~~~
+
+The conventions are the respin's: spares are taken by query as the nearest
+free spare of the kind, nets are found by register or function, and input
+pins move between nets on met1 and above. The cut's flop is the free spare
+flop nearest the control page behind a spare gate that no change has
+opened, so it lies outside the station enable's region, whose gate clocks
+its flops at every ``STATION_ENABLE`` write and would clear the cut.
+
+============ ======================= ============================================================
+Part         Spares taken            Connections
+============ ======================= ============================================================
+Decode       2 NOR2, 4 AND2          ``NOR2(a1, a0)``, ``NOR2(HIGH, a3)`` with HIGH any of bits 15
+                                     to 4 set, their AND2, ``SEL = AND2(that, a2)``,
+                                     ``RSEL = AND2(SEL, START)``, ``WE = AND2(RSEL, WRITE)``
+Write enable 2 strong inverters      ``WE`` to the spare gate, inverted beside the decode and
+                                     again at the gate
+Register     1 spare clock gate      enable = ``WE`` in place of its hold flop's output
+             1 flop                  D = write data bit 0 (nearest copy), Q = ``CUT``; clock,
+                                     reset, scan input and scan enable stay
+Cut          2 strong inverters      ``CUT_N`` beside the flop, ``CUT`` again by the input
+                                     registers
+Seed bits    2 AND2                  ``KILL_n = AND2(quality bit 2 inverted, CUT)`` for station
+                                     n, from the nearest inverted copy of that bit (a spare
+                                     inverter where none is near)
+             2 MUX2                  select ``KILL_n``, 0 = seed present bit, 1 = the group's
+                                     tie-low, taking over every load of the seed present bit
+Read-back    1 MUX2                  select ``SEL``, 0 = read value, 1 = ``CUT_N``, taking
+                                     over the read value's one load
+============ ======================= ============================================================
+
+That is 17 spare gates with the opened gate and the flop, or 19 where
+neither quality bit has an inverted copy nearby, against the limit of 30.
+The read-back select is the decode without the access start: the read value
+reaches the register only in the cycle that starts an access, which the
+net finder checks on random samples of the whole logic of read data bit 0
+and the equivalence proof checks in full. The four read-back MUX2 beside
+read data bits 0 to 3 belong to the station enable, and a mux on read data
+bit 0 itself would lie on the SRAMs' read path, which kept only 0.79 ns at
+ss on an earlier base (design review T1).
+
+The change adds one MUX2 to each seed present bit, which keeps more than 6
+ns of setup slack, and one MUX2 to a register-value path that keeps 3.78
+ns. The new flop is timed on the core clock like the station flops. The
+cut's complement crosses about 1,000 um from the control page to the input
+registers, which is why a second strong inverter repeats it there.
+
+The spare count finds the third stepping's change as the spares whose
+connections differ from the respin's, and adds any spare of an earlier
+change whose output the new change reads, so a shared spare counts in both.
+It fails where a spare of an earlier change is rewired. The nets whose
+routing differs from the respin's must be the new change's nets and the
+nets that it splits: during the change's detailed routing every other net is
+held as fixed wiring, and afterwards it gets its own wires back.
+
 RTL freeze
 ----------
 
