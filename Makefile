@@ -345,7 +345,7 @@ SLOW_LIB = $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 .PHONY: respin respin-checks respin-checks-bad respin-equivalence check-respin-xor check-respin-spares \
     check-respin-momentum
 
-$(eval $(call stamp,respin,$(RESULTS)/6_final.odb scripts/eco_nets.py flow/eco.tcl flow/global_route.tcl tools/eco.mk))
+$(eval $(call stamp,respin,$(RESULTS)/6_final.odb scripts/eco_nets.py flow/eco.tcl flow/eco_spares.tcl flow/global_route.tcl tools/eco.mk))
 respin: $(RESPIN_RESULTS)/6_final.gds
 $(RESPIN_RESULTS)/6_final.gds: $(STAMPS)/respin.sha256 $(RESULTS)/6_final.gds
 	rm -rf $(RESPIN_WORK) $(RESPIN_ECO) && mkdir -p $(RESPIN_ECO) $(RESPIN_RESULTS)
@@ -512,22 +512,219 @@ respin-equivalence-bad: $(RESPIN_RESULTS)/6_final.gds $(RESPIN_SYNTH_DIR)/$(TOP)
 	test -n "$(RESPIN_RTL_FILES)" -a -n "$(RESPIN_BAD_MUX)"
 	$(call equivalence_bad,$(RESPIN_FLOW)/equivalence_bad,$(RESPIN_RESULTS)/6_final.odb,$(RESPIN_EQUIV_LIBS),$(RESPIN_RTL_FILES),RESPIN_EQUIV_KEYS,$(RESPIN_EQUIV_NAMES),$(RESPIN_BAD_MUX) A0 A1)
 
+# THIRD STEPPING LAYOUT
+# The third stepping is a metal-only change on the respin's final database. Spare cells found by query take the
+# seed quality cut, only its nets are routed, and every other net keeps the respin's wiring.
+STEPPING3_FLOW = build/stepping3/flow
+STEPPING3_ECO = $(STEPPING3_FLOW)/eco
+STEPPING3_WORK = $(STEPPING3_FLOW)/orfs
+STEPPING3_RESULTS = $(STEPPING3_WORK)/results/sky130hd/$(TOP)/stepping3
+STEPPING3_VIEWS = $(STEPPING3_FLOW)/views
+STEPPING3_CHECKS = $(STEPPING3_FLOW)/checks
+STEPPING3_SYNTH_DIR = build/stepping3/synth
+STEPPING3_SIGNOFF_CONFIG = signoff/$(TOP)_stepping3.toml
+.PHONY: stepping3 stepping3-plan stepping3-checks stepping3-checks-bad stepping3-equivalence stepping3-equivalence-bad \
+    check-stepping3-xor check-stepping3-spares check-stepping3-routing check-stepping3-momentum check-seed-cut-reset
+
+# The nets of the change in the respin's final netlist, measured on its routed database with its extraction
+stepping3-plan: $(RESPIN_VIEWS)/.done
+	mkdir -p $(STEPPING3_FLOW)/plan
+	python3 scripts/seed_cut_nets.py --netlist $(RESPIN_VIEWS)/$(TOP).v --liberty $(SLOW_LIB) \
+	    --tcl $(STEPPING3_FLOW)/plan/names.tcl > $(STEPPING3_FLOW)/plan/names.log || { tail -5 $(STEPPING3_FLOW)/plan/names.log; exit 1; }
+	for corner in slow fast; do \
+	    LAYOUT_DB=$(RESPIN_RESULTS)/6_final.odb VIEWS_DIR=$(RESPIN_VIEWS) VIEW_CORNER=$$corner CUT_NAMES=$(STEPPING3_FLOW)/plan/names.tcl \
+	        $(call layout_script,scripts/seed_cut_paths.tcl) > $(STEPPING3_FLOW)/plan/paths_$$corner.log 2>&1 \
+	        || { tail -20 $(STEPPING3_FLOW)/plan/paths_$$corner.log; exit 1; }; \
+	    sed -n '/^net\t/,$$p' $(STEPPING3_FLOW)/plan/paths_$$corner.log | cut -f 1,3-6; \
+	done
+
+$(eval $(call stamp,stepping3,$(RESPIN_RESULTS)/6_final.odb scripts/eco_nets.py scripts/seed_cut_nets.py flow/eco_spares.tcl \
+    flow/seed_cut_eco.tcl flow/global_route.tcl tools/eco.mk))
+stepping3: $(STEPPING3_RESULTS)/6_final.gds
+$(STEPPING3_RESULTS)/6_final.gds: $(STAMPS)/stepping3.sha256 $(RESPIN_RESULTS)/6_final.gds
+	rm -rf $(STEPPING3_WORK) $(STEPPING3_ECO) && mkdir -p $(STEPPING3_ECO) $(STEPPING3_RESULTS)
+	python3 scripts/seed_cut_nets.py --netlist $(RESPIN_RESULTS)/6_final.v --liberty $(SLOW_LIB) --tcl $(STEPPING3_ECO)/names.tcl \
+	    > $(STEPPING3_ECO)/names.log || { tail -5 $(STEPPING3_ECO)/names.log; exit 1; }
+	RESPIN_DB=$(RESPIN_RESULTS)/6_final.odb ECO_NAMES=$(STEPPING3_ECO)/names.tcl ECO_REPORT=$(STEPPING3_ECO)/spares.tsv \
+	ECO_DRC_REPORT=$(STEPPING3_ECO)/route_drc.rpt ECO_ANTENNA_REPORT=$(STEPPING3_ECO)/antennas.rpt \
+	ECO_ROUTE_OPTIONS="$(ECO_ROUTE_OPTIONS)" STEPPING_DB=$(STEPPING3_RESULTS)/6_1_fill.odb \
+	    $(call layout_script,flow/seed_cut_eco.tcl) > $(STEPPING3_ECO)/eco.log 2>&1 || { tail -20 $(STEPPING3_ECO)/eco.log; exit 1; }
+	grep "FLW-098[12]\|FLW-0965\|Number of violations\|ANT-0002" $(STEPPING3_ECO)/eco.log | tail -4
+	cp $(RESPIN_RESULTS)/5_route.sdc $(RESPIN_RESULTS)/6_1_fill.sdc $(STEPPING3_RESULTS)/
+	$(LAYOUT_FLOW) WORK_HOME=$(STEPPING3_WORK) FLOW_VARIANT=stepping3 do-6_final.sdc do-6_report do-gds \
+	    > $(STEPPING3_ECO)/finish.log 2>&1 || { tail -20 $(STEPPING3_ECO)/finish.log; exit 1; }
+
+# THIRD STEPPING VIEWS
+views: $(STEPPING3_VIEWS)/.done
+$(STEPPING3_VIEWS)/.done: $(STEPPING3_RESULTS)/6_final.gds $(CONSTRAINTS) flow/views.tcl flow/final_timing.tcl
+	rm -rf $(STEPPING3_VIEWS) && mkdir -p $(STEPPING3_VIEWS)
+	cp $(STEPPING3_RESULTS)/6_final.gds $(STEPPING3_VIEWS)/$(TOP).gds
+	cp $(STEPPING3_RESULTS)/6_final.v $(STEPPING3_VIEWS)/$(TOP).v
+	$(call write_def,$(STEPPING3_RESULTS)/6_final.odb,$(STEPPING3_VIEWS)/$(TOP).def) > $(STEPPING3_VIEWS)/write_def.log 2>&1
+	for corner in slow typical fast; do \
+	    LAYOUT_DB=$(STEPPING3_RESULTS)/6_final.odb VIEW_CORNER=$$corner VIEWS_DIR=$(STEPPING3_VIEWS) \
+	        $(call layout_script,flow/views.tcl) > $(STEPPING3_VIEWS)/views_$$corner.log 2>&1 \
+	        || { tail -30 $(STEPPING3_VIEWS)/views_$$corner.log; exit 1; }; \
+	done
+	for mode in func shift; do \
+	    for corner in slow fast; do \
+	        TIMING_MODE=$$mode LAYOUT_DB=$(STEPPING3_RESULTS)/6_final.odb VIEW_CORNER=$$corner VIEWS_DIR=$(STEPPING3_VIEWS) \
+	            $(call layout_script,flow/final_timing.tcl) > $(STEPPING3_VIEWS)/timing_$${mode}_$$corner.log 2>&1 \
+	            || { tail -30 $(STEPPING3_VIEWS)/timing_$${mode}_$$corner.log; exit 1; }; \
+	        echo "stepping3 $$mode $$corner:" $$(grep -h "^worst slack\|^tns" $(STEPPING3_VIEWS)/timing_$${mode}_$$corner.rpt); \
+	    done; \
+	done
+	touch $@
+
+# THIRD STEPPING CHECKS
+# The layer XOR against the base, the spare count of each change, the nets routed anew, the momentum address
+# reserve, the new nets' slack and edges, the register-port reset across writes of both registers, then the
+# base's own layout, port skew, scan shift, spare group and four-state checks.
+stepping3-checks: check-stepping3-xor check-stepping3-spares check-stepping3-routing check-stepping3-momentum check-seed-cut-reset
+	mkdir -p $(STEPPING3_CHECKS)
+	for corner in slow fast; do \
+	    LAYOUT_DB=$(STEPPING3_RESULTS)/6_final.odb VIEWS_DIR=$(STEPPING3_VIEWS) VIEW_CORNER=$$corner CUT_NAMES=$(STEPPING3_ECO)/names.tcl \
+	        CUT_REPORT=$(STEPPING3_ECO)/spares.tsv $(call layout_script,scripts/seed_cut_paths.tcl) \
+	        > $(STEPPING3_CHECKS)/paths_$$corner.log 2>&1 || { tail -20 $(STEPPING3_CHECKS)/paths_$$corner.log; exit 1; }; \
+	    grep "^FAIL\|^worst edge\|^slack through" $(STEPPING3_CHECKS)/paths_$$corner.log; \
+	done
+	python3 scripts/check_floorplan.py --routed --utilization 49 --tolerance 3 --def $(STEPPING3_VIEWS)/$(TOP).def \
+	    --config flow/config.mk $(CHECK_LEFS)
+	for corner in slow fast; do \
+	    LAYOUT_DB=$(STEPPING3_RESULTS)/6_final.odb VIEW_CORNER=$$corner VIEWS_DIR=$(STEPPING3_VIEWS) \
+	        $(call layout_script,scripts/check_port_skew.tcl) > $(STEPPING3_CHECKS)/port_skew_$$corner.log 2>&1 \
+	        || { tail -5 $(STEPPING3_CHECKS)/port_skew_$$corner.log; exit 1; }; \
+	    grep "^pass\|^FAIL" $(STEPPING3_CHECKS)/port_skew_$$corner.log; \
+	done
+	$(call scan_shift,$(STEPPING3_VIEWS)/$(TOP).v,$(SRAM_MODELS),$$(cat $(CHECK_DIR)/chain_lengths.args)) \
+	    > $(STEPPING3_CHECKS)/scan_shift.log 2>&1 || { grep -v "Reading\|Writing" $(STEPPING3_CHECKS)/scan_shift.log | tail -20; exit 1; }
+	grep "^chain\|scan shift" $(STEPPING3_CHECKS)/scan_shift.log
+	python3 scripts/check_spares.py --opened --def $(STEPPING3_VIEWS)/$(TOP).def --config flow/config.mk $(CHECK_LEFS)
+	$(call xprop_netlist,$(STEPPING3_VIEWS)/$(TOP).v,tests/xprop_tb.sv) > $(STEPPING3_CHECKS)/xprop.log 2>&1 \
+	    || { tail -20 $(STEPPING3_CHECKS)/xprop.log; exit 1; }
+	grep "XPROP" $(STEPPING3_CHECKS)/xprop.log
+stepping3-checks: $(STEPPING3_VIEWS)/.done $(RESPIN_VIEWS)/.done $(VIEWS)/.done $(CHECK_DIR)/chain_lengths.args tests/scan_shift_tb.sv
+
+check-stepping3-xor: $(STEPPING3_VIEWS)/.done $(VIEWS)/.done
+	mkdir -p $(STEPPING3_CHECKS)
+	$(PYTHON_EXE) scripts/layer_xor.py --workers 4 --threads 2 $(VIEWS)/$(TOP).gds $(STEPPING3_VIEWS)/$(TOP).gds \
+	    > $(STEPPING3_CHECKS)/layer_xor.log 2>&1 || { cat $(STEPPING3_CHECKS)/layer_xor.log; exit 1; }
+	grep -v "^pass" $(STEPPING3_CHECKS)/layer_xor.log
+
+check-stepping3-spares: $(STEPPING3_VIEWS)/.done $(RESPIN_VIEWS)/.done $(VIEWS)/.done
+	python3 scripts/check_respin_spares.py --base $(VIEWS)/$(TOP).def --respin $(RESPIN_VIEWS)/$(TOP).def \
+	    --stepping $(STEPPING3_VIEWS)/$(TOP).def
+
+EARLIER_NETS = --earlier eco_station_ --earlier eco_curvature_ --earlier eco_momentum_
+check-stepping3-routing: $(STEPPING3_VIEWS)/.done $(RESPIN_VIEWS)/.done
+	python3 scripts/check_routing.py --before $(RESPIN_VIEWS)/$(TOP).def --after $(STEPPING3_VIEWS)/$(TOP).def $(EARLIER_NETS)
+
+check-stepping3-momentum: $(STEPPING3_VIEWS)/.done
+	mkdir -p $(STEPPING3_CHECKS)
+	LAYOUT_DB=$(STEPPING3_RESULTS)/6_final.odb VIEWS_DIR=$(STEPPING3_VIEWS) $(call layout_script,scripts/check_momentum_slack.tcl) \
+	    > $(STEPPING3_CHECKS)/momentum.log 2>&1 || { tail -12 $(STEPPING3_CHECKS)/momentum.log; exit 1; }
+	tail -1 $(STEPPING3_CHECKS)/momentum.log
+
+# REGISTER-PORT RESET ACROSS WRITES OF BOTH REGISTERS
+# The same bench on the third stepping's netlist, with the cut's gate and flop from its ECO record and the
+# station cells from the respin's. The cases run for STATION_ENABLE writes and again for SEED_CUT writes, and
+# each register must keep its value across the other's writes.
+CUT_CHECKS = $(STEPPING3_CHECKS)/station_reset
+$(STEPPING3_VIEWS)/$(TOP).v $(STEPPING3_ECO)/spares.tsv: $(STEPPING3_VIEWS)/.done ;
+
+$(CUT_CHECKS)/station_cells.svh: $(STEPPING3_ECO)/spares.tsv $(RESPIN_ECO)/spares.tsv
+	mkdir -p $(@D)
+	awk -F '\t' '$$1 == "station_enable" && $$2 == "clock_gate" { print "`define STATION_GATE dut." $$3 } \
+	    $$1 == "station_enable" && $$2 ~ /^disable_flop_[0-3]$$/ { print "`define STATION_FLOP_" substr($$2, 14) " dut." $$3 } \
+	    $$1 == "seed_cut" && $$2 == "clock_gate" { print "`define CUT_GATE dut." $$3 } \
+	    $$1 == "seed_cut" && $$2 == "cut_flop" { print "`define CUT_FLOP dut." $$3 }' \
+	    $(RESPIN_ECO)/spares.tsv $(STEPPING3_ECO)/spares.tsv > $@
+	test $$(wc -l < $@) -eq 7
+
+check-seed-cut-reset: $(STEPPING3_VIEWS)/$(TOP).v $(CUT_CHECKS)/station_cells.svh tests/station_reset_tb.sv
+	for phase in $(STATION_PHASES); do \
+	    $(call station_reset,$(STEPPING3_VIEWS)/$(TOP).v,$(SRAM_MODELS),$(CUT_CHECKS),+phase_ns=$$phase) \
+	        > $(CUT_CHECKS)/phase_$$phase.log 2>&1 || { grep -v "warning" $(CUT_CHECKS)/phase_$$phase.log | tail -30; exit 1; }; \
+	    sed -n '/^station reset:/,/reset passed/p' $(CUT_CHECKS)/phase_$$phase.log; \
+	done
+
+# A core reset that meets a SEED_CUT write on its way back lets the port acknowledge during the reset, which the
+# interface rules out, and the write is lost. The base's register port does this for every write (see the
+# design review), so this check fails in all three revisions and is not part of sign-off.
+.PHONY: check-core-reset-write
+check-core-reset-write: $(STEPPING3_VIEWS)/$(TOP).v $(CUT_CHECKS)/station_cells.svh tests/station_reset_tb.sv
+	status=0; \
+	for phase in $(STATION_PHASES); do \
+	    $(call station_reset,$(STEPPING3_VIEWS)/$(TOP).v,$(SRAM_MODELS),$(CUT_CHECKS),+phase_ns=$$phase +core_reset) \
+	        > $(CUT_CHECKS)/core_reset_$$phase.log 2>&1 || status=1; \
+	    grep -A 1 "^core reset:" $(CUT_CHECKS)/core_reset_$$phase.log; \
+	    grep -m 3 "Error\|FATAL" $(CUT_CHECKS)/core_reset_$$phase.log || true; \
+	done; \
+	exit $$status
+
+# THIRD STEPPING BAD INPUTS
+# The reset bench must reject a netlist whose cut gate opens on the port's request register, the spare count a
+# third stepping that rewires a spare of the station enable, and the routing check a layout in which a net
+# outside the change was routed anew.
+stepping3-checks-bad: $(STEPPING3_VIEWS)/.done $(RESPIN_VIEWS)/.done $(VIEWS)/.done $(CUT_CHECKS)/station_cells.svh
+	mkdir -p $(STEPPING3_CHECKS)/bad
+	python3 tests/cases/cut_gate_bad.py $(STEPPING3_VIEWS)/$(TOP).v $(CUT_CHECKS)/cut_gate_bad.v
+	! $(call station_reset,$(CUT_CHECKS)/cut_gate_bad.v,$(SRAM_MODELS),$(CUT_CHECKS),+phase_ns=7.3) \
+	    > $(CUT_CHECKS)/bad.log 2>&1
+	grep -m 2 "in the latch's open phase" $(CUT_CHECKS)/bad.log
+	rm $(CUT_CHECKS)/cut_gate_bad.v
+	python3 tests/cases/borrowed_spare.py --respin-record $(RESPIN_ECO)/spares.tsv --record $(STEPPING3_ECO)/spares.tsv \
+	    $(STEPPING3_VIEWS)/$(TOP).def $(STEPPING3_CHECKS)/bad/borrowed.def
+	! python3 scripts/check_respin_spares.py --base $(VIEWS)/$(TOP).def --respin $(RESPIN_VIEWS)/$(TOP).def \
+	    --stepping $(STEPPING3_CHECKS)/bad/borrowed.def > $(STEPPING3_CHECKS)/bad/spares.log 2>&1
+	grep "^FAIL" $(STEPPING3_CHECKS)/bad/spares.log
+	python3 tests/cases/moved_route.py $(STEPPING3_VIEWS)/$(TOP).def $(STEPPING3_CHECKS)/bad/moved_route.def
+	! python3 scripts/check_routing.py --before $(RESPIN_VIEWS)/$(TOP).def --after $(STEPPING3_CHECKS)/bad/moved_route.def $(EARLIER_NETS) \
+	    > $(STEPPING3_CHECKS)/bad/routing.log 2>&1
+	grep "^FAIL" $(STEPPING3_CHECKS)/bad/routing.log
+
+# THIRD STEPPING EQUIVALENCE
+# The final netlist against the RTL with all three changes. The station flops and the cut's flop are listed
+# with the registers they hold.
+STEPPING3_EQUIV_NAMES = $(STEPPING3_FLOW)/equivalence_names.txt
+stepping3-equivalence stepping3-equivalence-bad: SYNTH_DIR = $(STEPPING3_SYNTH_DIR)
+
+$(STEPPING3_EQUIV_NAMES): $(STEPPING3_RESULTS)/6_final.gds
+	{ awk -F'\t' '$$1 == "station_enable" && sub(/^disable_flop_/, "", $$2) { print $$3, "u_control_page/station_disable[" $$2 "]" }' \
+	    $(RESPIN_ECO)/spares.tsv; \
+	  awk -F'\t' '$$1 == "seed_cut" && $$2 == "cut_flop" { print $$3, "u_control_page/seed_cut" }' $(STEPPING3_ECO)/spares.tsv; } > $@
+	test $$(wc -l < $@) -eq 5
+
+stepping3-equivalence: $(STEPPING3_RESULTS)/6_final.gds $(STEPPING3_SYNTH_DIR)/$(TOP).v $(STEPPING3_EQUIV_NAMES)
+	test -n "$(STEPPING3_RTL_FILES)"
+	$(call equivalence,$(STEPPING3_FLOW)/equivalence,$(STEPPING3_RESULTS)/6_final.odb,$(RESPIN_EQUIV_LIBS),$(STEPPING3_RTL_FILES),RESPIN_EQUIV_KEYS,$(STEPPING3_EQUIV_NAMES))
+
+# The same proof must find a difference where the cut's read-back mux has its two data inputs swapped.
+STEPPING3_BAD_MUX = $(shell awk -F'\t' '$$1 == "seed_cut" && $$2 == "read_mux" { print $$3 }' $(STEPPING3_ECO)/spares.tsv)
+stepping3-equivalence-bad: $(STEPPING3_RESULTS)/6_final.gds $(STEPPING3_SYNTH_DIR)/$(TOP).v $(STEPPING3_EQUIV_NAMES)
+	test -n "$(STEPPING3_RTL_FILES)" -a -n "$(STEPPING3_BAD_MUX)"
+	$(call equivalence_bad,$(STEPPING3_FLOW)/equivalence_bad,$(STEPPING3_RESULTS)/6_final.odb,$(RESPIN_EQUIV_LIBS),$(STEPPING3_RTL_FILES),RESPIN_EQUIV_KEYS,$(STEPPING3_EQUIV_NAMES),$(STEPPING3_BAD_MUX) A0 A1)
+
 # SIGN-OFF
-# From an empty build folder to GDS for both revisions, then the sign-off command on each configuration, the
-# two side by side, and the project's own checks on each, which run even when the command fails. The checks are
+# From an empty build folder to GDS for all three revisions, then the sign-off command on each configuration,
+# side by side, and the project's own checks on each, which run even when the command fails. The checks are
 # called as plain make, which takes this run's flags and variables from MAKEFLAGS, so that make -n only prints
 # this recipe instead of running it.
 SIGNOFF_ARGS =
-signoff: $(VIEWS)/.done $(RESPIN_VIEWS)/.done $(RESPIN_SYNTH_DIR)/$(TOP).v
+SIGNOFF_JOBS = 4
+signoff: $(VIEWS)/.done $(RESPIN_VIEWS)/.done $(STEPPING3_VIEWS)/.done $(RESPIN_SYNTH_DIR)/$(TOP).v $(STEPPING3_SYNTH_DIR)/$(TOP).v
 	mkdir -p build; \
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j 6 $(SIGNOFF_ARGS) > build/signoff_base.log 2>&1 & base=$$!; \
-	signoff run $(RESPIN_SIGNOFF_CONFIG) -j 6 $(SIGNOFF_ARGS) > build/signoff_respin.log 2>&1 & respin=$$!; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > build/signoff_base.log 2>&1 & base=$$!; \
+	signoff run $(RESPIN_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > build/signoff_respin.log 2>&1 & respin=$$!; \
+	signoff run $(STEPPING3_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > build/signoff_stepping3.log 2>&1 & stepping3=$$!; \
 	make --no-print-directory checks check-xprop check-xprop-netlist || status=1; \
 	make --no-print-directory respin-checks respin-equivalence || status=1; \
+	make --no-print-directory stepping3-checks stepping3-equivalence || status=1; \
 	wait $$base || status=1; \
 	wait $$respin || status=1; \
-	cat build/signoff_base.log build/signoff_respin.log; \
+	wait $$stepping3 || status=1; \
+	cat build/signoff_base.log build/signoff_respin.log build/signoff_stepping3.log; \
 	exit $$status
 
 # CI FLOW
@@ -563,9 +760,10 @@ check-floorplan-bad:
 # The sign-off groups that need no layout, for the base and for the respin's patched RTL and bench, the flow
 # through global placement with its checks, the equivalence of its netlist, the floorplan and four-state
 # checks with their bad inputs, and the early sign-off of the placed DEF.
-ci: tools-present ci-flow equivalence check-floorplan-bad check-xprop check-xprop-bad respin-sources
+ci: tools-present ci-flow equivalence check-floorplan-bad check-xprop check-xprop-bad respin-sources stepping3-sources
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/ci/function
 	signoff run $(RESPIN_SIGNOFF_CONFIG) --only lock,design,bench --out build/ci/respin_function
+	signoff run signoff/dambulla_pta_stepping3.toml --only lock,design,bench,mutants --out build/ci/stepping3_function
 	signoff run $(SIGNOFF_CONFIG) --early $(CHECK_DIR)/global_place.def --out build/ci/early
 
 clean:
@@ -618,4 +816,48 @@ respin-bench: $(RESPIN_SOURCES)/.done
 	    fi; \
 	done; \
 	grep -h "^FIGURE" $(RESPIN)/bench/test=workload.log; \
+	exit $$status
+
+# THIRD STEPPING RTL
+# The seed quality cut is a metal-only change on the respin. Its patches apply after the respin's, to the
+# same copies of the frozen sources.
+STEPPING3 = build/stepping3
+STEPPING3_SOURCES = $(STEPPING3)/src
+STEPPING3_PATCHES = $(RESPIN_PATCHES) eco/seed_cut.patch eco/stepping3_model.patch eco/stepping3_bench.patch
+STEPPING3_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design_stepping3.json"))["files"]))')
+STEPPING3_BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design_stepping3.json"))["bench"]["files"]))')
+STEPPING3_BENCH_RUNS = $(shell python3 -c 'import json; print(" ".join(p.replace(" ", ",") for p in json.load(open("design_stepping3.json"))["bench"]["plusargs"]))')
+
+.PHONY: stepping3-sources stepping3-synth stepping3-bench
+stepping3-sources: $(STEPPING3_SOURCES)/.done
+$(STEPPING3_SOURCES)/.done: $(STEPPING3_PATCHES) $(RTL_FILES) tb/pta_model.sv tb/dambulla_pta_tb.sv
+	rm -rf $(STEPPING3_SOURCES) && mkdir -p $(STEPPING3_SOURCES)
+	cp -r rtl tb $(STEPPING3_SOURCES)/
+	for patch in $(STEPPING3_PATCHES); do \
+	    patch -d $(STEPPING3_SOURCES) -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -r - < $$patch \
+	        || { echo "$$patch does not apply to the frozen sources"; exit 1; }; \
+	done
+	touch $@
+
+# Synthesized as the base is, with the same script and constraints.
+stepping3-synth: $(STEPPING3)/synth/$(TOP).v
+$(STEPPING3)/synth/$(TOP).v: $(STEPPING3_SOURCES)/.done design_stepping3.json constraints/layout.sdc tools/synth.tcl \
+    tools/flow.mk $(BUILD)/macros/.done
+	rm -rf $(STEPPING3)/synth && mkdir -p $(STEPPING3)/synth
+	$(call synthesize,$(STEPPING3)/synth,constraints/layout.sdc,$(STEPPING3_RTL_FILES))
+	cat $(STEPPING3)/synth/synth_units.tsv
+
+# Every run of the patched testbench on the patched RTL; all runs are made before the verdict.
+stepping3-bench: $(STEPPING3_SOURCES)/.done
+	rm -rf $(STEPPING3)/bench && mkdir -p $(STEPPING3)/bench
+	status=0; \
+	for run in $(STEPPING3_BENCH_RUNS); do \
+	    name=$$(echo $$run | tr -d '+'); \
+	    if $(call bench_run,$(STEPPING3_RTL_FILES),$(STEPPING3_BENCH_FILES),$$(echo $$run | tr ',' ' '),$(STEPPING3)/bench/$$name.log); then \
+	        echo "$$name passed"; \
+	    else \
+	        echo "$$name FAILED, see $(STEPPING3)/bench/$$name.log"; status=1; \
+	    fi; \
+	done; \
+	grep -h "^FIGURE" $(STEPPING3)/bench/test=workload.log; \
 	exit $$status

@@ -110,6 +110,7 @@ def main():
     parser.add_argument("--respin", required=True)
     parser.add_argument("--limit", type=int, default=30)
     parser.add_argument("--changes", type=int, default=2)
+    parser.add_argument("--stepping", help="DEF of a later stepping made on the respin")
     options = parser.parse_args()
 
     base = read_def(options.base)
@@ -202,10 +203,68 @@ def main():
     if len(groups) != options.changes:
         print(f"FAIL  {len(groups)} changes found, {options.changes} expected")
         failures += 1
+    if options.stepping:
+        failures += count_stepping(base, respin, read_def(options.stepping), changed, options.limit)
     if failures:
         print(f"spare count: {failures} failed")
         sys.exit(1)
     print("spare count: every change within its spares")
+
+
+def count_stepping(base, respin, stepping, earlier, limit):
+    """The later stepping's change: the spares whose connections differ from the respin's, the gates it opens
+    and the earlier spares whose outputs it reads. A spare of an earlier change must keep its connections."""
+    failures = 0
+    masters = stepping["spares"]
+    if set(masters) != set(respin["spares"]) or any(masters[name] != base["spares"].get(name) for name in masters):
+        print("FAIL  the spare cells of the later stepping differ from the base's")
+        failures += 1
+
+    def differs(name):
+        before, after = respin["pins"].get(name, {}), stepping["pins"].get(name, {})
+        if TIE.search(masters[name]):
+            return any(net != before.get(pin) for pin, net in after.items())
+        return before != after
+    changed = sorted(name for name in masters if differs(name))
+    for name in changed:
+        if name in earlier:
+            moved = sorted(pin for pin in stepping["pins"][name]
+                           if stepping["pins"][name][pin] != respin["pins"].get(name, {}).get(pin))
+            print(f"FAIL  {name} of an earlier change is rewired in the later stepping (pins {' '.join(moved)})")
+            failures += 1
+
+    # An opened gate counts with the flops it clocks; an earlier spare whose output net a new spare reads counts
+    # in both changes.
+    behind = collections.defaultdict(list)
+    for name in changed:
+        if FLOP.search(masters[name]):
+            gate = clock_gate(stepping, name)
+            if gate:
+                behind[gate].append(name)
+    for gate in [name for name in changed if SPARE_GATE.match(name)]:
+        if not behind.get(gate):
+            print(f"FAIL  {gate} opened by no change: no changed spare flop behind it")
+            failures += 1
+    for gate, flops in sorted(behind.items()):
+        if gate not in changed:
+            print(f"FAIL  {gate} stays closed, yet {' '.join(flops)} behind it changed")
+            failures += 1
+    read = {net for name in changed for pin, net in stepping["pins"][name].items()
+            if pin not in ("X", "Y", "Q", "GCLK", "HI", "LO") and not SHARED.match(net)}
+    shared = sorted(name for name in earlier if name not in changed
+                    and any(pin in ("X", "Y", "Q", "GCLK") and net in read
+                            for pin, net in stepping["pins"].get(name, {}).items()))
+    members = changed + shared
+    flops = [name for name in members if FLOP.search(masters[name])]
+    kinds = collections.Counter(masters[name].replace("sky130_fd_sc_hd__", "") for name in members)
+    verdict = "pass" if members and len(members) <= limit else "FAIL"
+    if verdict == "FAIL":
+        failures += 1
+    print(f"{verdict:5s} later stepping's change: {len(members) - len(flops)} gates and {len(flops)} flops "
+          f"({', '.join(f'{count} {kind}' for kind, count in sorted(kinds.items()))}), limit {limit}, "
+          f"opens {' '.join(name for name in changed if SPARE_GATE.match(name)) or 'no spare gate'}, "
+          f"shares {' '.join(shared) or 'no earlier spare'}")
+    return failures
 
 
 if __name__ == "__main__":

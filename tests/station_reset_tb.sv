@@ -1,4 +1,4 @@
-// Resets the register port in the middle of writes to STATION_ENABLE on the respin's final netlist.
+// Resets the register port in the middle of writes to STATION_ENABLE, and to SEED_CUT where the netlist has it.
 `timescale 1ns / 100fs
 `include "station_cells.svh"
 
@@ -8,12 +8,19 @@ module station_reset_tb;
   localparam real REG_PERIOD = 50.0;
   localparam int REPEAT = 0;        // the master repeats the write after the release
   localparam int OTHER_WRITE = 1;   // the master writes 0x0002 instead
-  localparam int READ_BACK = 2;     // the master reads STATION_ENABLE instead
+  localparam int READ_BACK = 2;     // the master reads the written register instead
   localparam int FOLLOWS = 3;
+  localparam string FLOPS [2] = '{"station enable flops", "cut flop"};
+  localparam string REGISTER [2] = '{"STATION_ENABLE", "SEED_CUT"};
   // A reset pulse must outlast the cell models' flop delay of 1 ns, or the models swallow it while the master
   // takes it for a reset of the port.
   localparam int WIDTHS = 4;
   localparam real RESET_WIDTH [WIDTHS] = '{1.5, 3.0, 41.0, 130.0};
+  localparam real CORE_RESET_WIDTH [WIDTHS] = '{2.0, 9.0, 37.0, 110.0};
+  // The core reset returns the access state to idle through the reset synchronizer and the state register, one
+  // model delay each. With a request held in the port the access start then rises at once, so a gate's enable
+  // can move this long after the pin falls in any phase of the latch.
+  localparam real CLEAR_DELAY = 3.0;
 
   logic         clk_core = 1'b0;
   logic         clk_reg = 1'b0;
@@ -75,10 +82,12 @@ module station_reset_tb;
 
   real phase_ns = 0.0;
   real step_ns = 1.7;
+  real core_step_ns = 6.1;
 
   initial begin
     void'($value$plusargs("phase_ns=%f", phase_ns));
     void'($value$plusargs("step_ns=%f", step_ns));
+    void'($value$plusargs("core_step_ns=%f", core_step_ns));
     #(CORE_PERIOD / 2 + phase_ns);
     forever begin
       clk_reg = 1'b1;
@@ -96,6 +105,10 @@ module station_reset_tb;
 
   int  faults = 0;
   bit  watching = 1'b0;
+  bit  cut_write = 1'b0;          // the case writes SEED_CUT
+  int  station_clocks = 0;
+  int  cut_clocks = 0;
+  realtime core_reset_fall = -1.0;
 
   task automatic fault(string message);
     faults++;
@@ -108,13 +121,25 @@ module station_reset_tb;
   // The gate's latch is open while its clock is low and closes at the rising edge, so its enable may only
   // move in the high phase, after the edge. The netlist's clock tree has no delay here, so clk_core stands for
   // the gate's own clock.
+  // A move caused by the core reset is allowed only where the gate's flops are already held in reset, because
+  // a runt pulse then changes nothing.
+  int  reset_moves = 0;
+
+  task automatic check_latch(string name, logic enable, logic flops_reset_n);
+    if ($isunknown(enable)) begin
+      fault($sformatf("%s gate enable unknown", name));
+    end else if (clk_core !== 1'b1 || $realtime == core_rise) begin
+      if (flops_reset_n === 1'b0 && core_reset_fall >= 0 && $realtime - core_reset_fall <= CLEAR_DELAY) begin
+        reset_moves++;
+      end else begin
+        fault($sformatf("%s gate enable moved to %b in the latch's open phase", name, enable));
+      end
+    end
+  endtask
+
   always @(gate_enable) begin
     if (watching) begin
-      if ($isunknown(gate_enable)) begin
-        fault("station gate enable unknown");
-      end else if (clk_core !== 1'b1 || $realtime == core_rise) begin
-        fault($sformatf("station gate enable moved to %b in the latch's open phase", gate_enable));
-      end
+      check_latch("station", gate_enable, `STATION_FLOP_0.RESET_B);
     end
   end
 
@@ -136,9 +161,12 @@ module station_reset_tb;
             fault($sformatf("station %0d flop clock rises off a clk_core edge", station + 1));
           end
           if (station == 0) begin
-            pulses++;
-            if (pulses == 1) begin
-              pulse_time = $realtime;
+            station_clocks++;
+            if (!cut_write) begin
+              pulses++;
+              if (pulses == 1) begin
+                pulse_time = $realtime;
+              end
             end
           end
         end else if ($realtime != core_fall || flop_rise != core_rise || flop_rise < 0) begin
@@ -154,9 +182,85 @@ module station_reset_tb;
     end
   end
 
+`ifdef CUT_FLOP
+  // CUT CELLS
+  // The cut's gate and flop get the same checks as the station's. The flop's reset is the synchronized core
+  // reset, which falls one model delay after the pin. A pulse while it is low loads nothing, and a pulse after
+  // it belongs to a write performed after the release.
+  wire     cut_gate_enable = `CUT_GATE.GATE;
+  wire     cut_clock = `CUT_FLOP.CLK;
+  wire     cut_reset_n = `CUT_FLOP.RESET_B;
+  wire     cut = `CUT_FLOP.Q;
+  realtime cut_rise = -1.0;
+  realtime cut_reset_fall = -1.0;
+  int      late_pulses = 0;
+  int      held_pulses = 0;
+
+  always @(negedge cut_reset_n) begin
+    cut_reset_fall = $realtime;
+  end
+
+  always @(cut_gate_enable) begin
+    if (watching) begin
+      check_latch("cut", cut_gate_enable, cut_reset_n);
+    end
+  end
+
+  always @(cut_clock) begin
+    if (watching) begin
+      if ($isunknown(cut_clock)) begin
+        fault("cut flop clock unknown");
+      end else if (cut_clock) begin
+        cut_rise = $realtime;
+        cut_clocks++;
+        if ($realtime != core_rise) begin
+          fault("cut flop clock rises off a clk_core edge");
+        end
+        if (cut_reset_n !== 1'b1) begin
+          held_pulses++;
+        end else if (cut_write) begin
+          pulses++;
+          if (pulses == 1) begin
+            pulse_time = $realtime;
+          end
+          if (core_reset_fall >= 0 && cut_reset_fall >= core_reset_fall) begin
+            late_pulses++;
+          end
+        end
+      end else if ($realtime != core_fall || cut_rise != core_rise || cut_rise < 0) begin
+        fault($sformatf("cut flop clock pulse from %0.3f ns is short", cut_rise));
+      end
+    end
+  end
+
+  always @(cut) begin
+    if (watching && $isunknown(cut)) begin
+      fault("cut flop unknown");
+    end
+  end
+`endif
+
+  function automatic logic [3:0] stored(bit cut_register);
+`ifdef CUT_FLOP
+    if (cut_register) begin
+      return {3'd0, cut};
+    end
+`endif
+    return enabled;
+  endfunction
+
   // REGISTER PORT MASTER
   // Inputs change at the falling edge of clk_reg, as the board drives them.
   realtime reset_time = -1.0;
+  realtime ack_rise = -1.0;
+  logic    ack_reset_n = 1'b1;
+
+  always @(posedge reg_ack) begin
+    ack_rise = $realtime;
+`ifdef CUT_FLOP
+    ack_reset_n = cut_reset_n;
+`endif
+  end
 
   task automatic drive(bit write, logic [15:0] address, logic [31:0] data);
     reg_write = write;
@@ -189,14 +293,14 @@ module station_reset_tb;
     release_request();
   endtask
 
-  task automatic check_enable(logic [3:0] expected, string when);
+  task automatic check_register(bit cut_register, logic [3:0] expected, string when);
     logic [31:0] read_data;
-    if (enabled !== expected) begin
-      fault($sformatf("%s: station enable flops hold %b, expected %b", when, enabled, expected));
+    if (stored(cut_register) !== expected) begin
+      fault($sformatf("%s: %s hold %b, expected %b", when, FLOPS[cut_register], stored(cut_register), expected));
     end
-    access(1'b0, 16'h0003, 32'd0, read_data);
+    access(1'b0, cut_register ? 16'h0004 : 16'h0003, 32'd0, read_data);
     if (read_data !== {28'd0, expected}) begin
-      fault($sformatf("%s: STATION_ENABLE reads %h, expected %h", when, read_data, expected));
+      fault($sformatf("%s: %s reads %h, expected %h", when, REGISTER[cut_register], read_data, expected));
     end
   endtask
 
@@ -206,14 +310,18 @@ module station_reset_tb;
   // whose access met the reset either holds the write, as the interface asks, or moves on to another access
   // at the next falling edge, which takes the held registers away from the write as early as the port allows.
   localparam real REQUEST_DELAY = 2 * REG_PERIOD;
-  int cases = 0;
-  int met = 0;
-  int outcome [FOLLOWS][3];     // old value, new value once, new value twice
-  int stage_met [6];
+  int cases [2];
+  int met [2];
+  int outcome [2][FOLLOWS][3];  // old value, new value once, new value twice
+  int stage_met [2][6];
 
-  task automatic run_case(int index, real offset, real width, int follow);
+  task automatic run_case(int index, real offset, real width, int follow, bit cut_register);
     logic [3:0]  old_value;
     logic [3:0]  new_value;
+    logic [3:0]  other_value;
+    logic [15:0] address;
+    logic [31:0] old_data;
+    logic [31:0] new_data;
     logic [31:0] read_data;
     logic [31:0] follow_data;
     realtime     request_time;
@@ -222,14 +330,33 @@ module station_reset_tb;
     bit          hit;
     bit          moved;
     bit          acknowledged;
+    int          other_clocks;
     int          stage;
 
-    old_value = 4'(index * 7 + 3);
-    new_value = ~old_value;
-    access(1'b1, 16'h0003, {28'h5a5a5a5, old_value}, read_data);
+    if (cut_register) begin
+      old_value = {3'd0, index[0]};
+      new_value = {3'd0, !index[0]};
+      old_data = 32'h5a5a5a5a;
+      new_data = 32'ha5a5a5a5;
+      old_data[0] = old_value[0];
+      new_data[0] = new_value[0];
+      address = 16'h0004;
+    end else begin
+      old_value = 4'(index * 7 + 3);
+      new_value = ~old_value;
+      old_data = {28'h5a5a5a5, old_value};
+      new_data = {28'ha5a5a5a, new_value};
+      address = 16'h0003;
+    end
+    cut_write = cut_register;
+    other_clocks = cut_register ? station_clocks : cut_clocks;
+    other_value = stored(!cut_register);
+
+    access(1'b1, address, old_data, read_data);
     repeat (2) @(negedge clk_reg);
-    if (enabled !== old_value) begin
-      fault($sformatf("case %0d: old value %b not written, flops hold %b", index, old_value, enabled));
+    if (stored(cut_register) !== old_value) begin
+      fault($sformatf("case %0d: old value %b not written, flops hold %b", index, old_value,
+                      stored(cut_register)));
     end
 
     @(negedge clk_reg);
@@ -253,7 +380,7 @@ module station_reset_tb;
       begin
         repeat (2) @(negedge clk_reg);
         request_time = $realtime;
-        drive(1'b1, 16'h0003, {28'ha5a5a5a, new_value});
+        drive(1'b1, address, new_data);
         hit = !rst_reg_n;
         @(posedge clk_reg);
         take_time = $realtime;
@@ -273,7 +400,7 @@ module station_reset_tb;
             if (follow == OTHER_WRITE) begin
               drive(1'b1, 16'h0002, {28'h0000000, old_value});
             end else begin
-              drive(1'b0, 16'h0003, 32'd0);
+              drive(1'b0, address, 32'd0);
             end
           end
         end
@@ -284,28 +411,30 @@ module station_reset_tb;
       end
     join
     repeat (8) @(negedge clk_reg);
-    cases++;
+    cases[cut_register]++;
 
     // The outcome the interface allows
     if (!hit) begin
-      if (enabled !== new_value || pulses != 1) begin
-        fault($sformatf("case %0d: write without reset left %b after %0d pulses", index, enabled, pulses));
+      if (stored(cut_register) !== new_value || pulses != 1) begin
+        fault($sformatf("case %0d: write without reset left %b after %0d pulses", index, stored(cut_register),
+                        pulses));
       end
     end else begin
-      met++;
+      met[cut_register]++;
       if (follow == REPEAT) begin
-        if (enabled !== new_value || pulses < 1 || pulses > 2) begin
-          fault($sformatf("case %0d: repeated write left %b after %0d pulses", index, enabled, pulses));
+        if (stored(cut_register) !== new_value || pulses < 1 || pulses > 2) begin
+          fault($sformatf("case %0d: repeated write left %b after %0d pulses", index, stored(cut_register),
+                          pulses));
         end
-      end else if (pulses > 1 || enabled !== (pulses == 1 ? new_value : old_value)) begin
+      end else if (pulses > 1 || stored(cut_register) !== (pulses == 1 ? new_value : old_value)) begin
         fault($sformatf("case %0d: abandoned write left %b after %0d pulses (old %b, new %b)",
-                        index, enabled, pulses, old_value, new_value));
+                        index, stored(cut_register), pulses, old_value, new_value));
       end
-      if (follow == READ_BACK && moved && acknowledged && follow_data !== {28'd0, enabled}) begin
+      if (follow == READ_BACK && moved && acknowledged && follow_data !== {28'd0, stored(cut_register)}) begin
         fault($sformatf("case %0d: the read after the reset returned %h with %b in the flops",
-                        index, follow_data, enabled));
+                        index, follow_data, stored(cut_register)));
       end
-      outcome[follow][pulses > 2 ? 2 : pulses]++;
+      outcome[cut_register][follow][pulses > 2 ? 2 : pulses]++;
     end
     if (reset_time < request_time) begin
       stage = 0;
@@ -320,13 +449,151 @@ module station_reset_tb;
     end else begin
       stage = 5;
     end
-    stage_met[stage]++;
-    check_enable(enabled, $sformatf("case %0d after the reset", index));
+    stage_met[cut_register][stage]++;
+    check_register(cut_register, stored(cut_register), $sformatf("case %0d after the reset", index));
+
+`ifdef CUT_FLOP
+    // The other register
+    if ((cut_register ? station_clocks : cut_clocks) != other_clocks) begin
+      fault($sformatf("case %0d: a %s write clocked the %s", index, REGISTER[cut_register], FLOPS[!cut_register]));
+    end
+    if (stored(!cut_register) !== other_value) begin
+      fault($sformatf("case %0d: a %s write changed the %s from %b to %b", index, REGISTER[cut_register],
+                      FLOPS[!cut_register], other_value, stored(!cut_register)));
+    end
+`endif
   endtask
 
-  // SEQUENCE
-  initial begin
+  task automatic sweep(bit cut_register, inout int index);
     real offset;
+    for (int follow = 0; follow < FOLLOWS; follow++) begin
+      offset = -90.0;
+      while (offset <= 300.0) begin
+        run_case(index, offset, RESET_WIDTH[index % WIDTHS], follow, cut_register);
+        offset += step_ns;
+        index++;
+      end
+    end
+  endtask
+
+`ifdef CUT_FLOP
+  // CORE RESET ACROSS A CUT WRITE
+  // The core reset falls offset ns from the request of a write of 1, which the master holds until it is
+  // acknowledged. A write acknowledged before the reset fell stays cleared. One acknowledged after it was
+  // outstanding over the reset, so it must be performed after the release, whether or not the core had
+  // already performed it, and reg_ack must not rise before the release.
+  int core_cases = 0;
+  int core_outcome [3];         // cleared, written after the release, written before and after
+  int early_ack [2];            // acknowledged in the reset with the write lost, kept
+
+  task automatic run_core_case(int index, real offset, real width);
+    logic [3:0]  station_value;
+    logic [3:0]  expected;
+    logic [31:0] data;
+    logic [31:0] read_data;
+    realtime     ack_time;
+    bit          acknowledged;
+    bit          ack_in_reset;
+    int          station_before;
+    int          cut_before;
+
+    station_value = 4'(index % 15);   // never 0xF, the core reset's value
+    cut_before = cut_clocks;
+    access(1'b1, 16'h0003, {28'h3c3c3c3, station_value}, read_data);
+    if (cut_clocks != cut_before) begin
+      fault($sformatf("core case %0d: a STATION_ENABLE write clocked the cut flop", index));
+    end
+    data = 32'h5a5a5a5a;
+    data[0] = index[0];
+    access(1'b1, 16'h0004, data, read_data);
+    repeat (2) @(negedge clk_reg);
+    if (enabled !== station_value || cut !== index[0]) begin
+      fault($sformatf("core case %0d: station enable %b and cut %b not written", index, enabled, cut));
+    end
+
+    @(negedge clk_reg);
+    cut_write = 1'b1;
+    pulses = 0;
+    late_pulses = 0;
+    pulse_time = -1.0;
+    ack_time = -1.0;
+    acknowledged = 1'b0;
+    ack_in_reset = 1'b0;
+    station_before = station_clocks;
+    fork
+      begin
+        #(REQUEST_DELAY + offset);
+        core_reset_fall = $realtime;
+        rst_core_n = 1'b0;
+        #(width);
+        rst_core_n = 1'b1;
+      end
+      begin
+        repeat (2) @(negedge clk_reg);
+        drive(1'b1, 16'h0004, 32'ha5a5a5a5);
+        for (int cycle = 0; cycle < 60; cycle++) begin
+          @(negedge clk_reg);
+          if (reg_ack === 1'b1) begin
+            acknowledged = 1'b1;
+            ack_time = ack_rise;
+            ack_in_reset = ack_reset_n !== 1'b1;
+            break;
+          end
+        end
+        if (!acknowledged) begin
+          fault($sformatf("core case %0d: the write is never acknowledged", index));
+        end
+        release_request();
+      end
+    join
+    repeat (8) @(negedge clk_reg);
+    core_cases++;
+
+    // An early acknowledge is one fault. The read-back then only has to agree with the flop.
+    if (ack_in_reset) begin
+      expected = {3'd0, cut};
+      fault($sformatf("core case %0d: reg_ack rose %0.3f ns into the core reset, CUT %b after %0d pulses", index,
+                      ack_time - core_reset_fall, cut, pulses));
+      early_ack[cut === 1'b1]++;
+    end else if (ack_time > core_reset_fall) begin
+      expected = 4'd1;
+      if (late_pulses != 1 || pulses > 2) begin
+        fault($sformatf("core case %0d: outstanding write gave %0d pulses, %0d after the reset", index, pulses,
+                        late_pulses));
+      end
+      core_outcome[pulses > 1 ? 2 : 1]++;
+    end else begin
+      expected = 4'd0;
+      if (pulses != 1 || late_pulses != 0) begin
+        fault($sformatf("core case %0d: acknowledged write gave %0d pulses, %0d after the reset", index, pulses,
+                        late_pulses));
+      end
+      core_outcome[0]++;
+    end
+    if (station_clocks != station_before) begin
+      fault($sformatf("core case %0d: a SEED_CUT write clocked the station enable flops", index));
+    end
+    core_reset_fall = -1.0;
+    check_register(1'b1, expected, $sformatf("core case %0d after the reset", index));
+    check_register(1'b0, 4'hf, $sformatf("core case %0d after the reset", index));
+  endtask
+`endif
+
+  // SEQUENCE
+  task automatic summary(bit cut_register);
+    $display("  reset before the request %0d, before the take %0d, before the enable cycle %0d, in it %0d,",
+             stage_met[cut_register][0], stage_met[cut_register][1], stage_met[cut_register][2],
+             stage_met[cut_register][3]);
+    $display("  before the acknowledge %0d, after it %0d", stage_met[cut_register][4], stage_met[cut_register][5]);
+    $display("  repeated write: new once %0d, new twice %0d", outcome[cut_register][REPEAT][1],
+             outcome[cut_register][REPEAT][2]);
+    $display("  write then 0x0002: old %0d, new %0d", outcome[cut_register][OTHER_WRITE][0],
+             outcome[cut_register][OTHER_WRITE][1]);
+    $display("  write then read: old %0d, new %0d", outcome[cut_register][READ_BACK][0],
+             outcome[cut_register][READ_BACK][1]);
+  endtask
+
+  initial begin
     int  index;
 
     repeat (4) @(negedge clk_reg);
@@ -334,25 +601,37 @@ module station_reset_tb;
     rst_reg_n = 1'b1;
     repeat (4) @(negedge clk_reg);
     watching = 1'b1;
-    check_enable(4'hf, "after the power-up reset");
+    check_register(1'b0, 4'hf, "after the power-up reset");
 
+    // Core reset cases run alone, with +core_reset, since the port acknowledges a write that the reset meets
+    // on its way back and the interface says it must not.
     index = 0;
-    for (int follow = 0; follow < FOLLOWS; follow++) begin
-      offset = -90.0;
-      while (offset <= 300.0) begin
-        run_case(index, offset, RESET_WIDTH[index % WIDTHS], follow);
-        offset += step_ns;
+    if (!$test$plusargs("core_reset")) begin
+      sweep(1'b0, index);
+`ifdef CUT_FLOP
+      check_register(1'b1, 4'h0, "after the STATION_ENABLE writes");
+      sweep(1'b1, index);
+`endif
+      $display("station reset: phase %0.2f ns, %0d cases, the reset met %0d writes", phase_ns, cases[0], met[0]);
+      summary(1'b0);
+`ifdef CUT_FLOP
+      $display("seed cut reset: %0d cases, the reset met %0d writes", cases[1], met[1]);
+      summary(1'b1);
+`endif
+    end else begin
+`ifdef CUT_FLOP
+      for (real offset = -60.0; offset <= 300.0; offset += core_step_ns) begin
+        run_core_case(index, offset, CORE_RESET_WIDTH[index % WIDTHS]);
         index++;
       end
+      $display("core reset: phase %0.2f ns, %0d cases, cleared %0d, written after the release %0d, before and after %0d,",
+               phase_ns, core_cases, core_outcome[0], core_outcome[1], core_outcome[2]);
+      $display("  acknowledged in the reset %0d (write lost %0d), clocked in the reset %0d, enable moved by it %0d",
+               early_ack[0] + early_ack[1], early_ack[0], held_pulses, reset_moves);
+`else
+      fault("core reset cases need the seed cut's cells");
+`endif
     end
-
-    $display("station reset: phase %0.2f ns, %0d cases, the reset met %0d writes", phase_ns, cases, met);
-    $display("  reset before the request %0d, before the take %0d, before the enable cycle %0d, in it %0d,",
-             stage_met[0], stage_met[1], stage_met[2], stage_met[3]);
-    $display("  before the acknowledge %0d, after it %0d", stage_met[4], stage_met[5]);
-    $display("  repeated write: new once %0d, new twice %0d", outcome[REPEAT][1], outcome[REPEAT][2]);
-    $display("  write then 0x0002: old %0d, new %0d", outcome[OTHER_WRITE][0], outcome[OTHER_WRITE][1]);
-    $display("  write then read: old %0d, new %0d", outcome[READ_BACK][0], outcome[READ_BACK][1]);
     if (faults != 0) begin
       $fatal(1, "station reset failed with %0d faults", faults);
     end
