@@ -796,10 +796,12 @@ Release 1.2, the seed quality cut
 ---------------------------------
 
 The plan for the third stepping (*Dambulla-PTA specification*, section
-*Third stepping: seed quality cut*) was read before the first layout of the
-change by a reviewer who had no part in it. Rows W1 to W5 are the cases found
-with the plan, and rows W6 to W17 come from reading it against the
-requirements, the specification and the respin's scripts.
+*Third stepping: seed quality cut*) was read by a reviewer who had no part in
+it, while the first trial layouts of the stage ran, and before the layout
+kept here was made. Rows W1 to W5 are the cases found with the plan, rows W6
+to W17 come from reading it against the requirements, the specification and
+the respin's scripts, and W18 from the bench that W9 asked for. The fix
+column says what was done.
 
 .. list-table::
    :header-rows: 1
@@ -833,8 +835,8 @@ requirements, the specification and the respin's scripts.
      - high
      - The read-back enters on the read value net of bit 0, which carries
        only register values, is constant at 0x0004 in the respin and reaches
-       read data bit 0 alone. A MUX2 with select ``SEL`` passes ``CUT_N``
-       there, which the access logic inverts.
+       read data bit 0 alone. A MUX2 selected by the read select (decode and
+       access start) passes ``CUT_N`` there, which the access logic inverts.
      - the net finder's random samples in ``make stepping3-plan``,
        ``make stepping3-equivalence`` and ``make stepping3-equivalence-bad``
        (the mux's data inputs swapped)
@@ -878,13 +880,11 @@ requirements, the specification and the respin's scripts.
        within 0.5 ns at ss over about 900 um only, so the repeater's input
        fails the slew limit.
      - high
-     - The repeater is placed near the middle of the run, so that ``CUT_N``
-       with its read-back branch and ``CUT`` with both seed AND2 each stay
-       well under 900 um. Taking ``KILL_n`` as NOR2 of quality bit 2 and
-       ``CUT_N`` instead would allow an odd chain of repeaters and needs no
-       inverted quality copy. The plan must be changed before the layout.
-     - the slew of every rewired pin at ss on the views of ``make stepping3``
-       (item 2)
+     - The repeater stands halfway between the cut's inverter and the seed
+       gates, so ``CUT_N`` with its read-back branch and ``CUT`` with both
+       seed AND2 each run well under 900 um.
+     - the edge of every pin on the change's nets at ss in
+       ``make stepping3-checks`` (worst 0.459 ns, run r22)
    * - W7
      - The measured nearest free flop (21 um from write data 0) lies behind
        the station enable's opened gate, which the plan excludes. The flop
@@ -893,13 +893,12 @@ requirements, the specification and the respin's scripts.
        copies that already run 600 um, to its D pin was not measured. The
        same holds for the write enable's run to the new gate.
      - medium
-     - The measurement reports the flop behind an unopened gate that the
-       query will take, with its distances to the data copy, the decode and
-       the input registers. The query counts the data wire as the station
-       flops' query does, and a pair of strong inverters repeats the data
-       where the estimated edge at D exceeds 0.5 ns at ss.
-     - ``make stepping3-plan`` once extended, and the rewired pins' slew on
-       the views of ``make stepping3``
+     - The flop is the nearest behind a closed gate, with a scan hop over 40
+       um counting 20 times, since its Q drives a strong inverter. The data
+       copies near it had no edge to spare (0.475 ns on 585 um), so a strong
+       inverter at the nearest copy of the bit's complement drives D. The
+       measurement before the layout was not extended to the flop's wires.
+     - the edges at ss in ``make stepping3-checks`` (run r22)
    * - W8
      - The read-back select path runs from the held address through the
        page-nonzero net (any of bits 15 to 4), NOR2, two AND2 and the mux's
@@ -911,8 +910,9 @@ requirements, the specification and the respin's scripts.
        this path at ss with the spares' wires. The read data paths must stay
        positive at ss under the one-period bound on ``clk_reg`` to
        ``clk_core`` paths.
-     - setup at ss on the views of ``make stepping3``. The estimate before
-       the layout is not covered.
+     - setup at ss in ``make stepping3-checks`` (1.705 ns into read data bit
+       0, run r22) and sign-off's slack check. The estimate before the
+       layout is not covered.
    * - W9
      - The request synchronizer has no reset, so the access start stays high
        through a core reset while a write to 0x0004 is held, and the opened
@@ -925,8 +925,8 @@ requirements, the specification and the respin's scripts.
        bench resets only the port, so the bench also gets core reset pulses
        across ``SEED_CUT`` writes, and checks that the cut then reads 0 or
        the written value.
-     - recovery at ss and removal at ff and ss on the final views. The core
-       reset case is not covered until the bench is extended.
+     - recovery at ss and removal at ff and ss in sign-off, and
+       ``make check-core-reset-write``, which found W18
    * - W10
      - The port reset bench finds its gate and flops in the respin's spare
        record and writes only 0x0003, so as planned it would not watch the
@@ -938,8 +938,8 @@ requirements, the specification and the respin's scripts.
        the cut flop in a ``STATION_ENABLE`` write or at a station flop in a
        ``SEED_CUT`` write. A netlist whose cut gate opens on the port's
        request register must fail it.
-     - ``make check-seed-cut-reset``. The bad netlist is not among the
-       planned targets and belongs in ``make stepping3-checks-bad``.
+     - ``make check-seed-cut-reset``, and ``make stepping3-checks-bad``
+       (the cut gate opened on the port's request register)
    * - W11
      - The stage starts from the respin's database and records only its own
        spares, so proof names built from its record would name the cut flop
@@ -950,8 +950,8 @@ requirements, the specification and the respin's scripts.
        the cut flop under the name that synthesis gives ``seed_cut``. The
        respin's keys stay as they are, because the new gate's enable holds 0
        only once the request synchronizer, which has no reset, has settled
-       within the three ticks of the reset. The bad input crosses the cut flop's name with a station
-       flop's and swaps the new read-back mux's inputs.
+       within the three ticks of the reset. The bad input swaps the new
+       read-back mux's data inputs. Crossed names are not tried here.
      - ``make stepping3-equivalence`` and ``make stepping3-equivalence-bad``
    * - W12
      - The cut flop loads at the edge that ends the start cycle, the edge at
@@ -976,14 +976,16 @@ requirements, the specification and the respin's scripts.
        them moves the respin's wiring. The stage also reports the route
        violations left without failing on them.
      - medium
-     - The taps avoid copies that carry a respin pin where another copy is
-       near. The routing check takes its allowed nets from the pin lists of
-       the two layouts (nets joined or split, tie nets and the opened gate's
-       hold flop output), compares every other net shape for shape, and fails
-       on any change of the respin's own ``eco_station`` and
-       ``eco_curvature`` nets. The stage fails on any route violation left.
-     - ``make stepping3-checks`` (routing difference). A moved neighbour as
-       a bad case is not covered.
+     - Every net that the change does not join or split is held as fixed
+       wiring while the change is routed, and gets its own wire back. The
+       taps skip the respin's own nets, and a tapped base net is routed anew
+       whole, as a net that the change joins. The routing check allows only
+       nets whose pins differ and that hold a spare, and fails on any change
+       of the respin's ``eco_station``, ``eco_curvature`` and
+       ``eco_momentum`` nets. The stage fails on any route violation left.
+       Taps that avoid copies carrying a respin pin were not tried.
+     - ``make stepping3-checks`` (49 nets differ, run r22) and
+       ``make stepping3-checks-bad`` (a moved neighbour)
    * - W14
      - The seed present MUX2 takes over the one load of the seed present
        net, 36 and 61 um from the o311a_1 and o31a_1, which then drive that
@@ -1016,6 +1018,21 @@ requirements, the specification and the respin's scripts.
        gate's region, which load their tied-low data. A later change that
        takes a flop there would be cleared by these writes, as in W1.
      - low
-     - The specification lists each opened gate with the register whose
-       write opens it.
+     - The specification names both opened gates with the register whose
+       write opens each.
      - the spare check's list of opened gates in ``make stepping3-checks``
+   * - W18
+     - A core reset that falls while the done of a performed write is on its
+       way back through the done synchronizer, which has no reset, lets
+       ``reg_ack`` rise during the reset. The write was performed, the reset
+       clears it, and the master, which saw the acknowledge, does not repeat
+       it, so ``SEED_CUT`` ends at 0 after an acknowledged write of 1 (7 of
+       60 cases at each phase). The interface says that the acknowledge does
+       not rise while the core is in reset, and the requirements that no
+       port accepts a transfer while the logic behind it is in reset. The
+       base's register port does this for every write, in all three
+       revisions.
+     - high
+     - Not fixed. The port is frozen RTL and a metal fix was not attempted
+       here. The check stays in as a listed miss, and the README lists it.
+     - ``make check-core-reset-write`` (fails, run r22)

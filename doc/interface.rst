@@ -171,6 +171,13 @@ Core reset (``rst_core_n`` low):
 - The first cycle A after the release is taken only if ``RUN`` has been set
   again, so the trigger stays halted after a core reset.
 
+Known deviation: in all three revisions, a core reset that falls while the
+completion of a performed access is on its way back to ``clk_reg`` can let
+``reg_ack`` rise during the reset. A write performed just before the reset
+is then cleared by it and not repeated, so software writes ``CONTROL``,
+``STATION_ENABLE`` and ``SEED_CUT`` again after a core reset (see
+*Dambulla-PTA design review record*, row W18).
+
 Register reset (``rst_reg_n`` low):
 
 - ``reg_ack`` and ``reg_rdata`` go low at once and the port's request

@@ -998,6 +998,52 @@ routing differs from the respin's must be the new change's nets and the
 nets that it splits: during the change's detailed routing every other net is
 held as fixed wiring, and afterwards it gets its own wires back.
 
+As built
+~~~~~~~~
+
+The first layouts of the plan (run r22 in *Runs*) left edges of 0.55 to
+1.05 ns at ss on the decode's nets and on the weak copies near the control
+page that it tapped, since the free NOR2 and AND2 lie 100 to 300 um from
+those copies, and on the copy of write data bit 0, which runs 585 um with
+0.475 ns already. The function stayed and the structure changed:
+
+- The decode is a chain of MUX2 whose unused data input stays on its
+  group's tie-low, so each input can be tapped in the polarity whose copy is
+  strongest nearby. It starts from the complement of address bit 0, takes
+  the page bits by their buffer first, then address bits 1 and 3 and an AND2
+  with bit 2 in one group, whose strong inverter carries the decoded address
+  to the access start's mux. No size-1 spare drives farther than the next
+  group.
+- The read select (decode and access start) drives a strong inverter of its
+  group. Its complement selects the read-back mux and, given again by a
+  second strong inverter, feeds the write enable's mux, whose select is the
+  complement of the write bit. That mux stands on the way to the spare gate,
+  and its strong inverter and one at the gate carry the write enable there.
+  The read-back therefore selects on the read select, not on the decode
+  alone as planned.
+- A strong inverter at the nearest copy of the complement of write data bit
+  0 gives the bit to the flop.
+- The flop is the free spare flop nearest the control page behind a closed
+  spare gate whose scan hop runs under 40 um, since its Q also drives the
+  strong inverter of the cut's complement. It is ``spare_15_12_flop``, 216 um
+  from the control page, behind ``spare_gate_2_1``, whose other spare flops
+  now load their tied-low data at each ``SEED_CUT`` write, as those behind
+  the station enable's ``spare_gate_2_2`` do at each ``STATION_ENABLE``
+  write.
+- The cut's complement gets its second strong inverter halfway to the input
+  registers, and quality bit 2 of station 1 has no inverted copy within 150
+  um, so a spare inverter of size 1 gives it.
+
+The change takes 22 spares, the opened gate and the flop included: 8 MUX2,
+3 AND2, 8 strong inverters and one of size 1. It shares no spare with the
+respin. 49 nets are routed anew (20 new nets and 29 that the change joins or
+splits), while 57,203 others are held, and the respin's own nets keep their
+wiring. On the extraction at ss the worst edge on the change's nets is 0.459
+ns, the read-back path into read data bit 0 keeps 1.705 ns of setup slack,
+the seed present bits 5.50 and 6.18 ns, and the write enable 2.21 ns at the
+gate. At ff the hold slack through the change is 0.699 ns or more. The
+momentum address reserve stays 7.14 ns.
+
 RTL freeze
 ----------
 
