@@ -1026,8 +1026,9 @@ column says what was done.
        way back through the done synchronizer, which has no reset, lets
        ``reg_ack`` rise during the reset. The write was performed, the reset
        clears it, and the master, which saw the acknowledge, does not repeat
-       it, so ``SEED_CUT`` ends at 0 after an acknowledged write of 1 (7 of
-       60 cases at each phase). The interface says that the acknowledge does
+       it, so ``SEED_CUT`` ends at 0 after an acknowledged write of 1. Of 60
+       cases at each of four phases, 9 were acknowledged in the reset and 6
+       or 7 of them lost the write. The interface says that the acknowledge does
        not rise while the core is in reset, and the requirements that no
        port accepts a transfer while the logic behind it is in reset. The
        base's register port does this for every write, in all three
