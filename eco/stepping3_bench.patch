@@ -123,7 +123,7 @@
      station_enable = value;
      enable_window++;
      enable_changing = 1;
-@@ -2097,6 +2110,381 @@
+@@ -2097,6 +2110,386 @@
      $display("station_enable: %0d crossings sent during writes, %0d of them split", window_crossings, split_crossings);
    endtask
  
@@ -139,7 +139,7 @@
 +    model.cut = {data[0], data[0]};
 +  endtask
 +
-+  // Written while halted only, since the testbench does not track it
++  // For writes while halted, since no crossing is judged across it
 +  task automatic write_enable_word(logic [31:0] data);
 +    write_reg(ADDR_STATION_ENABLE, data);
 +    station_enable = data[3:0];
@@ -195,7 +195,7 @@
 +          add(x, 0);
 +        end
 +
-+    // a station 2 segment kept from seeding still matches a station 1 seed, on a neighbour slot of station 3
++    // a station 2 segment kept from seeding still matches a station 1 seed, beside a neighbour slot of station 3
 +    for (int cycle = 0; cycle < 2; cycle++)
 +      for (int q = 1; q <= 3; q++) begin
 +        x = blank_crossing();
@@ -234,10 +234,10 @@
 +  endfunction
 +
 +  // PHASE ROUNDS
-+  // A write of SEED_CUT and one of STATION_ENABLE must take effect from the same station cycle when
-+  // their requests stand in the same place against both clocks. Two rounds make the same requests,
-+  // the first to STATION_ENABLE and the second to SEED_CUT, started where the clocks repeat their
-+  // relative phase exactly. Within a round the phases of the write against the crossings differ.
++  // The port does not show the edge at which a write is performed, so the cut is timed against the
++  // station enable. Two rounds make the same requests against the same traffic, the first to
++  // STATION_ENABLE and the second to SEED_CUT, from points where both clocks stand in the same
++  // phase, and each write must take effect at the same crossing. The phases differ within a round.
 +  localparam int PHASES = 6;
 +  localparam int PHASE_CROSSINGS = 16;
 +
@@ -342,6 +342,7 @@
 +  task automatic test_seed_cut();
 +    logic [31:0] data;
 +    bit          ok;
++    bit          cut_values [$] = '{1'b1, 1'b0};
 +    realtime     offset;
 +    realtime     start_offset;
 +    int          tries;
@@ -352,11 +353,13 @@
 +    check_reg(ADDR_SEED_CUT, 32'h0000_0001, "SEED_CUT written with all ones");
 +    write_seed_cut(32'hFFFF_FFFE);
 +    check_reg(ADDR_SEED_CUT, 32'd0, "SEED_CUT written with bit 0 clear");
-+    for (int k = 0; k < 4; k++) begin
++    for (int k = 0; k < 6; k++) begin
++      logic [31:0] upper;
 +      logic [31:0] enable_word;
 +      logic [31:0] cut_word;
-+      enable_word = {(k < 2) ? 28'hFFF_FFFF : 28'(rnd()), 4'(4'h5 ^ (4'hF * k[0]))};
-+      cut_word = {(k % 3 == 0) ? 31'h7FFF_FFFF : 31'(rnd()), !k[1]};
++      upper = (k < 2) ? 32'hFFFF_FFFF : (k < 4) ? rnd() : 32'd0;
++      enable_word = {upper[31:4], k[0] ? 4'hA : 4'h5};
++      cut_word = {~upper[31:1], k[0]};
 +      write_seed_cut(cut_word);
 +      write_enable_word(enable_word);
 +      check_reg(ADDR_SEED_CUT, {31'd0, cut_word[0]}, "SEED_CUT after a write of STATION_ENABLE");
@@ -370,13 +373,12 @@
 +    // directed crossings with the cut set, then clear
 +    generate_tables();
 +    open_windows(0, 0, 20, 10);
-+    plan.delete();
-+    write_seed_cut(32'h0000_0001);
-+    add_cut_cases(1);
-+    run_directed("directed crossings with the cut set");
-+    write_seed_cut(32'h0000_0000);
-+    add_cut_cases(0);
-+    run_directed("directed crossings with the cut clear");
++    foreach (cut_values[n]) begin
++      plan.delete();
++      write_seed_cut({31'd0, cut_values[n]});
++      add_cut_cases(cut_values[n]);
++      run_directed($sformatf("directed crossings with the cut %s", cut_values[n] ? "set" : "clear"));
++    end
 +
 +    // random traffic, the plan depending on the cut
 +    generate_tables();
@@ -482,19 +484,22 @@
 +    for (int i = 0; i < PHASES * PHASE_CROSSINGS; i++)
 +      add(phase_crossing((i / PHASE_CROSSINGS) % 2), 0);
 +    load_plan_cuts('{4'hF, 4'h7});
++
++    // Round 0 starts well clear of a coincidence of the clocks, and round 1 where round 0 started.
 +    set_run(1);
-+    do
-+      clock_offset(start_offset);
-+    while (start_offset < 3.0 || start_offset > 9.0);
-+    phase_round(0);
-+    tries = 0;
-+    do begin
-+      clock_offset(offset);
-+      tries++;
-+    end while ((offset - start_offset > 0.0005 || start_offset - offset > 0.0005) && tries < 8000);
-+    if (tries == 8000)
-+      fail("testbench: the clocks never repeat their phase");
-+    phase_round(1);
++    for (int round = 0; round < 2; round++) begin
++      tries = 0;
++      do begin
++        clock_offset(offset);
++        tries++;
++      end while ((round == 0 ? (offset < 3.0 || offset > 9.0) : (offset - start_offset > 0.0005 || start_offset - offset > 0.0005))
++                 && tries < 8000);
++      if (tries == 8000)
++        fail("testbench: the clocks never repeat their phase");
++      if (round == 0)
++        start_offset = offset;
++      phase_round(round);
++    end
 +    check_counters("after the phase rounds");
 +    halt_and_drain();
 +    check_enable_windows();
@@ -505,7 +510,7 @@
    // RUN
    initial begin
      rng_state ^= 64'(seed) * 64'h2545_F491_4F6C_DD1D;
-@@ -2111,6 +2499,7 @@
+@@ -2111,6 +2504,7 @@
        "ghost":      test_ghost();
        "fit":        test_fit();
        "station_enable": test_station_enable();
