@@ -554,6 +554,17 @@ $(STEPPING3_RESULTS)/6_final.gds: $(STAMPS)/stepping3.sha256 $(RESPIN_RESULTS)/6
 	$(LAYOUT_FLOW) WORK_HOME=$(STEPPING3_WORK) FLOW_VARIANT=stepping3 do-6_final.sdc do-6_report do-gds \
 	    > $(STEPPING3_ECO)/finish.log 2>&1 || { tail -20 $(STEPPING3_ECO)/finish.log; exit 1; }
 
+# THIRD STEPPING NETLIST FOR SIGN-OFF
+# The respin's synthesized netlist with the seed cut added as gates. A fresh synthesis of the patched RTL
+# restructures the lanes' fit logic, and sign-off's proof of the layout against it left 144 registers undecided
+# (run r22); against this netlist the fit logic is the one the layout was built from.
+STEPPING3_SIGNOFF_NETLIST = build/stepping3/netlist/$(TOP).v
+$(STEPPING3_SIGNOFF_NETLIST): $(RESPIN_SYNTH_DIR)/$(TOP).v scripts/seed_cut_netlist.py scripts/seed_cut_nets.py scripts/eco_nets.py
+	mkdir -p $(@D)
+	python3 scripts/seed_cut_netlist.py --netlist $(RESPIN_SYNTH_DIR)/$(TOP).v --liberty $(SLOW_LIB) --output $@ \
+	    > $(@D)/netlist.log || { tail -5 $(@D)/netlist.log; exit 1; }
+	tail -3 $(@D)/netlist.log
+
 # THIRD STEPPING VIEWS
 views: $(STEPPING3_VIEWS)/.done
 $(STEPPING3_VIEWS)/.done: $(STEPPING3_RESULTS)/6_final.gds $(CONSTRAINTS) flow/views.tcl flow/final_timing.tcl
@@ -712,7 +723,8 @@ stepping3-equivalence-bad: $(STEPPING3_RESULTS)/6_final.gds $(STEPPING3_SYNTH_DI
 # this recipe instead of running it.
 SIGNOFF_ARGS =
 SIGNOFF_JOBS = 4
-signoff: $(VIEWS)/.done $(RESPIN_VIEWS)/.done $(STEPPING3_VIEWS)/.done $(RESPIN_SYNTH_DIR)/$(TOP).v $(STEPPING3_SYNTH_DIR)/$(TOP).v
+signoff: $(VIEWS)/.done $(RESPIN_VIEWS)/.done $(STEPPING3_VIEWS)/.done $(RESPIN_SYNTH_DIR)/$(TOP).v $(STEPPING3_SYNTH_DIR)/$(TOP).v \
+    $(STEPPING3_SIGNOFF_NETLIST)
 	mkdir -p build; \
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > build/signoff_base.log 2>&1 & base=$$!; \

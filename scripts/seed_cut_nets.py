@@ -20,8 +20,9 @@ def q_net(design, register):
 
 # SEED PRESENT BITS
 # Of the nets in the cone of the lanes' seed valid registers, the one that equals the seed present bit of a
-# station: the station's valid register, its enable bit from the respin's disable flop, either input phase, and
-# a nonzero quality of the slot-0 segment. The disable flop is the one leaf beside the known ones.
+# station: the station's valid register, its enable bit from the respin's disable flop (a spare flop in the
+# layout, the station disable register in a synthesized netlist), either input phase, and a nonzero quality
+# of the slot-0 segment. The disable flop is the one leaf beside the known ones.
 def seed_present(design, station, phases, cone):
     valid = q_net(design, f"u_segment_input.valid[{station}]")
     quality = [q_net(design, f"u_segment_input.segments[{station * 102 + 8 + bit}]") for bit in range(3)]
@@ -33,7 +34,7 @@ def seed_present(design, station, phases, cone):
             continue
         disabled = (leaves - known).pop()
         flop = design.driver.get(disabled)
-        if flop is None or not flop[0].startswith("spare_"):
+        if flop is None or not (flop[0].startswith("spare_") or flop[0].startswith("u_control_page.station_disable[")):
             continue
         order = sorted(leaves)
         wanted = 0
@@ -143,16 +144,8 @@ def read_back(design, read_flop, address, access, sequence):
     return found[0]
 
 
-def main():
+def find(design, seeds=True):
     sys.setrecursionlimit(100000)
-    parser = argparse.ArgumentParser()
-    parser.add_argument("--netlist", required=True)
-    parser.add_argument("--liberty", required=True)
-    parser.add_argument("--tcl", required=True)
-    options = parser.parse_args()
-
-    design = Design(options.netlist, options.liberty)
-    print(f"{len(design.instances)} instances read")
     chosen = {}
 
     # DECODE
@@ -177,7 +170,7 @@ def main():
     cone = []
     for lane in lanes:
         cone.extend(net for net in design.cone_nets(design.net(lane, "D")) if net not in cone)
-    for station in range(2):
+    for station in range(2 if seeds else 0):
         net, quality = seed_present(design, station, phases, cone)
         reached = set()
         for instance, pin in design.loads.get(net, []):
@@ -193,7 +186,19 @@ def main():
     net, inverted = read_back(design, read_flop, address, state + [request], (request, state))
     chosen["read_value"] = net
     chosen["read_value_inverted"] = inverted
+    return chosen
 
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--liberty", required=True)
+    parser.add_argument("--tcl", required=True)
+    options = parser.parse_args()
+
+    design = Design(options.netlist, options.liberty)
+    print(f"{len(design.instances)} instances read")
+    chosen = find(design)
     with open(options.tcl, "w") as handle:
         handle.write(f"# Written by scripts/seed_cut_nets.py from {options.netlist}\n")
         for key, value in chosen.items():

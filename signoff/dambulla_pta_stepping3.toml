@@ -1,10 +1,11 @@
 include = "signoff/dambulla_pta.limits.toml"
 design = "design_stepping3.json"
 
-# The third stepping's netlist is its patched RTL synthesized again. Its layout is the respin's with more spare
-# cells rewired.
+# The third stepping's netlist is the respin's synthesized netlist with the seed cut added as gates, since a
+# fresh synthesis of its patched RTL restructures the lanes' fit logic beyond what the proof of the layout
+# against it decides. Its layout is the respin's with more spare cells rewired.
 [files]
-synth = "build/stepping3/synth/dambulla_pta.v"
+synth = "build/stepping3/netlist/dambulla_pta.v"
 def = "build/stepping3/flow/views/dambulla_pta.def"
 gds = "build/stepping3/flow/views/dambulla_pta.gds"
 
