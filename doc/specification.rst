@@ -1044,6 +1044,27 @@ the seed present bits 5.50 and 6.18 ns, and the write enable 2.21 ns at the
 gate. At ff the hold slack through the change is 0.699 ns or more. The
 momentum address reserve stays 7.14 ns.
 
+Equivalence of the third stepping
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The third stepping's final netlist is proved equivalent to the RTL with all
+three changes, with the respin's keys (scan shifting held off, the scan
+outputs taken off, a reset of both domains with test mode off held for three
+ticks). The copy of the netlist names the four station flops from the
+respin's record and the cut flop from the third stepping's after the
+registers they hold. With the cut's read-back mux inputs swapped the proof
+ends not equivalent (``make stepping3-equivalence-bad``).
+
+The sign-off command proves the layout against a synthesized netlist register
+by register. A fresh synthesis of the patched RTL restructured the lanes' fit
+logic (g_lane[0]'s fit grew from 66,795 to 68,989 um2), and that proof left
+144 fit registers undecided. The netlist given to sign-off is therefore the
+respin's synthesized netlist with the seed cut added as 13 gates by
+``scripts/seed_cut_netlist.py``, which finds its nets by register and
+function as the layout's stage does. The layout's fit logic is then the one
+that netlist holds, and the patched RTL is proved against the layout by the
+proof above.
+
 RTL freeze
 ----------
 

@@ -29,3 +29,18 @@ dambulla_pta_respin,setup_slack_ns,0.175024
 dambulla_pta_respin,synth_cells,32480
 dambulla_pta_respin,timed_endpoints,34792
 dambulla_pta_respin,wire_length_um,3.09588e+06
+dambulla_pta_stepping3,bench_latency_cycles,16
+dambulla_pta_stepping3,bench_seeds_per_crossing_per_lane,2
+dambulla_pta_stepping3,cell_area_um2,570294
+dambulla_pta_stepping3,core_area_um2,5.56814e+06
+dambulla_pta_stepping3,die_area_um2,5.63912e+06
+dambulla_pta_stepping3,excepted_endpoints,604
+dambulla_pta_stepping3,exceptions,10
+dambulla_pta_stepping3,hold_slack_ns,0.081099
+dambulla_pta_stepping3,max_delays_ns,62.475
+dambulla_pta_stepping3,period_ns,12.475
+dambulla_pta_stepping3,power_mw,80.9265
+dambulla_pta_stepping3,setup_slack_ns,0.170896
+dambulla_pta_stepping3,synth_cells,32493
+dambulla_pta_stepping3,timed_endpoints,34794
+dambulla_pta_stepping3,wire_length_um,3.09931e+06
