@@ -216,6 +216,24 @@ the table.
      - see record
      - see record
      - 570,294
+   * - r22_third_stepping
+     - 40cab2c, 31829bd
+     - third stepping, sign-off record
+     - +0.171
+     - 0.000
+     - +0.081
+     - \-
+     - 0
+     - 570,294
+   * - r23_release_1_2
+     - 31829bd
+     - three revisions, SIGNOFF PASS with --release
+     - +0.177 / +0.175 / +0.171
+     - 0.000
+     - +0.081
+     - see record
+     - see record
+     - 570,294
 
 Records:
 
@@ -240,3 +258,5 @@ Records:
 - r19_spare_gates_signoff
 - r20_sized_tree
 - r21_release_1_1
+- r22_third_stepping
+- r23_release_1_2

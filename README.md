@@ -6,9 +6,10 @@ inputs of up to six segments per bunch crossing, links the inner stations'
 seeds to the outer stations through window tables, fits curvature and inverse
 velocity, cancels ghosts and sends the best two candidates of each crossing to
 the muon sorter. It is one flat sky130hd block with seven SRAM macros, clocked
-at 80.16 MHz, with full scan, clock gating and spare cells. It comes in two
-revisions: the base, and a metal-only respin that adds curvature saturation
-and a station-enable register with spare cells.
+at 80.16 MHz, with full scan, clock gating and spare cells. It comes in three
+revisions: the base, a metal-only respin that adds curvature saturation and
+a station-enable register with spare cells, and a metal-only third stepping
+on the respin that adds a seed quality cut (register `SEED_CUT`).
 
 <img src="doc/layout.png" alt="Routed layout" width="480">
 
@@ -20,50 +21,62 @@ between them.
 
 ## Status
 
-Release 1.1 (tag `v1.1`) is the hand-off. Both its revisions are signed off
-with every goal met: SIGNOFF PASS in `--release` runs (r21) from clean clones
-with empty build folders, the base at commit `fa96c1f` and the respin at
-`3d3498d`, which changes only the respin's ECO script. The commits from
-`3d3498d` to the tag change only documents.
-Release 1.0 (tag `v1.0`, commit `2540a4f`) stays signed off as before (r10,
-r11).
+Release 1.2 (tag `v1.2`) is the hand-off. Its three revisions are signed off
+with every goal met: SIGNOFF PASS in `--release` runs (r23) from a clean
+clone with an empty build folder at commit `31829bd`; the commits after it
+change only documents. The base and the
+respin are release 1.1's layouts, rebuilt byte for byte. The third stepping
+is a metal-only change on the respin's routed database: 22 spare cells
+(21 gates and one flop, the opened spare gate included) add `SEED_CUT` at
+0x0004, which keeps slot-0 segments of stations 1 and 2 with quality 1 to 3
+from seeding (runs r22 and r23).
+Release 1.1 (tag `v1.1`; base at `fa96c1f`, respin at `3d3498d`, r21) and
+release 1.0 (tag `v1.0`, commit `2540a4f`, r10 and r11) stay signed off as
+before.
 
-Release 1.1 cuts the clock and block power of both revisions without more
-cell area. The spare flops hang behind spare clock gates, the builder's tree
-is aimed at the sign-off edge, and the flow sizes the always-on buffers down
-to an edge aim, balances the branches, lands the SRAM clock pins in their
-window and brings the port registers to the registers' mean on each
-estimate and once more on the extracted routes (runs r18, r20 and r21). The
-figures below come from those two commits (run r21).
-
-| Target (specification) | Limit | 1.1 base | 1.1 respin | 1.0 base | 1.0 respin |
-|---|---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS | PASS | PASS | PASS |
-| Setup at ss, 0.4 ns uncertainty | slack >= 0 | +0.177 ns | +0.175 ns | +0.422 ns | +0.110 ns |
-| Hold at ff (also ss and tt) | slack >= 0 | +0.081 ns | +0.081 ns | +0.124 ns | +0.124 ns |
-| Clock network power, workload at tt | at most 6.5 mW | 6.35 mW | 6.36 mW | 9.28 mW | 9.29 mW |
-| Block power, workload at tt | at most 82.5 mW | 80.90 mW | 80.92 mW | 85.03 mW | 85.05 mW |
-| Cell area | at most 579,661 um2 | 570,294 um2 | same cells | 579,661 um2 | same cells |
-| Port registers, offset from the registers' mean | 0.10 ns in the tree's budget; 0.30 ns at sign-off | +0.049 ns at ss, -0.038 at ff | same tree | 0.089 ns, 0.040 | same tree |
-| SRAM clock pins, offset from the registers' mean | at most 0.25 ns | -0.084 to +0.156 ns at ss, -0.029 to +0.066 at ff | same tree | 0.241 ns | same tree |
-| Mean insertion at ss, bound of the derates | at most 4.0 ns | 3.916 ns | same tree | 3.916 ns | same tree |
-| Register spread (specification) | 0.40 ns at ss, 0.15 at ff | 0.473 ns, 0.154 (missed) | same tree | 0.352 ns, 0.100 | same tree |
-| Spare cells | 2% of cell area, a group with a flop in every 100 um square | 5.74%, 338 groups, 11 spare gates | same cells | 5.54%, 338 groups | same cells |
-| Spare gates for each respin change | at most 30 | \- | station enable 29 (with the opened gate), saturation 18 | \- | 30, 18 |
-| Momentum address reserve | at least 3.0 ns at ss | 9.34 ns | 7.14 ns | 9.41 ns | 7.32 ns |
-| Core clock buffers (tree target) | at most 700 | 1,215 (missed) | same tree | 1,405 | same tree |
-| Levels from the pin to a register (tree target) | at most 9 | 5 to 14 (missed) | same tree | 12 to 16 | same tree |
-| Mean insertion at ss (tree target) | at most 2.5 ns | 3.92 ns (missed) | same tree | 3.92 ns | same tree |
-| Hold buffers (tree target) | at most 1,500 | 1,903 (missed): 44 port, 144 scan data, 1,715 functional | \- | 2,965 | \- |
+| Target (specification) | Limit | 1.2 base | 1.2 respin | 1.2 third stepping | 1.0 base | 1.0 respin |
+|---|---|---|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS | PASS | PASS | PASS | PASS | PASS |
+| Setup at ss, 0.4 ns uncertainty | slack >= 0 | +0.177 ns | +0.175 ns | +0.171 ns | +0.422 ns | +0.110 ns |
+| Hold at ff (also ss and tt) | slack >= 0 | +0.081 ns | +0.081 ns | +0.081 ns | +0.124 ns | +0.124 ns |
+| Clock network power, workload at tt | at most 6.5 mW | 6.35 mW | 6.36 mW | 6.36 mW | 9.28 mW | 9.29 mW |
+| Block power, workload at tt | at most 82.5 mW | 80.90 mW | 80.92 mW | 80.93 mW | 85.03 mW | 85.05 mW |
+| Cell area | at most 579,661 um2 | 570,294 um2 | same cells | same cells | 579,661 um2 | same cells |
+| Port registers, offset from the registers' mean | 0.10 ns in the tree's budget; 0.30 ns at sign-off | +0.049 ns at ss, -0.038 at ff | same tree | same tree | 0.089 ns, 0.040 | same tree |
+| SRAM clock pins, offset from the registers' mean | at most 0.25 ns | -0.084 to +0.156 ns at ss, -0.029 to +0.066 at ff | same tree | same tree | 0.241 ns | same tree |
+| Mean insertion at ss, bound of the derates | at most 4.0 ns | 3.916 ns | same tree | same tree | 3.916 ns | same tree |
+| Register spread (specification) | 0.40 ns at ss, 0.15 at ff | 0.473 ns, 0.154 (missed) | same tree | same tree | 0.352 ns, 0.100 | same tree |
+| Spare cells | 2% of cell area, a group with a flop in every 100 um square | 5.74%, 338 groups, 11 spare gates | same cells | same cells | 5.54%, 338 groups | same cells |
+| Spare gates for each metal-only change | at most 30 | \- | station enable 29 (with the opened gate), saturation 18 | seed cut 22 (with the opened gate and its flop), the respin's two as before | \- | 30, 18 |
+| Nets routed anew against the respin | only the change's | \- | \- | 49: 20 new, 29 joined or split | \- | \- |
+| Edge of every pin on the change's nets | at most 0.5 ns at ss | \- | see r09, r21 | 0.459 ns | \- | 0.492 ns |
+| Read-back of `SEED_CUT` into read data bit 0 | setup slack >= 0 at ss | \- | \- | +1.705 ns | \- | \- |
+| Momentum address reserve | at least 3.0 ns at ss | 9.34 ns | 7.14 ns | 7.14 ns | 9.41 ns | 7.32 ns |
+| Core clock buffers (tree target) | at most 700 | 1,215 (missed) | same tree | same tree | 1,405 | same tree |
+| Levels from the pin to a register (tree target) | at most 9 | 5 to 14 (missed) | same tree | same tree | 12 to 16 | same tree |
+| Mean insertion at ss (tree target) | at most 2.5 ns | 3.92 ns (missed) | same tree | same tree | 3.92 ns | same tree |
+| Hold buffers (tree target) | at most 1,500 | 1,903 (missed): 44 port, 144 scan data, 1,715 functional | \- | \- | 2,965 | \- |
 
 The base meets the latency (16 cycles), throughput, port budgets, die area,
-keep-out, full scan and clock gating as in release 1.0; the run r21 record
-gives each check of both revisions. Power is on the workload at tt, 63.3 mW
+keep-out, full scan and clock gating as in release 1.0; the run r23 record
+gives each check of the three revisions. Power is on the workload at tt, 63.3 mW
 of it in the SRAMs, whose typical views make power, drop and the paths
 through the SRAMs estimates.
 
 Open items:
 
+- A core reset that falls while the completion of a performed write is on
+  its way back to `clk_reg` lets `reg_ack` rise during the reset, and the
+  reset clears what the write set. The interface rules this out. It is the
+  base's register port, in all three revisions, and was found by the third
+  stepping's reset bench (`make check-core-reset-write` fails, 9 of 60
+  cases at each phase, run r22). The interface states it as a known
+  deviation and software writes its registers again after a core reset.
+- The third stepping's netlist for sign-off is the respin's synthesized
+  netlist with the seed cut added as gates, because sign-off's proof of the
+  layout against a fresh synthesis of the patched RTL left 144 fit registers
+  undecided (run r22). The layout is proved equal to the patched RTL by the
+  project's own proof (`make stepping3-equivalence`).
 - The four tree targets: 1,215 clock buffers against 700, 5 to 14 levels
   against 9, 3.92 ns of mean insertion at ss against 2.5 ns, and 1,903 hold
   buffers against 1,500 (run r21). The insertion target is out of reach of
@@ -83,9 +96,9 @@ Open items:
 - IR drop is fed at every met5 supply pin, so it is a block-only figure. DRC
   density was not checked.
 
-The RTL is frozen at commit `93de21d`; the respin's changes are patches in
-`eco/` that make applies to a copy. Timing is flat, because the block has no
-hardened partition. The history of the release 1.1 candidates is in `runs/`.
+The RTL is frozen at commit `93de21d`; the changes of the respin and the
+third stepping are patches in `eco/` that make applies to copies. Timing is flat, because the block has no
+hardened partition. The history of the releases and their candidates is in `runs/`.
 
 ## Building and testing
 
@@ -95,7 +108,8 @@ The test command, which CI runs through `.ci/run`, is
 
 It checks that the tools are installed, runs the sign-off command's function
 checks (lock, design, bench, mutants, coverage) on the base and the lock,
-design and bench checks on the respin's patched sources, synthesis and the
+design and bench checks on the respin's patched sources, the lock, design,
+bench and mutants checks on the third stepping's patched sources, synthesis and the
 flow through global placement with its constraint, macro and supply checks,
 an equivalence proof of that netlist against the RTL, the floorplan and scan
 check with its bad input, the four-state reset check with its bad input, and
@@ -103,23 +117,33 @@ the sign-off command's early checks on the placed design.
 
     make signoff
 
-rebuilds both revisions from an empty `build/` to GDS and their hand-off
-views (GDS, LEF, Liberty at ss, tt and ff, netlist, SPEF, SDC by mode; the
-base's in `build/flow/views`, the respin's in `build/respin/flow/views`),
-runs the sign-off command on `signoff/dambulla_pta.toml` and
-`signoff/dambulla_pta_respin.toml` side by side, and the project's own checks
-on both: layout and scan targets, the port registers' and SRAM clock pins'
+rebuilds the three revisions from an empty `build/` to GDS and their
+hand-off views (GDS, LEF, Liberty at ss, tt and ff, netlist, SPEF, SDC by
+mode; the base's in `build/flow/views`, the respin's in
+`build/respin/flow/views`, the third stepping's in
+`build/stepping3/flow/views`), runs the sign-off command on
+`signoff/dambulla_pta.toml`, `signoff/dambulla_pta_respin.toml` and
+`signoff/dambulla_pta_stepping3.toml` side by side, and the project's own
+checks on all three: layout and scan targets, the port registers' and SRAM clock pins'
 offsets from the registers' mean, momentum address reserve, scan shift through every chain, spare cells, the four-state reset
 check on RTL and netlists, and for the respin the layer XOR against the base,
 the spare count of each change, register-port resets across writes to
-`STATION_ENABLE` and the equivalence proof against the patched RTL. Single
+`STATION_ENABLE` and the equivalence proof against the patched RTL, and for
+the third stepping also the nets routed anew against the respin, the edges
+and slack of the change and register-port resets across writes to
+`SEED_CUT`. Single
 stages are `make synth`, `floorplan`, `place`, `cts`, `route`, `finish`,
 `views`, `checks`, `clock-report`, `clock-power`, `hold-margin` (hold slack
 of every endpoint on the global-route estimate against the extraction at
 ss, tt and ff), `picture`, and for the respin `respin-sources`,
 `respin-synth`, `respin-bench`, `respin`, `respin-checks`,
-`check-station-reset` and `respin-equivalence`. `make checks-bad` and
-`respin-checks-bad` run the project's checks on their bad inputs, and
+`check-station-reset` and `respin-equivalence`, and for the third stepping
+`stepping3-sources`, `stepping3-bench`, `stepping3-plan` (the nets of the
+change measured on the respin), `stepping3`, `stepping3-checks`,
+`check-seed-cut-reset`, `stepping3-equivalence` and
+`check-core-reset-write` (a listed miss). `make checks-bad`,
+`respin-checks-bad`, `stepping3-checks-bad` and the `-bad` proofs run the
+project's checks on their bad inputs, and
 `PLACEMENT_SEED=2` builds with another seed of the global placer. Each stage reruns only when
 the content of its inputs changes.
 
@@ -133,13 +157,13 @@ tool runs each step.
 | Folder | Content |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file, top `dambulla_pta` (frozen base) |
-| `eco/` | the respin's RTL, model and testbench changes as patches |
+| `eco/` | the RTL, model and testbench changes of the respin and the third stepping as patches |
 | `tb/` | reference model and self-checking testbench |
-| `tests/` | four-state, scan shift and station enable reset benches, bad inputs for the project's checks in `tests/cases/` |
+| `tests/` | four-state, scan shift and register-port reset benches, bad inputs for the project's checks in `tests/cases/` |
 | `constraints/` | SDC by mode (`func.sdc`, `shift.sdc`) and for the layout |
-| `flow/` | flow settings and the floorplan, macro, pin, grid, scan, spare, clock, routing, view and respin ECO scripts |
-| `scripts/` | the project's own layout checks, the respin's net finder, layer XOR and spare count |
-| `signoff/` | sign-off configurations of both revisions, the specification's limits and the open items |
+| `flow/` | flow settings and the floorplan, macro, pin, grid, scan, spare, clock, routing and view scripts, and the ECO scripts of the respin and the third stepping |
+| `scripts/` | the project's own layout checks, the net finders of the metal-only changes, the third stepping's netlist for sign-off, layer XOR, spare count and routing difference |
+| `signoff/` | sign-off configurations of the three revisions, the specification's limits and the open items |
 | `doc/` | specification, interface, integration notes, design review record |
 | `runs/` | table and records of the deciding runs |
 | `tools/` | tool commands, synthesis script and tool notes |
