@@ -716,6 +716,58 @@ stepping3-equivalence-bad: $(STEPPING3_RESULTS)/6_final.gds $(STEPPING3_SYNTH_DI
 	test -n "$(STEPPING3_RTL_FILES)" -a -n "$(STEPPING3_BAD_MUX)"
 	$(call equivalence_bad,$(STEPPING3_FLOW)/equivalence_bad,$(STEPPING3_RESULTS)/6_final.odb,$(RESPIN_EQUIV_LIBS),$(STEPPING3_RTL_FILES),RESPIN_EQUIV_KEYS,$(STEPPING3_EQUIV_NAMES),$(STEPPING3_BAD_MUX) A0 A1)
 
+# FOURTH STEPPING LAYOUT
+# The fourth stepping is a metal-only change on the third stepping's final database. Spare cells found by query
+# take the port's settling after a core reset, only its nets are routed, and every other net keeps the third
+# stepping's wiring.
+STEPPING4_FLOW = build/stepping4/flow
+STEPPING4_ECO = $(STEPPING4_FLOW)/eco
+STEPPING4_WORK = $(STEPPING4_FLOW)/orfs
+STEPPING4_RESULTS = $(STEPPING4_WORK)/results/sky130hd/$(TOP)/stepping4
+STEPPING4_VIEWS = $(STEPPING4_FLOW)/views
+STEPPING4_CHECKS = $(STEPPING4_FLOW)/checks
+STEPPING4_SYNTH_DIR = build/stepping4/synth
+STEPPING4_SIGNOFF_CONFIG = signoff/$(TOP)_stepping4.toml
+.PHONY: stepping4 stepping4-checks stepping4-checks-bad stepping4-equivalence stepping4-equivalence-bad
+
+$(eval $(call stamp,stepping4,$(STEPPING3_RESULTS)/6_final.odb scripts/eco_nets.py scripts/seed_cut_nets.py \
+    scripts/settle_nets.py flow/eco_spares.tcl flow/settle_eco.tcl flow/global_route.tcl tools/eco.mk))
+stepping4: $(STEPPING4_RESULTS)/6_final.gds
+$(STEPPING4_RESULTS)/6_final.gds: $(STAMPS)/stepping4.sha256 $(STEPPING3_RESULTS)/6_final.gds
+	rm -rf $(STEPPING4_WORK) $(STEPPING4_ECO) && mkdir -p $(STEPPING4_ECO) $(STEPPING4_RESULTS)
+	python3 scripts/settle_nets.py --netlist $(STEPPING3_RESULTS)/6_final.v --liberty $(SLOW_LIB) --tcl $(STEPPING4_ECO)/names.tcl \
+	    > $(STEPPING4_ECO)/names.log || { tail -5 $(STEPPING4_ECO)/names.log; exit 1; }
+	STEPPING3_DB=$(STEPPING3_RESULTS)/6_final.odb ECO_NAMES=$(STEPPING4_ECO)/names.tcl ECO_REPORT=$(STEPPING4_ECO)/spares.tsv \
+	ECO_DRC_REPORT=$(STEPPING4_ECO)/route_drc.rpt ECO_ANTENNA_REPORT=$(STEPPING4_ECO)/antennas.rpt \
+	ECO_ROUTE_OPTIONS="$(ECO_ROUTE_OPTIONS)" STEPPING_DB=$(STEPPING4_RESULTS)/6_1_fill.odb \
+	    $(call layout_script,flow/settle_eco.tcl) > $(STEPPING4_ECO)/eco.log 2>&1 || { tail -20 $(STEPPING4_ECO)/eco.log; exit 1; }
+	grep "FLW-099[0-9]\|FLW-098[12]\|FLW-0965\|Number of violations\|ANT-0002" $(STEPPING4_ECO)/eco.log | tail -5
+	cp $(STEPPING3_RESULTS)/5_route.sdc $(STEPPING3_RESULTS)/6_1_fill.sdc $(STEPPING4_RESULTS)/
+	$(LAYOUT_FLOW) WORK_HOME=$(STEPPING4_WORK) FLOW_VARIANT=stepping4 do-6_final.sdc do-6_report do-gds \
+	    > $(STEPPING4_ECO)/finish.log 2>&1 || { tail -20 $(STEPPING4_ECO)/finish.log; exit 1; }
+
+# FOURTH STEPPING VIEWS
+views: $(STEPPING4_VIEWS)/.done
+$(STEPPING4_VIEWS)/.done: $(STEPPING4_RESULTS)/6_final.gds $(CONSTRAINTS) flow/views.tcl flow/final_timing.tcl
+	rm -rf $(STEPPING4_VIEWS) && mkdir -p $(STEPPING4_VIEWS)
+	cp $(STEPPING4_RESULTS)/6_final.gds $(STEPPING4_VIEWS)/$(TOP).gds
+	cp $(STEPPING4_RESULTS)/6_final.v $(STEPPING4_VIEWS)/$(TOP).v
+	$(call write_def,$(STEPPING4_RESULTS)/6_final.odb,$(STEPPING4_VIEWS)/$(TOP).def) > $(STEPPING4_VIEWS)/write_def.log 2>&1
+	for corner in slow typical fast; do \
+	    LAYOUT_DB=$(STEPPING4_RESULTS)/6_final.odb VIEW_CORNER=$$corner VIEWS_DIR=$(STEPPING4_VIEWS) \
+	        $(call layout_script,flow/views.tcl) > $(STEPPING4_VIEWS)/views_$$corner.log 2>&1 \
+	        || { tail -30 $(STEPPING4_VIEWS)/views_$$corner.log; exit 1; }; \
+	done
+	for mode in func shift; do \
+	    for corner in slow fast; do \
+	        TIMING_MODE=$$mode LAYOUT_DB=$(STEPPING4_RESULTS)/6_final.odb VIEW_CORNER=$$corner VIEWS_DIR=$(STEPPING4_VIEWS) \
+	            $(call layout_script,flow/final_timing.tcl) > $(STEPPING4_VIEWS)/timing_$${mode}_$$corner.log 2>&1 \
+	            || { tail -30 $(STEPPING4_VIEWS)/timing_$${mode}_$$corner.log; exit 1; }; \
+	        echo "stepping4 $$mode $$corner:" $$(grep -h "^worst slack\|^tns" $(STEPPING4_VIEWS)/timing_$${mode}_$$corner.rpt); \
+	    done; \
+	done
+	touch $@
+
 # SIGN-OFF
 # From an empty build folder to GDS for all three revisions, then the sign-off command on each configuration,
 # side by side, and the project's own checks on each, which run even when the command fails. The checks are
@@ -872,4 +924,49 @@ stepping3-bench: $(STEPPING3_SOURCES)/.done
 	    fi; \
 	done; \
 	grep -h "^FIGURE" $(STEPPING3)/bench/test=workload.log; \
+	exit $$status
+
+# FOURTH STEPPING RTL
+# The port's settling after a core reset is a metal-only change on the third stepping. Its patches apply after
+# the third stepping's, to the same copies of the frozen sources.
+STEPPING4 = build/stepping4
+STEPPING4_SOURCES = $(STEPPING4)/src
+STEPPING4_PATCHES = $(STEPPING3_PATCHES) eco/core_settle.patch $(wildcard eco/stepping4_model.patch) eco/stepping4_bench.patch
+STEPPING4_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design_stepping4.json"))["files"]))')
+STEPPING4_BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design_stepping4.json"))["bench"]["files"]))')
+STEPPING4_BENCH_RUNS = $(shell python3 -c 'import json; print(" ".join(p.replace(" ", ",") for p in json.load(open("design_stepping4.json"))["bench"]["plusargs"]))')
+
+.PHONY: stepping4-sources stepping4-synth stepping4-bench
+stepping4-sources: $(STEPPING4_SOURCES)/.done
+$(STEPPING4_SOURCES)/.done: $(STEPPING4_PATCHES) $(RTL_FILES) tb/pta_model.sv tb/dambulla_pta_tb.sv
+	rm -rf $(STEPPING4_SOURCES) && mkdir -p $(STEPPING4_SOURCES)
+	cp -r rtl tb $(STEPPING4_SOURCES)/
+	for patch in $(STEPPING4_PATCHES); do \
+	    [ -s $$patch ] || continue; \
+	    patch -d $(STEPPING4_SOURCES) -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -r - < $$patch \
+	        || { echo "$$patch does not apply to the frozen sources"; exit 1; }; \
+	done
+	touch $@
+
+# Synthesized as the base is, with the same script and constraints.
+stepping4-synth: $(STEPPING4)/synth/$(TOP).v
+$(STEPPING4)/synth/$(TOP).v: $(STEPPING4_SOURCES)/.done design_stepping4.json constraints/layout.sdc tools/synth.tcl \
+    tools/flow.mk $(BUILD)/macros/.done
+	rm -rf $(STEPPING4)/synth && mkdir -p $(STEPPING4)/synth
+	$(call synthesize,$(STEPPING4)/synth,constraints/layout.sdc,$(STEPPING4_RTL_FILES))
+	cat $(STEPPING4)/synth/synth_units.tsv
+
+# Every run of the patched testbench on the patched RTL; all runs are made before the verdict.
+stepping4-bench: $(STEPPING4_SOURCES)/.done
+	rm -rf $(STEPPING4)/bench && mkdir -p $(STEPPING4)/bench
+	status=0; \
+	for run in $(STEPPING4_BENCH_RUNS); do \
+	    name=$$(echo $$run | tr -d '+'); \
+	    if $(call bench_run,$(STEPPING4_RTL_FILES),$(STEPPING4_BENCH_FILES),$$(echo $$run | tr ',' ' '),$(STEPPING4)/bench/$$name.log); then \
+	        echo "$$name passed"; \
+	    else \
+	        echo "$$name FAILED, see $(STEPPING4)/bench/$$name.log"; status=1; \
+	    fi; \
+	done; \
+	grep -h "^FIGURE" $(STEPPING4)/bench/test=workload.log; \
 	exit $$status
