@@ -87,24 +87,31 @@ foreach role {idle_inverter idle_driver idle_repeater idle_far_driver} name {idl
 set idle $term
 
 # ACCESS START IN RESET
-# The start's inverter takes its input through a NAND2 with the core reset synchronizer's output, so that no
-# access starts, and the read data register keeps its value, while the core is in reset. The copy taken is
-# the nearest one ahead of the reset tree, whose hold buffers would delay the release past the start's
-# setup and the assertion past the cleared access state.
+# The start's inverter takes its input through a NOR2 and an inverter, with the complement of the synchronized
+# core reset, so that no access starts, and the read data register keeps its value, while the core is in
+# reset. The reset is taken at the root of its tree, whose hold buffers would delay the release past the
+# start's setup and the assertion past the cleared access state, and a strong inverter beside the root's
+# gate carries it, since that gate has no edge to spare for the wire.
 set start_inverter [find_inst $settle_name(start_inverter)]
 set start_n [[$start_inverter findITerm A] getNet]
-lassign [take_group {inv_1 nand2_1} [center $start_inverter]] start_copy start_gate
-lassign [nearest_tap [find_net $settle_name(core_reset)] [center $start_gate] 0] core_reset
-record core_settle start_copy $start_copy
-set start_raw [new_net eco_settle_start_raw]
-connect $start_copy A $start_n
-connect $start_copy Y $start_raw
+set core_reset [find_net $settle_name(core_reset)]
+set reset_driver [take_spare inv_8 [center [driver $core_reset]]]
+lassign [take_group {nor2_1 inv_1} [center $start_inverter]] start_gate start_copy
+record core_settle reset_driver $reset_driver
+set reset [new_net eco_settle_reset]
+connect $reset_driver A $core_reset
+connect $reset_driver Y $reset
 
 record core_settle start_gate $start_gate
+set start_raw [new_net eco_settle_start]
+connect $start_gate A $start_n
+connect $start_gate B $reset
+connect $start_gate Y $start_raw
+
+record core_settle start_copy $start_copy
 set start_gated_n [new_net eco_settle_start_n]
-connect $start_gate A $start_raw
-connect $start_gate B $core_reset
-connect $start_gate Y $start_gated_n
+connect $start_copy A $start_raw
+connect $start_copy Y $start_gated_n
 connect $start_inverter A $start_gated_n
 
 # COUNT
@@ -169,35 +176,25 @@ connect $counter_gate GATE $gate_enable
 
 # PORT
 # The request register takes a request only once the core has settled, and reg_ack rises on a completion
-# only then. The take term reaches its pin in either polarity, and the done term in its own. A complement
-# pin takes the nearest copy of take itself among the copies that the term's first net feeds.
-proc family_root {net} {
-    set inverted 0
-    set inst [driver $net]
-    while {[regexp {__(buf|clkbuf|inv|clkinv)_\d+$} [[$inst getMaster] getName] -> kind]} {
-        set inverted [expr {$inverted ^ [string match *inv $kind]}]
-        set net [[$inst findITerm A] getNet]
-        set inst [driver $net]
-    }
-    list $net $inverted
-}
-set take_point [center $take_cell]
-if {$settle_name(take_inverted)} {
-    set take_gate [take_spare nand2_1 $take_point]
-    lassign [family_root [find_net $settle_name(take_net)]] take_root root_inverted
-    lassign [nearest_tap $take_root $take_point [expr {1 ^ $root_inverted}]] take
-    if {$take eq ""} {
-        utl::error FLW 994 "no copy of take near [$take_cell getName]"
-    }
-} else {
-    set take_gate [take_spare and2_1 $take_point]
-    set take [find_net $settle_name(take_net)]
-}
-record core_settle take_gate $take_gate
+# only then. A take pin that carries the complement of take gets a MUX2 that passes that complement while
+# the core has settled and the gate enable, the complement of settled, before, so that the take net keeps
+# its load. A pin that carries take itself gets an AND2 with settled.
+set take_cell [find_inst $settle_name(take_cell)]
+set take_net [find_net $settle_name(take_net)]
 set take_out [new_net eco_settle_take]
-connect $take_gate A $take
-connect $take_gate B $settled
-connect $take_gate [expr {$settle_name(take_inverted) ? "Y" : "X"}] $take_out
+if {$settle_name(take_inverted)} {
+    set take_gate [take_spare mux2_1 [center $take_cell]]
+    record core_settle take_gate $take_gate
+    connect $take_gate S $settled
+    connect $take_gate A1 $take_net
+    connect $take_gate A0 $gate_enable
+} else {
+    set take_gate [take_spare and2_1 [center $take_cell]]
+    record core_settle take_gate $take_gate
+    connect $take_gate A $take_net
+    connect $take_gate B $settled
+}
+connect $take_gate X $take_out
 connect $take_cell $settle_name(take_pin) $take_out
 
 if {$settle_name(done_inverted)} {

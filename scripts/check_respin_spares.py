@@ -110,7 +110,8 @@ def main():
     parser.add_argument("--respin", required=True)
     parser.add_argument("--limit", type=int, default=30)
     parser.add_argument("--changes", type=int, default=2)
-    parser.add_argument("--stepping", help="DEF of a later stepping made on the respin")
+    parser.add_argument("--stepping", action="append", default=[],
+                        help="DEF of a later stepping, each made on the one before, the first on the respin")
     options = parser.parse_args()
 
     base = read_def(options.base)
@@ -203,21 +204,25 @@ def main():
     if len(groups) != options.changes:
         print(f"FAIL  {len(groups)} changes found, {options.changes} expected")
         failures += 1
-    if options.stepping:
-        failures += count_stepping(base, respin, read_def(options.stepping), changed, options.limit)
+    previous, earlier = respin, list(changed)
+    for number, path in enumerate(options.stepping, start=3):
+        stepping = read_def(path)
+        found, members = count_stepping(base, previous, stepping, earlier, options.limit, number)
+        failures += found
+        previous, earlier = stepping, earlier + [name for name in members if name not in earlier]
     if failures:
         print(f"spare count: {failures} failed")
         sys.exit(1)
     print("spare count: every change within its spares")
 
 
-def count_stepping(base, respin, stepping, earlier, limit):
-    """The later stepping's change: the spares whose connections differ from the respin's, the gates it opens
-    and the earlier spares whose outputs it reads. A spare of an earlier change must keep its connections."""
+def count_stepping(base, respin, stepping, earlier, limit, number):
+    """A later stepping's change: the spares whose connections differ from the stepping before, the gates it
+    opens and the earlier spares whose outputs it reads. A spare of an earlier change must keep its connections."""
     failures = 0
     masters = stepping["spares"]
     if set(masters) != set(respin["spares"]) or any(masters[name] != base["spares"].get(name) for name in masters):
-        print("FAIL  the spare cells of the later stepping differ from the base's")
+        print(f"FAIL  the spare cells of stepping {number} differ from the base's")
         failures += 1
 
     def differs(name):
@@ -230,7 +235,7 @@ def count_stepping(base, respin, stepping, earlier, limit):
         if name in earlier:
             moved = sorted(pin for pin in stepping["pins"][name]
                            if stepping["pins"][name][pin] != respin["pins"].get(name, {}).get(pin))
-            print(f"FAIL  {name} of an earlier change is rewired in the later stepping (pins {' '.join(moved)})")
+            print(f"FAIL  {name} of an earlier change is rewired in stepping {number} (pins {' '.join(moved)})")
             failures += 1
 
     # An opened gate counts with the flops it clocks; an earlier spare whose output net a new spare reads counts
@@ -260,11 +265,11 @@ def count_stepping(base, respin, stepping, earlier, limit):
     verdict = "pass" if members and len(members) <= limit else "FAIL"
     if verdict == "FAIL":
         failures += 1
-    print(f"{verdict:5s} later stepping's change: {len(members) - len(flops)} gates and {len(flops)} flops "
+    print(f"{verdict:5s} stepping {number}'s change: {len(members) - len(flops)} gates and {len(flops)} flops "
           f"({', '.join(f'{count} {kind}' for kind, count in sorted(kinds.items()))}), limit {limit}, "
           f"opens {' '.join(name for name in changed if SPARE_GATE.match(name)) or 'no spare gate'}, "
           f"shares {' '.join(shared) or 'no earlier spare'}")
-    return failures
+    return failures, changed
 
 
 if __name__ == "__main__":

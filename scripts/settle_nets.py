@@ -30,7 +30,21 @@ def gating_pin(design, register, support, function, label):
     fail(f"no pin carries {label} into {register}")
 
 
-def find(design):
+# CORE RESET
+# The synchronized core reset as the gate that joins the synchronizer's last stage and test mode, ahead of the
+# buffers and hold buffers of the reset tree.
+def core_reset(design):
+    stage = q_net(design, "u_core_reset.stages[1]")
+    reset = design.net(design.register("u_control_page.state[2]"), "RESET_B")
+    nets = match_function(design, design.cone_nets(reset), [stage, "test_mode"],
+                          lambda bits: bits[stage] or bits["test_mode"], "the core reset")
+    roots = [net for net in nets if not design.single_input(design.driver[net][0])]
+    if len(roots) != 1:
+        fail(f"{len(roots)} gates join the core reset synchronizer and test mode")
+    return roots[0]
+
+
+def find(design, layout=True):
     sys.setrecursionlimit(100000)
     chosen = {}
 
@@ -44,10 +58,10 @@ def find(design):
                                      "start")[0]
     inverter, _ = design.driver[chosen["start"]]
     repeater = design.single_input(inverter)
-    if not repeater or not repeater[2]:
+    if layout and (not repeater or not repeater[2]):
         fail(f"start is driven by {inverter}, not an inverter")
     chosen["start_inverter"] = inverter
-    chosen["core_reset"] = q_net(design, "u_core_reset.stages[1]")
+    chosen["core_reset"] = core_reset(design)
 
     # PORT SIDE
     done = q_net(design, "u_config_port.u_done_sync.synced")

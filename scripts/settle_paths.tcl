@@ -81,8 +81,8 @@ foreach {label through} [list acknowledge eco_settle_done request eco_settle_tak
     }
 }
 
-# The start gate must see the reset before the cleared access state raises the start's raw term, or an access
-# could start, and the read data register load, in the reset.
+# The start gate must see the reset before the cleared access state lowers the start's complement, or an
+# access could start, and the read data register load, in the reset.
 unset_path_exceptions -hold -from [get_ports rst_core_n]
 set start_gate [find_inst [lindex [split [lsearch -inline $rows "core_settle\tstart_gate\t*"] \t] 2]]
 proc pin_arrival {pin delay} {
