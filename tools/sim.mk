@@ -18,3 +18,12 @@ bench_run = $(SIM_TOOL) sim -nospecify -DFUNCTIONAL -DUNIT_DELAY= --timescale 1n
 # folder of station_cells.svh, which names the station's gate and flops, $(4) plusargs.
 station_reset = $(SIM_TOOL) sim -nospecify -DFUNCTIONAL -DUNIT_DELAY=\#1 --threads 1 --top station_reset_tb -I $(3) \
     $(GATE_MODELS) $(2) $(1) tests/station_reset_tb.sv $(4)
+
+# Core resets across register port accesses, on RTL: $(1) design files with the macro models, $(2) plusargs,
+# $(3) log. On a netlist: $(1) netlist with the macro models, $(2) the folder of its core_reset_cells.svh, $(3)
+# plusargs, $(4) log. A run passes when it exits 0 and its last line is "core reset passed".
+CORE_RESET_SIM = --timescale 1ns/1ps --threads 1 --build-threads 1 --top core_reset_tb $(GATE_MODELS)
+core_reset_rtl = $(SIM_TOOL) sim -nospecify -DFUNCTIONAL -DUNIT_DELAY= $(CORE_RESET_SIM) $(1) tests/core_reset_tb.sv \
+    $(2) > $(3) 2>&1 && grep -v "^poppy: " $(3) | tail -1 | grep -qx "core reset passed"
+core_reset_netlist = $(SIM_TOOL) sim -nospecify -DFUNCTIONAL -DUNIT_DELAY=\#1 -DNETLIST_CELLS -I $(2) $(CORE_RESET_SIM) \
+    $(1) tests/core_reset_tb.sv $(3) > $(4) 2>&1 && grep -v "^poppy: " $(4) | tail -1 | grep -qx "core reset passed"
