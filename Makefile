@@ -659,20 +659,6 @@ check-seed-cut-reset: $(STEPPING3_VIEWS)/$(TOP).v $(CUT_CHECKS)/station_cells.sv
 	    sed -n '/^station reset:/,/reset passed/p' $(CUT_CHECKS)/phase_$$phase.log; \
 	done
 
-# A core reset that meets a SEED_CUT write on its way back lets the port acknowledge during the reset, which the
-# interface rules out, and the write is lost. The base's register port does this for every write (see the
-# design review), so this check fails in all three revisions and is not part of sign-off.
-.PHONY: check-core-reset-write
-check-core-reset-write: $(STEPPING3_VIEWS)/$(TOP).v $(CUT_CHECKS)/station_cells.svh tests/station_reset_tb.sv
-	status=0; \
-	for phase in $(STATION_PHASES); do \
-	    $(call station_reset,$(STEPPING3_VIEWS)/$(TOP).v,$(SRAM_MODELS),$(CUT_CHECKS),+phase_ns=$$phase +core_reset) \
-	        > $(CUT_CHECKS)/core_reset_$$phase.log 2>&1 || status=1; \
-	    grep -A 1 "^core reset:" $(CUT_CHECKS)/core_reset_$$phase.log; \
-	    grep -m 3 "Error\|FATAL" $(CUT_CHECKS)/core_reset_$$phase.log || true; \
-	done; \
-	exit $$status
-
 # THIRD STEPPING BAD INPUTS
 # The reset bench must reject a netlist whose cut gate opens on the port's request register, the spare count a
 # third stepping that rewires a spare of the station enable, and the routing check a layout in which a net
@@ -970,3 +956,78 @@ stepping4-bench: $(STEPPING4_SOURCES)/.done
 	done; \
 	grep -h "^FIGURE" $(STEPPING4)/bench/test=workload.log; \
 	exit $$status
+
+# CORE RESET ACROSS REGISTER ACCESSES
+# The core reset falls at points across register accesses of every kind, and tests/core_reset_tb.sv pairs every
+# acknowledge with the access that the core performed for it. Each phase of clk_reg to clk_core runs its own
+# stretch of the sweep, 9110 cases that meet every reset offset with every kind of access, side by side. On a
+# netlist with the settle count, the port's request and reg_ack registers take either value at the clk_reg
+# edge that follows the pin's fall by less than the assertion path through the count (21.506 ns at ss).
+# The fourth stepping must pass on RTL and on its final netlist. The base, the respin and the third stepping
+# acknowledge during the reset (design review W18), so make check-core-reset-write-older fails, as a listed
+# miss of those revisions.
+CORE_RESET_CHECKS = $(STEPPING4_CHECKS)/core_reset
+CORE_RESET_PHASES = 0 7.3 19.1 33.7
+CORE_RESET_CASES = 9110
+CORE_RESET_ASSERT_NS = 21.6
+core_reset_summary = grep "^core reset\|^  [a-z]" $(1) | grep -v "^  cases of\|^  cases with"
+core_reset_args = +revision=$(1) +assert_ns=$(CORE_RESET_ASSERT_NS) +phase_ns=$(2) +cases=$(CORE_RESET_CASES) \
+    +first_case=$$(($(3) * $(CORE_RESET_CASES))) +seed=$$(($(3) + 1))
+.PHONY: check-core-reset-write check-core-reset-write-older check-core-reset-bad
+
+$(STEPPING4_VIEWS)/$(TOP).v $(STEPPING4_ECO)/spares.tsv: $(STEPPING4_VIEWS)/.done ;
+
+$(CORE_RESET_CHECKS)/stepping4/core_reset_cells.svh: $(STEPPING4_VIEWS)/$(TOP).v $(STEPPING4_ECO)/spares.tsv tests/core_reset_cells.py
+	mkdir -p $(@D)
+	python3 tests/core_reset_cells.py --record $(STEPPING4_ECO)/spares.tsv --expect-settle $< $@
+
+# One revision on RTL and on its netlist, four phases side by side: $(1) revision, $(2) RTL files, $(3) netlist
+define core_reset_runs
+	mkdir -p $(CORE_RESET_CHECKS)/$(1)
+	status=0; \
+	for view in rtl netlist; do \
+	    run=0; pids=""; \
+	    for phase in $(CORE_RESET_PHASES); do \
+	        log=$(CORE_RESET_CHECKS)/$(1)/$${view}_$$phase.log; \
+	        if [ $$view = rtl ]; then \
+	            ( $(call core_reset_rtl,$(SRAM_MODELS) $(2),$(call core_reset_args,$(1),$$phase,$$run),$$log) ) & \
+	        else \
+	            ( $(call core_reset_netlist,$(SRAM_MODELS) $(3),$(CORE_RESET_CHECKS)/$(1),$(call core_reset_args,$(1),$$phase,$$run),$$log) ) & \
+	        fi; \
+	        pids="$$pids $$!"; run=$$((run + 1)); \
+	    done; \
+	    for pid in $$pids; do wait $$pid || status=1; done; \
+	    for phase in $(CORE_RESET_PHASES); do \
+	        $(call core_reset_summary,$(CORE_RESET_CHECKS)/$(1)/$${view}_$$phase.log) || status=1; \
+	    done; \
+	done; \
+	exit $$status
+endef
+
+check-core-reset-write: $(STEPPING4_SOURCES)/.done $(CORE_RESET_CHECKS)/stepping4/core_reset_cells.svh tests/core_reset_tb.sv
+	$(call core_reset_runs,stepping4,$(STEPPING4_RTL_FILES),$(STEPPING4_VIEWS)/$(TOP).v)
+
+CORE_RESET_OLDER = base respin stepping3
+check-core-reset-write-older: $(addprefix check-core-reset-write-,$(CORE_RESET_OLDER))
+check-core-reset-write-base: $(VIEWS)/.done
+	python3 tests/core_reset_cells.py $(VIEWS)/$(TOP).v $(CORE_RESET_CHECKS)/base/core_reset_cells.svh
+	$(call core_reset_runs,base,$(RTL_FILES),$(VIEWS)/$(TOP).v)
+check-core-reset-write-respin: $(RESPIN_SOURCES)/.done $(RESPIN_VIEWS)/.done
+	python3 tests/core_reset_cells.py $(RESPIN_VIEWS)/$(TOP).v $(CORE_RESET_CHECKS)/respin/core_reset_cells.svh
+	$(call core_reset_runs,respin,$(RESPIN_RTL_FILES),$(RESPIN_VIEWS)/$(TOP).v)
+check-core-reset-write-stepping3: $(STEPPING3_SOURCES)/.done $(STEPPING3_VIEWS)/.done
+	python3 tests/core_reset_cells.py $(STEPPING3_VIEWS)/$(TOP).v $(CORE_RESET_CHECKS)/stepping3/core_reset_cells.svh
+	$(call core_reset_runs,stepping3,$(STEPPING3_RTL_FILES),$(STEPPING3_VIEWS)/$(TOP).v)
+.PHONY: $(addprefix check-core-reset-write-,$(CORE_RESET_OLDER))
+
+# The bench must reject the fourth stepping's RTL with settled tied high.
+check-core-reset-bad: $(STEPPING4_SOURCES)/.done tests/core_reset_tb.sv
+	rm -rf $(CORE_RESET_CHECKS)/bad && mkdir -p $(CORE_RESET_CHECKS)/bad
+	cp -r $(STEPPING4_SOURCES)/rtl $(CORE_RESET_CHECKS)/bad/
+	sed -i "s/^  assign settled = &settle_count;\$$/  assign settled = 1'b1;/" $(CORE_RESET_CHECKS)/bad/rtl/control_page.sv
+	! cmp -s $(STEPPING4_SOURCES)/rtl/control_page.sv $(CORE_RESET_CHECKS)/bad/rtl/control_page.sv
+	if $(call core_reset_rtl,$(SRAM_MODELS) $(patsubst $(STEPPING4_SOURCES)/%,$(CORE_RESET_CHECKS)/bad/%,$(STEPPING4_RTL_FILES)),+revision=stepping4 +cases=$(CORE_RESET_CASES),$(CORE_RESET_CHECKS)/bad/settled_high.log); then \
+	    echo "the bench passed RTL with settled tied high"; exit 1; \
+	fi
+	$(call core_reset_summary,$(CORE_RESET_CHECKS)/bad/settled_high.log)
+	grep -q "^  fault acknowledged in the reset: [1-9]" $(CORE_RESET_CHECKS)/bad/settled_high.log

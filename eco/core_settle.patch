@@ -1,6 +1,12 @@
 --- a/rtl/config_port.sv
 +++ b/rtl/config_port.sv
-@@ -14,12 +14,18 @@
+@@ -9,17 +9,24 @@
+   output logic [31:0] reg_rdata,
+   output logic        reg_ack,
+   input  logic        clk_core,
++  input  logic        core_reset_n,      // synchronized
+   output logic        core_request,      // synchronized into clk_core
+   output logic        held_write,
    output logic [15:0] held_address,
    output logic [31:0] held_data,
    input  logic        core_done,
@@ -21,7 +27,7 @@
    logic request;
    logic done;
    logic take;
-@@ -39,7 +45,7 @@
+@@ -39,7 +46,7 @@
    always_ff @(posedge clk_reg or negedge reg_reset_n) begin
      if (!reg_reset_n) begin
        request <= 1'b0;
@@ -30,7 +36,7 @@
        request <= 1'b1;
      end else if (finish) begin
        request <= 1'b0;
-@@ -49,7 +55,7 @@
+@@ -49,7 +56,7 @@
    always_ff @(posedge clk_reg or negedge reg_reset_n) begin
      if (!reg_reset_n) begin
        reg_ack <= 1'b0;
@@ -39,6 +45,19 @@
        reg_ack <= 1'b1;
      end else if (!reg_req) begin
        reg_ack <= 1'b0;
+@@ -67,9 +74,11 @@
+   end
+ 
+   // CROSSINGS
++  // The core reset holds the request synchronizer's input low, so that after a short core reset the core
++  // does not act on a request that the port had already finished before the reset.
+   sync_2ff u_request_sync (
+     .clk    (clk_core),
+-    .data   (request),
++    .data   (request & core_reset_n),
+     .synced (core_request)
+   );
+ 
 --- a/rtl/control_page.sv
 +++ b/rtl/control_page.sv
 @@ -16,6 +16,7 @@
@@ -96,7 +115,13 @@
  
    config_port u_config_port (
      .clk_reg        (clk_reg),
-@@ -80,7 +81,8 @@
+@@ -75,12 +76,14 @@
+     .reg_rdata      (reg_rdata),
+     .reg_ack        (reg_ack),
+     .clk_core       (clk_core),
++    .core_reset_n   (core_reset_n),
+     .core_request   (core_request),
+     .held_write     (held_write),
      .held_address   (held_address),
      .held_data      (held_data),
      .core_done      (core_done),
@@ -106,7 +131,7 @@
    );
  
    // CONTROL PAGE
-@@ -121,6 +123,7 @@
+@@ -121,6 +124,7 @@
      .run              (run),
      .station_disable  (station_disable),
      .seed_cut         (seed_cut),

@@ -114,6 +114,19 @@ connect $start_copy A $start_raw
 connect $start_copy Y $start_gated_n
 connect $start_inverter A $start_gated_n
 
+# REQUEST SYNCHRONIZER IN RESET
+# The synchronizer's first stage takes its group's tie-low while the core is in reset, so that after a short
+# reset the core does not act on a request that the port finished before it.
+set sync_flop [find_inst $settle_name(request_sync)]
+set sync_input [[$sync_flop findITerm D] getNet]
+set sync_gate [take_spare mux2_1 [center $sync_flop]]
+record core_settle request_gate $sync_gate
+set sync_gated [new_net eco_settle_request]
+connect $sync_gate S $reset
+connect $sync_gate A0 $sync_input
+connect $sync_gate X $sync_gated
+connect $sync_flop D $sync_gated
+
 # COUNT
 # The count steps on every idle cycle and clears on any other. A mux passes its group's tie-low while the
 # idle term is low.

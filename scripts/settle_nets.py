@@ -62,6 +62,7 @@ def find(design, layout=True):
         fail(f"start is driven by {inverter}, not an inverter")
     chosen["start_inverter"] = inverter
     chosen["core_reset"] = core_reset(design)
+    chosen["request_sync"] = design.register("u_config_port.u_request_sync.first_stage")
 
     # PORT SIDE
     done = q_net(design, "u_config_port.u_done_sync.synced")
