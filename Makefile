@@ -957,6 +957,140 @@ stepping4-bench: $(STEPPING4_SOURCES)/.done
 	grep -h "^FIGURE" $(STEPPING4)/bench/test=workload.log; \
 	exit $$status
 
+# FOURTH STEPPING PLAN
+# The nets that the change taps, measured on the third stepping's routed database with its extraction, and the
+# power at tt of the nearest closed spare gate's leaf if it ran every cycle.
+.PHONY: stepping4-plan
+stepping4-plan: $(STEPPING3_VIEWS)/.done
+	mkdir -p $(STEPPING4_FLOW)/plan
+	python3 scripts/settle_nets.py --netlist $(STEPPING3_VIEWS)/$(TOP).v --liberty $(SLOW_LIB) \
+	    --tcl $(STEPPING4_FLOW)/plan/names.tcl > $(STEPPING4_FLOW)/plan/names.log || { tail -5 $(STEPPING4_FLOW)/plan/names.log; exit 1; }
+	for corner in slow fast typical; do \
+	    LAYOUT_DB=$(STEPPING3_RESULTS)/6_final.odb VIEWS_DIR=$(STEPPING3_VIEWS) VIEW_CORNER=$$corner SETTLE_NAMES=$(STEPPING4_FLOW)/plan/names.tcl \
+	        $(call layout_script,scripts/settle_plan.tcl) > $(STEPPING4_FLOW)/plan/plan_$$corner.log 2>&1 \
+	        || { tail -20 $(STEPPING4_FLOW)/plan/plan_$$corner.log; exit 1; }; \
+	    sed -n '/^net\t/,/^\[/p' $(STEPPING4_FLOW)/plan/plan_$$corner.log | grep -v "^\["; \
+	done
+	awk '/Internal  Switching/ { table = 1; next } table && NF == 5 && $$4 ~ /e/ { total += $$4 } \
+	    END { printf "spare leaf at tt if it ran every cycle: %.3f mW\n", total * 1000 }' $(STEPPING4_FLOW)/plan/plan_typical.log
+
+# FOURTH STEPPING CHECKS
+# The layer XOR against the base, the spare count of each change, the nets routed anew, the momentum address
+# reserve, the new nets' edges and slack with the assertion path and the start gate's margin, the register-port
+# reset across writes of both registers, then the base's own layout, port skew, scan shift, spare group and
+# four-state checks.
+.PHONY: check-stepping4-xor check-stepping4-spares check-stepping4-routing check-stepping4-momentum check-stepping4-paths \
+    check-stepping4-station-reset
+stepping4-checks: check-stepping4-xor check-stepping4-spares check-stepping4-routing check-stepping4-momentum \
+    check-stepping4-paths check-stepping4-station-reset
+	mkdir -p $(STEPPING4_CHECKS)
+	python3 scripts/check_floorplan.py --routed --utilization 49 --tolerance 3 --def $(STEPPING4_VIEWS)/$(TOP).def \
+	    --config flow/config.mk $(CHECK_LEFS)
+	for corner in slow fast; do \
+	    LAYOUT_DB=$(STEPPING4_RESULTS)/6_final.odb VIEW_CORNER=$$corner VIEWS_DIR=$(STEPPING4_VIEWS) \
+	        $(call layout_script,scripts/check_port_skew.tcl) > $(STEPPING4_CHECKS)/port_skew_$$corner.log 2>&1 \
+	        || { tail -5 $(STEPPING4_CHECKS)/port_skew_$$corner.log; exit 1; }; \
+	    grep "^pass\|^FAIL" $(STEPPING4_CHECKS)/port_skew_$$corner.log; \
+	done
+	$(call scan_shift,$(STEPPING4_VIEWS)/$(TOP).v,$(SRAM_MODELS),$$(cat $(CHECK_DIR)/chain_lengths.args)) \
+	    > $(STEPPING4_CHECKS)/scan_shift.log 2>&1 || { grep -v "Reading\|Writing" $(STEPPING4_CHECKS)/scan_shift.log | tail -20; exit 1; }
+	grep "^chain\|scan shift" $(STEPPING4_CHECKS)/scan_shift.log
+	python3 scripts/check_spares.py --opened --def $(STEPPING4_VIEWS)/$(TOP).def --config flow/config.mk $(CHECK_LEFS)
+	$(call xprop_netlist,$(STEPPING4_VIEWS)/$(TOP).v,tests/xprop_tb.sv) > $(STEPPING4_CHECKS)/xprop.log 2>&1 \
+	    || { tail -20 $(STEPPING4_CHECKS)/xprop.log; exit 1; }
+	grep "XPROP" $(STEPPING4_CHECKS)/xprop.log
+stepping4-checks: $(STEPPING4_VIEWS)/.done $(STEPPING3_VIEWS)/.done $(RESPIN_VIEWS)/.done $(VIEWS)/.done \
+    $(CHECK_DIR)/chain_lengths.args tests/scan_shift_tb.sv
+
+check-stepping4-xor: $(STEPPING4_VIEWS)/.done $(VIEWS)/.done
+	mkdir -p $(STEPPING4_CHECKS)
+	$(PYTHON_EXE) scripts/layer_xor.py --workers 4 --threads 2 $(VIEWS)/$(TOP).gds $(STEPPING4_VIEWS)/$(TOP).gds \
+	    > $(STEPPING4_CHECKS)/layer_xor.log 2>&1 || { cat $(STEPPING4_CHECKS)/layer_xor.log; exit 1; }
+	grep -v "^pass" $(STEPPING4_CHECKS)/layer_xor.log
+
+check-stepping4-spares: $(STEPPING4_VIEWS)/.done $(STEPPING3_VIEWS)/.done $(RESPIN_VIEWS)/.done $(VIEWS)/.done
+	python3 scripts/check_respin_spares.py --base $(VIEWS)/$(TOP).def --respin $(RESPIN_VIEWS)/$(TOP).def \
+	    --stepping $(STEPPING3_VIEWS)/$(TOP).def --stepping $(STEPPING4_VIEWS)/$(TOP).def
+
+check-stepping4-routing: $(STEPPING4_VIEWS)/.done $(STEPPING3_VIEWS)/.done
+	python3 scripts/check_routing.py --before $(STEPPING3_VIEWS)/$(TOP).def --after $(STEPPING4_VIEWS)/$(TOP).def \
+	    $(EARLIER_NETS) --earlier eco_cut_
+
+check-stepping4-momentum: $(STEPPING4_VIEWS)/.done
+	mkdir -p $(STEPPING4_CHECKS)
+	LAYOUT_DB=$(STEPPING4_RESULTS)/6_final.odb VIEWS_DIR=$(STEPPING4_VIEWS) $(call layout_script,scripts/check_momentum_slack.tcl) \
+	    > $(STEPPING4_CHECKS)/momentum.log 2>&1 || { tail -12 $(STEPPING4_CHECKS)/momentum.log; exit 1; }
+	tail -1 $(STEPPING4_CHECKS)/momentum.log
+
+check-stepping4-paths: $(STEPPING4_VIEWS)/.done
+	mkdir -p $(STEPPING4_CHECKS)
+	for corner in slow fast; do \
+	    LAYOUT_DB=$(STEPPING4_RESULTS)/6_final.odb VIEWS_DIR=$(STEPPING4_VIEWS) VIEW_CORNER=$$corner \
+	    SETTLE_NAMES=$(STEPPING4_ECO)/names.tcl SETTLE_REPORT=$(STEPPING4_ECO)/spares.tsv \
+	        $(call layout_script,scripts/settle_paths.tcl) > $(STEPPING4_CHECKS)/paths_$$corner.log 2>&1 \
+	        || { grep "FAIL\|Error" $(STEPPING4_CHECKS)/paths_$$corner.log | head -20; exit 1; }; \
+	    grep "^worst edge\|^assertion\|^start gate" $(STEPPING4_CHECKS)/paths_$$corner.log; \
+	done
+
+# The register-port reset bench of the third stepping, on the fourth stepping's netlist.
+SETTLE_STATION_CHECKS = $(STEPPING4_CHECKS)/station_reset
+$(SETTLE_STATION_CHECKS)/station_cells.svh: $(CUT_CHECKS)/station_cells.svh
+	mkdir -p $(@D)
+	cp $< $@
+
+check-stepping4-station-reset: $(STEPPING4_VIEWS)/$(TOP).v $(SETTLE_STATION_CHECKS)/station_cells.svh tests/station_reset_tb.sv
+	for phase in $(STATION_PHASES); do \
+	    $(call station_reset,$(STEPPING4_VIEWS)/$(TOP).v,$(SRAM_MODELS),$(SETTLE_STATION_CHECKS),+phase_ns=$$phase) \
+	        > $(SETTLE_STATION_CHECKS)/phase_$$phase.log 2>&1 || { grep -v "warning" $(SETTLE_STATION_CHECKS)/phase_$$phase.log | tail -30; exit 1; }; \
+	    sed -n '/^station reset:/,/reset passed/p' $(SETTLE_STATION_CHECKS)/phase_$$phase.log; \
+	done
+
+# FOURTH STEPPING BAD INPUTS
+# The spare count must reject a fourth stepping that rewires a spare of the seed cut, and the routing check a
+# layout in which a net outside the change was routed anew.
+stepping4-checks-bad: $(STEPPING4_VIEWS)/.done $(STEPPING3_VIEWS)/.done $(RESPIN_VIEWS)/.done $(VIEWS)/.done
+	mkdir -p $(STEPPING4_CHECKS)/bad
+	python3 tests/cases/borrowed_cut_spare.py --record $(STEPPING3_ECO)/spares.tsv \
+	    $(STEPPING4_VIEWS)/$(TOP).def $(STEPPING4_CHECKS)/bad/borrowed.def
+	! python3 scripts/check_respin_spares.py --base $(VIEWS)/$(TOP).def --respin $(RESPIN_VIEWS)/$(TOP).def \
+	    --stepping $(STEPPING3_VIEWS)/$(TOP).def --stepping $(STEPPING4_CHECKS)/bad/borrowed.def > $(STEPPING4_CHECKS)/bad/spares.log 2>&1
+	grep "^FAIL" $(STEPPING4_CHECKS)/bad/spares.log
+	python3 tests/cases/moved_route.py $(STEPPING4_VIEWS)/$(TOP).def $(STEPPING4_CHECKS)/bad/moved_route.def
+	! python3 scripts/check_routing.py --before $(STEPPING3_VIEWS)/$(TOP).def --after $(STEPPING4_CHECKS)/bad/moved_route.def \
+	    $(EARLIER_NETS) --earlier eco_cut_ > $(STEPPING4_CHECKS)/bad/routing.log 2>&1
+	grep "^FAIL" $(STEPPING4_CHECKS)/bad/routing.log
+
+# FOURTH STEPPING EQUIVALENCE
+# The final netlist against the RTL with all four changes. The station flops, the cut's flop and the three
+# count flops are listed with the registers they hold.
+STEPPING4_EQUIV_NAMES = $(STEPPING4_FLOW)/equivalence_names.txt
+stepping4-equivalence stepping4-equivalence-bad: SYNTH_DIR = $(STEPPING4_SYNTH_DIR)
+
+$(STEPPING4_EQUIV_NAMES): $(STEPPING4_RESULTS)/6_final.gds $(STEPPING3_EQUIV_NAMES)
+	{ cat $(STEPPING3_EQUIV_NAMES); \
+	  awk -F'\t' '$$1 == "core_settle" && sub(/^count_flop_/, "", $$2) { print $$3, "u_control_page/settle_count[" $$2 "]" }' \
+	    $(STEPPING4_ECO)/spares.tsv; } > $@
+	test $$(wc -l < $@) -eq 8
+
+stepping4-equivalence: $(STEPPING4_RESULTS)/6_final.gds $(STEPPING4_SYNTH_DIR)/$(TOP).v $(STEPPING4_EQUIV_NAMES)
+	test -n "$(STEPPING4_RTL_FILES)"
+	$(call equivalence,$(STEPPING4_FLOW)/equivalence,$(STEPPING4_RESULTS)/6_final.odb,$(RESPIN_EQUIV_LIBS),$(STEPPING4_RTL_FILES),RESPIN_EQUIV_KEYS,$(STEPPING4_EQUIV_NAMES))
+
+# The same proof must find a difference where the take gate's two data inputs are swapped.
+STEPPING4_BAD_MUX = $(shell awk -F'\t' '$$1 == "core_settle" && $$2 == "take_gate" { print $$3 }' $(STEPPING4_ECO)/spares.tsv)
+stepping4-equivalence-bad: $(STEPPING4_RESULTS)/6_final.gds $(STEPPING4_SYNTH_DIR)/$(TOP).v $(STEPPING4_EQUIV_NAMES)
+	test -n "$(STEPPING4_RTL_FILES)" -a -n "$(STEPPING4_BAD_MUX)"
+	$(call equivalence_bad,$(STEPPING4_FLOW)/equivalence_bad,$(STEPPING4_RESULTS)/6_final.odb,$(RESPIN_EQUIV_LIBS),$(STEPPING4_RTL_FILES),RESPIN_EQUIV_KEYS,$(STEPPING4_EQUIV_NAMES),$(STEPPING4_BAD_MUX) A0 A1)
+
+# FOURTH STEPPING NETLIST FOR SIGN-OFF
+# The third stepping's sign-off netlist with the settling added as gates and flops, for the reason given there.
+STEPPING4_SIGNOFF_NETLIST = build/stepping4/netlist/$(TOP).v
+$(STEPPING4_SIGNOFF_NETLIST): $(STEPPING3_SIGNOFF_NETLIST) scripts/settle_netlist.py scripts/settle_nets.py scripts/eco_nets.py
+	mkdir -p $(@D)
+	python3 scripts/settle_netlist.py --netlist $(STEPPING3_SIGNOFF_NETLIST) --liberty $(SLOW_LIB) --output $@ \
+	    > $(@D)/netlist.log || { tail -5 $(@D)/netlist.log; exit 1; }
+	tail -3 $(@D)/netlist.log
+
 # CORE RESET ACROSS REGISTER ACCESSES
 # The core reset falls at points across register accesses of every kind, and tests/core_reset_tb.sv pairs every
 # acknowledge with the access that the core performed for it. Each phase of clk_reg to clk_core runs its own

@@ -12,13 +12,19 @@ def output_net(design, instance):
     return outputs[0] if len(outputs) == 1 else None
 
 
+def complement_of(design, net, reference, support):
+    order = sorted(support)
+    return design.truth_table(net, order) == ~design.truth_table(reference, order) & ((1 << (1 << len(order))) - 1)
+
+
 # GATING PINS
 # Of the input pins in a register's next-state cone, the one nearest the register whose net equals the wanted
 # function or its complement. Returns the pin's cell, pin and net, and 1 where the net is the complement.
 def gating_pin(design, register, support, function, label):
     cone = design.cone_nets(design.net(register, "D"))
     nets = match_function(design, cone, support, function, label)
-    complement = match_function(design, cone, support, lambda bits: not function(bits), f"not {label}")
+    complement = [net for net in cone if design.support(net, len(support)) == set(support)
+                  and net not in nets and complement_of(design, net, nets[0], support)]
     for net in cone:
         if net in nets or net in complement:
             loads = [(instance, pin) for instance, pin in design.loads.get(net, [])

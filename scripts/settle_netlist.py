@@ -1,0 +1,86 @@
+#!/usr/bin/env python3
+import argparse
+import re
+
+from eco_nets import Design, fail
+from seed_cut_netlist import net_text, statement
+from settle_nets import find
+
+TEMPLATE = "u_control_page.state[2]"
+
+
+def move(text, instance, pin, net):
+    start, end = statement(text, instance)
+    body, count = re.subn(r"\." + re.escape(pin) + r"\(\s*[^()]*?\s*\)", f".{pin}({net_text(net)})", text[start:end], count=1)
+    if count != 1:
+        fail(f"no pin {pin} on {instance}")
+    return text[:start] + body + text[end:]
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--liberty", required=True)
+    parser.add_argument("--output", required=True)
+    options = parser.parse_args()
+
+    design = Design(options.netlist, options.liberty)
+    chosen = find(design, layout=False)
+    text = open(options.netlist).read()
+    name = {key: net_text(str(value)) for key, value in chosen.items()}
+
+    # LOADS MOVED TO THE NEW GATES
+    moves = [(instance, pin, "settle_start") for instance, pin in design.loads.get(chosen["start"], [])]
+    moves.append((chosen["request_sync"], "D", "settle_request"))
+    moves.append((chosen["take_cell"], chosen["take_pin"], "settle_take"))
+    moves.append((chosen["done_cell"], chosen["done_pin"], "settle_done"))
+    for instance, pin, net in moves:
+        text = move(text, instance, pin, net)
+
+    # NEW GATES
+    flop = design.register(TEMPLATE)
+    clock = net_text(design.net(flop, "CLK"))
+    reset = net_text(design.net(flop, "RESET_B"))
+    master = design.master(flop)
+    request_input = net_text(design.net(chosen["request_sync"], "D"))
+    take = ("sky130_fd_sc_hd__or2_1 settle_take_cell (.A({take}), .B(settle_settled_n), .X(settle_take));"
+            if chosen["take_inverted"] else
+            "sky130_fd_sc_hd__and2_1 settle_take_cell (.A({take}), .B(settle_settled), .X(settle_take));"
+            ).format(take=name["take_net"])
+    if chosen["done_inverted"]:
+        fail("the acknowledge's done pin carries the complement of done")
+    cells = f"""
+  sky130_fd_sc_hd__and2_1 settle_start_cell (.A({name['start']}), .B({name['core_reset']}), .X(settle_start));
+  sky130_fd_sc_hd__and2_1 settle_request_cell (.A({request_input}), .B({name['core_reset']}), .X(settle_request));
+  sky130_fd_sc_hd__nor2_1 settle_idle_cell (.A({name['done_state']}), .B(settle_start), .Y(settle_idle));
+  sky130_fd_sc_hd__and2_1 settle_carry_cell (.A(settle_count_0), .B(settle_count_1), .X(settle_carry));
+  sky130_fd_sc_hd__nand3_1 settle_settled_n_cell (.A(settle_count_0), .B(settle_count_1), .C(settle_count_2), .Y(settle_settled_n));
+  sky130_fd_sc_hd__inv_1 settle_settled_cell (.A(settle_settled_n), .Y(settle_settled));
+  sky130_fd_sc_hd__and2b_1 settle_step_0_cell (.A_N(settle_count_0), .B(settle_idle), .X(settle_step_0));
+  sky130_fd_sc_hd__xor2_1 settle_sum_1_cell (.A(settle_count_1), .B(settle_count_0), .X(settle_sum_1));
+  sky130_fd_sc_hd__and2_1 settle_step_1_cell (.A(settle_sum_1), .B(settle_idle), .X(settle_step_1));
+  sky130_fd_sc_hd__xor2_1 settle_sum_2_cell (.A(settle_count_2), .B(settle_carry), .X(settle_sum_2));
+  sky130_fd_sc_hd__and2_1 settle_step_2_cell (.A(settle_sum_2), .B(settle_idle), .X(settle_step_2));
+  {take}
+  sky130_fd_sc_hd__and2_1 settle_done_cell (.A({name['done_net']}), .B(settle_settled), .X(settle_done));
+"""
+    for bit in range(3):
+        cells += f"""  sky130_fd_sc_hd__mux2_1 settle_hold_{bit}_cell (.A0(settle_step_{bit}), .A1(settle_count_{bit}), .S(settle_settled), .X(settle_next_{bit}));
+  {master} \\u_control_page.settle_count[{bit}]$_DFFE_PN0N_  (.CLK({clock}), .D(settle_next_{bit}), .Q(settle_count_{bit}), .RESET_B({reset}));
+"""
+    wires = re.findall(r"\.\w+\((settle_\w*)\)", cells)
+    declarations = "".join(f"  wire {wire};\n" for wire in sorted(set(wires)))
+    first_wire = re.search(r"^\s*wire\s", text, re.M)
+    if not first_wire or "endmodule" not in text:
+        fail(f"{options.netlist}: no wire declaration or no end of module")
+    text = text[:first_wire.start()] + declarations + text[first_wire.start():]
+    end = text.rindex("endmodule")
+    text = text[:end] + cells.lstrip("\n") + text[end:]
+    with open(options.output, "w") as handle:
+        handle.write(f"// Written by scripts/settle_netlist.py from {options.netlist}\n")
+        handle.write(text)
+    print(f"{len(moves)} loads moved, {cells.count(';')} cells added")
+
+
+if __name__ == "__main__":
+    main()
