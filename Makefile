@@ -755,26 +755,54 @@ $(STEPPING4_VIEWS)/.done: $(STEPPING4_RESULTS)/6_final.gds $(CONSTRAINTS) flow/v
 	touch $@
 
 # SIGN-OFF
-# From an empty build folder to GDS for all three revisions, then the sign-off command on each configuration,
-# side by side, and the project's own checks on each, which run even when the command fails. The checks are
+# From an empty build folder to GDS for all four revisions, then the sign-off command on each configuration and
+# the project's own checks on each, which run even when the command fails. scripts/run_schedule.py starts a job
+# only while the memory estimates of the running ones and its own stay within SIGNOFF_BUDGET and the machine has
+# that much free, and writes the peak of each job's process tree to SIGNOFF_MEMORY.
+# A run of the base or the respin alone peaked at 21.6 GB (9.9 GB of it in the router's rule check) until its
+# routing line, 23 to 30 minutes in, and held at most 12.7 GB after it. A run is therefore counted at 25 GB until
+# that line and at 15 GB after it, and only one run at a time may be before it, so two runs share the machine at
+# most. The check groups run one at a time, because every make call rewrites the layouts' stamps. They are
 # called as plain make, which takes this run's flags and variables from MAKEFLAGS, so that make -n only prints
 # this recipe instead of running it.
 SIGNOFF_ARGS =
 SIGNOFF_JOBS = 4
-signoff: $(VIEWS)/.done $(RESPIN_VIEWS)/.done $(STEPPING3_VIEWS)/.done $(RESPIN_SYNTH_DIR)/$(TOP).v $(STEPPING3_SYNTH_DIR)/$(TOP).v \
-    $(STEPPING3_SIGNOFF_NETLIST)
+SIGNOFF_BUDGET = 40
+SIGNOFF_MEMORY = build/signoff_memory.tsv
+SIGNOFF_RUN = --memory 25 --class drc-heavy --light-after '^\S+ +routing ' --light-memory 15
+SIGNOFF_CHECKS = --memory 5 --class checks
+SIGNOFF_LOGS = checks_base checks_respin checks_stepping3 checks_stepping4 \
+    signoff_base signoff_respin signoff_stepping3 signoff_stepping4
+signoff: $(VIEWS)/.done $(RESPIN_VIEWS)/.done $(STEPPING3_VIEWS)/.done $(STEPPING4_VIEWS)/.done \
+    $(RESPIN_SYNTH_DIR)/$(TOP).v $(STEPPING3_SYNTH_DIR)/$(TOP).v $(STEPPING4_SYNTH_DIR)/$(TOP).v \
+    $(STEPPING3_SIGNOFF_NETLIST) $(STEPPING4_SIGNOFF_NETLIST)
 	mkdir -p build; \
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > build/signoff_base.log 2>&1 & base=$$!; \
-	signoff run $(RESPIN_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > build/signoff_respin.log 2>&1 & respin=$$!; \
-	signoff run $(STEPPING3_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > build/signoff_stepping3.log 2>&1 & stepping3=$$!; \
-	make --no-print-directory checks check-xprop check-xprop-netlist || status=1; \
-	make --no-print-directory respin-checks respin-equivalence || status=1; \
-	make --no-print-directory stepping3-checks stepping3-equivalence || status=1; \
-	wait $$base || status=1; \
-	wait $$respin || status=1; \
-	wait $$stepping3 || status=1; \
-	cat build/signoff_base.log build/signoff_respin.log build/signoff_stepping3.log; \
+	python3 scripts/run_schedule.py --budget $(SIGNOFF_BUDGET) --max-jobs 3 --table $(SIGNOFF_MEMORY) \
+	    --trace build/signoff_memory_trace.tsv \
+	    --job base $(SIGNOFF_RUN) --log build/signoff_base.log \
+	        --command "signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)" \
+	    --job respin $(SIGNOFF_RUN) --log build/signoff_respin.log \
+	        --command "signoff run $(RESPIN_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)" \
+	    --job stepping3 $(SIGNOFF_RUN) --log build/signoff_stepping3.log \
+	        --command "signoff run $(STEPPING3_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)" \
+	    --job stepping4 $(SIGNOFF_RUN) --log build/signoff_stepping4.log \
+	        --command "signoff run $(STEPPING4_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)" \
+	    --job base-checks $(SIGNOFF_CHECKS) --log build/checks_base.log \
+	        --command "make --no-print-directory checks check-xprop check-xprop-netlist" \
+	    --job respin-checks $(SIGNOFF_CHECKS) --log build/checks_respin.log \
+	        --command "make --no-print-directory respin-checks respin-equivalence" \
+	    --job stepping3-checks $(SIGNOFF_CHECKS) --log build/checks_stepping3.log \
+	        --command "make --no-print-directory stepping3-checks stepping3-equivalence" \
+	    --job stepping4-checks $(SIGNOFF_CHECKS) --log build/checks_stepping4.log \
+	        --command "make --no-print-directory stepping4-checks check-core-reset-write stepping4-equivalence" \
+	    || status=1; \
+	for log in $(SIGNOFF_LOGS); do \
+	    echo "==== build/$$log.log"; \
+	    cat build/$$log.log || status=1; \
+	done; \
+	echo "==== $(SIGNOFF_MEMORY)"; \
+	column -t -s $$'\t' $(SIGNOFF_MEMORY) || status=1; \
 	exit $$status
 
 # CI FLOW
@@ -810,10 +838,12 @@ check-floorplan-bad:
 # The sign-off groups that need no layout, for the base and for the respin's patched RTL and bench, the flow
 # through global placement with its checks, the equivalence of its netlist, the floorplan and four-state
 # checks with their bad inputs, and the early sign-off of the placed DEF.
-ci: tools-present ci-flow equivalence check-floorplan-bad check-xprop check-xprop-bad respin-sources stepping3-sources
+ci: tools-present ci-flow equivalence check-floorplan-bad check-xprop check-xprop-bad respin-sources stepping3-sources \
+    stepping4-sources
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/ci/function
 	signoff run $(RESPIN_SIGNOFF_CONFIG) --only lock,design,bench --out build/ci/respin_function
 	signoff run signoff/dambulla_pta_stepping3.toml --only lock,design,bench,mutants --out build/ci/stepping3_function
+	signoff run $(STEPPING4_SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/ci/stepping4_function
 	signoff run $(SIGNOFF_CONFIG) --early $(CHECK_DIR)/global_place.def --out build/ci/early
 
 clean:

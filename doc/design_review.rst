@@ -1034,6 +1034,173 @@ column says what was done.
        base's register port does this for every write, in all three
        revisions.
      - high
-     - Not fixed. The port is frozen RTL and a metal fix was not attempted
-       here. The check stays in as a listed miss, and the README lists it.
-     - ``make check-core-reset-write`` (fails, run r22)
+     - Not fixed in these three revisions. The fourth stepping fixes it by
+       metal (see the rows below and the specification's *Fourth stepping*).
+       The earlier revisions keep it as a listed miss.
+     - ``make check-core-reset-write-older`` (fails on the base, the respin
+       and the third stepping, runs r22 and r24); ``make
+       check-core-reset-write`` (passes on the fourth stepping, run r24)
+
+Release 1.3, settling after a core reset
+----------------------------------------
+
+Rows X1 to X8 are the cases found with the plan for the fourth stepping
+(*Dambulla-PTA specification*, section *Fourth stepping: settling after a core
+reset*). Rows X9 to X17 come from a reading of the plan, the patch, the
+layout stage and its measurements by a reviewer who had no part in them,
+made after the trial layouts and before the layout kept here, and from the
+benches. The fix column says what was done.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - X1
+     - A rule of "no acknowledge in reset" alone passes a fix that
+       acknowledges a stale completion after a short reset and then lets the
+       completion of the access performed again finish the next request,
+       whose read returns old data.
+     - high
+     - The port takes no request until the core has been idle for seven
+       cycles after the release, so no take meets a completion of an earlier
+       access; the scoreboard pairs every acknowledge with one performance.
+     - ``make check-core-reset-write`` (next request at once, run r24)
+   * - X2
+     - The reset's assertion reaches the port's flops with no timing relation
+       to ``clk_reg``, so a measured arrival proves nothing, and the crossing
+       check takes any stated reason.
+     - high
+     - One flop samples ``settled`` at an edge; the bench gives ``request``
+       and ``reg_ack`` either value at the edge within the assertion path.
+     - ``make check-core-reset-write`` on the final netlist (run r24)
+   * - X3
+     - A spare flop moved onto ``clk_reg`` would change the frozen tree's
+       sinks.
+     - high
+     - The fix has no ``clk_reg`` flop. The count flops stay on their
+       ``clk_core`` spare leaf.
+     - sign-off's frozen check (run r25)
+   * - X4
+     - A tapped ``clk_core`` net gains wire and load at sinks that no
+       rewired-pin check sees.
+     - medium
+     - The path report takes every pin of every net that a pin of the change
+       joins, the existing loads included, and fails an edge over 0.5 ns at ss.
+       The reset tree's root, which a branch took to 0.531 ns, drives a strong
+       inverter beside it.
+     - ``make check-stepping4-paths`` (run r24)
+   * - X5
+     - A peak taken from the largest process undercounts a sign-off run that
+       runs its checks side by side.
+     - medium
+     - ``scripts/run_schedule.py`` sums the resident memory of each job's
+       process tree every second. A run's tree peaked at 21.6 GB with 9.9 GB
+       in its largest process.
+     - ``make signoff`` memory table (run r25)
+   * - X6
+     - After a 2 ns reset a stale completion acknowledges a table read with
+       the zero that the core's read data register loaded during the reset.
+     - high
+     - No access starts in reset, so the register is not loaded, and no
+       acknowledge comes before the core settles.
+     - ``make check-core-reset-write`` (table reads of known rows, 2 ns
+       resets, run r24)
+   * - X7
+     - A spare gate held open runs a whole spare leaf every cycle, about
+       0.27 mW against 0.14 mW of margin to the clock power goal.
+     - medium
+     - The gate's enable is ``!settled``, which is high only from a core
+       reset until the core settles. That leaf would take 0.283 mW at tt if it
+       ran every cycle.
+     - ``make stepping4-plan``; sign-off's clock power (run r25)
+   * - X8
+     - A spare flop moved onto ``clk_reg`` would stay in a ``clk_core`` scan
+       chain with no lockup latch, and hold between the clocks is not timed
+       in shift.
+     - medium
+     - No flop moves. The count flops shift in their chains through their
+       gate's test enable.
+     - scan shift in ``make stepping4-checks`` (run r24)
+   * - X9
+     - After an acknowledge at the edge where the reset meets the port and a
+       reset of 2 ns, the core was released before its request synchronizer
+       saw the request low, and performed the acknowledged
+       ``STATION_ENABLE`` write again after the reset.
+     - high
+     - The synchronizer's first stage takes its group's tie-low while the
+       reset's root is low.
+     - ``make check-core-reset-write`` (found there, then passed, run r24)
+   * - X10
+     - A pin pulse so short that the first ``clk_core`` edge after the
+       synchronizer's clear ends comes before the reset's root reaches the
+       request synchronizer's gate (about 12 ns at ss) could still let the
+       first stage sample a finished request once.
+     - medium
+     - None. The window needs a pulse of a few ns that lands within a few ns
+       of that edge. The interface gives no minimum reset width.
+     - Not covered: the netlist bench runs with one time unit a cell, and no
+       timing report bounds it. Listed as open.
+   * - X11
+     - A completion that arrives before the core has settled clears the
+       request without an acknowledge and loads ``reg_rdata``, which the
+       interface had kept until the next acknowledge.
+     - medium
+     - The interface now says that ``reg_rdata`` may change between a core
+       reset and the acknowledge of the access held over it. Gating its load
+       too would have let 32 more flops sample ``settled``.
+     - the bench run ``core_settle`` and ``make check-core-reset-write``
+       count it (run r24)
+   * - X12
+     - The prover releases the reset synchronizer and the access state at
+       the same edge, so a start gated by the reset in the state's next-state
+       logic differs from the RTL there, which the silicon's reset tree does
+       not.
+     - medium
+     - The RTL's state machine leaves IDLE on the gated start, as the layout's
+       state logic does. Keeping the ungated start for the state logic in the
+       layout needed a second load on the access decode's NAND3, whose edge
+       then reached 0.683 ns at ss.
+     - ``make stepping4-equivalence`` (run r24)
+   * - X13
+     - The layout stage's antenna check reports 18 nets whose pins left their
+       guides, as the held nets are not rerouted, so it does not see their
+       wires.
+     - medium
+     - None in the stage. Sign-off's antenna check reads the whole layout.
+     - sign-off's antenna check (run r25)
+   * - X14
+     - Worst setup at ss in the flow's report fell from 0.083 ns to 0.071 ns,
+       on a fit path that the change does not touch, likely by coupling to
+       the idle term's 1.4 mm wire.
+     - low
+     - None; the margin stays positive.
+     - sign-off's slack (run r25)
+   * - X15
+     - A reset that clears the request while the core is still in HOLD or
+       ACCESS of the access performed again lets the next take reload the
+       held registers while the core reads them. It is safe only because the
+       master holds its inputs until ``reg_ack``, which the interface asks.
+     - low
+     - None. The crossing reason for the held registers still names that
+       hold.
+     - Not covered: the bench keeps its inputs until the acknowledge.
+   * - X16
+     - The mutant that holds ``start`` at 0 in the count's idle term
+       survives: before settling an access starts only at the first edges
+       after a release, and the done state clears the count within four
+       cycles, so no port shows it.
+     - low
+     - None. It is listed as a survivor with that reason.
+     - sign-off's mutants (run r24)
+   * - X17
+     - The count's spare gate clocks 19 other spare flops during each reset
+       and for seven cycles after it, so a later change cannot keep state in
+       them across a reset.
+     - low
+     - Named in the specification's plan.
+     - Not a test

@@ -171,12 +171,22 @@ Core reset (``rst_core_n`` low):
 - The first cycle A after the release is taken only if ``RUN`` has been set
   again, so the trigger stays halted after a core reset.
 
-Known deviation: in all three revisions, a core reset that falls while the
-completion of a performed access is on its way back to ``clk_reg`` can let
-``reg_ack`` rise during the reset. A write performed just before the reset
-is then cleared by it and not repeated, so software writes ``CONTROL``,
-``STATION_ENABLE`` and ``SEED_CUT`` again after a core reset (see
-*Dambulla-PTA design review record*, row W18).
+In the fourth stepping the reset counts at the port from the first ``clk_reg``
+edge that follows the fall of ``rst_core_n`` by at least 21.6 ns (the
+assertion path at ss). An access acknowledged at an earlier edge completed
+before the reset, and a write then takes the reset's value. After the
+release the port takes no request and raises no acknowledge until the core
+has been idle for seven ``clk_core`` cycles. An access held over the reset is
+then performed and acknowledged once, with the data of that performance.
+Until that acknowledge ``reg_rdata`` may change.
+
+Known deviation: in the base, the respin and the third stepping, a core reset
+that falls while the completion of a performed access is on its way back to
+``clk_reg`` can let ``reg_ack`` rise during the reset. A write performed just
+before the reset is then cleared by it and not repeated, so software writes
+``CONTROL``, ``STATION_ENABLE`` and ``SEED_CUT`` again after a core reset on
+those revisions (see *Dambulla-PTA design review record*, row W18). The
+fourth stepping does not carry this deviation.
 
 Register reset (``rst_reg_n`` low):
 
@@ -281,7 +291,7 @@ as before, quality 0 never seeds, and slots 1 and 2 are not affected. While
 Telling the steppings apart
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``ID`` is the same in all three steppings. With ``RUN`` at 0, software
+``ID`` is the same in all four steppings. With ``RUN`` at 0, software
 writes 0xF to ``STATION_ENABLE`` and 1 to ``SEED_CUT`` and reads both back:
 
 =============== =================== =============
@@ -290,6 +300,26 @@ Stepping        ``STATION_ENABLE``  ``SEED_CUT``
 Base            0                   0
 Respin          0xF                 0
 Third stepping  0xF                 1
+Fourth stepping 0xF                 1
 =============== =================== =============
 
-It then writes ``SEED_CUT`` back to 0, or to the value it wants.
+It then writes ``SEED_CUT`` back to 0, or to the value it wants. The
+registers do not tell the fourth stepping from the third.
+
+Fourth stepping
+---------------
+
+The fourth stepping is a metal-only change on the third stepping that keeps
+the register port from acknowledging while the core is in reset. All of
+*Respin* and *Third stepping* holds for it, and the register map is the
+third stepping's. Only the port's behaviour around a core reset changes, as
+*Resets* gives it:
+
+- After the release of a core reset the first request is taken about seven
+  ``clk_core`` cycles later than before.
+- An access held over a core reset is performed after the release and
+  acknowledged once. A write that the core had performed before the reset is
+  performed again with the same data, as in the earlier steppings.
+- ``reg_rdata`` may change between a core reset and the acknowledge of the
+  access held over it.
+- A register-port reset alone behaves as in the third stepping.

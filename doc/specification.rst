@@ -1065,6 +1065,172 @@ function as the layout's stage does. The layout's fit logic is then the one
 that netlist holds, and the patched RTL is proved against the layout by the
 proof above.
 
+Fourth stepping: settling after a core reset
+--------------------------------------------
+
+The fourth stepping, metal-only on the third stepping, keeps the register
+port from acknowledging while the core is in reset (design review W18). The
+three earlier changes keep their spares and wiring.
+
+Cause
+~~~~~
+
+The port takes a request into ``request`` at a ``clk_reg`` edge. The core
+sees it through ``u_request_sync``, performs the access and holds the access
+state in DONE until it sees the request low. Bit 2 of the access state comes
+back through ``u_done_sync``, two ``clk_reg`` flops without reset, and
+``finish = request & done`` sets ``reg_ack``, clears ``request`` and loads
+``reg_rdata``. A core reset clears the access state 15.4 to 24.5 ns after the
+pin falls at ss, through the reset synchronizer's clear and the hold buffers
+of the reset tree, but the 1 already in either stage of ``u_done_sync``
+reaches ``finish`` at one of the next two ``clk_reg`` edges. ``reg_ack``
+then rises during the reset, the reset clears what the write set, and the
+master does not repeat the access. The phase of the reset against
+``clk_reg`` only decides which of the two edges it is. Against the
+handshake, the reset must fall between the completion's entry into the first
+stage and its arrival at ``finish``, which is up to two ``clk_reg`` periods.
+After a reset shorter than that, the completion of an access performed again
+after the release can also arrive while a stale one is still in the
+synchronizer, so that the master's next request, taken when the
+synchronizer shows a single 0, is finished by the old access's completion.
+
+Rule
+~~~~
+
+An access held over a core reset is acknowledged only on a completion that
+the core raised after the release, with the data of that performance,
+exactly once, and never while the core is in reset. The reset counts at the
+port from the first ``clk_reg`` edge that follows the pin's fall by at least
+the assertion path at ss, 21.506 ns from ``rst_core_n`` to the D pin of
+``reg_ack`` through the new count (run r24 in *Runs*). An acknowledge at an
+earlier edge is an access completed before the reset. The rule holds for
+every reset that the core reset synchronizer turns into a reset, for every
+phase against ``clk_reg`` and every stage of the handshake, and for reads,
+register writes and table and weight writes alike.
+
+Fix
+~~~
+
+========================= ========= ==================================================================
+Signal                    Domain    Function
+========================= ========= ==================================================================
+``settle_count[2:0]``     clk_core  cleared by the core reset, counts cycles with ``!done & !start``,
+                                    clears on any other, and stops at 7
+``settled``               clk_core  ``&settle_count``
+``start``                 clk_core  ``IDLE & request & reset_n``: no access starts in reset, so the
+                                    read data register keeps its value; the state leaves IDLE on it
+request synchronizer in   clk_core  ``request & reset_n``: after a short reset the core does not act
+                                    on a request that the port finished before it
+``request`` set           clk_reg   ``take & settled``
+``reg_ack`` set           clk_reg   ``finish & settled``
+========================= ========= ==================================================================
+
+``finish`` still clears ``request`` and loads ``reg_rdata``. So while the
+core has not settled, a completion clears the request without an
+acknowledge, the master's held request is taken again once the core has
+settled, and the core performs it again. Seven cycles (87.3 ns) is longer
+than a ``clk_reg`` period with the synchronizer's sampling, so when
+``settled`` rises the done samples of the last 50 ns are 0 and no take can
+meet a completion of an earlier access. A request held over the reset
+restarts within two ``clk_core`` edges of the release, and that start
+clears the count, so a completion that entered ``u_done_sync`` before the
+reset, which can act up to about 125 ns after the pin fell, meets
+``settled`` low. An access in progress counts as idle for at most three
+cycles, since after a core reset the pipeline is empty until ``RUN`` is set
+again and a memory access waits one cycle in HOLD.
+
+``settled`` is the one signal of the fix that crosses into ``clk_reg``. It
+reaches ``request`` only through ``take``, while no request is held, and
+``reg_ack`` only through ``finish``, while one is held, so at any edge one
+flop samples it:
+
+- Its fall comes with the core reset's assertion, with no timing relation to
+  ``clk_reg``. At the edge where it meets the port, ``request`` set means a
+  take before the reset, which the core performs after the release, and not
+  set means the master's request is taken after the core has settled.
+  ``reg_ack`` set is an access completed before the reset, whose read data
+  the core still holds, since ``start`` is blocked in reset by the
+  synchronized reset's root, which reaches the start gate 4.257 ns (ss) and
+  1.353 ns (ff) before the cleared access state does. Not set means the
+  request is cleared and taken again. A ``reg_ack`` that settles late at that
+  edge reaches the master as it is.
+- Its rise comes at a ``clk_core`` edge seven idle cycles after the
+  release, while no request is held, so ``finish`` is 0 and a take that
+  misses that edge comes one edge later. Its latest arrival at the port is
+  timed by the core-to-port bound of one core period, with 7.69 ns of slack
+  at ss.
+
+The sign-off configuration lists this crossing with that reason, which the
+command takes as stated. ``make check-core-reset-write`` carries the proof:
+on the final netlist it gives ``request`` and ``reg_ack`` either value at
+random at that edge.
+
+Gate-level plan
+~~~~~~~~~~~~~~~
+
+The conventions are the earlier steppings'. The nets are found by register
+and function in the third stepping's final netlist (``scripts/settle_nets.py``),
+and measured on its routed database with its extraction (``make
+stepping4-plan``). The three count flops share ``spare_gate_3_1``, the
+closed spare gate nearest the port's two gating pins, whose enable becomes
+the complement of ``settled``: the leaf runs from a core reset until the
+core settles. Run every cycle, that leaf would take 0.283 mW at tt against
+0.14 mW of margin to the clock power goal; with this enable it stops in
+operation. Its 19 other spare flops load their tied-low data during each
+reset and the seven cycles after it, so no later change can keep state in
+them.
+
+=================== ====================== ============================================================
+Part                Spares taken           Connections
+=================== ====================== ============================================================
+Count               3 flops, 1 spare gate  enable = ``!settled``; each flop's output stays in its group
+                    2 inverters, 2 XOR2,   ``next0 = idle & !q0``, ``next1 = idle & (q0 ^ q1)``,
+                    4 MUX2, 1 NAND2        ``next2 = idle & (q2 ^ q1 & q0)``, ``settled_n = NAND(q2,
+                                           q1 & q0)``; a MUX2 passes its group's tie-low while idle is 0
+Idle term           1 NOR2, 1 inverter,    ``NOR(done state, start)`` beside the control page, carried
+                    3 strong inverters     about 1,400 um to the count
+Settled             2 strong inverters     ``settled`` to the port, its complement to the gate
+Start               1 NOR2, 1 inverter,    ``NOR(start_n, !reset_n)`` into the start's inverter; the
+                    1 strong inverter      reset's root drives a strong inverter beside it
+Request sync        1 MUX2                 first stage input, tie-low while the reset is asserted
+Port                1 MUX2, 1 AND2         take pin: ``settled ? !take : !settled``; done pin of
+                                           ``reg_ack``: ``done & settled``
+=================== ====================== ============================================================
+
+The count's first trials left edges of 0.60 to 0.76 ns at ss where a size-1
+NOR2 drove a strong inverter, an XOR2 or a flop drove into the next group,
+and the request synchronizer's flop drove a branch. Gating ``start`` with a
+leaf of the reset tree missed setup by 3.4 ns at the release, so the gate
+takes the tree's root (run r24).
+
+As built
+~~~~~~~~
+
+The change takes 23 spare gates with the opened gate and 3 flops, 26 of the
+30 allowed, and shares no spare of an earlier change. 44 nets are routed
+anew, the change's own and those it joins or splits, while every other net
+is held. On the extraction at ss the worst edge on the change's nets,
+existing loads of the tapped nets included, is within 0.5 ns, the momentum
+address reserve stays 7.15 ns and the assertion path to ``reg_ack`` is
+21.5 ns (run r24).
+
+Equivalence of the fourth stepping
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The final netlist is proved against the RTL with all four changes with the
+third stepping's keys, the three count flops named after ``settle_count``
+from the stepping's record. With the take gate's data inputs swapped the
+proof must end not equivalent (``make stepping4-equivalence-bad``). The
+sign-off netlist is the third stepping's with the settling added as gates
+and flops by ``scripts/settle_netlist.py``.
+
+The access state leaves IDLE on ``start`` in the RTL, which is the start
+gated by the reset. Its transitions do not change in silicon, where the
+reset holds the state register, but the prover releases the reset
+synchronizer and the state register at the same edge, and a state machine
+that left IDLE on the ungated request differed there from the layout, whose
+state logic shares the start's net (design review X12).
+
 RTL freeze
 ----------
 

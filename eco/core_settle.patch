@@ -79,6 +79,15 @@
    assign issue = (state == HOLD) & !busy;
    assign done = state[2];
  
+@@ -175,7 +178,7 @@
+     end else begin
+       case (state)
+         IDLE: begin
+-          if (request) begin
++          if (start) begin
+             if (memory_space & !run) begin
+               state <= HOLD;
+             end else begin
 @@ -232,6 +235,25 @@
      end
    end

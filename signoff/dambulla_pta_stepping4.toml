@@ -64,10 +64,12 @@ scheme = "synchroniser"
 from = ["u_control_page.state[2]"]
 reason = "the core's done level crosses from clk_core back into clk_reg through u_done_sync"
 
+# The settle count is built from the spare flops that its layout stage records (build/stepping4/flow/eco/spares.tsv).
 [[crossing]]
 scheme = "other"
-from = ["u_control_page.settle_count"]
-reason = "the settled level falls at once with the core reset, with no timing relation to clk_reg, and rises only after seven idle core cycles with no request held; it reaches the request register only through take, while no request is held, and reg_ack only through finish, while one is held, so one register samples it at an edge and either value taken there is safe; the core reset testbench forces both values at that edge"
+from = ["spare_21_7_flop", "spare_22_7_flop", "spare_22_8_flop"]
+to = ["u_config_port.reg_ack", "u_config_port.request"]
+reason = "the settled level of the core's settle count falls at once with the core reset, with no timing relation to clk_reg, and rises only after seven core cycles with no completion and no access start, while no request is held; it reaches the request register only through take, while no request is held, and reg_ack only through finish, while one is held, so one register samples it at an edge and either value taken there is safe, though a reg_ack that settles late reaches the master as it is; make check-core-reset-write forces both values at that edge on the final netlist"
 
 [[crossing]]
 scheme = "qualified"
