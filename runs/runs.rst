@@ -226,6 +226,7 @@ the table.
      - 0
      - 570,294
    * - r23_release_1_2
+- r24_fourth_stepping
      - 31829bd
      - three revisions, SIGNOFF PASS with --release
      - +0.177 / +0.175 / +0.171
@@ -260,3 +261,4 @@ Records:
 - r21_release_1_1
 - r22_third_stepping
 - r23_release_1_2
+- r24_fourth_stepping

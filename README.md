@@ -6,10 +6,12 @@ inputs of up to six segments per bunch crossing, links the inner stations'
 seeds to the outer stations through window tables, fits curvature and inverse
 velocity, cancels ghosts and sends the best two candidates of each crossing to
 the muon sorter. It is one flat sky130hd block with seven SRAM macros, clocked
-at 80.16 MHz, with full scan, clock gating and spare cells. It comes in three
+at 80.16 MHz, with full scan, clock gating and spare cells. It comes in four
 revisions: the base, a metal-only respin that adds curvature saturation and
-a station-enable register with spare cells, and a metal-only third stepping
-on the respin that adds a seed quality cut (register `SEED_CUT`).
+a station-enable register with spare cells, a metal-only third stepping
+on the respin that adds a seed quality cut (register `SEED_CUT`), and a
+metal-only fourth stepping on the third that keeps the register port from
+acknowledging while the core is in reset.
 
 <img src="doc/layout.png" alt="Routed layout" width="480">
 
@@ -67,11 +69,19 @@ Open items:
 
 - A core reset that falls while the completion of a performed write is on
   its way back to `clk_reg` lets `reg_ack` rise during the reset, and the
-  reset clears what the write set. The interface rules this out. It is the
-  base's register port, in all three revisions, and was found by the third
-  stepping's reset bench (`make check-core-reset-write` fails, 9 of 60
-  cases at each phase, run r22). The interface states it as a known
-  deviation and software writes its registers again after a core reset.
+  reset clears what the write set. The interface rules this out. The base,
+  the respin and the third stepping carry it (`make
+  check-core-reset-write-older` fails on all three, runs r22 and r24), and
+  the interface states it as a known deviation of those revisions. The
+  fourth stepping fixes it (below).
+- The fourth stepping (`make stepping4`, runs r24 and r25) is built,
+  checked and proved equal to its patched RTL, but release 1.3 is not made:
+  the four revisions have not yet been signed off together in one `make
+  signoff SIGNOFF_ARGS=--release` from a clean checkout. A core reset pulse
+  of a few ns whose release lands within a few ns of a `clk_core` edge is
+  not covered by any check (design review X10), and `reg_rdata` may change
+  before the acknowledge of an access held over a core reset, which the
+  interface now states.
 - The third stepping's netlist for sign-off is the respin's synthesized
   netlist with the seed cut added as gates, because sign-off's proof of the
   layout against a fresh synthesis of the patched RTL left 144 fit registers
@@ -92,12 +102,14 @@ Open items:
   port pass does not settle on every placement.
 - Mutants: `compare_valid` without reset survives the default draw and
   `ghost_cancel` candidate bit 157 inverted survives the seed-2 draw. Neither
-  changes anything at the ports (see the notes in the testbench).
+  changes anything at the ports (see the notes in the testbench). In the
+  fourth stepping, `start` held at 0 in the settle count's idle term
+  survives too, for the reason in design review X16.
 - IR drop is fed at every met5 supply pin, so it is a block-only figure. DRC
   density was not checked.
 
 The RTL is frozen at commit `93de21d`; the changes of the respin and the
-third stepping are patches in `eco/` that make applies to copies. Timing is flat, because the block has no
+third and fourth steppings are patches in `eco/` that make applies to copies. Timing is flat, because the block has no
 hardened partition. The history of the releases and their candidates is in `runs/`.
 
 ## Building and testing
@@ -109,7 +121,7 @@ The test command, which CI runs through `.ci/run`, is
 It checks that the tools are installed, runs the sign-off command's function
 checks (lock, design, bench, mutants, coverage) on the base and the lock,
 design and bench checks on the respin's patched sources, the lock, design,
-bench and mutants checks on the third stepping's patched sources, synthesis and the
+bench and mutants checks on the third and fourth steppings' patched sources, synthesis and the
 flow through global placement with its constraint, macro and supply checks,
 an equivalence proof of that netlist against the RTL, the floorplan and scan
 check with its bad input, the four-state reset check with its bad input, and
@@ -117,35 +129,44 @@ the sign-off command's early checks on the placed design.
 
     make signoff
 
-rebuilds the three revisions from an empty `build/` to GDS and their
+rebuilds the four revisions from an empty `build/` to GDS and their
 hand-off views (GDS, LEF, Liberty at ss, tt and ff, netlist, SPEF, SDC by
-mode; the base's in `build/flow/views`, the respin's in
-`build/respin/flow/views`, the third stepping's in
-`build/stepping3/flow/views`), runs the sign-off command on
-`signoff/dambulla_pta.toml`, `signoff/dambulla_pta_respin.toml` and
-`signoff/dambulla_pta_stepping3.toml` side by side, and the project's own
-checks on all three: layout and scan targets, the port registers' and SRAM clock pins'
-offsets from the registers' mean, momentum address reserve, scan shift through every chain, spare cells, the four-state reset
-check on RTL and netlists, and for the respin the layer XOR against the base,
-the spare count of each change, register-port resets across writes to
-`STATION_ENABLE` and the equivalence proof against the patched RTL, and for
-the third stepping also the nets routed anew against the respin, the edges
-and slack of the change and register-port resets across writes to
-`SEED_CUT`. Single
-stages are `make synth`, `floorplan`, `place`, `cts`, `route`, `finish`,
-`views`, `checks`, `clock-report`, `clock-power`, `hold-margin` (hold slack
-of every endpoint on the global-route estimate against the extraction at
-ss, tt and ff), `picture`, and for the respin `respin-sources`,
-`respin-synth`, `respin-bench`, `respin`, `respin-checks`,
-`check-station-reset` and `respin-equivalence`, and for the third stepping
-`stepping3-sources`, `stepping3-bench`, `stepping3-plan` (the nets of the
-change measured on the respin), `stepping3`, `stepping3-checks`,
-`check-seed-cut-reset`, `stepping3-equivalence` and
-`check-core-reset-write` (a listed miss). `make checks-bad`,
-`respin-checks-bad`, `stepping3-checks-bad` and the `-bad` proofs run the
-project's checks on their bad inputs, and
-`PLACEMENT_SEED=2` builds with another seed of the global placer. Each stage reruns only when
-the content of its inputs changes.
+mode; the base's in `build/flow/views`, the others' in
+`build/respin/flow/views`, `build/stepping3/flow/views` and
+`build/stepping4/flow/views`), runs the sign-off command on the four
+configurations in `signoff/` and the project's own checks on all four:
+layout and scan targets, the port registers' and SRAM clock pins' offsets
+from the registers' mean, momentum address reserve, scan shift through every
+chain, spare cells, the four-state reset check, and for each metal-only
+change the layer XOR against the base, the spare count of every change, the
+nets routed anew, the change's edges and slack, register-port resets across
+writes, the equivalence proof against the patched RTL, and for the fourth
+stepping the core reset sweep on RTL and on its final netlist
+(`check-core-reset-write`). `scripts/run_schedule.py` starts each job only
+while the memory estimates of the running ones stay within 40 GB: a
+sign-off run's process tree peaks at 21.6 GB until its routing check ends,
+23 to 30 minutes in, and at 12.7 GB after it, so at most two runs share the
+machine, and the check groups run one at a time (about 3.5 GB each). The
+target needs about 48 GB of memory and takes about two and a half hours once
+the layouts are built (about 25 minutes from empty), longer when other work
+holds memory. The peak of every job is printed at the end and kept in
+`build/signoff_memory.tsv`. Single stages are `make synth`, `floorplan`,
+`place`, `cts`, `route`, `finish`, `views`, `checks`, `clock-report`,
+`clock-power`, `hold-margin` (hold slack of every endpoint on the
+global-route estimate against the extraction at ss, tt and ff), `picture`,
+and for the later revisions `respin-sources`, `respin-synth`,
+`respin-bench`, `respin`, `respin-checks`, `check-station-reset`,
+`respin-equivalence`, `stepping3-sources`, `stepping3-bench`,
+`stepping3-plan`, `stepping3`, `stepping3-checks`, `check-seed-cut-reset`,
+`stepping3-equivalence`, `stepping4-sources`, `stepping4-bench`,
+`stepping4-plan` (the nets of the change measured on the third stepping),
+`stepping4`, `stepping4-checks`, `check-core-reset-write`,
+`stepping4-equivalence` and `check-core-reset-write-older` (a listed miss
+of the three earlier revisions). `make checks-bad`, `respin-checks-bad`,
+`stepping3-checks-bad`, `stepping4-checks-bad`, `check-core-reset-bad` and
+the `-bad` proofs run the project's checks on their bad inputs, and
+`PLACEMENT_SEED=2` builds with another seed of the global placer. Each stage
+reruns only when the content of its inputs changes.
 
 The project needs the machine's `signoff` command, OpenROAD-flow-scripts, the
 sky130A PDK with its SRAM macros, Verilator, Yosys, KLayout, Magic and
@@ -157,13 +178,13 @@ tool runs each step.
 | Folder | Content |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file, top `dambulla_pta` (frozen base) |
-| `eco/` | the RTL, model and testbench changes of the respin and the third stepping as patches |
+| `eco/` | the RTL, model and testbench changes of the respin and the third and fourth steppings as patches |
 | `tb/` | reference model and self-checking testbench |
-| `tests/` | four-state, scan shift and register-port reset benches, bad inputs for the project's checks in `tests/cases/` |
+| `tests/` | four-state, scan shift, register-port reset and core reset benches, bad inputs for the project's checks in `tests/cases/` |
 | `constraints/` | SDC by mode (`func.sdc`, `shift.sdc`) and for the layout |
-| `flow/` | flow settings and the floorplan, macro, pin, grid, scan, spare, clock, routing and view scripts, and the ECO scripts of the respin and the third stepping |
-| `scripts/` | the project's own layout checks, the net finders of the metal-only changes, the third stepping's netlist for sign-off, layer XOR, spare count and routing difference |
-| `signoff/` | sign-off configurations of the three revisions, the specification's limits and the open items |
+| `flow/` | flow settings and the floorplan, macro, pin, grid, scan, spare, clock, routing and view scripts, and the ECO scripts of the respin and the third and fourth steppings |
+| `scripts/` | the project's own layout checks, the net finders of the metal-only changes, the later steppings' netlists for sign-off, the sign-off schedule, layer XOR, spare count and routing difference |
+| `signoff/` | sign-off configurations of the four revisions, the specification's limits and the open items |
 | `doc/` | specification, interface, integration notes, design review record |
 | `runs/` | table and records of the deciding runs |
 | `tools/` | tool commands, synthesis script and tool notes |
