@@ -1174,12 +1174,15 @@ check-core-reset-write: $(STEPPING4_SOURCES)/.done $(CORE_RESET_CHECKS)/stepping
 CORE_RESET_OLDER = base respin stepping3
 check-core-reset-write-older: $(addprefix check-core-reset-write-,$(CORE_RESET_OLDER))
 check-core-reset-write-base: $(VIEWS)/.done
+	mkdir -p $(CORE_RESET_CHECKS)/base
 	python3 tests/core_reset_cells.py $(VIEWS)/$(TOP).v $(CORE_RESET_CHECKS)/base/core_reset_cells.svh
 	$(call core_reset_runs,base,$(RTL_FILES),$(VIEWS)/$(TOP).v)
 check-core-reset-write-respin: $(RESPIN_SOURCES)/.done $(RESPIN_VIEWS)/.done
+	mkdir -p $(CORE_RESET_CHECKS)/respin
 	python3 tests/core_reset_cells.py $(RESPIN_VIEWS)/$(TOP).v $(CORE_RESET_CHECKS)/respin/core_reset_cells.svh
 	$(call core_reset_runs,respin,$(RESPIN_RTL_FILES),$(RESPIN_VIEWS)/$(TOP).v)
 check-core-reset-write-stepping3: $(STEPPING3_SOURCES)/.done $(STEPPING3_VIEWS)/.done
+	mkdir -p $(CORE_RESET_CHECKS)/stepping3
 	python3 tests/core_reset_cells.py $(STEPPING3_VIEWS)/$(TOP).v $(CORE_RESET_CHECKS)/stepping3/core_reset_cells.svh
 	$(call core_reset_runs,stepping3,$(STEPPING3_RTL_FILES),$(STEPPING3_VIEWS)/$(TOP).v)
 .PHONY: $(addprefix check-core-reset-write-,$(CORE_RESET_OLDER))

@@ -92,6 +92,16 @@ combinations of ``request`` and ``reg_ack`` drawn about 1,000 times each. Every
 stage of the handshake was met at least 300 times a phase. The RTL with
 ``settled`` tied high fails (``make check-core-reset-bad``).
 
+The same sweep on the earlier revisions (``make check-core-reset-write-older``,
+which fails as a listed miss) gave at every phase, on RTL and on the final
+netlist alike for the base, the respin and the third stepping: about 31,310
+acknowledges, 932 to 939 of them in the reset on RTL and 959 to 965 on the
+netlists, 264 to 269 before the reset counted. On the third stepping's netlist
+at phase 7.3 ns: 962 acknowledged in the reset, 167 acknowledged with no
+performance after the release, 562 reads that differ from the core's read,
+968 values that differ from the acknowledged writes and 311 performances with
+no request open.
+
 Equivalence
 -----------
 

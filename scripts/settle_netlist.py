@@ -2,8 +2,9 @@
 import argparse
 import re
 
-from eco_nets import Design, fail
+from eco_nets import Design, fail, match_function
 from seed_cut_netlist import net_text, statement
+from seed_cut_nets import q_net
 from settle_nets import find
 
 TEMPLATE = "u_control_page.state[2]"
@@ -30,10 +31,22 @@ def main():
     name = {key: net_text(str(value)) for key, value in chosen.items()}
 
     # LOADS MOVED TO THE NEW GATES
-    moves = [(instance, pin, "settle_start") for instance, pin in design.loads.get(chosen["start"], [])]
+    # Every copy of the access start takes the gated start, from the root copy that no other copy drives. The
+    # request and reg_ack registers get next-state logic of their own, since a synthesized netlist shares the
+    # finish term with the read data register.
+    state = [q_net(design, f"u_control_page.state[{bit}]") for bit in range(3)]
+    core_request = q_net(design, "u_config_port.u_request_sync.synced")
+    starts = match_function(design, design.cone_nets(design.net(design.register("u_control_page.run"), "D"))
+                            + [net for net in design.driver if net not in design.ports], state + [core_request],
+                            lambda bits: bits[core_request] and not any(bits[net] for net in state), "start")
+    starts = sorted(set(starts))
+    moves = [(instance, pin, f"settle_start_{index}") for index, net in enumerate(starts)
+             for instance, pin in design.loads.get(net, [])]
     moves.append((chosen["request_sync"], "D", "settle_request"))
-    moves.append((chosen["take_cell"], chosen["take_pin"], "settle_take"))
-    moves.append((chosen["done_cell"], chosen["done_pin"], "settle_done"))
+    request_flop = design.register("u_config_port.request")
+    acknowledge_flop = design.register("u_config_port.reg_ack")
+    moves.append((request_flop, "D", "settle_request_next"))
+    moves.append((acknowledge_flop, "D", "settle_acknowledge_next"))
     for instance, pin, net in moves:
         text = move(text, instance, pin, net)
 
@@ -43,16 +56,17 @@ def main():
     reset = net_text(design.net(flop, "RESET_B"))
     master = design.master(flop)
     request_input = net_text(design.net(chosen["request_sync"], "D"))
-    take = ("sky130_fd_sc_hd__or2_1 settle_take_cell (.A({take}), .B(settle_settled_n), .X(settle_take));"
-            if chosen["take_inverted"] else
-            "sky130_fd_sc_hd__and2_1 settle_take_cell (.A({take}), .B(settle_settled), .X(settle_take));"
-            ).format(take=name["take_net"])
-    if chosen["done_inverted"]:
-        fail("the acknowledge's done pin carries the complement of done")
+    request = net_text(q_net(design, "u_config_port.request"))
+    acknowledge = net_text(q_net(design, "u_config_port.reg_ack"))
+    done = net_text(q_net(design, "u_config_port.u_done_sync.synced"))
+    take = net_text(chosen["take_net"])
+    if chosen["take_inverted"]:
+        take_cell = f"sky130_fd_sc_hd__nor2_1 settle_take_cell (.A({take}), .B(settle_settled_n), .Y(settle_take));"
+    else:
+        take_cell = f"sky130_fd_sc_hd__and2_1 settle_take_cell (.A({take}), .B(settle_settled), .X(settle_take));"
     cells = f"""
-  sky130_fd_sc_hd__and2_1 settle_start_cell (.A({name['start']}), .B({name['core_reset']}), .X(settle_start));
   sky130_fd_sc_hd__and2_1 settle_request_cell (.A({request_input}), .B({name['core_reset']}), .X(settle_request));
-  sky130_fd_sc_hd__nor2_1 settle_idle_cell (.A({name['done_state']}), .B(settle_start), .Y(settle_idle));
+  sky130_fd_sc_hd__nor2_1 settle_idle_cell (.A({name['done_state']}), .B(settle_start_0), .Y(settle_idle));
   sky130_fd_sc_hd__and2_1 settle_carry_cell (.A(settle_count_0), .B(settle_count_1), .X(settle_carry));
   sky130_fd_sc_hd__nand3_1 settle_settled_n_cell (.A(settle_count_0), .B(settle_count_1), .C(settle_count_2), .Y(settle_settled_n));
   sky130_fd_sc_hd__inv_1 settle_settled_cell (.A(settle_settled_n), .Y(settle_settled));
@@ -61,8 +75,14 @@ def main():
   sky130_fd_sc_hd__and2_1 settle_step_1_cell (.A(settle_sum_1), .B(settle_idle), .X(settle_step_1));
   sky130_fd_sc_hd__xor2_1 settle_sum_2_cell (.A(settle_count_2), .B(settle_carry), .X(settle_sum_2));
   sky130_fd_sc_hd__and2_1 settle_step_2_cell (.A(settle_sum_2), .B(settle_idle), .X(settle_step_2));
-  {take}
-  sky130_fd_sc_hd__and2_1 settle_done_cell (.A({name['done_net']}), .B(settle_settled), .X(settle_done));
+  {take_cell}
+  sky130_fd_sc_hd__and2b_1 settle_hold_request_cell (.A_N({done}), .B({request}), .X(settle_request_held));
+  sky130_fd_sc_hd__or2_1 settle_request_cell_next (.A(settle_take), .B(settle_request_held), .X(settle_request_next));
+  sky130_fd_sc_hd__and3_1 settle_finish_cell (.A({request}), .B({done}), .C(settle_settled), .X(settle_finish));
+  sky130_fd_sc_hd__a21o_1 settle_acknowledge_cell (.A1({acknowledge}), .A2(reg_req), .B1(settle_finish), .X(settle_acknowledge_next));
+"""
+    for index, net in enumerate(starts):
+        cells += f"""  sky130_fd_sc_hd__and2_1 settle_start_{index}_cell (.A({net_text(net)}), .B({name['core_reset']}), .X(settle_start_{index}));
 """
     for bit in range(3):
         cells += f"""  sky130_fd_sc_hd__mux2_1 settle_hold_{bit}_cell (.A0(settle_step_{bit}), .A1(settle_count_{bit}), .S(settle_settled), .X(settle_next_{bit}));
