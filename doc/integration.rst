@@ -109,3 +109,18 @@ Views
   rewired spares change the capture logic.
 - The layer XOR of the two GDS files (``make check-respin-xor``) shows changes
   on mcon, met1 to met4 and the vias only.
+
+Third and fourth steppings
+--------------------------
+
+The third stepping is made from the respin's final database and the fourth
+from the third's, in the same way, and ``make views`` writes their views under
+``build/stepping3/flow/views`` and ``build/stepping4/flow/views``. What holds
+for the respin's views above holds for theirs, and their layer XOR against the
+base shows changes on mcon, met1 to met4 and the vias only. The third stepping
+adds ``SEED_CUT`` (see *Dambulla-PTA interface*, section *Third stepping*).
+The fourth changes only the register port's behaviour around a core reset: the
+first request after the release is taken about seven ``clk_core`` cycles later,
+and an access held over the reset is acknowledged once, after the release
+(same document, sections *Resets* and *Fourth stepping*). Its scan chains keep
+their lengths, and test patterns must be generated from its own netlist.
