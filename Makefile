@@ -1112,17 +1112,6 @@ stepping4-equivalence-bad: $(STEPPING4_RESULTS)/6_final.gds $(STEPPING4_SYNTH_DI
 	test -n "$(STEPPING4_RTL_FILES)" -a -n "$(STEPPING4_BAD_MUX)"
 	$(call equivalence_bad,$(STEPPING4_FLOW)/equivalence_bad,$(STEPPING4_RESULTS)/6_final.odb,$(RESPIN_EQUIV_LIBS),$(STEPPING4_RTL_FILES),RESPIN_EQUIV_KEYS,$(STEPPING4_EQUIV_NAMES),$(STEPPING4_BAD_MUX) A0 A1)
 
-# With the names of count flops 0 and 1 crossed, the proof must also end not equivalent.
-$(STEPPING4_FLOW)/equivalence_crossed.txt: $(STEPPING4_EQUIV_NAMES)
-	sed -e 's#settle_count\[0\]#settle_count[x]#; s#settle_count\[1\]#settle_count[0]#; s#settle_count\[x\]#settle_count[1]#' $< > $@
-	! cmp -s $< $@
-
-.PHONY: stepping4-equivalence-crossed
-stepping4-equivalence-crossed: SYNTH_DIR = $(STEPPING4_SYNTH_DIR)
-stepping4-equivalence-crossed: $(STEPPING4_RESULTS)/6_final.gds $(STEPPING4_SYNTH_DIR)/$(TOP).v $(STEPPING4_FLOW)/equivalence_crossed.txt
-	test -n "$(STEPPING4_RTL_FILES)"
-	$(call equivalence_bad,$(STEPPING4_FLOW)/equivalence_crossed,$(STEPPING4_RESULTS)/6_final.odb,$(RESPIN_EQUIV_LIBS),$(STEPPING4_RTL_FILES),RESPIN_EQUIV_KEYS,$(STEPPING4_FLOW)/equivalence_crossed.txt)
-
 # FOURTH STEPPING NETLIST FOR SIGN-OFF
 # The third stepping's sign-off netlist with the settling added as gates and flops, for the reason given there.
 STEPPING4_SIGNOFF_NETLIST = build/stepping4/netlist/$(TOP).v

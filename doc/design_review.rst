@@ -951,7 +951,11 @@ column says what was done.
        respin's keys stay as they are, because the new gate's enable holds 0
        only once the request synchronizer, which has no reset, has settled
        within the three ticks of the reset. The bad input swaps the new
-       read-back mux's data inputs. Crossed names are not tried here.
+       read-back mux's data inputs. Crossed names were tried on the fourth
+       stepping: with the names of two count flops crossed the proof still
+       ended EQUIVALENT, since the prover pairs registers by behaviour where
+       the names do not match, so a crossed name cannot pass a wrong layout
+       and is no bad input for it (run r24).
      - ``make stepping3-equivalence`` and ``make stepping3-equivalence-bad``
    * - W12
      - The cut flop loads at the edge that ends the start cycle, the edge at

@@ -106,7 +106,19 @@ Equivalence
 -----------
 
 ``make stepping4-equivalence``: EQUIVALENT in about 3 minutes with the eight
-flop names of the three records.
+flop names of the three records. ``make stepping4-equivalence-bad`` (the take
+gate's data inputs swapped): NOT-EQUIVALENT. With the names of count flops 0
+and 1 crossed the proof still ended EQUIVALENT in 6 minutes, with registers
+paired by behaviour, so crossed names are no bad input for this prover
+(design review W11).
+
+Sign-off's own proof of the layout against the first sign-off netlist of
+the fourth stepping failed on 65 registers: in that synthesized netlist the
+done pin that the net finder chose for ``reg_ack`` carried the finish term
+that ``request`` and the read data share, and the read data register took a
+second copy of the start. The netlist script now gives ``request`` and
+``reg_ack`` next-state logic of their own and gates every copy of the start;
+the proof then passed (6 of 6 items).
 
 What was not run
 ----------------
