@@ -120,9 +120,43 @@ second copy of the start. The netlist script now gives ``request`` and
 ``reg_ack`` next-state logic of their own and gates every copy of the start;
 the proof then passed (6 of 6 items).
 
+Sign-off of the fourth stepping alone
+-------------------------------------
+
+``signoff run signoff/dambulla_pta_stepping4.toml -j 4 --record`` on the
+build of commit e83bd17 (layout DEF md5 8c6c11d6) wrote the stepping's record
+to ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed
+   PASS  crossings    8 of 8 items passed
+   PASS  equiv        6 of 6 items passed, 1172 s
+   PASS  rtl          7 of 7 items passed
+   PASS  slack        42 of 42 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  lvs          11 of 11 items passed
+   PASS  drc          3 of 3 items passed, 3464 s
+   PASS  goals        10 of 10 items passed
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS dambulla_pta_stepping4: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Setup +0.161 ns at ss, hold +0.081 ns, clock power 6.366 mW and block power
+80.94 mW on the workload at tt, cell area 570,294 um2, 32,516 cells in the
+sign-off netlist. The first run of the same command, with the first sign-off
+netlist, failed its equiv check on 65 registers (see *Equivalence*) and was
+stopped.
+
+Sign-off runs alone on this machine took 53 to 56 minutes, and the process
+tree of a run peaked at 19.6 to 21.6 GB (9.9 GB in the router's rule check,
+which ends 23 to 40 minutes in) and held 11.7 to 13.7 GB after it. These
+figures set the memory estimates of ``make signoff``. Two runs were never
+measured side by side.
+
 What was not run
 ----------------
 
 No back-annotated simulation at ss, so the shortest reset pulses (design
 review X10) are not covered, and the bench never asserts the register-port
-reset during a core reset.
+reset during a core reset. ``make signoff SIGNOFF_ARGS=--release`` over the
+four revisions from a clean checkout was not run, so release 1.3 is not made.

@@ -44,3 +44,18 @@ dambulla_pta_stepping3,setup_slack_ns,0.170896
 dambulla_pta_stepping3,synth_cells,32493
 dambulla_pta_stepping3,timed_endpoints,34794
 dambulla_pta_stepping3,wire_length_um,3.09931e+06
+dambulla_pta_stepping4,bench_latency_cycles,16
+dambulla_pta_stepping4,bench_seeds_per_crossing_per_lane,2
+dambulla_pta_stepping4,cell_area_um2,570294
+dambulla_pta_stepping4,core_area_um2,5.56814e+06
+dambulla_pta_stepping4,die_area_um2,5.63912e+06
+dambulla_pta_stepping4,excepted_endpoints,612
+dambulla_pta_stepping4,exceptions,10
+dambulla_pta_stepping4,hold_slack_ns,0.081114
+dambulla_pta_stepping4,max_delays_ns,62.475
+dambulla_pta_stepping4,period_ns,12.475
+dambulla_pta_stepping4,power_mw,80.9425
+dambulla_pta_stepping4,setup_slack_ns,0.161476
+dambulla_pta_stepping4,synth_cells,32516
+dambulla_pta_stepping4,timed_endpoints,34800
+dambulla_pta_stepping4,wire_length_um,3.10387e+06

@@ -59,7 +59,8 @@ before.
 | Mean insertion at ss (tree target) | at most 2.5 ns | 3.92 ns (missed) | same tree | same tree | 3.92 ns | same tree |
 | Hold buffers (tree target) | at most 1,500 | 1,903 (missed): 44 port, 144 scan data, 1,715 functional | \- | \- | 2,965 | \- |
 
-The base meets the latency (16 cycles), throughput, port budgets, die area,
+The figures above are release 1.2's, from commit `31829bd`; the fourth
+stepping's are from run r24, at commit `e83bd17`. The base meets the latency (16 cycles), throughput, port budgets, die area,
 keep-out, full scan and clock gating as in release 1.0; the run r23 record
 gives each check of the three revisions. Power is on the workload at tt, 63.3 mW
 of it in the SRAMs, whose typical views make power, drop and the paths
@@ -74,10 +75,12 @@ Open items:
   check-core-reset-write-older` fails on all three, runs r22 and r24), and
   the interface states it as a known deviation of those revisions. The
   fourth stepping fixes it (below).
-- The fourth stepping (`make stepping4`, runs r24 and r25) is built,
-  checked and proved equal to its patched RTL, but release 1.3 is not made:
-  the four revisions have not yet been signed off together in one `make
-  signoff SIGNOFF_ARGS=--release` from a clean checkout. A core reset pulse
+- The fourth stepping (`make stepping4`, run r24) is built, checked and
+  proved equal to its patched RTL, and its own sign-off run gives SIGNOFF
+  PASS (setup +0.161 ns, hold +0.081 ns, clock power 6.37 mW, block power
+  80.94 mW, 23 spare gates with the opened gate and 3 flops). Release 1.3 is
+  not made: the four revisions have not yet been signed off together in one
+  `make signoff SIGNOFF_ARGS=--release` from a clean checkout. A core reset pulse
   of a few ns whose release lands within a few ns of a `clk_core` edge is
   not covered by any check (design review X10), and `reg_rdata` may change
   before the acknowledge of an access held over a core reset, which the
