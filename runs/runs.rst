@@ -226,7 +226,6 @@ the table.
      - 0
      - 570,294
    * - r23_release_1_2
-- r24_fourth_stepping
      - 31829bd
      - three revisions, SIGNOFF PASS with --release
      - +0.177 / +0.175 / +0.171
@@ -234,6 +233,15 @@ the table.
      - +0.081
      - see record
      - see record
+     - 570,294
+   * - r24_fourth_stepping
+     - a4215f3, e83bd17
+     - fourth stepping, SIGNOFF PASS alone, sign-off record
+     - +0.161
+     - 0.000
+     - +0.081
+     - \-
+     - 0
      - 570,294
 
 Records:
