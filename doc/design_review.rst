@@ -1088,7 +1088,7 @@ benches. The fix column says what was done.
      - high
      - The fix has no ``clk_reg`` flop. The count flops stay on their
        ``clk_core`` spare leaf.
-     - sign-off's frozen check (run r25)
+     - sign-off's frozen check (run r24)
    * - X4
      - A tapped ``clk_core`` net gains wire and load at sinks that no
        rewired-pin check sees.
@@ -1105,7 +1105,7 @@ benches. The fix column says what was done.
      - ``scripts/run_schedule.py`` sums the resident memory of each job's
        process tree every second. A run's tree peaked at 21.6 GB with 9.9 GB
        in its largest process.
-     - ``make signoff`` memory table (run r25)
+     - the scheduler's table of sign-off runs alone (run r24); ``make signoff`` over four revisions not yet run
    * - X6
      - After a 2 ns reset a stale completion acknowledges a table read with
        the zero that the core's read data register loaded during the reset.
@@ -1121,7 +1121,7 @@ benches. The fix column says what was done.
      - The gate's enable is ``!settled``, which is high only from a core
        reset until the core settles. That leaf would take 0.283 mW at tt if it
        ran every cycle.
-     - ``make stepping4-plan``; sign-off's clock power (run r25)
+     - ``make stepping4-plan``; sign-off's clock power, 6.37 mW (run r24)
    * - X8
      - A spare flop moved onto ``clk_reg`` would stay in a ``clk_core`` scan
        chain with no lockup latch, and hold between the clocks is not timed
@@ -1176,14 +1176,14 @@ benches. The fix column says what was done.
        wires.
      - medium
      - None in the stage. Sign-off's antenna check reads the whole layout.
-     - sign-off's antenna check (run r25)
+     - sign-off's antenna check (run r24)
    * - X14
      - Worst setup at ss in the flow's report fell from 0.083 ns to 0.071 ns,
        on a fit path that the change does not touch, likely by coupling to
        the idle term's 1.4 mm wire.
      - low
      - None; the margin stays positive.
-     - sign-off's slack (run r25)
+     - sign-off's slack, +0.161 ns (run r24)
    * - X15
      - A reset that clears the request while the core is still in HOLD or
        ACCESS of the access performed again lets the next take reload the
