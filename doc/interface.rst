@@ -182,11 +182,22 @@ Until that acknowledge ``reg_rdata`` may change.
 
 Known deviation: in the base, the respin and the third stepping, a core reset
 that falls while the completion of a performed access is on its way back to
-``clk_reg`` can let ``reg_ack`` rise during the reset. A write performed just
-before the reset is then cleared by it and not repeated, so software writes
-``CONTROL``, ``STATION_ENABLE`` and ``SEED_CUT`` again after a core reset on
-those revisions (see *Dambulla-PTA design review record*, row W18). The
-fourth stepping does not carry this deviation.
+``clk_reg`` does not clear that completion, because the done synchronizer has
+no reset. The completion can then finish an access against the rules above:
+
+- ``reg_ack`` can rise during the reset. A write performed just before the
+  reset is then cleared by it and not repeated (see *Dambulla-PTA design
+  review record*, row W18).
+- A read whose access met the reset can be acknowledged, in the reset or
+  after the release, with data of no performance (zero for a table or weight
+  read, which the core's read data register loaded during the reset).
+- The master's next request can be finished by an old completion still in
+  the done synchronizer, and a read then returns data that is not its own.
+
+Software on those revisions therefore writes ``CONTROL``, ``STATION_ENABLE``
+and ``SEED_CUT`` again after a core reset. It discards the data of every read
+whose access met a core reset or was the next request after one that did,
+and reads again. The fourth stepping does not carry this deviation.
 
 Register reset (``rst_reg_n`` low):
 

@@ -47,7 +47,7 @@ reason = "direction, address and data are loaded only while the port is idle and
 [[crossing]]
 scheme = "qualified"
 from = ["u_control_page.read_data"]
-reason = "read data is held in the core until the next request and captured on clk_reg only when the synchronized done bit finishes the access"
+reason = "read data is held in the core until the next request and captured on clk_reg only when the synchronized done bit finishes the access. A core reset during an access is the exception on this revision, since a completion from before the reset can still finish the access, and the captured data may then be from no performance."
 
 # MODES
 [[mode]]

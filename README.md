@@ -68,12 +68,18 @@ through the SRAMs estimates.
 
 Open items:
 
-- A core reset that falls while the completion of a performed write is on
-  its way back to `clk_reg` lets `reg_ack` rise during the reset, and the
-  reset clears what the write set. The interface rules this out. The base,
-  the respin and the third stepping carry it (`make
+- A core reset that falls while the completion of a performed access is on
+  its way back to `clk_reg` leaves that completion in the done synchronizer.
+  It can let `reg_ack` rise during the reset, after which the reset clears
+  what a write set, acknowledge a read in the reset or after the release
+  with data of no performance (zero for a table or weight read), and finish
+  the master's next request. The interface rules this out. The base, the
+  respin and the third stepping carry it (`make
   check-core-reset-write-older` fails on all three, runs r22 and r24), and
-  the interface states it as a known deviation of those revisions. The
+  the interface states it as a known deviation of those revisions. Software
+  on them writes `CONTROL`, `STATION_ENABLE` and `SEED_CUT` again after a
+  core reset, and discards the data of every read whose access met a core
+  reset or was the next request after one that did, and reads again. The
   fourth stepping fixes it (below).
 - The fourth stepping (`make stepping4`, run r24) is built, checked and
   proved equal to its patched RTL, and its own sign-off run gives SIGNOFF
