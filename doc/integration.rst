@@ -50,6 +50,8 @@ Test
 - ``shift`` mode runs both clocks at 50 ns with ``scan_en`` and ``test_mode``
   high. There are nine chains, ``scan_in[i]`` to ``scan_out[i]``: chains 0 to
   7 on ``clk_core`` and chain 8 on ``clk_reg``.
+- ``capture`` mode has ``scan_en`` low and ``test_mode`` high, and the flops
+  load their functional inputs as in functional use.
 - ``test_mode`` holds both synchronized resets inactive. It must be low in
   functional use.
 

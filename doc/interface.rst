@@ -77,8 +77,10 @@ The port is a four-phase handshake, registered on ``clk_reg``:
    takes the new request only when the previous one has finished in both
    domains, which can add up to three ``clk_reg`` cycles.
 
-One access is outstanding at a time. An access takes about four ``clk_reg``
-cycles to acknowledge, and longer when it waits for the pipeline to drain.
+One access is outstanding at a time. An access that does not wait for the
+pipeline is acknowledged at the fourth to sixth rising edge of ``clk_reg``
+after ``reg_req`` rises. An access that waits for the pipeline to drain is
+acknowledged later.
 
 Register map
 ------------
@@ -90,7 +92,7 @@ Address         Name                Access Reset    Content
 =============== =================== ====== ======== ===============================================
 0x0000          ``ID``              RO     \-       0x5054_0100 plus ``LANES`` in bits 7:0
 0x0001          ``CONTROL``         RW     0        bit 0 ``RUN``, other bits read 0
-0x0002          ``STATUS``          RO     0        bit 0 ``RUN``, bit 1 ``BUSY`` (an accepted crossing is in the pipeline)
+0x0002          ``STATUS``          RO     0        bit 0 ``RUN`` (the value of ``CONTROL.RUN``), bit 1 ``BUSY`` (an accepted crossing is in the pipeline)
 0x0003          ``STATION_ENABLE``  RO     0        reserved for the respin, reads 0 in the base (see *Respin*)
 0x0004          ``SEED_CUT``        RO     0        reserved for the third stepping, reads 0 in the base and the respin (see *Third stepping*)
 0x0010          ``CROSSINGS``       RO     0        accepted crossings
@@ -138,8 +140,9 @@ the core
 ``RUN`` = 0 and ``BUSY`` = 0        performed
 ================================== ============================================
 
-``BUSY`` falls at most 17 cycles after the last accepted crossing's cycle A,
-when its word 2 has left.
+``BUSY`` rises at E0 of an accepted crossing and falls at E16 of the last
+one, 17 cycles after its cycle A, when its word 2 has left (edges as in
+*Pipeline and latency* in the specification).
 
 A write of ``RUN`` acts at the next cycle A (see *Crossings and run* in the
 specification), so a crossing is accepted whole or not at all. A crossing
@@ -185,9 +188,10 @@ that falls while the completion of a performed access is on its way back to
 ``clk_reg`` does not clear that completion, because the done synchronizer has
 no reset. The completion can then finish an access against the rules above:
 
-- ``reg_ack`` can rise during the reset. A write performed just before the
-  reset is then cleared by it and not repeated (see *Dambulla-PTA design
-  review record*, row W18).
+- ``reg_ack`` can rise during the reset, which counts at the port from the
+  same ``clk_reg`` edge as in the fourth stepping. A write performed just
+  before the reset is then cleared by it and not repeated (see *Dambulla-PTA
+  design review record*, row W18).
 - A read whose access met the reset can be acknowledged, in the reset or
   after the release, with data of no performance (zero for a table or weight
   read, which the core's read data register loaded during the reset).
@@ -209,7 +213,8 @@ Register reset (``rst_reg_n`` low):
   already seen the request, but it is not acknowledged. The master must
   repeat it after the release.
 - After the release the port takes a request that is held high once the core
-  has finished any access it was performing, within five ``clk_reg`` cycles.
+  has finished any access it was performing, within five ``clk_reg`` cycles
+  of the release, or of the end of that access if it ends later.
 - The core, its pipeline and its counters are not affected.
 
 Respin

@@ -79,10 +79,11 @@ Crossings and run
 -----------------
 
 ``st_bx_first`` marks cycle A. A cycle is a cycle A when ``st_bx_first`` is
-high in it and the cycle before was not a cycle A. The cycle after a cycle A
-is its cycle B, whatever ``st_bx_first`` is then. Any other cycle is idle and
-its bus contents are ignored. In normal operation ``st_bx_first`` is high in
-every second cycle.
+high in it and the cycle before was not a cycle A. After a core reset the
+first cycle sampled after the release follows a cycle that was not a cycle
+A. The cycle after a cycle A is its cycle B, whatever ``st_bx_first`` is
+then. Any other cycle is idle and its bus contents are ignored. In normal
+operation ``st_bx_first`` is high in every second cycle.
 
 The run bit (``CONTROL.RUN``) is sampled in cycle A only. A crossing is
 accepted when the run bit is set in its cycle A, and then both of its cycles
@@ -251,15 +252,15 @@ Event counters
 Five 32-bit counters count on ``clk_core``. They wrap, are read-only and are
 cleared by a core reset.
 
-================= ============================================================
-Counter           Counts
-================= ============================================================
-``CROSSINGS``     accepted crossings, once each, at cycle A
-``SEEDS``         present seeds that entered a lane
-``TRACKS``        seeds that linked (at least one match), one per fit result
-``CANDIDATES``    output cycles with ``cand_valid`` high
-``OUT_OF_RANGE``  output cycles with ``cand_valid`` high and the flag set
-================= ============================================================
+================= ========================================================== ==========================
+Counter           Counts                                                     Counted at
+================= ========================================================== ==========================
+``CROSSINGS``     accepted crossings, once each                              E1
+``SEEDS``         present seeds that entered a lane                          E3 (phase A), E4 (phase B)
+``TRACKS``        seeds that linked (at least one match), one per fit result E12 (phase A), E13 (phase B)
+``CANDIDATES``    output cycles with ``cand_valid`` high                     E17 (word 1), E18 (word 2)
+``OUT_OF_RANGE``  output cycles with ``cand_valid`` high and the flag set    E17 (word 1), E18 (word 2)
+================= ========================================================== ==========================
 
 The throughput is ``SEEDS / CROSSINGS / LANES``. With every own-sector slot
 of stations 1 and 2 filled it is 2.0.
@@ -287,10 +288,12 @@ arrives in the middle of a table write cannot move the address, the write
 enable and the chip select apart. They take their idle values at the first
 edge after the reset asserts.
 
-There are two modes:
+There are three modes:
 
 - ``func``: ``scan_en`` = 0 and ``test_mode`` = 0.
 - ``shift``: ``scan_en`` = 1 and ``test_mode`` = 1, both clocks at 50 ns.
+- ``capture``: ``scan_en`` = 0 and ``test_mode`` = 1. The flops load their
+  functional inputs as in ``func`` and both resets are held inactive.
 
 ``test_mode`` holds both synchronized resets inactive.
 
