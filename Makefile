@@ -1198,3 +1198,65 @@ check-core-reset-bad: $(STEPPING4_SOURCES)/.done tests/core_reset_tb.sv
 	fi
 	$(call core_reset_summary,$(CORE_RESET_CHECKS)/bad/settled_high.log)
 	grep -q "^  fault acknowledged in the reset: [1-9]" $(CORE_RESET_CHECKS)/bad/settled_high.log
+
+# CORE RESET AT TABLE AND WEIGHT ACCESSES
+# The core reset falls at the edge that starts a table or weight access, at the edge that issues it, or at
+# the edge after, and tests/table_reset_tb.sv gives each register of the control page without reset whose
+# input the reset moves either value at that edge. It then reads back every row that a split of the row
+# register could reach. On RTL the port controls and the row, data, number and pattern registers split, on a
+# netlist every flop of the control page without reset, and the flops without reset in the ECO record.
+# The fourth stepping must pass on RTL and on its final netlist. The base, the respin and the third stepping
+# write rows that were not addressed (Dambulla-PTA interface, Resets), so make check-table-reset-older
+# fails, as a listed miss of those revisions.
+TABLE_RESET_CHECKS = $(STEPPING4_CHECKS)/table_reset
+TABLE_RESET_RTL_CASES = 10000
+TABLE_RESET_NETLIST_CASES = 3000
+table_reset_summary = grep "^table reset\|^  [a-z]" $(1)
+.PHONY: check-table-reset check-table-reset-older check-table-reset-bad
+
+$(TABLE_RESET_CHECKS)/stepping4/table_reset_cells.svh: $(STEPPING4_VIEWS)/$(TOP).v $(STEPPING4_ECO)/spares.tsv tests/table_reset_cells.py
+	mkdir -p $(@D)
+	python3 tests/table_reset_cells.py --record $(STEPPING4_ECO)/spares.tsv $< $@
+
+# One revision on RTL and on its netlist, side by side: $(1) revision, $(2) RTL files, $(3) netlist
+define table_reset_runs
+	mkdir -p $(TABLE_RESET_CHECKS)/$(1)
+	status=0; \
+	( $(call table_reset_rtl,$(SRAM_MODELS) $(2),+revision=$(1) +cases=$(TABLE_RESET_RTL_CASES),$(TABLE_RESET_CHECKS)/$(1)/rtl.log) ) & rtl=$$!; \
+	( $(call table_reset_netlist,$(SRAM_MODELS) $(3),$(TABLE_RESET_CHECKS)/$(1),+revision=$(1) +cases=$(TABLE_RESET_NETLIST_CASES),$(TABLE_RESET_CHECKS)/$(1)/netlist.log) ) & netlist=$$!; \
+	wait $$rtl || status=1; wait $$netlist || status=1; \
+	for view in rtl netlist; do $(call table_reset_summary,$(TABLE_RESET_CHECKS)/$(1)/$$view.log) || status=1; done; \
+	exit $$status
+endef
+
+check-table-reset: $(STEPPING4_SOURCES)/.done $(TABLE_RESET_CHECKS)/stepping4/table_reset_cells.svh tests/table_reset_tb.sv
+	$(call table_reset_runs,stepping4,$(STEPPING4_RTL_FILES),$(STEPPING4_VIEWS)/$(TOP).v)
+
+TABLE_RESET_OLDER = base respin stepping3
+check-table-reset-older: $(addprefix check-table-reset-,$(TABLE_RESET_OLDER))
+check-table-reset-base: $(VIEWS)/.done tests/table_reset_cells.py tests/table_reset_tb.sv
+	mkdir -p $(TABLE_RESET_CHECKS)/base
+	python3 tests/table_reset_cells.py $(VIEWS)/$(TOP).v $(TABLE_RESET_CHECKS)/base/table_reset_cells.svh
+	$(call table_reset_runs,base,$(RTL_FILES),$(VIEWS)/$(TOP).v)
+check-table-reset-respin: $(RESPIN_SOURCES)/.done $(RESPIN_VIEWS)/.done tests/table_reset_cells.py tests/table_reset_tb.sv
+	mkdir -p $(TABLE_RESET_CHECKS)/respin
+	python3 tests/table_reset_cells.py $(RESPIN_VIEWS)/$(TOP).v $(TABLE_RESET_CHECKS)/respin/table_reset_cells.svh
+	$(call table_reset_runs,respin,$(RESPIN_RTL_FILES),$(RESPIN_VIEWS)/$(TOP).v)
+check-table-reset-stepping3: $(STEPPING3_SOURCES)/.done $(STEPPING3_VIEWS)/.done tests/table_reset_cells.py tests/table_reset_tb.sv
+	mkdir -p $(TABLE_RESET_CHECKS)/stepping3
+	python3 tests/table_reset_cells.py $(STEPPING3_VIEWS)/$(TOP).v $(TABLE_RESET_CHECKS)/stepping3/table_reset_cells.svh
+	$(call table_reset_runs,stepping3,$(STEPPING3_RTL_FILES),$(STEPPING3_VIEWS)/$(TOP).v)
+.PHONY: $(addprefix check-table-reset-,$(TABLE_RESET_OLDER))
+
+# The bench must reject the fourth stepping's RTL with the row, data, number and pattern registers loading at
+# the issue.
+check-table-reset-bad: $(STEPPING4_SOURCES)/.done tests/table_reset_tb.sv
+	rm -rf $(TABLE_RESET_CHECKS)/bad && mkdir -p $(TABLE_RESET_CHECKS)/bad
+	cp -r $(STEPPING4_SOURCES)/rtl $(TABLE_RESET_CHECKS)/bad/
+	sed -z -i 's/if ([^)]*) begin\(\n *table_row <=\)/if (issue) begin\1/' $(TABLE_RESET_CHECKS)/bad/rtl/control_page.sv
+	! cmp -s $(STEPPING4_SOURCES)/rtl/control_page.sv $(TABLE_RESET_CHECKS)/bad/rtl/control_page.sv
+	if $(call table_reset_rtl,$(SRAM_MODELS) $(patsubst $(STEPPING4_SOURCES)/%,$(TABLE_RESET_CHECKS)/bad/%,$(STEPPING4_RTL_FILES)),+revision=stepping4 +cases=$(TABLE_RESET_RTL_CASES),$(TABLE_RESET_CHECKS)/bad/issue_alone.log); then \
+	    echo "the bench passed RTL whose row registers load at the issue alone"; exit 1; \
+	fi
+	$(call table_reset_summary,$(TABLE_RESET_CHECKS)/bad/issue_alone.log)
+	grep -q "^  fault row other than the addressed one changed: [1-9]" $(TABLE_RESET_CHECKS)/bad/issue_alone.log
