@@ -150,11 +150,13 @@ class Design:
         mask = (1 << size) - 1
         values = {}
         for index, leaf in enumerate(order):
-            pattern = 0
-            for row in range(size):
-                if row >> index & 1:
-                    pattern |= 1 << row
-            values[leaf] = pattern
+            # Rows whose bit index is set: a run of 2^index ones after 2^index zeros, repeated
+            width = 1 << index
+            pattern = ((1 << width) - 1) << width
+            while 2 * width < size:
+                width *= 2
+                pattern |= pattern << width
+            values[leaf] = pattern & mask
 
         def value(current):
             if current in values:
