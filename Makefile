@@ -704,8 +704,8 @@ stepping3-equivalence-bad: $(STEPPING3_RESULTS)/6_final.gds $(STEPPING3_SYNTH_DI
 
 # FOURTH STEPPING LAYOUT
 # The fourth stepping is a metal-only change on the third stepping's final database. Spare cells found by query
-# take the port's settling after a core reset, only its nets are routed, and every other net keeps the third
-# stepping's wiring.
+# take the port's settling after a core reset and the access registers' load at the access start, only their
+# nets are routed, and every other net keeps the third stepping's wiring.
 STEPPING4_FLOW = build/stepping4/flow
 STEPPING4_ECO = $(STEPPING4_FLOW)/eco
 STEPPING4_WORK = $(STEPPING4_FLOW)/orfs
@@ -795,7 +795,7 @@ signoff: $(VIEWS)/.done $(RESPIN_VIEWS)/.done $(STEPPING3_VIEWS)/.done $(STEPPIN
 	    --job stepping3-checks $(SIGNOFF_CHECKS) --log build/checks_stepping3.log \
 	        --command "make --no-print-directory stepping3-checks stepping3-equivalence" \
 	    --job stepping4-checks $(SIGNOFF_CHECKS) --log build/checks_stepping4.log \
-	        --command "make --no-print-directory stepping4-checks check-core-reset-write stepping4-equivalence" \
+	        --command "make --no-print-directory stepping4-checks check-core-reset-write check-table-reset stepping4-equivalence" \
 	    || status=1; \
 	for log in $(SIGNOFF_LOGS); do \
 	    echo "==== build/$$log.log"; \
@@ -943,11 +943,13 @@ stepping3-bench: $(STEPPING3_SOURCES)/.done
 	exit $$status
 
 # FOURTH STEPPING RTL
-# The port's settling after a core reset is a metal-only change on the third stepping. Its patches apply after
-# the third stepping's, to the same copies of the frozen sources.
+# The port's settling after a core reset and the access registers' load at the access start are metal-only
+# changes on the third stepping. Their patches apply after the third stepping's, to the same copies of the
+# frozen sources.
 STEPPING4 = build/stepping4
 STEPPING4_SOURCES = $(STEPPING4)/src
-STEPPING4_PATCHES = $(STEPPING3_PATCHES) eco/core_settle.patch $(wildcard eco/stepping4_model.patch) eco/stepping4_bench.patch
+STEPPING4_PATCHES = $(STEPPING3_PATCHES) eco/core_settle.patch eco/port_load.patch $(wildcard eco/stepping4_model.patch) \
+    eco/stepping4_bench.patch
 STEPPING4_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design_stepping4.json"))["files"]))')
 STEPPING4_BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design_stepping4.json"))["bench"]["files"]))')
 STEPPING4_BENCH_RUNS = $(shell python3 -c 'import json; print(" ".join(p.replace(" ", ",") for p in json.load(open("design_stepping4.json"))["bench"]["plusargs"]))')
@@ -1044,7 +1046,7 @@ check-stepping4-spares: $(STEPPING4_VIEWS)/.done $(STEPPING3_VIEWS)/.done $(RESP
 
 check-stepping4-routing: $(STEPPING4_VIEWS)/.done $(STEPPING3_VIEWS)/.done
 	python3 scripts/check_routing.py --before $(STEPPING3_VIEWS)/$(TOP).def --after $(STEPPING4_VIEWS)/$(TOP).def \
-	    $(EARLIER_NETS) --earlier eco_cut_
+	    $(EARLIER_NETS) --earlier eco_cut_ --record $(STEPPING4_ECO)/spares.tsv --rewired port_load
 
 check-stepping4-momentum: $(STEPPING4_VIEWS)/.done
 	mkdir -p $(STEPPING4_CHECKS)
@@ -1087,8 +1089,12 @@ stepping4-checks-bad: $(STEPPING4_VIEWS)/.done $(STEPPING3_VIEWS)/.done $(RESPIN
 	grep "^FAIL" $(STEPPING4_CHECKS)/bad/spares.log
 	python3 tests/cases/moved_route.py $(STEPPING4_VIEWS)/$(TOP).def $(STEPPING4_CHECKS)/bad/moved_route.def
 	! python3 scripts/check_routing.py --before $(STEPPING3_VIEWS)/$(TOP).def --after $(STEPPING4_CHECKS)/bad/moved_route.def \
-	    $(EARLIER_NETS) --earlier eco_cut_ > $(STEPPING4_CHECKS)/bad/routing.log 2>&1
+	    $(EARLIER_NETS) --earlier eco_cut_ --record $(STEPPING4_ECO)/spares.tsv --rewired port_load \
+	    > $(STEPPING4_CHECKS)/bad/routing.log 2>&1
 	grep "^FAIL" $(STEPPING4_CHECKS)/bad/routing.log
+	! python3 scripts/check_routing.py --before $(STEPPING3_VIEWS)/$(TOP).def --after $(STEPPING4_VIEWS)/$(TOP).def \
+	    $(EARLIER_NETS) --earlier eco_cut_ > $(STEPPING4_CHECKS)/bad/unrecorded.log 2>&1
+	grep "^FAIL" $(STEPPING4_CHECKS)/bad/unrecorded.log
 
 # FOURTH STEPPING EQUIVALENCE
 # The final netlist against the RTL with all four changes. The station flops, the cut's flop and the three

@@ -221,6 +221,107 @@ connect $done_gate B $settled
 connect $done_gate X $done_out
 connect $done_cell $settle_name(done_pin) $done_out
 
+# ACCESS LOADS
+# The address and data registers of a table or weight access load when the access starts, not at its issue, so
+# that where a core reset meets the issue at an edge their muxes' selects do not move. The issue net's loads that
+# reach those registers take the gated start, and the controls and the access state keep the issue. A control's
+# gate that shared a net behind those loads takes the register output that the net equalled while the issue was
+# high.
+set load_cells {}
+set load_points {}
+foreach {name pin} $settle_name(issue_loads) {
+    lappend load_cells [find_inst $name] $pin
+    lappend load_points [center [find_inst $name]]
+}
+
+# The spare for these loads is chosen where few other nets cross it on met1, since the held wiring of those nets
+# takes the points where the router can reach a pin.
+set search_point [centroid {*}$load_points]
+set ::search_cells {}
+foreach inst $::spares {
+    if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__inv_1" && [is_free $inst]
+        && [distance {*}$search_point {*}[center $inst]] < 400000} {
+        lappend ::search_cells $inst
+    }
+}
+set ::crossing_nets [dict create]
+set shape [odb::dbShape]
+set walker [odb::dbWireShapeItr]
+foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [string match spare_*_low [$net getName]]} {
+        continue
+    }
+    $walker begin $wire
+    while {[$walker next $shape]} {
+        if {[$shape isVia] || [[$shape getTechLayer] getName] ne "met1"} {
+            continue
+        }
+        foreach inst $::search_cells {
+            set box [$inst getBBox]
+            if {[$shape xMax] > [$box xMin] && [$shape xMin] < [$box xMax] && [$shape yMax] > [$box yMin]
+                && [$shape yMin] < [$box yMax]} {
+                dict set ::crossing_nets [$inst getName] [$net getName] 1
+            }
+        }
+    }
+}
+proc crossed {inst} {
+    if {![dict exists $::crossing_nets [$inst getName]]} {
+        return [expr {[lsearch -exact $::search_cells $inst] >= 0 ? 0 : 1e12}]
+    }
+    expr {40000 * [dict size [dict get $::crossing_nets [$inst getName]]]}
+}
+
+# The start's complement from the settle change's start copy, turned by an inverter beside the loads.
+set start_driver [lindex [take_group {inv_1} [centroid [center $start_copy] $search_point] crossed] 0]
+record port_load start_driver $start_driver
+set load_start [new_net eco_port_start]
+connect $start_driver A $start_gated_n
+connect $start_driver Y $load_start
+foreach {load_cell pin} $load_cells {
+    record port_load moved_load $load_cell
+    connect $load_cell $pin $load_start
+}
+utl::info FLW 994 "[llength $load_points] issue loads moved to [$start_driver getName]"
+
+# Where synthesis decoded the issue a second time into a register's mux, from the access state and the busy
+# terms, that gate's inputs take copies of the start or its complement from the moved loads' tree.
+foreach {name pins} $settle_name(issue_parallel) {
+    set gate [find_inst $name]
+    record port_load parallel_gate $gate
+    foreach {pin polarity} $pins {
+        lassign [nearest_tap $load_start [center $gate] $polarity] copy
+        connect $gate $pin $copy
+        utl::info FLW 995 "$name/$pin takes [$copy getName]"
+    }
+}
+
+# Each control gate takes, of the choices of existing nets that give it the function it had while the issue was
+# high, the one whose nearest copies are nearest the gate.
+foreach {name choices} $settle_name(issue_crossing) {
+    set gate [find_inst $name]
+    set best ""
+    foreach choice $choices {
+        set cost 0
+        set taps {}
+        foreach {pin net} $choice {
+            lassign [nearest_tap [find_net $net] [center $gate] 0] copy point
+            set cost [expr {$cost + [distance {*}$point {*}[center $gate]]}]
+            lappend taps $pin $copy
+        }
+        if {$best eq "" || $cost < $best_cost} {
+            set best $taps
+            set best_cost $cost
+        }
+    }
+    record port_load control_gate $gate
+    foreach {pin copy} $best {
+        connect $gate $pin $copy
+        utl::info FLW 995 "$name/$pin takes [$copy getName]"
+    }
+}
+
 close $report
 foreach object [lsort -unique $::held] {
     $object setDoNotTouch 1

@@ -59,7 +59,21 @@ def main():
     parser.add_argument("--before", required=True)
     parser.add_argument("--after", required=True)
     parser.add_argument("--earlier", action="append", default=[], help="name prefix of an earlier change's nets")
+    parser.add_argument("--record", help="ECO record whose cells of the change that are not spares moved pins")
+    parser.add_argument("--rewired", action="append", default=[], help="change in the record whose cells count")
     options = parser.parse_args()
+
+    rewired = set()
+    if options.record:
+        with open(options.record) as record:
+            for line in record:
+                fields = line.rstrip("\n").split("\t")
+                if len(fields) < 3:
+                    fail(f"{options.record}: unparsed line {line.strip()}")
+                if fields[0] in options.rewired:
+                    rewired.add(fields[2])
+        if not rewired:
+            fail(f"{options.record}: no cells of {' '.join(options.rewired)}")
 
     before = read_nets(options.before)
     after = read_nets(options.after)
@@ -69,7 +83,7 @@ def main():
     for name in differing:
         pins_before = before.get(name, ((), ""))[0]
         pins_after = after.get(name, ((), ""))[0]
-        spares = [instance for instance, _ in pins_before + pins_after if SPARE.match(instance)]
+        spares = [instance for instance, _ in pins_before + pins_after if SPARE.match(instance) or instance in rewired]
         if any(name.startswith(prefix) for prefix in options.earlier):
             print(f"FAIL  {name} of an earlier change differs")
             failures += 1
@@ -77,7 +91,7 @@ def main():
             print(f"FAIL  {name} is routed anew, yet its pins are the same")
             failures += 1
         elif not spares:
-            print(f"FAIL  {name} changed pins without a spare cell on it")
+            print(f"FAIL  {name} changed pins without a spare cell or rewired cell of the change on it")
             failures += 1
         else:
             joined.append(name)

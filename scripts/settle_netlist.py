@@ -47,6 +47,18 @@ def main():
     acknowledge_flop = design.register("u_config_port.reg_ack")
     moves.append((request_flop, "D", "settle_request_next"))
     moves.append((acknowledge_flop, "D", "settle_acknowledge_next"))
+    # The access's row, data, number and pattern registers load the held registers at the gated start, each through
+    # a mux of its own.
+    loads = [(f"u_control_page.table_row[{bit}]", f"u_config_port.held_address[{bit}]") for bit in range(10)]
+    loads += [(f"u_control_page.table_data[{bit}]", f"u_config_port.held_data[{bit}]") for bit in range(32)]
+    loads += [(f"u_control_page.weight_number[{bit}]", f"u_config_port.held_address[{bit}]") for bit in range(4)]
+    loads += [(f"u_control_page.weight_pattern[{bit}]", f"u_config_port.held_address[{bit + 4}]") for bit in range(4)]
+    load_cells = ""
+    for index, (register, held) in enumerate(loads):
+        flop = design.register(register)
+        moves.append((flop, "D", f"settle_load_{index}"))
+        load_cells += (f"  sky130_fd_sc_hd__mux2_1 settle_load_{index}_cell (.A0({net_text(q_net(design, register))}), "
+                       f".A1({net_text(q_net(design, held))}), .S(settle_start_0), .X(settle_load_{index}));\n")
     for instance, pin, net in moves:
         text = move(text, instance, pin, net)
 
@@ -81,6 +93,7 @@ def main():
   sky130_fd_sc_hd__and3_1 settle_finish_cell (.A({request}), .B({done}), .C(settle_settled), .X(settle_finish));
   sky130_fd_sc_hd__a21o_1 settle_acknowledge_cell (.A1({acknowledge}), .A2(reg_req), .B1(settle_finish), .X(settle_acknowledge_next));
 """
+    cells += load_cells
     for index, net in enumerate(starts):
         cells += f"""  sky130_fd_sc_hd__and2_1 settle_start_{index}_cell (.A({net_text(net)}), .B({name['core_reset']}), .X(settle_start_{index}));
 """

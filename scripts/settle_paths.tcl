@@ -46,6 +46,8 @@ foreach row $rows {
         dict set nets [$net getName] $net
     }
 }
+# The issue net that the access loads left is split as well.
+dict set nets $settle_name(issue) [find_net $settle_name(issue)]
 set failures 0
 set worst 0.0
 puts "net\tpins\tworst edge ns\tworst slack ($check($corner))"
