@@ -95,9 +95,12 @@ First review
        change apart at the macro.
      - medium
      - Macro inputs and clock-gate enables come from registers without an
-       asynchronous reset that change only at a clock edge.
+       asynchronous reset that change only at a clock edge. These registers
+       can still load apart at the edge where the reset lands, which the
+       fourth stepping mends and the earlier revisions carry (row Y1).
      - bench run ``reset_core`` (core reset at twelve offsets in a table
-       load, then every loaded row read back)
+       load, then every loaded row read back, without delays); ``make
+       check-table-reset`` for the edge itself (run r25)
    * - 10
      - The station-enable respin took 27 to 31 gates with repeaters on 1,600 um
        nets.
@@ -1208,3 +1211,118 @@ benches. The fix column says what was done.
      - low
      - Named in the specification's plan.
      - Not a test
+
+Access registers at a core reset
+--------------------------------
+
+Rows Y1 to Y9 come from the case that found the fault, a reading of every
+register without reset against the core reset, the layout trials and proofs
+of the mend, and its mutants (*Dambulla-PTA specification*, section *Fourth
+stepping: access registers at a core reset*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Y1
+     - A core reset whose assertion meets the edge that ends the issue cycle
+       of a T12 write to row 6, after an acknowledged write to row 5, lets
+       ``table_access``, ``table_select_n[0]``, ``table_write_n`` and
+       ``table_row[1]`` load the new access while ``table_row[0]`` keeps the
+       old row, so T12 writes row 7. ``weight_write[p]`` with a split
+       ``weight_number`` overwrites another weight the same way.
+     - high
+     - Fourth stepping: the row, data, number and pattern load at the access
+       start, so at the issue edge only the controls can split. The base, the
+       respin and the third stepping keep it as a known deviation with the
+       software action in the interface.
+     - ``make check-table-reset`` (fourth stepping RTL and final netlist),
+       ``make check-table-reset-older`` (fails on the three earlier
+       revisions) and ``make check-table-reset-bad`` (fails on the fourth
+       stepping's RTL with the registers loading at the issue), run r25
+   * - Y2
+     - A mend that loads the row and data on ``start | issue`` keeps their
+       values at the issue edge but lets their mux selects move there. The
+       muxes are AO22 gates whose select and its complement come through
+       different branches of the tree, so with both data inputs at 1 the
+       output can fall for the skew between them and a flop can capture
+       that pulse.
+     - medium
+     - The registers load on ``start`` alone, which the gated start holds low
+       while the reset lands in HOLD (start gate margin 4.266 ns at ss and
+       1.355 ns at ff).
+     - The paths check of the start gate (run r25). A pulse is not shown by
+       any bench, since the benches run without delays.
+   * - Y3
+     - The decode of ``weight_write[7]`` took two nets of the issue tree
+       behind the pins that move to the start, so with the start there it
+       would never write pattern 7.
+     - high
+     - The decode takes a copy of ``held_address[5]`` and the existing decode
+       of ``!held_address[4] & held_address[5]``, found by truth table.
+     - ``make stepping4-equivalence`` and the weight writes of ``make
+       check-table-reset``, run r25
+   * - Y4
+     - Synthesis decoded the issue a second time into the mux of
+       ``table_row[6]``, from the access state and the busy terms, so moving
+       the issue tree alone left that register loading 0 at the start. The
+       first proof of the layout ended NOT-EQUIVALENT at T12's address
+       bit 6.
+     - high
+     - The finder looks for such decodes in every register's cone and gives
+       their inputs over the issue's support copies of the start or its
+       complement that keep the gate's function.
+     - ``make stepping4-equivalence``, run r25
+   * - Y5
+     - ``read_data`` loads on ``start``, in ACCESS and in READ, and can load
+       apart at the edge where the reset lands. The counters' gate enables
+       load ``reset_n & activity`` and can load apart too.
+     - low
+     - None. In the fourth stepping the access held over the reset is
+       performed again and reloads ``read_data`` before its completion can
+       be acknowledged, and the earlier revisions carry it in their known
+       deviation. The counters are held in reset until the release, and the
+       enables load 0 at every edge of the reset.
+     - ``make check-core-reset-write`` (reads of rows with known values),
+       run r25
+   * - Y6
+     - A spare inverter for ``!held_address[4]`` found no place: the nearest
+       free one, in a group wired by an earlier change, had no pin access
+       under the held wiring, a size-1 inverter 160 um from the gate gave a
+       0.60 ns edge, and a strong one 240 um away put 0.59 ns on the
+       register's copy that fed it.
+     - low
+     - No inverter is needed (row Y3). The start copy's inverter is chosen by
+       distance and by the number of other nets that cross it on met1.
+     - ECO stage and paths check, run r25
+   * - Y7
+     - The mutant that inverts the start in the registers' load condition
+       survives: loading in every cycle but the start edge gives the same
+       values, because the held registers do not change between the take
+       and the completion, and its select does not move at the issue edge
+       either.
+     - low
+     - None. It is listed as a survivor with that reason.
+     - sign-off's mutants (run r25)
+   * - Y8
+     - With the registers loaded at the start, a register reset while the
+       core waits in HOLD, followed by a different access, would write the
+       old row and data into the new access's table, where loading at the
+       issue wrote the new access.
+     - low
+     - None. The interface asks the master to repeat the abandoned access
+       after a register reset, which keeps the held values (row X15).
+     - Not covered
+   * - Y9
+     - The request synchronizer's first stage samples ``request & reset_n``
+       and can take either value at the edge where the reset lands.
+     - low
+     - None beyond row X10: the count blocks any acknowledge until the core
+       has settled.
+     - ``make check-core-reset-write`` for the outcomes at ``clk_reg``; the
+       ``clk_core`` edge itself is not forced

@@ -198,10 +198,20 @@ no reset. The completion can then finish an access against the rules above:
 - The master's next request can be finished by an old completion still in
   the done synchronizer, and a read then returns data that is not its own.
 
+A second known deviation of the same three revisions concerns table and
+weight writes. A core reset whose assertion meets the ``clk_core`` edge at
+which a table or weight write is issued can let the port's row, data, weight
+number and write enables load apart, so that the macro or the weight file
+writes a row or weight that was not addressed, with the old or the new data
+or a mix of both. The addressed write itself is performed again after the
+release.
+
 Software on those revisions therefore writes ``CONTROL``, ``STATION_ENABLE``
 and ``SEED_CUT`` again after a core reset. It discards the data of every read
 whose access met a core reset or was the next request after one that did,
-and reads again. The fourth stepping does not carry this deviation.
+and reads again. After a core reset that met the loading of tables or
+weights, it loads the tables and weights again. The fourth stepping carries
+neither deviation.
 
 Register reset (``rst_reg_n`` low):
 
@@ -338,4 +348,6 @@ third stepping's. Only the port's behaviour around a core reset changes, as
   performed again with the same data, as in the earlier steppings.
 - ``reg_rdata`` may change between a core reset and the acknowledge of the
   access held over it.
+- A core reset that meets a table or weight write changes no row or weight
+  other than the addressed one.
 - A register-port reset alone behaves as in the third stepping.

@@ -281,12 +281,18 @@ two-stage synchronizer in their own domain. What each reset does alone is
 given in *Dambulla-PTA interface*. A core reset clears the pipeline, the
 counters and the run bit, and keeps weights and tables.
 
-Every macro input and every clock-gate enable comes from a register that
-changes only at a ``clk_core`` edge, through a mux whose select is also a
-register. None of these registers has an asynchronous reset, so a reset that
-arrives in the middle of a table write cannot move the address, the write
-enable and the chip select apart. They take their idle values at the first
-edge after the reset asserts.
+Every macro input and every clock-gate enable comes from a register without
+asynchronous reset, through a mux whose select is also such a register, so it
+changes only at a ``clk_core`` edge and takes its idle value from the second
+edge after the reset asserts. The chip selects, write enables and weight
+write enables load the issue, which is decoded from the access state, so at
+the edge where the reset's assertion lands each of them can load its old or
+its new value on its own. In the fourth stepping the row, data, weight
+number and pattern load when the access starts and keep their value at the
+issue, so any such split performs the addressed access or none (see *Fourth
+stepping: access registers at a core reset*). In the base, the respin and the
+third stepping they load at the issue as well, and a split can write a row
+or weight that was not addressed (*Dambulla-PTA interface*, Resets).
 
 There are three modes:
 
@@ -1104,8 +1110,8 @@ An access held over a core reset is acknowledged only on a completion that
 the core raised after the release, with the data of that performance,
 exactly once, and never while the core is in reset. The reset counts at the
 port from the first ``clk_reg`` edge that follows the pin's fall by at least
-the assertion path at ss, 21.506 ns from ``rst_core_n`` to the D pin of
-``reg_ack`` through the new count (run r24 in *Runs*). An acknowledge at an
+the assertion path at ss, 21.505 ns from ``rst_core_n`` to the D pin of
+``reg_ack`` through the new count (run r25 in *Runs*). An acknowledge at an
 earlier edge is an access completed before the reset. The rule holds for
 every reset that the core reset synchronizer turns into a reset, for every
 phase against ``clk_reg`` and every stage of the handshake, and for reads,
@@ -1153,8 +1159,8 @@ flop samples it:
   set means the master's request is taken after the core has settled.
   ``reg_ack`` set is an access completed before the reset, whose read data
   the core still holds, since ``start`` is blocked in reset by the
-  synchronized reset's root, which reaches the start gate 4.257 ns (ss) and
-  1.353 ns (ff) before the cleared access state does. Not set means the
+  synchronized reset's root, which reaches the start gate 4.266 ns (ss) and
+  1.355 ns (ff) before the cleared access state does (run r25). Not set means the
   request is cleared and taken again. A ``reg_ack`` that settles late at that
   edge reaches the master as it is.
 - Its rise comes at a ``clk_core`` edge seven idle cycles after the
@@ -1209,13 +1215,13 @@ takes the tree's root (run r24).
 As built
 ~~~~~~~~
 
-The change takes 23 spare gates with the opened gate and 3 flops, 26 of the
-30 allowed, and shares no spare of an earlier change. 44 nets are routed
-anew, the change's own and those it joins or splits, while every other net
-is held. On the extraction at ss the worst edge on the change's nets,
-existing loads of the tapped nets included, is within 0.5 ns, the momentum
-address reserve stays 7.15 ns and the assertion path to ``reg_ack`` is
-21.5 ns (run r24).
+The change takes 23 spare gates with the opened gate and 3 flops and shares
+no spare of an earlier change, 27 of the 30 allowed with the access
+registers' change below. Only the changes' own nets and those they join or
+split are routed anew, while every other net is held. On the extraction at
+ss the worst edge on the changes' nets, existing loads of the tapped nets
+included, is within 0.5 ns, the momentum address reserve stays 7.15 ns and
+the assertion path to ``reg_ack`` is 21.5 ns (run r25).
 
 Equivalence of the fourth stepping
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1233,6 +1239,89 @@ reset holds the state register, but the prover releases the reset
 synchronizer and the state register at the same edge, and a state machine
 that left IDLE on the ungated request differed there from the layout, whose
 state logic shares the start's net (design review X12).
+
+Fourth stepping: access registers at a core reset
+--------------------------------------------------
+
+The fourth stepping also keeps a core reset from writing a table row or
+weight that was not addressed. The change is metal-only, beside the settling
+above, and takes one spare gate.
+
+Cause
+~~~~~
+
+``issue = (state == HOLD) & !busy`` is decoded from the access state, which
+the core reset clears at once. It is the data input of ``table_access``,
+``table_select_n``, ``table_write_n``, ``weight_read`` and ``weight_write``,
+and in the earlier revisions the load enable of ``table_row``,
+``table_data``, ``weight_number`` and ``weight_pattern``. None of these
+registers has a reset, and in the netlist ``issue`` reaches about 70 of
+their pins through a tree of buffers and inverters. Where the reset's
+assertion lands at the edge that ends the issue cycle, each register loads
+its old or its new value on its own. With select and write enable loaded
+and part of the row still the previous access's, the macro writes another
+row at the next edge. The weight file's gated word clock does the same with
+``weight_write[p]`` and a split ``weight_number``.
+
+Rule
+~~~~
+
+At any edge where the core reset can change the data or enable input of a
+register without reset, every outcome of the registers that load apart must
+perform the addressed access or none. The row, data, number and pattern
+registers must not change at the issue edge whether the reset lands before
+or after it, and their mux selects must not move there, since a mux whose
+select moves while both its inputs are equal can pass a short pulse to the
+flop.
+
+Fix
+~~~
+
+The row, data, number and pattern registers load on ``start`` instead of
+``issue``. ``start`` is gated by the synchronized reset, which reaches the
+start gate 4.266 ns (ss) and 1.355 ns (ff) before the cleared access state
+does, so it does not move when the reset lands in HOLD. The held address and
+data do not change between the start and the completion, so the registers
+hold the addressed access from the start on. At the issue edge only the
+controls can split, and every mix of them gives either the addressed write,
+a read of the addressed row, or nothing, because no select is active but the
+addressed one. A split at the start edge is harmless, because the reset
+holds the access state in IDLE and the next start loads the registers again.
+
+Three other groups of registers without reset see the reset through their
+inputs: ``read_data``, the counter gate enables and the request
+synchronizer's first stage. The read data register is reloaded by the access
+performed again after the release before its completion can be
+acknowledged, and the counters are held in reset until the enables have
+loaded 0. The request synchronizer is the corner given in design review X10.
+
+Gate-level plan and as built
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The nets are found by register and function in the third stepping's final
+netlist (``scripts/settle_nets.py``). The issue net is the net nearest the
+registers in the data cones of ``table_access`` and of all 50 row, data,
+number and pattern registers. Its load pins split into three that reach the
+row and data muxes and five that reach only the controls and the access
+state. The three move to a copy of the gated start from a spare inverter fed
+by the settling change's start inverter. Two gates need more:
+
+- The decode of ``weight_write[7]`` took two nets behind the moved pins. It
+  takes instead a copy of ``held_address[5]`` and the existing decode of
+  ``!held_address[4] & held_address[5]``, chosen by truth table among copies
+  of the issue and of those registers, and gates of them, for which it
+  computes exactly what it computed before.
+- Synthesis decoded the issue a second time, from the access state and the
+  busy terms, into the mux of ``table_row[6]``. That gate's two inputs over
+  the issue's support take a copy of the start's complement from the moved
+  tree, chosen by truth table as well.
+
+The fourth stepping then takes 24 spare gates with the opened gate and 3
+flops, 27 of the 30 allowed, and routes 53 nets anew against the third
+stepping. The sign-off netlist is the third stepping's with the settling
+added and, for these 50 registers, a mux each that loads the held register
+at the gated start (``scripts/settle_netlist.py``). Run r25 gives the edges,
+the slack and the proof.
 
 RTL freeze
 ----------
