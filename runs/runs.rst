@@ -243,6 +243,15 @@ the table.
      - \-
      - 0
      - 570,294
+   * - r25_access_registers
+     - 052fa83
+     - fourth stepping with the access registers' mend, SIGNOFF PASS alone
+     - +0.161
+     - 0.000
+     - +0.081
+     - \-
+     - 0
+     - 570,294
 
 Records:
 
@@ -270,3 +279,4 @@ Records:
 - r22_third_stepping
 - r23_release_1_2
 - r24_fourth_stepping
+- r25_access_registers

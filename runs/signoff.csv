@@ -51,11 +51,11 @@ dambulla_pta_stepping4,core_area_um2,5.56814e+06
 dambulla_pta_stepping4,die_area_um2,5.63912e+06
 dambulla_pta_stepping4,excepted_endpoints,612
 dambulla_pta_stepping4,exceptions,10
-dambulla_pta_stepping4,hold_slack_ns,0.081114
+dambulla_pta_stepping4,hold_slack_ns,0.081113
 dambulla_pta_stepping4,max_delays_ns,62.475
 dambulla_pta_stepping4,period_ns,12.475
-dambulla_pta_stepping4,power_mw,80.9425
-dambulla_pta_stepping4,setup_slack_ns,0.161476
-dambulla_pta_stepping4,synth_cells,32516
+dambulla_pta_stepping4,power_mw,80.9545
+dambulla_pta_stepping4,setup_slack_ns,0.161346
+dambulla_pta_stepping4,synth_cells,32566
 dambulla_pta_stepping4,timed_endpoints,34800
-dambulla_pta_stepping4,wire_length_um,3.10387e+06
+dambulla_pta_stepping4,wire_length_um,3.10393e+06

@@ -11,7 +11,8 @@ revisions: the base, a metal-only respin that adds curvature saturation and
 a station-enable register with spare cells, a metal-only third stepping
 on the respin that adds a seed quality cut (register `SEED_CUT`), and a
 metal-only fourth stepping on the third that keeps the register port from
-acknowledging while the core is in reset.
+acknowledging while the core is in reset and a core reset from writing a
+table row or weight that was not addressed.
 
 <img src="doc/layout.png" alt="Routed layout" width="480">
 
@@ -60,7 +61,7 @@ before.
 | Hold buffers (tree target) | at most 1,500 | 1,903 (missed): 44 port, 144 scan data, 1,715 functional | \- | \- | 2,965 | \- |
 
 The figures above are release 1.2's, from commit `31829bd`; the fourth
-stepping's are from run r24, at commit `e83bd17`. The base meets the latency (16 cycles), throughput, port budgets, die area,
+stepping's are from run r25, at commit `3850fe1`. The base meets the latency (16 cycles), throughput, port budgets, die area,
 keep-out, full scan and clock gating as in release 1.0; the run r23 record
 gives each check of the three revisions. Power is on the workload at tt, 63.3 mW
 of it in the SRAMs, whose typical views make power, drop and the paths
@@ -81,16 +82,26 @@ Open items:
   core reset, and discards the data of every read whose access met a core
   reset or was the next request after one that did, and reads again. The
   fourth stepping fixes it (below).
-- The fourth stepping (`make stepping4`, run r24) is built, checked and
-  proved equal to its patched RTL, and its own sign-off run gives SIGNOFF
-  PASS (setup +0.161 ns, hold +0.081 ns, clock power 6.37 mW, block power
-  80.94 mW, 23 spare gates with the opened gate and 3 flops). Release 1.3 is
-  not made: the four revisions have not yet been signed off together in one
-  `make signoff SIGNOFF_ARGS=--release` from a clean checkout. A core reset pulse
-  of a few ns whose release lands within a few ns of a `clk_core` edge is
-  not covered by any check (design review X10), and `reg_rdata` may change
+- A core reset whose assertion meets the `clk_core` edge that issues a table
+  or weight write can let the port's row, data, weight number and write
+  enables load apart, so that a row or weight that was not addressed is
+  written. The base, the respin and the third stepping carry it (`make
+  check-table-reset-older` fails on all three, run r25), and the interface
+  states it as a known deviation of those revisions: software on them loads
+  the tables and weights again after a core reset that met their loading.
+  The fourth stepping fixes it (below).
+- The fourth stepping (`make stepping4`, runs r24 and r25) settles the
+  register port after a core reset and loads the access registers at the
+  access start. It is built, checked and proved equal to its patched RTL,
+  and its own sign-off run gives SIGNOFF PASS (setup +0.161 ns, hold +0.081
+  ns, clock power 6.37 mW, block power 80.95 mW, 24 spare gates with the
+  opened gate and 3 flops, run r25). Release 1.3 is not made: the four
+  revisions have not yet been signed off together in one `make signoff
+  SIGNOFF_ARGS=--release` from a clean checkout. A core reset pulse of a
+  few ns whose release lands within a few ns of a `clk_core` edge is not
+  covered by any check (design review X10), and `reg_rdata` may change
   before the acknowledge of an access held over a core reset, which the
-  interface now states.
+  interface states.
 - The third stepping's netlist for sign-off is the respin's synthesized
   netlist with the seed cut added as gates, because sign-off's proof of the
   layout against a fresh synthesis of the patched RTL left 144 fit registers
@@ -112,8 +123,9 @@ Open items:
 - Mutants: `compare_valid` without reset survives the default draw and
   `ghost_cancel` candidate bit 157 inverted survives the seed-2 draw. Neither
   changes anything at the ports (see the notes in the testbench). In the
-  fourth stepping, `start` held at 0 in the settle count's idle term
-  survives too, for the reason in design review X16.
+  fourth stepping, `start` held at 0 in the settle count's idle term and
+  `start` inverted in the access registers' load condition survive too, for
+  the reasons in design review X16 and Y7.
 - IR drop is fed at every met5 supply pin, so it is a block-only figure. DRC
   density was not checked.
 
@@ -151,7 +163,8 @@ change the layer XOR against the base, the spare count of every change, the
 nets routed anew, the change's edges and slack, register-port resets across
 writes, the equivalence proof against the patched RTL, and for the fourth
 stepping the core reset sweep on RTL and on its final netlist
-(`check-core-reset-write`). `scripts/run_schedule.py` starts each job only
+(`check-core-reset-write`) and the core reset at table and weight writes
+(`check-table-reset`). `scripts/run_schedule.py` starts each job only
 while the memory estimates of the running ones stay within 40 GB: a
 sign-off run's process tree peaks at 21.6 GB until its routing check ends,
 23 to 30 minutes in, and at 12.7 GB after it, so at most two runs share the
@@ -170,10 +183,11 @@ and for the later revisions `respin-sources`, `respin-synth`,
 `stepping3-equivalence`, `stepping4-sources`, `stepping4-bench`,
 `stepping4-plan` (the nets of the change measured on the third stepping),
 `stepping4`, `stepping4-checks`, `check-core-reset-write`,
-`stepping4-equivalence` and `check-core-reset-write-older` (a listed miss
+`stepping4-equivalence`, `check-table-reset`, and
+`check-core-reset-write-older` and `check-table-reset-older` (listed misses
 of the three earlier revisions). `make checks-bad`, `respin-checks-bad`,
-`stepping3-checks-bad`, `stepping4-checks-bad`, `check-core-reset-bad` and
-the `-bad` proofs run the project's checks on their bad inputs, and
+`stepping3-checks-bad`, `stepping4-checks-bad`, `check-core-reset-bad`,
+`check-table-reset-bad` and the `-bad` proofs run the project's checks on their bad inputs, and
 `PLACEMENT_SEED=2` builds with another seed of the global placer. Each stage
 reruns only when the content of its inputs changes.
 
@@ -189,7 +203,7 @@ tool runs each step.
 | `rtl/` | SystemVerilog, one module per file, top `dambulla_pta` (frozen base) |
 | `eco/` | the RTL, model and testbench changes of the respin and the third and fourth steppings as patches |
 | `tb/` | reference model and self-checking testbench |
-| `tests/` | four-state, scan shift, register-port reset and core reset benches, bad inputs for the project's checks in `tests/cases/` |
+| `tests/` | four-state, scan shift, register-port reset and core reset benches (across register accesses and at table and weight writes), bad inputs for the project's checks in `tests/cases/` |
 | `constraints/` | SDC by mode (`func.sdc`, `shift.sdc`) and for the layout |
 | `flow/` | flow settings and the floorplan, macro, pin, grid, scan, spare, clock, routing and view scripts, and the ECO scripts of the respin and the third and fourth steppings |
 | `scripts/` | the project's own layout checks, the net finders of the metal-only changes, the later steppings' netlists for sign-off, the sign-off schedule, layer XOR, spare count and routing difference |
