@@ -61,7 +61,7 @@ before.
 | Hold buffers (tree target) | at most 1,500 | 1,903 (missed): 44 port, 144 scan data, 1,715 functional | \- | \- | 2,965 | \- |
 
 The figures above are release 1.2's, from commit `31829bd`; the fourth
-stepping's are from run r25, at commit `3850fe1`. The base meets the latency (16 cycles), throughput, port budgets, die area,
+stepping's are from run r25, on the build of commit `052fa83`. The base meets the latency (16 cycles), throughput, port budgets, die area,
 keep-out, full scan and clock gating as in release 1.0; the run r23 record
 gives each check of the three revisions. Power is on the workload at tt, 63.3 mW
 of it in the SRAMs, whose typical views make power, drop and the paths
