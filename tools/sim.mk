@@ -37,3 +37,14 @@ table_reset_rtl = $(SIM_TOOL) sim -nospecify -DFUNCTIONAL -DUNIT_DELAY= $(TABLE_
     $(2) > $(3) 2>&1 && grep -v "^poppy: " $(3) | tail -1 | grep -qx "table reset passed"
 table_reset_netlist = $(SIM_TOOL) sim -nospecify -DFUNCTIONAL -DUNIT_DELAY=\#1 -DNETLIST_CELLS -I $(2) $(TABLE_RESET_SIM) \
     $(1) tests/table_reset_tb.sv $(3) > $(4) 2>&1 && grep -v "^poppy: " $(4) | tail -1 | grep -qx "table reset passed"
+
+# Register-port resets that abandon table and weight accesses held while the pipeline drains, on RTL: $(1)
+# design files with the macro models, $(2) plusargs, $(3) log. On a netlist: $(1) netlist with the macro models,
+# $(2) the folder of its abandon_reset_cells.svh, $(3) plusargs, $(4) log. A run passes when it exits 0 and its
+# last line is "abandon reset passed".
+ABANDON_RESET_SIM = --timescale 1ns/1ps --threads 1 --build-threads 1 --top abandon_reset_tb $(GATE_MODELS)
+abandon_reset_rtl = $(SIM_TOOL) sim -nospecify -DFUNCTIONAL -DUNIT_DELAY= $(ABANDON_RESET_SIM) $(1) \
+    tests/abandon_reset_tb.sv $(2) > $(3) 2>&1 && grep -v "^poppy: " $(3) | tail -1 | grep -qx "abandon reset passed"
+abandon_reset_netlist = $(SIM_TOOL) sim -nospecify -DFUNCTIONAL -DUNIT_DELAY=\#1 -DNETLIST_CELLS -I $(2) \
+    $(ABANDON_RESET_SIM) $(1) tests/abandon_reset_tb.sv $(3) > $(4) 2>&1 \
+    && grep -v "^poppy: " $(4) | tail -1 | grep -qx "abandon reset passed"
