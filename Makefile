@@ -1266,3 +1266,77 @@ check-table-reset-bad: $(STEPPING4_SOURCES)/.done tests/table_reset_tb.sv
 	fi
 	$(call table_reset_summary,$(TABLE_RESET_CHECKS)/bad/issue_alone.log)
 	grep -q "^  fault row other than the addressed one changed: [1-9]" $(TABLE_RESET_CHECKS)/bad/issue_alone.log
+
+# REGISTER RESET AT HELD ACCESSES
+# With RUN cleared and the pipeline draining, a register reset abandons a table or weight access that the core
+# holds, and the master makes another access before it repeats the abandoned one. tests/abandon_reset_tb.sv
+# requires every acknowledge to follow the core's completion of its own request after the take, with the port
+# access of a table or weight access in between, and every read to return its own data. Each phase of clk_reg
+# to clk_core runs its own seed, on RTL and on the final netlist, all side by side.
+# The fourth stepping must pass with the request drop. The base, the respin and the third stepping let the held
+# access complete after BUSY falls and that completion finish the next request, so make
+# check-abandon-reset-older fails, as a listed miss of those revisions.
+ABANDON_RESET_CHECKS = $(STEPPING4_CHECKS)/abandon_reset
+ABANDON_RESET_PHASES = 0 7.3 19.1 33.7
+ABANDON_RESET_RTL_CASES = 20000
+ABANDON_RESET_NETLIST_CASES = 5000
+abandon_reset_summary = grep "^abandon reset\|^  [a-z]" $(1)
+abandon_reset_args = +revision=$(1) +phase_ns=$(2) +cases=$(3) +seed=$$(($(4) + 1))
+.PHONY: check-abandon-reset check-abandon-reset-older check-abandon-reset-bad
+
+$(ABANDON_RESET_CHECKS)/stepping4/abandon_reset_cells.svh: $(STEPPING4_VIEWS)/$(TOP).v tests/abandon_reset_cells.py
+	mkdir -p $(@D)
+	python3 tests/abandon_reset_cells.py $< $@
+
+# One revision on RTL and on its netlist, every phase side by side: $(1) revision, $(2) RTL files, $(3) netlist
+define abandon_reset_runs
+	mkdir -p $(ABANDON_RESET_CHECKS)/$(1)
+	status=0; run=0; pids=""; \
+	for phase in $(ABANDON_RESET_PHASES); do \
+	    ( $(call abandon_reset_rtl,$(SRAM_MODELS) $(2),$(call abandon_reset_args,$(1),$$phase,$(ABANDON_RESET_RTL_CASES),$$run),$(ABANDON_RESET_CHECKS)/$(1)/rtl_$$phase.log) ) & \
+	    pids="$$pids $$!"; \
+	    ( $(call abandon_reset_netlist,$(SRAM_MODELS) $(3),$(ABANDON_RESET_CHECKS)/$(1),$(call abandon_reset_args,$(1),$$phase,$(ABANDON_RESET_NETLIST_CASES),$$run),$(ABANDON_RESET_CHECKS)/$(1)/netlist_$$phase.log) ) & \
+	    pids="$$pids $$!"; run=$$((run + 1)); \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for view in rtl netlist; do \
+	    for phase in $(ABANDON_RESET_PHASES); do \
+	        $(call abandon_reset_summary,$(ABANDON_RESET_CHECKS)/$(1)/$${view}_$$phase.log) || status=1; \
+	    done; \
+	done; \
+	exit $$status
+endef
+
+check-abandon-reset: $(STEPPING4_SOURCES)/.done $(ABANDON_RESET_CHECKS)/stepping4/abandon_reset_cells.svh \
+    tests/abandon_reset_tb.sv
+	$(call abandon_reset_runs,stepping4,$(STEPPING4_RTL_FILES),$(STEPPING4_VIEWS)/$(TOP).v)
+
+ABANDON_RESET_OLDER = base respin stepping3
+check-abandon-reset-older: $(addprefix check-abandon-reset-,$(ABANDON_RESET_OLDER))
+check-abandon-reset-base: $(VIEWS)/.done tests/abandon_reset_cells.py tests/abandon_reset_tb.sv
+	mkdir -p $(ABANDON_RESET_CHECKS)/base
+	python3 tests/abandon_reset_cells.py $(VIEWS)/$(TOP).v $(ABANDON_RESET_CHECKS)/base/abandon_reset_cells.svh
+	$(call abandon_reset_runs,base,$(RTL_FILES),$(VIEWS)/$(TOP).v)
+check-abandon-reset-respin: $(RESPIN_SOURCES)/.done $(RESPIN_VIEWS)/.done tests/abandon_reset_cells.py \
+    tests/abandon_reset_tb.sv
+	mkdir -p $(ABANDON_RESET_CHECKS)/respin
+	python3 tests/abandon_reset_cells.py $(RESPIN_VIEWS)/$(TOP).v $(ABANDON_RESET_CHECKS)/respin/abandon_reset_cells.svh
+	$(call abandon_reset_runs,respin,$(RESPIN_RTL_FILES),$(RESPIN_VIEWS)/$(TOP).v)
+check-abandon-reset-stepping3: $(STEPPING3_SOURCES)/.done $(STEPPING3_VIEWS)/.done tests/abandon_reset_cells.py \
+    tests/abandon_reset_tb.sv
+	mkdir -p $(ABANDON_RESET_CHECKS)/stepping3
+	python3 tests/abandon_reset_cells.py $(STEPPING3_VIEWS)/$(TOP).v \
+	    $(ABANDON_RESET_CHECKS)/stepping3/abandon_reset_cells.svh
+	$(call abandon_reset_runs,stepping3,$(STEPPING3_RTL_FILES),$(STEPPING3_VIEWS)/$(TOP).v)
+.PHONY: $(addprefix check-abandon-reset-,$(ABANDON_RESET_OLDER))
+
+# The bench must reject the fourth stepping's RTL with the request drop taken out again.
+check-abandon-reset-bad: $(STEPPING4_SOURCES)/.done tests/abandon_reset_tb.sv eco/request_drop.patch
+	rm -rf $(ABANDON_RESET_CHECKS)/bad && mkdir -p $(ABANDON_RESET_CHECKS)/bad
+	cp -r $(STEPPING4_SOURCES)/rtl $(ABANDON_RESET_CHECKS)/bad/
+	patch -d $(ABANDON_RESET_CHECKS)/bad -p1 -R --batch --fuzz=0 --no-backup-if-mismatch -r - < eco/request_drop.patch
+	if $(call abandon_reset_rtl,$(SRAM_MODELS) $(patsubst $(STEPPING4_SOURCES)/%,$(ABANDON_RESET_CHECKS)/bad/%,$(STEPPING4_RTL_FILES)),+revision=stepping4 +cases=$(ABANDON_RESET_RTL_CASES),$(ABANDON_RESET_CHECKS)/bad/no_drop.log); then \
+	    echo "the bench passed the fourth stepping's RTL without the request drop"; exit 1; \
+	fi
+	$(call abandon_reset_summary,$(ABANDON_RESET_CHECKS)/bad/no_drop.log)
+	grep -q "^  fault acknowledged before the core performed it: [1-9]" $(ABANDON_RESET_CHECKS)/bad/no_drop.log
