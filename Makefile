@@ -795,7 +795,7 @@ signoff: $(VIEWS)/.done $(RESPIN_VIEWS)/.done $(STEPPING3_VIEWS)/.done $(STEPPIN
 	    --job stepping3-checks $(SIGNOFF_CHECKS) --log build/checks_stepping3.log \
 	        --command "make --no-print-directory stepping3-checks stepping3-equivalence" \
 	    --job stepping4-checks $(SIGNOFF_CHECKS) --log build/checks_stepping4.log \
-	        --command "make --no-print-directory stepping4-checks check-core-reset-write check-table-reset stepping4-equivalence" \
+	        --command "make --no-print-directory stepping4-checks check-core-reset-write check-table-reset check-abandon-reset stepping4-equivalence" \
 	    || status=1; \
 	for log in $(SIGNOFF_LOGS); do \
 	    echo "==== build/$$log.log"; \
@@ -948,7 +948,7 @@ stepping3-bench: $(STEPPING3_SOURCES)/.done
 # frozen sources.
 STEPPING4 = build/stepping4
 STEPPING4_SOURCES = $(STEPPING4)/src
-STEPPING4_PATCHES = $(STEPPING3_PATCHES) eco/core_settle.patch eco/port_load.patch $(wildcard eco/stepping4_model.patch) \
+STEPPING4_PATCHES = $(STEPPING3_PATCHES) eco/core_settle.patch eco/port_load.patch eco/request_drop.patch $(wildcard eco/stepping4_model.patch) \
     eco/stepping4_bench.patch
 STEPPING4_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design_stepping4.json"))["files"]))')
 STEPPING4_BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design_stepping4.json"))["bench"]["files"]))')
@@ -1046,7 +1046,7 @@ check-stepping4-spares: $(STEPPING4_VIEWS)/.done $(STEPPING3_VIEWS)/.done $(RESP
 
 check-stepping4-routing: $(STEPPING4_VIEWS)/.done $(STEPPING3_VIEWS)/.done
 	python3 scripts/check_routing.py --before $(STEPPING3_VIEWS)/$(TOP).def --after $(STEPPING4_VIEWS)/$(TOP).def \
-	    $(EARLIER_NETS) --earlier eco_cut_ --record $(STEPPING4_ECO)/spares.tsv --rewired port_load
+	    $(EARLIER_NETS) --earlier eco_cut_ --record $(STEPPING4_ECO)/spares.tsv --rewired port_load --rewired request_drop
 
 check-stepping4-momentum: $(STEPPING4_VIEWS)/.done
 	mkdir -p $(STEPPING4_CHECKS)
@@ -1089,7 +1089,7 @@ stepping4-checks-bad: $(STEPPING4_VIEWS)/.done $(STEPPING3_VIEWS)/.done $(RESPIN
 	grep "^FAIL" $(STEPPING4_CHECKS)/bad/spares.log
 	python3 tests/cases/moved_route.py $(STEPPING4_VIEWS)/$(TOP).def $(STEPPING4_CHECKS)/bad/moved_route.def
 	! python3 scripts/check_routing.py --before $(STEPPING3_VIEWS)/$(TOP).def --after $(STEPPING4_CHECKS)/bad/moved_route.def \
-	    $(EARLIER_NETS) --earlier eco_cut_ --record $(STEPPING4_ECO)/spares.tsv --rewired port_load \
+	    $(EARLIER_NETS) --earlier eco_cut_ --record $(STEPPING4_ECO)/spares.tsv --rewired port_load --rewired request_drop \
 	    > $(STEPPING4_CHECKS)/bad/routing.log 2>&1
 	grep "^FAIL" $(STEPPING4_CHECKS)/bad/routing.log
 	! python3 scripts/check_routing.py --before $(STEPPING3_VIEWS)/$(TOP).def --after $(STEPPING4_VIEWS)/$(TOP).def \

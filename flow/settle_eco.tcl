@@ -322,6 +322,19 @@ foreach {name choices} $settle_name(issue_crossing) {
     }
 }
 
+# ACCESS STATE WITHOUT A REQUEST
+# The access state returns to idle whenever the synchronized request is low, so that an access that a register
+# reset abandons never reaches its completion. One pin of the state gates' enable moves onto the request, which
+# makes the enable 1 while the request is low, and one pin of their hold term does the same for the hold term.
+# Both gates stand beside the request synchronizer, so no spare is needed.
+set request_net [find_net $settle_name(core_request)]
+foreach role {state_enable_rewire state_hold_rewire} {
+    lassign $settle_name($role) name pin
+    set gate [find_inst $name]
+    record request_drop rewired_gate $gate
+    connect $gate $pin $request_net
+}
+
 close $report
 foreach object [lsort -unique $::held] {
     $object setDoNotTouch 1

@@ -53,6 +53,14 @@ def main():
     loads += [(f"u_control_page.table_data[{bit}]", f"u_config_port.held_data[{bit}]") for bit in range(32)]
     loads += [(f"u_control_page.weight_number[{bit}]", f"u_config_port.held_address[{bit}]") for bit in range(4)]
     loads += [(f"u_control_page.weight_pattern[{bit}]", f"u_config_port.held_address[{bit + 4}]") for bit in range(4)]
+    # The access state goes to idle whenever the synchronized request is low: each state bit's next value is
+    # gated by the request.
+    drop_cells = ""
+    for bit in range(3):
+        flop = design.register(f"u_control_page.state[{bit}]")
+        moves.append((flop, "D", f"settle_drop_{bit}"))
+        drop_cells += (f"  sky130_fd_sc_hd__and2_1 settle_drop_{bit}_cell (.A({net_text(design.net(flop, 'D'))}), "
+                       f".B({net_text(core_request)}), .X(settle_drop_{bit}));\n")
     load_cells = ""
     for index, (register, held) in enumerate(loads):
         flop = design.register(register)
@@ -93,7 +101,7 @@ def main():
   sky130_fd_sc_hd__and3_1 settle_finish_cell (.A({request}), .B({done}), .C(settle_settled), .X(settle_finish));
   sky130_fd_sc_hd__a21o_1 settle_acknowledge_cell (.A1({acknowledge}), .A2(reg_req), .B1(settle_finish), .X(settle_acknowledge_next));
 """
-    cells += load_cells
+    cells += load_cells + drop_cells
     for index, net in enumerate(starts):
         cells += f"""  sky130_fd_sc_hd__and2_1 settle_start_{index}_cell (.A({net_text(net)}), .B({name['core_reset']}), .X(settle_start_{index}));
 """

@@ -274,6 +274,89 @@ def parallel_decodes(design, issue, behind):
     return found
 
 
+# ACCESS STATE WITHOUT A REQUEST
+# Each state bit's next value comes from an OAI22 whose one pair holds the shared enable and whose other pair
+# holds the shared hold term, the NAND2 of the enable and the done state's complement. The enable becomes
+# enable | !request, and the hold term 1 while the request is low, each by one pin of its gate moved onto the
+# request, found by truth table. With both pairs at 1 every bit goes to 0, so the state returns to idle whenever
+# the request is low, and nothing changes while it is high.
+def rewired_pin(design, gate, net, wanted, order):
+    master, pins = design.instances[gate]
+    for pin in sorted(pins):
+        if design.cells[master]["direction"].get(pin) != "input" or pins[pin] == net:
+            continue
+        kept = pins[pin]
+        pins[pin] = net
+        if design.truth_table(output_net(design, gate), order) == wanted:
+            return pin
+        pins[pin] = kept
+    return None
+
+
+def state_next(design, state, core_request):
+    flops = [design.register(f"u_control_page.state[{bit}]") for bit in range(3)]
+    drivers = [design.driver[design.net(flop, "D")][0] for flop in flops]
+    if not all(re.search(r"__o22ai_\d+$", design.master(driver)) for driver in drivers):
+        fail(f"state bits are driven by {' '.join(design.master(driver) for driver in drivers)}, not OAI22 gates")
+    pairs = [{pin: design.net(driver, pin) for pin in ("A1", "A2", "B1", "B2")} for driver in drivers]
+    common = set(pairs[0].values()) & set(pairs[1].values()) & set(pairs[2].values())
+    hold = [net for net in common if design.master(design.driver[net][0]).split("__")[1].startswith("nand2_")]
+    enable = [net for net in common if net not in hold]
+    if len(hold) != 1 or len(enable) != 1:
+        fail(f"the state gates share {len(common)} nets, not an enable and its hold term")
+    hold, enable = hold[0], enable[0]
+    for driver, pins in zip(drivers, pairs):
+        enable_pin = [pin for pin, net in pins.items() if net == enable]
+        hold_pin = [pin for pin, net in pins.items() if net == hold]
+        if len(enable_pin) != 1 or len(hold_pin) != 1 or enable_pin[0][0] == hold_pin[0][0]:
+            fail(f"{driver} does not take the enable and the hold term in different pairs")
+    hold_gate = design.driver[hold][0]
+    others = [net for pin, net in design.instances[hold_gate][1].items()
+              if design.cells[design.master(hold_gate)]["direction"].get(pin) == "input" and net != enable]
+    if len(others) != 1 or design.support(others[0], 1) != {state[2]} or design.truth_table(others[0], [state[2]]) != 0b01:
+        fail(f"{hold_gate} is not the NAND2 of the enable and the done state's complement")
+
+    order = sorted(design.support(hold, 32) | {core_request})
+    mask = (1 << (1 << len(order))) - 1
+    request = design.truth_table(core_request, order)
+    wanted_enable = design.truth_table(enable, order) | (~request & mask)
+    wanted_hold = (design.truth_table(hold, order) & request) | (~request & mask)
+    enable_gate = None
+    for net in design.cone_nets(enable):
+        if design.leaf(net):
+            continue
+        gate, _ = design.driver[net]
+        master, pins = design.instances[gate]
+        if core_request not in pins.values():
+            continue
+        for pin in sorted(pins):
+            if design.cells[master]["direction"].get(pin) != "input" or pins[pin] == core_request:
+                continue
+            kept = pins[pin]
+            pins[pin] = core_request
+            if design.truth_table(enable, order) == wanted_enable:
+                enable_gate = (gate, pin, kept)
+                break
+            pins[pin] = kept
+        if enable_gate:
+            break
+    if enable_gate is None:
+        fail("no pin of a request gate in the enable's cone gives enable | !request")
+    reached = set()
+    for load in design.loads.get(output_net(design, enable_gate[0]), []):
+        reached |= {flop for flop, _ in design.endpoints(*load)}
+    if not reached <= set(flops):
+        fail(f"{enable_gate[0]} reaches {sorted(reached - set(flops))[:3]} besides the state")
+
+    hold_pin = rewired_pin(design, hold_gate, core_request, wanted_hold, order)
+    gate, pin, kept = enable_gate
+    design.instances[gate][1][pin] = kept
+    if hold_pin is None:
+        fail(f"no pin of {hold_gate} on the request gives the hold term 1 while the request is low")
+    design.instances[hold_gate][1][hold_pin] = others[0]
+    return {"state_enable_rewire": f"{{{gate}}} {pin}", "state_hold_rewire": f"{{{hold_gate}}} {hold_pin}"}
+
+
 def find(design, layout=True):
     sys.setrecursionlimit(100000)
     chosen = {}
@@ -293,6 +376,9 @@ def find(design, layout=True):
     chosen["start_inverter"] = inverter
     chosen["core_reset"] = core_reset(design)
     chosen["request_sync"] = design.register("u_config_port.u_request_sync.first_stage")
+    chosen["core_request"] = core_request
+    if layout:
+        chosen.update(state_next(design, state, core_request))
 
     # PORT SIDE
     done = q_net(design, "u_config_port.u_done_sync.synced")
