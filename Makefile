@@ -943,9 +943,9 @@ stepping3-bench: $(STEPPING3_SOURCES)/.done
 	exit $$status
 
 # FOURTH STEPPING RTL
-# The port's settling after a core reset and the access registers' load at the access start are metal-only
-# changes on the third stepping. Their patches apply after the third stepping's, to the same copies of the
-# frozen sources.
+# The port's settling after a core reset, the access registers' load at the access start and the access state's
+# return to idle when the request falls are metal-only changes on the third stepping. Their patches apply after
+# the third stepping's, to the same copies of the frozen sources.
 STEPPING4 = build/stepping4
 STEPPING4_SOURCES = $(STEPPING4)/src
 STEPPING4_PATCHES = $(STEPPING3_PATCHES) eco/core_settle.patch eco/port_load.patch eco/request_drop.patch $(wildcard eco/stepping4_model.patch) \

@@ -1193,9 +1193,11 @@ benches. The fix column says what was done.
        held registers while the core reads them. It is safe only because the
        master holds its inputs until ``reg_ack``, which the interface asks.
      - low
-     - None. The crossing reason for the held registers still names that
-       hold.
-     - Not covered: the bench keeps its inputs until the acknowledge.
+     - Fourth stepping: the access state returns to IDLE at the first edge
+       at which the core sees the request low, by ``t0`` + 37.5 ns, before
+       the first take after the reset (row Z1). The crossing reason for the
+       held registers still names the hold.
+     - ``make check-abandon-reset`` (run r26)
    * - X16
      - The mutant that holds ``start`` at 0 in the count's idle term
        survives: before settling an access starts only at the first edges
@@ -1314,10 +1316,11 @@ stepping: access registers at a core reset*).
        core waits in HOLD, followed by a different access, would write the
        old row and data into the new access's table, where loading at the
        issue wrote the new access.
-     - low
-     - None. The interface asks the master to repeat the abandoned access
-       after a register reset, which keeps the held values (row X15).
-     - Not covered
+     - medium
+     - The access state returns to IDLE when the request falls, so the held
+       access is dropped and the next access loads its own row and data at
+       its start (row Z1).
+     - ``make check-abandon-reset`` (run r26)
    * - Y9
      - The request synchronizer's first stage samples ``request & reset_n``
        and can take either value at the edge where the reset lands.
@@ -1326,3 +1329,77 @@ stepping: access registers at a core reset*).
        has settled.
      - ``make check-core-reset-write`` for the outcomes at ``clk_reg``; the
        ``clk_core`` edge itself is not forced
+
+Abandoned access after a register reset
+---------------------------------------
+
+Rows Z1 to Z6 come from the case that found the fault, the software action
+for the earlier revisions, and the layout trials and proofs of the mend
+(*Dambulla-PTA specification*, section *Fourth stepping: abandoned access
+after a register reset*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Z1
+     - With ``RUN`` just cleared and ``BUSY`` at 1, a register reset abandons
+       a velocity-table write that the core holds in HOLD, and the master
+       then reads T12. When ``BUSY`` falls the core performs the write and
+       is in DONE for one cycle. That done reaches the port after it has
+       taken the read, which is acknowledged at the third ``clk_reg`` edge
+       with ``reg_rdata`` at zero. All four revisions did this.
+     - high
+     - Fourth stepping: the access state returns to IDLE at every edge at
+       which the synchronized request is low, by two pin moves on the state
+       gates. The base, the respin and the third stepping keep it as a known
+       deviation with the software action in the interface.
+     - ``make check-abandon-reset`` (fourth stepping RTL and final netlist)
+       and ``make check-abandon-reset-older`` (fails on the three earlier
+       revisions), run r26
+   * - Z2
+     - Repeating the abandoned access before any other does not avoid Z1 on
+       the earlier revisions: when the held access completes before the
+       repeated read reaches the core, the stale done acknowledges the
+       repeat after its start has loaded zero into ``read_data``.
+     - medium
+     - The software action is a wait: no request before 500 ns after the
+       fall of ``rst_reg_n``, from the bound of 375 ns in the specification.
+     - The bound is derived, not run on a bench.
+   * - Z3
+     - A held access that is issued at the edge where the state returns to
+       IDLE is performed, since its controls load at that edge, but it never
+       completes.
+     - low
+     - None. The access was abandoned, so the interface lets the core
+       perform it, and a master that repeats it writes the same data.
+     - ``make check-abandon-reset`` accepts the old or the new value of an
+       abandoned write and reads it back at the end (run r26)
+   * - Z4
+     - A first structure with a NAND2 and an XOR2 on the hold term, in the
+       spare group nearest the state gates, left six met1 shorts and spacing
+       violations at their pins under the held wiring of the earlier changes.
+     - low
+     - Two pin moves and no spare: the enable's O21BAI and the hold term's
+       NAND2 each take the request on one input, found by truth table.
+     - ECO stage (run r26)
+   * - Z5
+     - The hold term's pin move keeps its value while the request is high
+       only because the enable is never 1 in DONE while the request is high.
+       Another synthesis of the state logic may not allow it.
+     - low
+     - ``scripts/settle_nets.py`` checks both moves by truth table over the
+       nets' supports and stops if either fails.
+     - ``make stepping4-equivalence`` (run r26)
+   * - Z6
+     - The sign-off netlist gates each state bit with an AND2 of the
+       synchronized request, while the layout moves two pins, so sign-off's
+       equivalence compares different structures of the same function.
+     - low
+     - None needed: both give ``request ? next : IDLE`` for every input.
+     - sign-off's ``equiv`` (run r26)

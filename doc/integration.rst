@@ -121,11 +121,13 @@ from the third's, in the same way, and ``make views`` writes their views under
 for the respin's views above holds for theirs, and their layer XOR against the
 base shows changes on mcon, met1 to met4 and the vias only. The third stepping
 adds ``SEED_CUT`` (see *Dambulla-PTA interface*, section *Third stepping*).
-The fourth changes only the block's behaviour around a core reset: the first
-request after the release is taken about seven ``clk_core`` cycles later, an
-access held over the reset is acknowledged once, after the release, and a
-reset that meets a table or weight write changes no other row or weight
-(same document, sections *Resets* and *Fourth stepping*). On the earlier
-revisions, software that resets the core while it loads tables or weights
-loads them again afterwards. Its scan chains keep
+The fourth changes only the block's behaviour around resets: after a core
+reset the first request after the release is taken about seven ``clk_core``
+cycles later, an access held over the reset is acknowledged once, after the
+release, and a reset that meets a table or weight write changes no other row
+or weight. After a register reset the core drops the abandoned access, so its
+completion never finishes the next request (same document, sections *Resets*
+and *Fourth stepping*). On the earlier revisions, software that resets the
+core while it loads tables or weights loads them again afterwards, and after
+a register reset it makes no request for 500 ns. Its scan chains keep
 their lengths, and test patterns must be generated from its own netlist.

@@ -206,12 +206,22 @@ writes a row or weight that was not addressed, with the old or the new data
 or a mix of both. The addressed write itself is performed again after the
 release.
 
+A third known deviation of the same three revisions concerns register
+resets. A table or weight access that a register reset abandons while the
+core holds it for the pipeline to drain (``RUN`` cleared, ``BUSY`` still 1)
+is not dropped. The core performs it when ``BUSY`` falls, and its completion
+can finish the master's next request: ``reg_ack`` rises before that request
+has been performed, and a read then returns zero or data that is not its
+own. Repeating the abandoned access first does not avoid this for a read.
+
 Software on those revisions therefore writes ``CONTROL``, ``STATION_ENABLE``
 and ``SEED_CUT`` again after a core reset. It discards the data of every read
 whose access met a core reset or was the next request after one that did,
 and reads again. After a core reset that met the loading of tables or
-weights, it loads the tables and weights again. The fourth stepping carries
-neither deviation.
+weights, it loads the tables and weights again. After a register reset it
+raises ``reg_req`` no earlier than 500 ns after ``rst_reg_n`` fell, which is
+later than any such completion can reach the port. The fourth stepping
+carries none of these deviations.
 
 Register reset (``rst_reg_n`` low):
 
@@ -221,7 +231,12 @@ Register reset (``rst_reg_n`` low):
   them change while it performs an access.
 - An access in flight is abandoned. The core may still perform it, if it had
   already seen the request, but it is not acknowledged. The master must
-  repeat it after the release.
+  repeat it after the release, and may make other accesses before it.
+- In the fourth stepping the core returns to idle at the first ``clk_core``
+  edge at which its synchronized request is low. An abandoned table or
+  weight access that is still waiting for the pipeline to drain is then not
+  performed, unless it is issued at that same edge, and no abandoned access
+  completes after it.
 - After the release the port takes a request that is held high once the core
   has finished any access it was performing, within five ``clk_reg`` cycles
   of the release, or of the end of that access if it ends later.
@@ -336,9 +351,10 @@ Fourth stepping
 ---------------
 
 The fourth stepping is a metal-only change on the third stepping that keeps
-the register port from acknowledging while the core is in reset. All of
-*Respin* and *Third stepping* holds for it, and the register map is the
-third stepping's. Only the port's behaviour around a core reset changes, as
+the register port from acknowledging while the core is in reset, and an
+access abandoned by a register reset from finishing the next request. All
+of *Respin* and *Third stepping* holds for it, and the register map is the
+third stepping's. Only the port's behaviour around resets changes, as
 *Resets* gives it:
 
 - After the release of a core reset the first request is taken about seven
@@ -350,4 +366,7 @@ third stepping's. Only the port's behaviour around a core reset changes, as
   access held over it.
 - A core reset that meets a table or weight write changes no row or weight
   other than the addressed one.
-- A register-port reset alone behaves as in the third stepping.
+- After a register-port reset the core returns to idle as soon as it sees
+  the request fall, so an abandoned table or weight access that waits for
+  the pipeline to drain is dropped and never completes later. A register
+  reset otherwise behaves as in the third stepping.

@@ -833,6 +833,13 @@ held registers as they are. We take ``t0`` as the time the request clears:
   synchronizer, which the one-period bound on every ``clk_reg`` to
   ``clk_core`` path covers, as in normal operation.
 
+These bounds hold for an access that completes at once, as a register write
+does. A table or weight access that the core holds until the pipeline has
+drained can complete much later. The fourth stepping drops it when the
+request falls (see *Fourth stepping: abandoned access after a register
+reset*), and the earlier revisions carry it as a known deviation in
+*Dambulla-PTA interface*.
+
 A port reset during a write therefore either loses the write or completes it
 cleanly. The four flops see one whole ``clk_core`` pulse with the new value
 on their data pins, or none, and never a partial load or a runt pulse. This
@@ -1226,7 +1233,7 @@ the assertion path to ``reg_ack`` is 21.5 ns (run r25).
 Equivalence of the fourth stepping
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The final netlist is proved against the RTL with all four changes with the
+The final netlist is proved against the RTL with every change, with the
 third stepping's keys, the three count flops named after ``settle_count``
 from the stepping's record. With the take gate's data inputs swapped the
 proof must end not equivalent (``make stepping4-equivalence-bad``). The
@@ -1322,6 +1329,89 @@ stepping. The sign-off netlist is the third stepping's with the settling
 added and, for these 50 registers, a mux each that loads the held register
 at the gated start (``scripts/settle_netlist.py``). Run r25 gives the edges,
 the slack and the proof.
+
+Fourth stepping: abandoned access after a register reset
+--------------------------------------------------------
+
+The fourth stepping also keeps the completion of an access that a register
+reset abandons from finishing the master's next request. The change is
+metal-only, beside the two above, and takes no spare.
+
+Cause
+~~~~~
+
+The port takes a request while its request register and the synchronized
+done are low, and finishes it when the synchronized done is high
+(``finish = request & done``). Nothing ties a completion to the request that
+it answers. A register reset clears the request at once, but a table or
+weight access that the core holds in HOLD, because ``RUN`` has been cleared
+while ``BUSY`` is still 1, stays there until ``BUSY`` falls. The core then
+issues it, passes ACCESS and READ, and is in DONE for one cycle, since its
+request is low. When that cycle reaches the done synchronizer after the port
+has taken the master's next request, ``finish`` acknowledges that request.
+A read then captures ``read_data`` as the start of its own access left it
+(zero), before the row has been read.
+
+``RUN`` is 0 when such an access starts, which is at most 25 ns after the
+reset asserts, so ``BUSY`` falls within 17 core cycles of the start and the
+DONE cycle ends within 20 cycles, 275 ns after the assertion. The done
+synchronizer has let it go two ``clk_reg`` edges later, by 375 ns. The
+software action of the earlier revisions in *Dambulla-PTA interface* (no
+request before 500 ns after the fall of ``rst_reg_n``) rests on this bound.
+
+Rule
+~~~~
+
+A request is acknowledged only on the completion of its own performance.
+Once the port has taken its first request after a register reset, no
+completion of an access taken before the reset may reach ``finish``.
+
+Fix
+~~~
+
+The access state returns to IDLE at every ``clk_core`` edge at which the
+synchronized request is low. Normal operation is unchanged, because the
+request stays high from the take until the core's completion has been
+acknowledged, and DONE already returned to IDLE when the request fell. After
+a register reset:
+
+- The core sees the request low by ``t0`` + 25 ns and is in IDLE one edge
+  later, by ``t0`` + 37.5 ns (``t0`` as in *Port reset during a
+  station-enable write*). An abandoned access can be in DONE only until
+  then, as an access that completes at once can, and the bound of that
+  section applies: its done has fallen 12.5 ns before the sample that the
+  first take's finish could use.
+- A held access that is issued at the edge where the state returns to IDLE
+  is performed, since its controls load at that edge, but it does not
+  complete. A master that repeats it performs it again with the same data.
+- The next access starts from IDLE and loads its own row, data, number and
+  pattern at its start, so no held access can continue with another
+  access's request.
+
+Gate-level plan and as built
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the third stepping's final netlist each state bit's next value comes from
+an OAI22 gate. One pair holds the state's enable and the other a hold term,
+the NAND2 of the enable and the done state's complement. With both pairs at
+1 the bit loads 0, so two pin moves suffice, each on a gate beside the
+request synchronizer:
+
+- The enable's request term is an O21BAI whose OR takes the request and the
+  done state's complement. With the second input moved onto the request the
+  enable becomes ``enable | !request``.
+- The hold term's NAND2 takes the request in place of the done state's
+  complement. It is then 1 while the request is low, and unchanged while it
+  is high, because the enable is never 1 in DONE while the request is high.
+
+``scripts/settle_nets.py`` finds both pins by truth table over the nets'
+supports and checks that the moved O21BAI reaches only the state. No spare is
+taken, so the fourth stepping still uses 27 of the 30 spare gates. A first
+structure with a NAND2 and an XOR2 in the group nearest the state gates left
+six met1 shorts and spacing violations at their pins under the held wiring
+of the earlier changes. The sign-off netlist gates each state bit's next
+value with the synchronized request, one AND2 a bit. Run r26 gives the
+edges, the slack and the proof.
 
 RTL freeze
 ----------
