@@ -1406,12 +1406,9 @@ request synchronizer:
 
 ``scripts/settle_nets.py`` finds both pins by truth table over the nets'
 supports and checks that the moved O21BAI reaches only the state. No spare is
-taken, so the fourth stepping still uses 27 of the 30 spare gates. A first
-structure with a NAND2 and an XOR2 in the group nearest the state gates left
-six met1 shorts and spacing violations at their pins under the held wiring
-of the earlier changes. The sign-off netlist gates each state bit's next
-value with the synchronized request, one AND2 a bit. Run r26 gives the
-edges, the slack and the proof.
+taken, so the fourth stepping still uses 27 of the 30 spare gates. The
+sign-off netlist gates each state bit's next value with the synchronized
+request, one AND2 a bit. Run r26 gives the edges, the slack and the proof.
 
 RTL freeze
 ----------
