@@ -1275,7 +1275,8 @@ check-table-reset-bad: $(STEPPING4_SOURCES)/.done tests/table_reset_tb.sv
 # to clk_core runs its own seed, on RTL and on the final netlist, all side by side.
 # The fourth stepping must pass with the request drop. The base, the respin and the third stepping let the held
 # access complete after BUSY falls and that completion finish the next request, so make
-# check-abandon-reset-older fails, as a listed miss of those revisions.
+# check-abandon-reset-older fails, as a listed miss of those revisions, and make check-abandon-reset-software
+# runs them with the software action that the interface gives for them, which must pass.
 ABANDON_RESET_CHECKS = $(STEPPING4_CHECKS)/abandon_reset
 ABANDON_RESET_PHASES = 0 7.3 19.1 33.7
 ABANDON_RESET_RTL_CASES = 20000
@@ -1288,20 +1289,22 @@ $(ABANDON_RESET_CHECKS)/stepping4/abandon_reset_cells.svh: $(STEPPING4_VIEWS)/$(
 	mkdir -p $(@D)
 	python3 tests/abandon_reset_cells.py $< $@
 
-# One revision on RTL and on its netlist, every phase side by side: $(1) revision, $(2) RTL files, $(3) netlist
+# One revision on RTL and on its netlist, every phase side by side: $(1) revision, $(2) RTL files, $(3) netlist,
+# $(4) more plusargs, $(5) folder of the logs and of abandon_reset_cells.svh, $(ABANDON_RESET_CHECKS)/$(1) if empty
+abandon_reset_folder = $(or $(2),$(ABANDON_RESET_CHECKS)/$(1))
 define abandon_reset_runs
-	mkdir -p $(ABANDON_RESET_CHECKS)/$(1)
+	mkdir -p $(call abandon_reset_folder,$(1),$(5))
 	status=0; run=0; pids=""; \
 	for phase in $(ABANDON_RESET_PHASES); do \
-	    ( $(call abandon_reset_rtl,$(SRAM_MODELS) $(2),$(call abandon_reset_args,$(1),$$phase,$(ABANDON_RESET_RTL_CASES),$$run),$(ABANDON_RESET_CHECKS)/$(1)/rtl_$$phase.log) ) & \
+	    ( $(call abandon_reset_rtl,$(SRAM_MODELS) $(2),$(call abandon_reset_args,$(1),$$phase,$(ABANDON_RESET_RTL_CASES),$$run) $(4),$(call abandon_reset_folder,$(1),$(5))/rtl_$$phase.log) ) & \
 	    pids="$$pids $$!"; \
-	    ( $(call abandon_reset_netlist,$(SRAM_MODELS) $(3),$(ABANDON_RESET_CHECKS)/$(1),$(call abandon_reset_args,$(1),$$phase,$(ABANDON_RESET_NETLIST_CASES),$$run),$(ABANDON_RESET_CHECKS)/$(1)/netlist_$$phase.log) ) & \
+	    ( $(call abandon_reset_netlist,$(SRAM_MODELS) $(3),$(call abandon_reset_folder,$(1),$(5)),$(call abandon_reset_args,$(1),$$phase,$(ABANDON_RESET_NETLIST_CASES),$$run) $(4),$(call abandon_reset_folder,$(1),$(5))/netlist_$$phase.log) ) & \
 	    pids="$$pids $$!"; run=$$((run + 1)); \
 	done; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
 	for view in rtl netlist; do \
 	    for phase in $(ABANDON_RESET_PHASES); do \
-	        $(call abandon_reset_summary,$(ABANDON_RESET_CHECKS)/$(1)/$${view}_$$phase.log) || status=1; \
+	        $(call abandon_reset_summary,$(call abandon_reset_folder,$(1),$(5))/$${view}_$$phase.log) || status=1; \
 	    done; \
 	done; \
 	exit $$status
@@ -1329,6 +1332,30 @@ check-abandon-reset-stepping3: $(STEPPING3_SOURCES)/.done $(STEPPING3_VIEWS)/.do
 	    $(ABANDON_RESET_CHECKS)/stepping3/abandon_reset_cells.svh
 	$(call abandon_reset_runs,stepping3,$(STEPPING3_RTL_FILES),$(STEPPING3_VIEWS)/$(TOP).v)
 .PHONY: $(addprefix check-abandon-reset-,$(ABANDON_RESET_OLDER))
+
+# The earlier revisions with their software action must pass. After the reset that abandons the held access the
+# master raises no request until ABANDON_RESET_SOFTWARE_WAIT ns after rst_reg_n fell. Each revision runs in a
+# folder of its own, with its own copy of abandon_reset_cells.svh, so that it can run beside
+# check-abandon-reset-older.
+ABANDON_RESET_SOFTWARE = $(ABANDON_RESET_CHECKS)/software
+ABANDON_RESET_SOFTWARE_WAIT = 500
+.PHONY: check-abandon-reset-software $(addprefix check-abandon-reset-software-,$(ABANDON_RESET_OLDER))
+check-abandon-reset-software: $(addprefix check-abandon-reset-software-,$(ABANDON_RESET_OLDER))
+check-abandon-reset-software-base: $(VIEWS)/.done tests/abandon_reset_cells.py tests/abandon_reset_tb.sv
+	mkdir -p $(ABANDON_RESET_SOFTWARE)/base
+	python3 tests/abandon_reset_cells.py $(VIEWS)/$(TOP).v $(ABANDON_RESET_SOFTWARE)/base/abandon_reset_cells.svh
+	$(call abandon_reset_runs,base,$(RTL_FILES),$(VIEWS)/$(TOP).v,+software_wait_ns=$(ABANDON_RESET_SOFTWARE_WAIT),$(ABANDON_RESET_SOFTWARE)/base)
+check-abandon-reset-software-respin: $(RESPIN_SOURCES)/.done $(RESPIN_VIEWS)/.done tests/abandon_reset_cells.py \
+    tests/abandon_reset_tb.sv
+	mkdir -p $(ABANDON_RESET_SOFTWARE)/respin
+	python3 tests/abandon_reset_cells.py $(RESPIN_VIEWS)/$(TOP).v $(ABANDON_RESET_SOFTWARE)/respin/abandon_reset_cells.svh
+	$(call abandon_reset_runs,respin,$(RESPIN_RTL_FILES),$(RESPIN_VIEWS)/$(TOP).v,+software_wait_ns=$(ABANDON_RESET_SOFTWARE_WAIT),$(ABANDON_RESET_SOFTWARE)/respin)
+check-abandon-reset-software-stepping3: $(STEPPING3_SOURCES)/.done $(STEPPING3_VIEWS)/.done tests/abandon_reset_cells.py \
+    tests/abandon_reset_tb.sv
+	mkdir -p $(ABANDON_RESET_SOFTWARE)/stepping3
+	python3 tests/abandon_reset_cells.py $(STEPPING3_VIEWS)/$(TOP).v \
+	    $(ABANDON_RESET_SOFTWARE)/stepping3/abandon_reset_cells.svh
+	$(call abandon_reset_runs,stepping3,$(STEPPING3_RTL_FILES),$(STEPPING3_VIEWS)/$(TOP).v,+software_wait_ns=$(ABANDON_RESET_SOFTWARE_WAIT),$(ABANDON_RESET_SOFTWARE)/stepping3)
 
 # The bench must reject the fourth stepping's RTL with the request drop taken out again.
 check-abandon-reset-bad: $(STEPPING4_SOURCES)/.done tests/abandon_reset_tb.sv eco/request_drop.patch

@@ -67,6 +67,8 @@ module abandon_reset_tb;
   localparam int NEXT_WEIGHT_WRITE = 4;
   localparam string NEXT_NAME [NEXT_KINDS] = '{"table read", "weight read", "register read", "table write",
                                                "weight write"};
+  localparam int REPEAT_KIND [ABANDONED_KINDS] = '{NEXT_TABLE_WRITE, NEXT_TABLE_READ, NEXT_WEIGHT_WRITE,
+                                                   NEXT_WEIGHT_READ};
 
   localparam int FAULT_KINDS = 11;
   localparam int EARLY_ACK = 0;
@@ -240,6 +242,8 @@ module abandon_reset_tb;
   int    seed = 1;
   int    draw_seed;
   bit    watching = 1'b0;
+  int    software_wait_ns = 0;   // before the first request after the reset of the held access
+  bit    repeat_first = 1'b0;
 
   function automatic int draw_below(int limit);
     return int'($unsigned($random(draw_seed)) % limit);
@@ -579,18 +583,6 @@ module abandon_reset_tb;
     access(1'b1, address, data, read_data);
   endtask
 
-  // A request abandoned at the next falling edge: after gap edges with reg_req low the master raises the next
-  // one, and with no gap it changes the request under reg_req held high.
-  task automatic move_on(int gap, bit write, logic [15:0] address, logic [31:0] data);
-    @(negedge clk_reg);
-    open_access = 1'b0;
-    if (gap > 0) begin
-      reg_req = 1'b0;
-      repeat (gap) @(negedge clk_reg);
-    end
-    raise(write, address, data);
-  endtask
-
   // Waits for the take of the open request and returns its edge
   task automatic await_take(output realtime take_time);
     take_time = -1.0;
@@ -612,6 +604,7 @@ module abandon_reset_tb;
   // the clk_reg edges.
   real case_offsets [2];
   real case_widths [2];
+  real case_falls [2];
 
   task automatic port_reset(int pulse, realtime take_time, bit long_pulse);
     realtime fall;
@@ -625,6 +618,7 @@ module abandon_reset_tb;
       fall = core_rise;
     end
     fall += case_offsets[pulse];
+    case_falls[pulse] = fall;
     room = take_time + REG_PERIOD - fall - 0.5;
     if (long_pulse) begin
       width = draw_between(room + 1.0, WIDTH_LONGEST);
@@ -642,6 +636,22 @@ module abandon_reset_tb;
     rst_reg_n = 1'b1;
   endtask
 
+  // A request abandoned at the next falling edge: after gap edges with reg_req low, and no earlier than wait_ns
+  // after the reset of this pulse fell, the master raises the next one. With neither it changes the request under
+  // reg_req held high.
+  task automatic move_on(int pulse, int gap, real wait_ns, bit write, logic [15:0] address, logic [31:0] data);
+    @(negedge clk_reg);
+    open_access = 1'b0;
+    if (gap > 0 || $realtime < case_falls[pulse] + wait_ns) begin
+      reg_req = 1'b0;
+      repeat (gap) @(negedge clk_reg);
+      while ($realtime < case_falls[pulse] + wait_ns) begin
+        @(negedge clk_reg);
+      end
+    end
+    raise(write, address, data);
+  endtask
+
   // ONE CASE
   int cases = 0;
   int abandoned_cases [ABANDONED_KINDS];
@@ -653,6 +663,8 @@ module abandon_reset_tb;
   int abandoned_late = 0;
   int abandoned_written = 0;
   int abandoned_old = 0;
+  int abandoned_completed = 0;
+  real latest_completion = 0.0;
   int rows_swept = 0;
 
   // The abandoned access in HOLD with BUSY high, seen at a falling edge of clk_core
@@ -725,6 +737,8 @@ module abandon_reset_tb;
     realtime     first_take;
     realtime     abandoned_take;
     realtime     next_take;
+    realtime     performed;
+    int          performances;
 
     // Draws
     abandoned_kind = draw_below(ABANDONED_KINDS);
@@ -776,6 +790,15 @@ module abandon_reset_tb;
       stream_parity = index % 2;
       stream_stops = 1'b0;
     end
+
+    // The abandoned access itself as the next one
+    if (repeat_first) begin
+      next_kind = REPEAT_KIND[abandoned_kind];
+      next_write = abandoned_write;
+      next_address = abandoned_address;
+      next_data = abandoned_data;
+      same_row = 1'b0;
+    end
     old_value = model[abandoned_address];
     case_label = $sformatf("case %0d (%s of %s, then %s of %s)", index, ABANDONED_NAME[abandoned_kind],
                            place(abandoned_address), NEXT_NAME[next_kind], place(next_address));
@@ -810,7 +833,7 @@ module abandon_reset_tb;
     fork
       port_reset(0, first_take, long_pulse[0]);
     join_none
-    move_on(gaps[0], abandoned_write, abandoned_address, abandoned_data);
+    move_on(0, gaps[0], 0.0, abandoned_write, abandoned_address, abandoned_data);
     if (abandoned_write) begin
       pending[abandoned_address] = stored(abandoned_address, abandoned_data);
     end
@@ -831,7 +854,7 @@ module abandon_reset_tb;
     fork
       port_reset(1, abandoned_take, long_pulse[1]);
     join_none
-    move_on(gaps[1], next_write, next_address, next_data);
+    move_on(1, gaps[1], software_wait_ns, next_write, next_address, next_data);
 
     // Next access, checked at its acknowledge
     complete(acked, read_data);
@@ -840,23 +863,43 @@ module abandon_reset_tb;
     wait fork;
     repeat (QUIET_CYCLES) @(negedge clk_reg);
 
-    // The abandoned access, performed or not
+    // The abandoned access, performed or not. A repeat made at once is performed as well, so there the first
+    // performance after the next take is the abandoned one's only when another follows.
+    performed = -1.0;
+    performances = 0;
     foreach (port_accesses[entry]) begin
       if (port_accesses[entry].time_ns > abandoned_take && port_accesses[entry].time_ns < $realtime &&
           port_accesses[entry].address == abandoned_address &&
           port_accesses[entry].write == abandoned_write) begin
-        abandoned_performed++;
-        if (next_take >= 0 && port_accesses[entry].time_ns > next_take) begin
-          abandoned_late++;
+        if (performances == 0) begin
+          performed = port_accesses[entry].time_ns;
         end
-        break;
+        performances++;
+      end
+    end
+    if (performances > 0 && (!repeat_first || performances > 1 || performed < next_take)) begin
+      abandoned_performed++;
+      if (next_take >= 0 && performed > next_take) begin
+        abandoned_late++;
+      end
+      foreach (completions[entry]) begin
+        if (completions[entry].time_ns > performed && completions[entry].time_ns <= performed + 3 * CORE_PERIOD &&
+            completions[entry].address == abandoned_address && completions[entry].write == abandoned_write) begin
+          if (completions[entry].time_ns > case_falls[1]) begin
+            abandoned_completed++;
+            if (completions[entry].time_ns - case_falls[1] > latest_completion) begin
+              latest_completion = completions[entry].time_ns - case_falls[1];
+            end
+          end
+          break;
+        end
       end
     end
 
     // Read back and repeat
     if (abandoned_write) begin
       access(1'b0, abandoned_address, 32'd0, read_data);
-      if (read_data === pending[abandoned_address]) begin
+      if (pending.exists(abandoned_address) && read_data === pending[abandoned_address]) begin
         abandoned_written++;
         model[abandoned_address] = read_data;
       end else if (read_data === old_value) begin
@@ -890,10 +933,13 @@ module abandon_reset_tb;
   initial begin
     realtime     started;
     logic [15:0] rows [$];
+    string       options;
 
     void'($value$plusargs("revision=%s", revision));
     void'($value$plusargs("cases=%d", case_count));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("software_wait_ns=%d", software_wait_ns));
+    repeat_first = $test$plusargs("repeat_first");
     draw_seed = seed;
     if (!(revision inside {"base", "respin", "stepping3", "stepping4"})) begin
       $fatal(1, "unknown revision %s", revision);
@@ -962,8 +1008,17 @@ module abandon_reset_tb;
     $display("  abandoned accesses performed %0d, after the next request was taken %0d", abandoned_performed,
              abandoned_late);
     $display("  abandoned writes found written %0d, left old %0d", abandoned_written, abandoned_old);
+    $display("  abandoned accesses completed after their reset fell %0d, the latest %0.1f ns after the fall",
+             abandoned_completed, latest_completion);
     $display("  acknowledges %0d, before their access was performed %0d, rows read back at the end %0d",
              acknowledges, early_acks, rows_swept);
+    if (software_wait_ns != 0) begin
+      options = $sformatf(" +software_wait_ns=%0d", software_wait_ns);
+    end
+    if (repeat_first) begin
+      options = {options, " +repeat_first"};
+    end
+    $display("  options in force:%s", options == "" ? " none" : options);
 
     case_label = "end of run";
     for (int kind = 0; kind < ABANDONED_KINDS; kind++) begin
@@ -972,7 +1027,7 @@ module abandon_reset_tb;
       end
     end
     for (int kind = 0; kind < NEXT_KINDS; kind++) begin
-      if (next_cases[kind] == 0) begin
+      if (next_cases[kind] == 0 && !(repeat_first && kind == NEXT_REGISTER_READ)) begin
         fault(UNMET, $sformatf("no next %s", NEXT_NAME[kind]));
       end
     end
