@@ -1370,7 +1370,11 @@ after a register reset*).
      - medium
      - The software action is a wait: no request before 500 ns after the
        fall of ``rst_reg_n``, from the bound of 375 ns in the specification.
-     - The bound is derived, not run on a bench.
+     - ``make check-abandon-reset-software`` (the three earlier revisions
+       with the wait, RTL and final netlists) passes; the bench with
+       ``+repeat_first`` fails on the base (run r26). The bench's held
+       accesses complete at most 112 ns after the reset's fall, so the
+       375 ns bound itself is derived, not reached.
    * - Z3
      - A held access that is issued at the edge where the state returns to
        IDLE is performed, since its controls load at that edge, but it never
