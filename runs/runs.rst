@@ -252,6 +252,15 @@ the table.
      - \-
      - 0
      - 570,294
+   * - r26_abandoned_access
+     - bf101b8
+     - fourth stepping with the access drop after a register reset, SIGNOFF PASS alone
+     - +0.161
+     - 0.000
+     - +0.081
+     - \-
+     - 0
+     - 570,294
 
 Records:
 
@@ -280,3 +289,4 @@ Records:
 - r23_release_1_2
 - r24_fourth_stepping
 - r25_access_registers
+- r26_abandoned_access

@@ -54,8 +54,8 @@ dambulla_pta_stepping4,exceptions,10
 dambulla_pta_stepping4,hold_slack_ns,0.081113
 dambulla_pta_stepping4,max_delays_ns,62.475
 dambulla_pta_stepping4,period_ns,12.475
-dambulla_pta_stepping4,power_mw,80.9545
-dambulla_pta_stepping4,setup_slack_ns,0.161346
-dambulla_pta_stepping4,synth_cells,32566
+dambulla_pta_stepping4,power_mw,80.9544
+dambulla_pta_stepping4,setup_slack_ns,0.161204
+dambulla_pta_stepping4,synth_cells,32569
 dambulla_pta_stepping4,timed_endpoints,34800
-dambulla_pta_stepping4,wire_length_um,3.10393e+06
+dambulla_pta_stepping4,wire_length_um,3.10394e+06

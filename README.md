@@ -11,8 +11,9 @@ revisions: the base, a metal-only respin that adds curvature saturation and
 a station-enable register with spare cells, a metal-only third stepping
 on the respin that adds a seed quality cut (register `SEED_CUT`), and a
 metal-only fourth stepping on the third that keeps the register port from
-acknowledging while the core is in reset and a core reset from writing a
-table row or weight that was not addressed.
+acknowledging while the core is in reset, a core reset from writing a
+table row or weight that was not addressed, and an access abandoned by a
+register reset from finishing the master's next request.
 
 <img src="doc/layout.png" alt="Routed layout" width="480">
 
@@ -61,7 +62,7 @@ before.
 | Hold buffers (tree target) | at most 1,500 | 1,903 (missed): 44 port, 144 scan data, 1,715 functional | \- | \- | 2,965 | \- |
 
 The figures above are release 1.2's, from commit `31829bd`; the fourth
-stepping's are from run r25, on the build of commit `052fa83`. The base meets the latency (16 cycles), throughput, port budgets, die area,
+stepping's are from run r26, on the build of commit `bf101b8`. The base meets the latency (16 cycles), throughput, port budgets, die area,
 keep-out, full scan and clock gating as in release 1.0; the run r23 record
 gives each check of the three revisions. Power is on the workload at tt, 63.3 mW
 of it in the SRAMs, whose typical views make power, drop and the paths
@@ -90,12 +91,26 @@ Open items:
   states it as a known deviation of those revisions: software on them loads
   the tables and weights again after a core reset that met their loading.
   The fourth stepping fixes it (below).
-- The fourth stepping (`make stepping4`, runs r24 and r25) settles the
-  register port after a core reset and loads the access registers at the
-  access start. It is built, checked and proved equal to its patched RTL,
-  and its own sign-off run gives SIGNOFF PASS (setup +0.161 ns, hold +0.081
-  ns, clock power 6.37 mW, block power 80.95 mW, 24 spare gates with the
-  opened gate and 3 flops, run r25). Release 1.3 is not made: the four
+- A register reset that abandons a table or weight access which the core
+  holds while `BUSY` is 1 does not stop that access. The core performs it
+  when `BUSY` falls, and its completion can finish the master's next
+  request, which is then acknowledged before it is performed, a read with
+  zero or data not its own. The base, the respin and the third stepping
+  carry it (`make check-abandon-reset-older` fails on all three, run r26),
+  and the interface states it as a known deviation of those revisions:
+  software on them makes no request for 500 ns after `rst_reg_n` falls
+  (`make check-abandon-reset-software` passes on all three with that wait;
+  the bench's late completions come at most 112 ns after the fall, so the
+  specification's 375 ns bound is derived, not reached). The fourth
+  stepping fixes it (below).
+- The fourth stepping (`make stepping4`, runs r24 to r26) settles the
+  register port after a core reset, loads the access registers at the
+  access start, and returns the access state to idle whenever the request
+  is low, so that an abandoned access never completes later. It is built,
+  checked and proved equal to its patched RTL, and its own sign-off run
+  gives SIGNOFF PASS (setup +0.161 ns, hold +0.081 ns, clock power 6.37 mW,
+  block power 80.95 mW, 24 spare gates with the opened gate and 3 flops,
+  the last change by two pin moves and no spare, run r26). Release 1.3 is not made: the four
   revisions have not yet been signed off together in one `make signoff
   SIGNOFF_ARGS=--release` from a clean checkout. A core reset pulse of a
   few ns whose release lands within a few ns of a `clk_core` edge is not
@@ -163,8 +178,9 @@ change the layer XOR against the base, the spare count of every change, the
 nets routed anew, the change's edges and slack, register-port resets across
 writes, the equivalence proof against the patched RTL, and for the fourth
 stepping the core reset sweep on RTL and on its final netlist
-(`check-core-reset-write`) and the core reset at table and weight writes
-(`check-table-reset`). `scripts/run_schedule.py` starts each job only
+(`check-core-reset-write`), the core reset at table and weight writes
+(`check-table-reset`) and register resets at held table and weight
+accesses (`check-abandon-reset`). `scripts/run_schedule.py` starts each job only
 while the memory estimates of the running ones stay within 40 GB: a
 sign-off run's process tree peaks at 21.6 GB until its routing check ends,
 23 to 30 minutes in, and at 12.7 GB after it, so at most two runs share the
@@ -183,11 +199,13 @@ and for the later revisions `respin-sources`, `respin-synth`,
 `stepping3-equivalence`, `stepping4-sources`, `stepping4-bench`,
 `stepping4-plan` (the nets of the change measured on the third stepping),
 `stepping4`, `stepping4-checks`, `check-core-reset-write`,
-`stepping4-equivalence`, `check-table-reset`, and
-`check-core-reset-write-older` and `check-table-reset-older` (listed misses
-of the three earlier revisions). `make checks-bad`, `respin-checks-bad`,
+`stepping4-equivalence`, `check-table-reset`, `check-abandon-reset`, and
+`check-core-reset-write-older`, `check-table-reset-older` and
+`check-abandon-reset-older` (listed misses of the three earlier
+revisions), and `check-abandon-reset-software` (the three earlier revisions
+with the interface's software action). `make checks-bad`, `respin-checks-bad`,
 `stepping3-checks-bad`, `stepping4-checks-bad`, `check-core-reset-bad`,
-`check-table-reset-bad` and the `-bad` proofs run the project's checks on their bad inputs, and
+`check-table-reset-bad`, `check-abandon-reset-bad` and the `-bad` proofs run the project's checks on their bad inputs, and
 `PLACEMENT_SEED=2` builds with another seed of the global placer. Each stage
 reruns only when the content of its inputs changes.
 
@@ -203,7 +221,7 @@ tool runs each step.
 | `rtl/` | SystemVerilog, one module per file, top `dambulla_pta` (frozen base) |
 | `eco/` | the RTL, model and testbench changes of the respin and the third and fourth steppings as patches |
 | `tb/` | reference model and self-checking testbench |
-| `tests/` | four-state, scan shift, register-port reset and core reset benches (across register accesses and at table and weight writes), bad inputs for the project's checks in `tests/cases/` |
+| `tests/` | four-state, scan shift, register-port reset benches (across station-enable writes and at held table and weight accesses) and core reset benches (across register accesses and at table and weight writes), bad inputs for the project's checks in `tests/cases/` |
 | `constraints/` | SDC by mode (`func.sdc`, `shift.sdc`) and for the layout |
 | `flow/` | flow settings and the floorplan, macro, pin, grid, scan, spare, clock, routing and view scripts, and the ECO scripts of the respin and the third and fourth steppings |
 | `scripts/` | the project's own layout checks, the net finders of the metal-only changes, the later steppings' netlists for sign-off, the sign-off schedule, layer XOR, spare count and routing difference |
