@@ -714,6 +714,7 @@ STEPPING4_VIEWS = $(STEPPING4_FLOW)/views
 STEPPING4_CHECKS = $(STEPPING4_FLOW)/checks
 STEPPING4_SYNTH_DIR = build/stepping4/synth
 STEPPING4_SIGNOFF_CONFIG = signoff/$(TOP)_stepping4.toml
+STEPPING4_SIGNOFF_NETLIST = build/stepping4/netlist/$(TOP).v
 .PHONY: stepping4 stepping4-checks stepping4-checks-bad stepping4-equivalence stepping4-equivalence-bad
 
 $(eval $(call stamp,stepping4,$(STEPPING3_RESULTS)/6_final.odb scripts/eco_nets.py scripts/seed_cut_nets.py \
@@ -773,9 +774,17 @@ SIGNOFF_RUN = --memory 25 --class drc-heavy --light-after '^\S+ +routing ' --lig
 SIGNOFF_CHECKS = --memory 5 --class checks
 SIGNOFF_LOGS = checks_base checks_respin checks_stepping3 checks_stepping4 \
     signoff_base signoff_respin signoff_stepping3 signoff_stepping4
+# SIGNOFF_INPUTS are the files that the four sign-off configurations read; make check-signoff-inputs checks
+# that this goal reaches every one. The views and the macro views are written by their folders' .done rules.
+SIGNOFF_CONFIGS = $(SIGNOFF_CONFIG) $(RESPIN_SIGNOFF_CONFIG) $(STEPPING3_SIGNOFF_CONFIG) $(STEPPING4_SIGNOFF_CONFIG)
+SIGNOFF_VIEWS = $(VIEWS) $(RESPIN_VIEWS) $(STEPPING3_VIEWS) $(STEPPING4_VIEWS)
+SIGNOFF_INPUTS = $(foreach dir,$(SIGNOFF_VIEWS),$(dir)/$(TOP).def $(dir)/$(TOP).gds) \
+    $(foreach macro,$(SRAM_MACROS),$(BUILD)/macros/$(macro).lef) \
+    $(SYNTH_DIR)/$(TOP).v $(RESPIN_SYNTH_DIR)/$(TOP).v $(STEPPING3_SIGNOFF_NETLIST) $(STEPPING4_SIGNOFF_NETLIST)
+$(foreach dir,$(SIGNOFF_VIEWS),$(eval $(dir)/$(TOP).def $(dir)/$(TOP).gds: $(dir)/.done ;))
+$(foreach macro,$(SRAM_MACROS),$(BUILD)/macros/$(macro).lef): $(BUILD)/macros/.done ;
 signoff: $(VIEWS)/.done $(RESPIN_VIEWS)/.done $(STEPPING3_VIEWS)/.done $(STEPPING4_VIEWS)/.done \
-    $(RESPIN_SYNTH_DIR)/$(TOP).v $(STEPPING3_SYNTH_DIR)/$(TOP).v $(STEPPING4_SYNTH_DIR)/$(TOP).v \
-    $(STEPPING3_SIGNOFF_NETLIST) $(STEPPING4_SIGNOFF_NETLIST)
+    $(RESPIN_SYNTH_DIR)/$(TOP).v $(STEPPING3_SYNTH_DIR)/$(TOP).v $(STEPPING4_SYNTH_DIR)/$(TOP).v $(SIGNOFF_INPUTS)
 	mkdir -p build; \
 	status=0; \
 	python3 scripts/run_schedule.py --budget $(SIGNOFF_BUDGET) --max-jobs 3 --table $(SIGNOFF_MEMORY) \
@@ -804,6 +813,31 @@ signoff: $(VIEWS)/.done $(RESPIN_VIEWS)/.done $(STEPPING3_VIEWS)/.done $(STEPPIN
 	echo "==== $(SIGNOFF_MEMORY)"; \
 	column -t -s $$'\t' $(SIGNOFF_MEMORY) || status=1; \
 	exit $$status
+
+# SIGN-OFF INPUTS
+# make signoff must build every file that the sign-off configurations read before its first run starts. The
+# check reads make's own rule database, so a prerequisite whose variable is defined below the rule (and is
+# empty where the rule is read) is found. It must fail on this makefile with the fourth stepping's netlist
+# variable defined just above the netlist's own rule, below the signoff rule, whose prerequisite list then sees
+# it empty while the netlist's rule still exists.
+.PHONY: check-signoff-inputs check-signoff-inputs-bad
+check-signoff-inputs:
+	mkdir -p $(CHECK_DIR)
+	python3 scripts/check_signoff_inputs.py $(SIGNOFF_CONFIGS) > $(CHECK_DIR)/signoff_inputs.log \
+	    || { cat $(CHECK_DIR)/signoff_inputs.log; exit 1; }
+	tail -1 $(CHECK_DIR)/signoff_inputs.log
+
+check-signoff-inputs-bad:
+	mkdir -p $(CHECK_DIR)
+	line=$$(grep '^STEPPING4_SIGNOFF_NETLIST =' Makefile); \
+	awk -v line="$$line" '/^STEPPING4_SIGNOFF_NETLIST =/ { next } index($$0, "$$(STEPPING4_SIGNOFF_NETLIST):") == 1 { print line } \
+	    { print }' Makefile > $(CHECK_DIR)/late_netlist.mk
+	test $$(grep -c '^STEPPING4_SIGNOFF_NETLIST =' $(CHECK_DIR)/late_netlist.mk) -eq 1
+	status=0; python3 scripts/check_signoff_inputs.py --makefile $(CHECK_DIR)/late_netlist.mk $(SIGNOFF_CONFIGS) \
+	    > $(CHECK_DIR)/signoff_inputs_bad.log || status=$$?; \
+	tail -1 $(CHECK_DIR)/signoff_inputs_bad.log; \
+	test $$status -eq 1 && grep "^$(STEPPING4_SIGNOFF_CONFIG): $(STEPPING4_SIGNOFF_NETLIST): MISSING, a target that" \
+	    $(CHECK_DIR)/signoff_inputs_bad.log
 
 # CI FLOW
 # The spare cells (0.65 points) and the placer's timing buffers come on top of the planned 46%.
@@ -838,8 +872,8 @@ check-floorplan-bad:
 # The sign-off groups that need no layout, for the base and for the respin's patched RTL and bench, the flow
 # through global placement with its checks, the equivalence of its netlist, the floorplan and four-state
 # checks with their bad inputs, and the early sign-off of the placed DEF.
-ci: tools-present ci-flow equivalence check-floorplan-bad check-xprop check-xprop-bad respin-sources stepping3-sources \
-    stepping4-sources
+ci: tools-present check-signoff-inputs check-signoff-inputs-bad ci-flow equivalence check-floorplan-bad check-xprop \
+    check-xprop-bad respin-sources stepping3-sources stepping4-sources
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/ci/function
 	signoff run $(RESPIN_SIGNOFF_CONFIG) --only lock,design,bench --out build/ci/respin_function
 	signoff run signoff/dambulla_pta_stepping3.toml --only lock,design,bench,mutants --out build/ci/stepping3_function
@@ -1120,7 +1154,6 @@ stepping4-equivalence-bad: $(STEPPING4_RESULTS)/6_final.gds $(STEPPING4_SYNTH_DI
 
 # FOURTH STEPPING NETLIST FOR SIGN-OFF
 # The third stepping's sign-off netlist with the settling added as gates and flops, for the reason given there.
-STEPPING4_SIGNOFF_NETLIST = build/stepping4/netlist/$(TOP).v
 $(STEPPING4_SIGNOFF_NETLIST): $(STEPPING3_SIGNOFF_NETLIST) scripts/settle_netlist.py scripts/settle_nets.py scripts/eco_nets.py
 	mkdir -p $(@D)
 	python3 scripts/settle_netlist.py --netlist $(STEPPING3_SIGNOFF_NETLIST) --liberty $(SLOW_LIB) --output $@ \
