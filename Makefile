@@ -168,6 +168,9 @@ check-momentum: $(VIEWS)/.done
 	    > $(CHECK_DIR)/momentum.log 2>&1 || { tail -12 $(CHECK_DIR)/momentum.log; exit 1; }
 	tail -1 $(CHECK_DIR)/momentum.log
 
+# The stitching report is written by the global placement stage.
+$(SCAN_REPORT): $(RESULTS)/3_3_place_gp.odb ;
+
 # Chain lengths come from the stitching report, one line a chain.
 $(CHECK_DIR)/chain_lengths.args: $(SCAN_REPORT)
 	mkdir -p $(@D)
@@ -359,6 +362,9 @@ $(RESPIN_RESULTS)/6_final.gds: $(STAMPS)/respin.sha256 $(RESULTS)/6_final.gds
 	cp $(RESULTS)/5_route.sdc $(RESULTS)/6_1_fill.sdc $(RESPIN_RESULTS)/
 	$(LAYOUT_FLOW) WORK_HOME=$(RESPIN_WORK) FLOW_VARIANT=respin do-6_final.sdc do-6_report do-gds \
 	    > $(RESPIN_ECO)/finish.log 2>&1 || { tail -20 $(RESPIN_ECO)/finish.log; exit 1; }
+
+# The final database is written with the GDS.
+$(RESPIN_RESULTS)/6_final.odb: $(RESPIN_RESULTS)/6_final.gds ;
 
 # RESPIN VIEWS
 views: $(RESPIN_VIEWS)/.done
@@ -554,6 +560,9 @@ $(STEPPING3_RESULTS)/6_final.gds: $(STAMPS)/stepping3.sha256 $(RESPIN_RESULTS)/6
 	$(LAYOUT_FLOW) WORK_HOME=$(STEPPING3_WORK) FLOW_VARIANT=stepping3 do-6_final.sdc do-6_report do-gds \
 	    > $(STEPPING3_ECO)/finish.log 2>&1 || { tail -20 $(STEPPING3_ECO)/finish.log; exit 1; }
 
+# The final database is written with the GDS.
+$(STEPPING3_RESULTS)/6_final.odb: $(STEPPING3_RESULTS)/6_final.gds ;
+
 # THIRD STEPPING NETLIST FOR SIGN-OFF
 # The respin's synthesized netlist with the seed cut added as gates. A fresh synthesis of the patched RTL
 # restructures the lanes' fit logic, and sign-off's proof of the layout against it left 144 registers undecided
@@ -733,6 +742,9 @@ $(STEPPING4_RESULTS)/6_final.gds: $(STAMPS)/stepping4.sha256 $(STEPPING3_RESULTS
 	$(LAYOUT_FLOW) WORK_HOME=$(STEPPING4_WORK) FLOW_VARIANT=stepping4 do-6_final.sdc do-6_report do-gds \
 	    > $(STEPPING4_ECO)/finish.log 2>&1 || { tail -20 $(STEPPING4_ECO)/finish.log; exit 1; }
 
+# The final database is written with the GDS.
+$(STEPPING4_RESULTS)/6_final.odb: $(STEPPING4_RESULTS)/6_final.gds ;
+
 # FOURTH STEPPING VIEWS
 views: $(STEPPING4_VIEWS)/.done
 $(STEPPING4_VIEWS)/.done: $(STEPPING4_RESULTS)/6_final.gds $(CONSTRAINTS) flow/views.tcl flow/final_timing.tcl
@@ -819,11 +831,14 @@ signoff: $(VIEWS)/.done $(RESPIN_VIEWS)/.done $(STEPPING3_VIEWS)/.done $(STEPPIN
 # check reads make's own rule database, so a prerequisite whose variable is defined below the rule (and is
 # empty where the rule is read) is found. It must fail on this makefile with the fourth stepping's netlist
 # variable defined just above the netlist's own rule, below the signoff rule, whose prerequisite list then sees
-# it empty while the netlist's rule still exists.
+# it empty while the netlist's rule still exists. The check also finds every file under build/ that a rule
+# needs and no rule makes (a stage's side product, such as the final database written with the GDS), which a
+# single stage on an empty build folder would stop at; it must fail on this makefile without the rule that
+# ties the third stepping's final database to its GDS.
 .PHONY: check-signoff-inputs check-signoff-inputs-bad
 check-signoff-inputs:
 	mkdir -p $(CHECK_DIR)
-	python3 scripts/check_signoff_inputs.py $(SIGNOFF_CONFIGS) > $(CHECK_DIR)/signoff_inputs.log \
+	python3 scripts/check_signoff_inputs.py --prerequisites $(SIGNOFF_CONFIGS) > $(CHECK_DIR)/signoff_inputs.log \
 	    || { cat $(CHECK_DIR)/signoff_inputs.log; exit 1; }
 	tail -1 $(CHECK_DIR)/signoff_inputs.log
 
@@ -838,6 +853,12 @@ check-signoff-inputs-bad:
 	tail -1 $(CHECK_DIR)/signoff_inputs_bad.log; \
 	test $$status -eq 1 && grep "^$(STEPPING4_SIGNOFF_CONFIG): $(STEPPING4_SIGNOFF_NETLIST): MISSING, a target that" \
 	    $(CHECK_DIR)/signoff_inputs_bad.log
+	grep -v '^$$(STEPPING3_RESULTS)/6_final.odb: ' Makefile > $(CHECK_DIR)/no_odb_rule.mk
+	test $$(grep -c '6_final.odb: ' $(CHECK_DIR)/no_odb_rule.mk) -eq $$(($$(grep -c '6_final.odb: ' Makefile) - 1))
+	status=0; python3 scripts/check_signoff_inputs.py --prerequisites --makefile $(CHECK_DIR)/no_odb_rule.mk \
+	    $(SIGNOFF_CONFIGS) > $(CHECK_DIR)/signoff_inputs_bad_odb.log || status=$$?; \
+	tail -1 $(CHECK_DIR)/signoff_inputs_bad_odb.log; \
+	test $$status -eq 1 && grep "^$(STEPPING3_RESULTS)/6_final.odb: NO RULE" $(CHECK_DIR)/signoff_inputs_bad_odb.log
 
 # CI FLOW
 # The spare cells (0.65 points) and the placer's timing buffers come on top of the planned 46%.

@@ -7,6 +7,11 @@ file before the first sign-off run starts. The makefile's rule database is read 
 with every variable expanded as make expands it, so a prerequisite that names a variable defined only further
 down the makefile shows up as missing here as it does in the build.
 
+With --prerequisites it also checks that every file under build/ that a rule of the makefile names as a
+prerequisite is itself a target of an explicit rule or matches a pattern rule, so that a single stage run on an
+empty build folder finds a rule for each file it needs and does not depend on another prerequisite having
+been made first.
+
 Exit status 0 when every file is reached, 1 when one is not, 2 when the database or a configuration can't be read.
 """
 import argparse
@@ -56,7 +61,27 @@ def rule_database(makefile, goal):
         rules.setdefault(target, set()).update(rest.replace("|", " ").split())
     if goal not in rules:
         raise SystemExit(f"error: make's database has no rule for {goal}")
-    return rules
+    return rules, pattern_rules(lines)
+
+
+def pattern_rules(lines):
+    """Targets of the pattern rules, as regular expressions, from the database's implicit rules."""
+    try:
+        start = lines.index("# Implicit Rules")
+    except ValueError:
+        raise SystemExit("error: make's database has no '# Implicit Rules' section")
+    patterns = []
+    for line in lines[start + 1:]:
+        if line.startswith("# Files") or line.startswith("# Pattern-specific"):
+            break
+        if not line or line.startswith("#") or line.startswith("\t"):
+            continue
+        match = re.match(r"^(\S*%\S*?)::?(.*)$", line)
+        # Only the makefile's own pattern rules for build files count, not make's built-in ones such as %: %,v.
+        if match and match.group(1).startswith("build/") and not ASSIGNMENT.match(match.group(2)):
+            target = match.group(1)
+            patterns.append(re.compile("^" + ".+".join(re.escape(part) for part in target.split("%", 1)) + "$"))
+    return patterns
 
 
 def reached(rules, goal):
@@ -86,10 +111,12 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--makefile", default="Makefile")
     parser.add_argument("--goal", default="signoff")
+    parser.add_argument("--prerequisites", action="store_true",
+                        help="also check that every prerequisite under build/ has a rule")
     parser.add_argument("configs", nargs="+", help="sign-off configurations that the goal runs")
     args = parser.parse_args()
 
-    rules = rule_database(args.makefile, args.goal)
+    rules, patterns = rule_database(args.makefile, args.goal)
     made = reached(rules, args.goal)
     missing = 0
     files = 0
@@ -113,7 +140,19 @@ def main():
                 print(f"{config}: {name}: MISSING, no rule makes it")
                 missing += 1
     print(f"{files} files named by {len(args.configs)} configurations, {missing} not built by make {args.goal}")
-    return 1 if missing else 0
+    orphans = 0
+    if args.prerequisites:
+        needed = {}
+        for target, prerequisites in rules.items():
+            for prerequisite in prerequisites:
+                if prerequisite.startswith("build/"):
+                    needed.setdefault(prerequisite, []).append(target)
+        for name in sorted(needed):
+            if name not in rules and not any(pattern.match(name) for pattern in patterns):
+                print(f"{name}: NO RULE, needed by {' '.join(sorted(needed[name]))}")
+                orphans += 1
+        print(f"{len(needed)} prerequisites under build/, {orphans} without a rule")
+    return 1 if missing or orphans else 0
 
 
 if __name__ == "__main__":

@@ -155,9 +155,10 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It checks that the tools are installed, that `make signoff` reaches a rule for
-every file the four sign-off configurations read (`check-signoff-inputs`,
-with its bad input: the fourth stepping's netlist variable defined below the
-signoff rule), runs the sign-off command's function
+every file the four sign-off configurations read and that every build file a
+rule needs has a rule of its own (`check-signoff-inputs`, with two bad
+inputs: the fourth stepping's netlist variable defined below the signoff
+rule, and no rule for the third stepping's final database), runs the sign-off command's function
 checks (lock, design, bench, mutants, coverage) on the base and the lock,
 design and bench checks on the respin's patched sources, the lock, design,
 bench and mutants checks on the third and fourth steppings' patched sources, synthesis and the
