@@ -1108,7 +1108,7 @@ benches. The fix column says what was done.
      - ``scripts/run_schedule.py`` sums the resident memory of each job's
        process tree every second. A run's tree peaked at 21.6 GB with 9.9 GB
        in its largest process.
-     - the scheduler's table of sign-off runs alone (run r24); ``make signoff`` over four revisions not yet run
+     - the scheduler's table of sign-off runs alone (run r24) and of ``make signoff`` over four revisions, two runs side by side at most, tree peak 23.4 GB (run r27)
    * - X6
      - After a 2 ns reset a stale completion acknowledges a table read with
        the zero that the core's read data register loaded during the reset.

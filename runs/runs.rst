@@ -253,8 +253,18 @@ the table.
      - 0
      - 570,294
    * - r26_abandoned_access
+- r27_make_signoff
      - bf101b8
      - fourth stepping with the access drop after a register reset, SIGNOFF PASS alone
+     - +0.161
+     - 0.000
+     - +0.081
+     - \-
+     - 0
+     - 570,294
+   * - r27_make_signoff
+     - 40f0ea1, 04d60c0
+     - make signoff from empty, four revisions SIGNOFF PASS (fourth stepping shown)
      - +0.161
      - 0.000
      - +0.081
@@ -290,3 +300,4 @@ Records:
 - r24_fourth_stepping
 - r25_access_registers
 - r26_abandoned_access
+- r27_make_signoff

@@ -62,7 +62,8 @@ before.
 | Hold buffers (tree target) | at most 1,500 | 1,903 (missed): 44 port, 144 scan data, 1,715 functional | \- | \- | 2,965 | \- |
 
 The figures above are release 1.2's, from commit `31829bd`; the fourth
-stepping's are from run r26, on the build of commit `bf101b8`. The base meets the latency (16 cycles), throughput, port budgets, die area,
+stepping's are from run r26, on the build of commit `bf101b8`, and run r27
+gave the same figures for all four revisions in one `make signoff`. The base meets the latency (16 cycles), throughput, port budgets, die area,
 keep-out, full scan and clock gating as in release 1.0; the run r23 record
 gives each check of the three revisions. Power is on the workload at tt, 63.3 mW
 of it in the SRAMs, whose typical views make power, drop and the paths
@@ -110,9 +111,11 @@ Open items:
   checked and proved equal to its patched RTL, and its own sign-off run
   gives SIGNOFF PASS (setup +0.161 ns, hold +0.081 ns, clock power 6.37 mW,
   block power 80.95 mW, 24 spare gates with the opened gate and 3 flops,
-  the last change by two pin moves and no spare, run r26). Release 1.3 is not made: the four
-  revisions have not yet been signed off together in one `make signoff
-  SIGNOFF_ARGS=--release` from a clean checkout. A core reset pulse of a
+  the last change by two pin moves and no spare, run r26). `make signoff`
+  from a clean checkout with an empty build folder signs off all four
+  revisions with SIGNOFF PASS and passes the project's checks (run r27).
+  Release 1.3 is not made: the four revisions have not been signed off
+  together in one `make signoff SIGNOFF_ARGS=--release`. A core reset pulse of a
   few ns whose release lands within a few ns of a `clk_core` edge is not
   covered by any check (design review X10), and `reg_rdata` may change
   before the acknowledge of an access held over a core reset, which the
@@ -189,9 +192,9 @@ while the memory estimates of the running ones stay within 40 GB: a
 sign-off run's process tree peaks at 21.6 GB until its routing check ends,
 23 to 30 minutes in, and at 12.7 GB after it, so at most two runs share the
 machine, and the check groups run one at a time (about 3.5 GB each). The
-target needs about 48 GB of memory and takes about two and a half hours once
-the layouts are built (about 25 minutes from empty), longer when other work
-holds memory. The peak of every job is printed at the end and kept in
+target needs about 48 GB of memory; from an empty build folder it took 91
+minutes on 15 cores, 6 of them to build the layouts, with no run's process
+tree above 23.4 GB (run r27), longer when other work holds memory. The peak of every job is printed at the end and kept in
 `build/signoff_memory.tsv`. Single stages are `make synth`, `floorplan`,
 `place`, `cts`, `route`, `finish`, `views`, `checks`, `clock-report`,
 `clock-power`, `hold-margin` (hold slack of every endpoint on the
