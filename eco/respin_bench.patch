@@ -157,7 +157,7 @@
      end
    endfunction
  
-@@ -913,6 +997,14 @@
+@@ -922,6 +1006,14 @@
        fail($sformatf("testbench scenario %s gives %b %h %b %h", name, r.valid1, r.word1, r.valid2, r.word2));
    endfunction
  
@@ -172,7 +172,7 @@
    task automatic run_directed(string name);
      load_plan();
      set_run(1);
-@@ -1092,8 +1184,8 @@
+@@ -1101,8 +1193,8 @@
      check_status(32'd0, "halted");
      write_reg(ADDR_STATUS, 32'hFFFF_FFFF);
      check_status(32'd0, "after a write");
@@ -183,7 +183,7 @@
      for (int c = 0; c < 5; c++)
        write_reg(ADDR_COUNTERS + 16'(c), 32'h1234_5678);
      check_counters("after writes to the counters");
-@@ -1725,21 +1817,33 @@
+@@ -1738,21 +1830,33 @@
    task automatic test_fit();
      crossing_t x;
      int        cases [5][3] = '{'{511, 511, 1}, '{512, 0, 0}, '{-512, 0, 0}, '{-512, 0, -1}, '{600, 0, 0}};
@@ -218,7 +218,7 @@
      add(x, 0);
  
      // range edges of the code: C = 1024 x1 + 2 b1 + b2 on stations 1 and 2
-@@ -1752,6 +1856,7 @@
+@@ -1765,6 +1869,7 @@
        x = blank_crossing();
        put(x, 1, 0, make_segment(cases[i][0], 2 * (cases[i][1] >> 1) + (cases[i][1] & 1), 3, 40));
        put(x, 2, 1, make_segment(cases[i][0], cases[i][2], 2, 41));
@@ -226,8 +226,32 @@
        add(x, i % 2);
      end
      run_directed("curvature range");
-@@ -1834,6 +1939,164 @@
-     run_directed("every pattern");
+@@ -1937,8 +2042,16 @@
+         t.earlier = 32'd1;
+         t.cleared = 32'd0;
+       end
+-      // CONTROL is the one register of the base that a core reset clears.
+-      1, 2: begin
++      1: begin
++        t.name = "STATION_ENABLE";
++        t.address = ADDR_STATION_ENABLE;
++        t.data = {random[31:4], 4'(rand_range(0, 14))};
++        t.written = {28'd0, t.data[3:0]};
++        t.earlier = 32'(rand_range(0, 14));
++        t.cleared = 32'h0000_000F;
++      end
++      // CONTROL and STATION_ENABLE are the respin's registers that a core reset clears.
++      2: begin
+         t.name = "CONTROL";
+         t.address = ADDR_CONTROL;
+         t.data = {random[31:1], 1'b1};
+@@ -2125,10 +2238,169 @@
+     write_reg(ADDR_CONTROL, 32'd0);
+     core_reset_pulse(40.0);
+     check_reg(ADDR_CONTROL, 32'd0, "CONTROL after the last core reset");
++    check_reg(ADDR_STATION_ENABLE, 32'h0000_000F, "STATION_ENABLE after the last core reset");
+     $display("core_settle: %0d acknowledges in a reset, slowest request after a release %0d clk_reg cycles (register) and %0d (memory)",
+              settle_window_acks, settle_latency[1], settle_latency[0]);
    endtask
  
 +  // STATION ENABLE
@@ -391,11 +415,11 @@
    // RUN
    initial begin
      rng_state ^= 64'(seed) * 64'h2545_F491_4F6C_DD1D;
-@@ -1847,6 +2110,7 @@
+@@ -2142,6 +2414,7 @@
        "random":     test_random();
        "ghost":      test_ghost();
        "fit":        test_fit();
 +      "station_enable": test_station_enable();
+       "core_settle": test_core_settle();
        default:      fail({"unknown run ", test_name});
      endcase
-     check_run_windows();

@@ -5,10 +5,10 @@
    output logic                 run,
    output logic [3:0]           station_disable,   // bit n - 1 disables station n
 +  output logic                 seed_cut,
+   output logic                 settled,           // idle since the release, see the access sequence
    input  logic                 busy,
    input  logic                 crossing,
-   input  logic [LANES-1:0]     seeds,
-@@ -139,6 +140,7 @@
+@@ -140,6 +141,7 @@
        16'h0001: register_value = {31'd0, run};
        16'h0002: register_value = {30'd0, busy, run};
        16'h0003: register_value = {28'd0, ~station_disable};
@@ -16,7 +16,7 @@
        16'h0010: register_value = crossings_total;
        16'h0011: register_value = seeds_total;
        16'h0012: register_value = tracks_total;
-@@ -222,6 +224,14 @@
+@@ -247,6 +249,14 @@
      end
    end
  
@@ -58,7 +58,7 @@
    // The input register holds each cycle for one cycle only, so both halves of the crossing are
 --- a/rtl/dambulla_pta.sv
 +++ b/rtl/dambulla_pta.sv
-@@ -86,6 +86,7 @@
+@@ -89,6 +89,7 @@
    // CONTROL PAGE
    logic                       run;
    logic [3:0]                 station_disable;
@@ -66,15 +66,15 @@
    logic                       busy;
    logic                       input_a;
    logic                       input_b;
-@@ -119,6 +120,7 @@
+@@ -122,6 +123,7 @@
      .read_data        (core_read_data),
      .run              (run),
      .station_disable  (station_disable),
 +    .seed_cut         (seed_cut),
+     .settled          (core_settled),
      .busy             (busy),
      .crossing         (input_a),
-     .seeds            (seed_valid),
-@@ -162,6 +164,7 @@
+@@ -166,6 +168,7 @@
      .bx_first          (st_bx_first),
      .run               (run),
      .station_disable   (station_disable),

@@ -5,10 +5,10 @@
    output logic [31:0]          read_data,
    output logic                 run,
 +  output logic [3:0]           station_disable,   // bit n - 1 disables station n
+   output logic                 settled,           // idle since the release, see the access sequence
    input  logic                 busy,
    input  logic                 crossing,
-   input  logic [LANES-1:0]     seeds,
-@@ -137,6 +138,7 @@
+@@ -138,6 +139,7 @@
        16'h0000: register_value = 32'h5054_0100 | 32'(LANES);
        16'h0001: register_value = {31'd0, run};
        16'h0002: register_value = {30'd0, busy, run};
@@ -16,7 +16,7 @@
        16'h0010: register_value = crossings_total;
        16'h0011: register_value = seeds_total;
        16'h0012: register_value = tracks_total;
-@@ -211,6 +213,15 @@
+@@ -236,6 +238,15 @@
      end
    end
  
@@ -53,7 +53,7 @@
    // SEEDS
 --- a/rtl/dambulla_pta.sv
 +++ b/rtl/dambulla_pta.sv
-@@ -85,6 +85,7 @@
+@@ -88,6 +88,7 @@
  
    // CONTROL PAGE
    logic                       run;
@@ -61,15 +61,15 @@
    logic                       busy;
    logic                       input_a;
    logic                       input_b;
-@@ -117,6 +118,7 @@
+@@ -120,6 +121,7 @@
      .done             (core_done),
      .read_data        (core_read_data),
      .run              (run),
 +    .station_disable  (station_disable),
+     .settled          (core_settled),
      .busy             (busy),
      .crossing         (input_a),
-     .seeds            (seed_valid),
-@@ -159,6 +161,7 @@
+@@ -163,6 +165,7 @@
      .station_valid     ({st4_valid, st3_valid, st2_valid, st1_valid}),
      .bx_first          (st_bx_first),
      .run               (run),

@@ -95,7 +95,7 @@
        else
          step[w] = (n == 1) ? 2 : n;
      end
-@@ -1186,6 +1194,10 @@
+@@ -1195,6 +1203,10 @@
      check_status(32'd0, "after a write");
      write_reg(ADDR_STATION_ENABLE, 32'hFFFF_FFFF);
      check_reg(ADDR_STATION_ENABLE, 32'h0000_000F, "STATION_ENABLE");
@@ -106,7 +106,7 @@
      for (int c = 0; c < 5; c++)
        write_reg(ADDR_COUNTERS + 16'(c), 32'h1234_5678);
      check_counters("after writes to the counters");
-@@ -1244,7 +1256,7 @@
+@@ -1253,7 +1265,7 @@
      end
    endtask
  
@@ -115,7 +115,28 @@
                                  16'h01A0, 16'h0200, 16'h0FFF, 16'h1A00, 16'h1FFF, 16'h2800, 16'h3000,
                                  16'h8001, 16'hFFFF};
  
-@@ -1942,6 +1954,7 @@
+@@ -2050,10 +2062,9 @@
+         t.earlier = 32'(rand_range(0, 14));
+         t.cleared = 32'h0000_000F;
+       end
+-      // CONTROL and STATION_ENABLE are the respin's registers that a core reset clears.
+       2: begin
+-        t.name = "CONTROL";
+-        t.address = ADDR_CONTROL;
++        t.name = "SEED_CUT";
++        t.address = ADDR_SEED_CUT;
+         t.data = {random[31:1], 1'b1};
+         t.written = 32'd1;
+         t.earlier = 32'd1;
+@@ -2239,6 +2250,7 @@
+     core_reset_pulse(40.0);
+     check_reg(ADDR_CONTROL, 32'd0, "CONTROL after the last core reset");
+     check_reg(ADDR_STATION_ENABLE, 32'h0000_000F, "STATION_ENABLE after the last core reset");
++    check_reg(ADDR_SEED_CUT, 32'd0, "SEED_CUT after the last core reset");
+     $display("core_settle: %0d acknowledges in a reset, slowest request after a release %0d clk_reg cycles (register) and %0d (memory)",
+              settle_window_acks, settle_latency[1], settle_latency[0]);
+   endtask
+@@ -2246,6 +2258,7 @@
    // STATION ENABLE
    task automatic write_station_enable(logic [3:0] value);
      enable_before = station_enable;
@@ -123,7 +144,7 @@
      station_enable = value;
      enable_window++;
      enable_changing = 1;
-@@ -2097,6 +2110,386 @@
+@@ -2401,6 +2414,386 @@
      $display("station_enable: %0d crossings sent during writes, %0d of them split", window_crossings, split_crossings);
    endtask
  
@@ -510,11 +531,11 @@
    // RUN
    initial begin
      rng_state ^= 64'(seed) * 64'h2545_F491_4F6C_DD1D;
-@@ -2111,6 +2504,7 @@
+@@ -2415,6 +2808,7 @@
        "ghost":      test_ghost();
        "fit":        test_fit();
        "station_enable": test_station_enable();
 +      "seed_cut":   test_seed_cut();
+       "core_settle": test_core_settle();
        default:      fail({"unknown run ", test_name});
      endcase
-     check_run_windows();

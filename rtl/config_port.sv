@@ -9,17 +9,24 @@ module config_port (
   output logic [31:0] reg_rdata,
   output logic        reg_ack,
   input  logic        clk_core,
+  input  logic        core_reset_n,      // synchronized
   output logic        core_request,      // synchronized into clk_core
   output logic        held_write,
   output logic [15:0] held_address,
   output logic [31:0] held_data,
   input  logic        core_done,
-  input  logic [31:0] core_read_data
+  input  logic [31:0] core_read_data,
+  input  logic        core_settled       // clk_core, falls at once with the core reset
 );
 
   // HANDSHAKE
   // A request is taken only when the previous one has finished in both domains, so the
-  // held registers never change while the core may read them.
+  // held registers never change while the core may read them. While the core is in reset,
+  // and until it has settled after the release, a request is not taken and a completion
+  // clears the request without an acknowledge, so the master's held request is taken again
+  // and performed after the release. core_settled reaches only the request register (through
+  // take, while no request is held) and reg_ack (through finish, while one is held), so at
+  // any edge at most one flop samples it.
   logic request;
   logic done;
   logic take;
@@ -39,7 +46,7 @@ module config_port (
   always_ff @(posedge clk_reg or negedge reg_reset_n) begin
     if (!reg_reset_n) begin
       request <= 1'b0;
-    end else if (take) begin
+    end else if (take & core_settled) begin
       request <= 1'b1;
     end else if (finish) begin
       request <= 1'b0;
@@ -49,7 +56,7 @@ module config_port (
   always_ff @(posedge clk_reg or negedge reg_reset_n) begin
     if (!reg_reset_n) begin
       reg_ack <= 1'b0;
-    end else if (finish) begin
+    end else if (finish & core_settled) begin
       reg_ack <= 1'b1;
     end else if (!reg_req) begin
       reg_ack <= 1'b0;
@@ -67,9 +74,11 @@ module config_port (
   end
 
   // CROSSINGS
+  // The core reset holds the request synchronizer's input low, so that after a short core reset the core
+  // does not act on a request that the port had already finished before the reset.
   sync_2ff u_request_sync (
     .clk    (clk_core),
-    .data   (request),
+    .data   (request & core_reset_n),
     .synced (core_request)
   );
 

@@ -14,6 +14,7 @@ module control_page
   output logic                 done,
   output logic [31:0]          read_data,
   output logic                 run,
+  output logic                 settled,           // idle since the release, see the access sequence
   input  logic                 busy,
   input  logic                 crossing,
   input  logic [LANES-1:0]     seeds,
@@ -149,6 +150,9 @@ module control_page
   // ACCESS SEQUENCE
   // Register accesses finish at once. Weight and table accesses wait for a drained pipeline,
   // take the port for one cycle and, for a table read, capture the data one cycle later.
+  // The access state returns to idle whenever the synchronized request is low, so an access that a register
+  // reset abandons in HOLD, ACCESS or READ never reaches DONE, and no completion is left to finish the port's
+  // next request.
   typedef enum logic [2:0] {
     IDLE   = 3'b000,
     HOLD   = 3'b001,
@@ -161,17 +165,21 @@ module control_page
   logic          start;
   logic          issue;
 
-  assign start = (state == IDLE) & request;
+  // No access starts while the core is in reset, so the read data register keeps the value of the last
+  // access, which the port may still capture at the edge where the reset meets it.
+  assign start = (state == IDLE) & request & reset_n;
   assign issue = (state == HOLD) & !busy;
   assign done = state[2];
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       state <= IDLE;
+    end else if (!request) begin
+      state <= IDLE;
     end else begin
       case (state)
         IDLE: begin
-          if (request) begin
+          if (start) begin
             if (memory_space & !run) begin
               state <= HOLD;
             end else begin
@@ -195,9 +203,7 @@ module control_page
           state <= DONE;
         end
         default: begin
-          if (!request) begin
-            state <= IDLE;
-          end
+          // DONE holds until the request falls.
         end
       endcase
     end
@@ -208,6 +214,25 @@ module control_page
       run <= 1'b0;
     end else if (start & held_write & (held_address == 16'h0001)) begin
       run <= held_data[0];
+    end
+  end
+
+  // SETTLING AFTER A CORE RESET
+  // The port takes no request and raises no acknowledge until the core has been out of reset for seven
+  // cycles in a row with no completion raised and no access started, longer than a clk_reg period, so that
+  // no completion from before the reset or from an access performed again after it can finish a request.
+  // An access in progress counts too, which is safe because the pipeline is empty until RUN is set again
+  // and a memory access then waits one cycle for it. Once settled the count stops until the next core
+  // reset.
+  logic [2:0] settle_count;
+
+  assign settled = &settle_count;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      settle_count <= '0;
+    end else if (!settled) begin
+      settle_count <= (!done & !start) ? settle_count + 3'd1 : 3'd0;
     end
   end
 
@@ -239,8 +264,10 @@ module control_page
   end
 
   // PORT CONTROLS
-  // Each control is a register without asynchronous reset that is active only in the ACCESS
-  // state, so a core reset returns it to idle at an edge and never in the middle of a write.
+  // The controls are registers without asynchronous reset, active only in the ACCESS state. A core reset can
+  // meet the issue at an edge, where each control may load on its own, so the row, data, number and pattern
+  // load at the access start and stay unchanged at the issue. Any split of the controls then performs the
+  // addressed access or none.
   always_ff @(posedge clk) begin
     table_access <= issue & table_space;
     table_select_n <= ~({7{issue & table_space}} & table_target);
@@ -252,7 +279,7 @@ module control_page
   end
 
   always_ff @(posedge clk) begin
-    if (issue) begin
+    if (start) begin
       table_row <= held_address[9:0];
       table_data <= held_data;
       weight_number <= held_address[3:0];

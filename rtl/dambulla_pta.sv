@@ -64,6 +64,7 @@ module dambulla_pta
   logic [31:0] held_data;
   logic        core_done;
   logic [31:0] core_read_data;
+  logic        core_settled;
 
   config_port u_config_port (
     .clk_reg        (clk_reg),
@@ -75,12 +76,14 @@ module dambulla_pta
     .reg_rdata      (reg_rdata),
     .reg_ack        (reg_ack),
     .clk_core       (clk_core),
+    .core_reset_n   (core_reset_n),
     .core_request   (core_request),
     .held_write     (held_write),
     .held_address   (held_address),
     .held_data      (held_data),
     .core_done      (core_done),
-    .core_read_data (core_read_data)
+    .core_read_data (core_read_data),
+    .core_settled   (core_settled)
   );
 
   // CONTROL PAGE
@@ -117,6 +120,7 @@ module dambulla_pta
     .done             (core_done),
     .read_data        (core_read_data),
     .run              (run),
+    .settled          (core_settled),
     .busy             (busy),
     .crossing         (input_a),
     .seeds            (seed_valid),
