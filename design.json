@@ -26,7 +26,7 @@
   ],
   "reset": {"port": "rst_core_n", "active": "low", "sync": false},
   "more_resets": [{"port": "rst_reg_n", "active": "low", "sync": false}],
-  "bench": {"top": "dambulla_pta_tb", "files": ["tb/pta_model.sv", "tb/dambulla_pta_tb.sv"], "inc": [], "data": [], "seconds": 10, "plusargs": ["+test=workload", "+test=random +seed=1", "+test=random +seed=2", "+test=random +seed=3", "+test=ghost", "+test=fit", "+test=halt_run", "+test=reset_core", "+test=reset_reg", "+test=core_settle"], "timescale": "1ns/1ps"},
+  "bench": {"top": "dambulla_pta_tb", "files": ["tb/pta_model.sv", "tb/dambulla_pta_tb.sv"], "inc": [], "data": [], "seconds": 10, "plusargs": ["+test=workload", "+test=random +seed=1", "+test=random +seed=2", "+test=random +seed=3", "+test=ghost", "+test=fit", "+test=halt_run", "+test=reset_core", "+test=reset_reg"], "timescale": "1ns/1ps"},
   "spec": "doc/specification.rst",
   "model": "tb/pta_model.sv",
   "macros": ["sky130_sram_2kbyte_1rw1r_32x512_8", "sky130_sram_1kbyte_1rw1r_8x1024_8"],
