@@ -19,8 +19,11 @@ set control_point [centroid {*}[lmap station {0 1 2 3} {center [find_inst $eco_n
 # STATION ENABLE DECODE
 # Each input is tapped from the nearest copy of its net to the control page, and the decode gathers in one
 # group by the taps. The read and write selects reach all four stations, so strong inverters drive them.
+# Where the read logic already decodes the low address bits, the decode takes that net.
+set own_miss [expr {![info exists eco_name(page_miss)]}]
+set decode_inputs [expr {$own_miss ? {address_1 address_0 upper_zero} : {page_miss}}]
 set decode_taps {}
-foreach name {address_1 address_0 upper_zero page_nonzero start write} {
+foreach name [concat $decode_inputs {page_nonzero start write}] {
     set tap($name) [nearest_tap [find_net $eco_name($name)] $control_point 0]
     lappend decode_taps [lindex $tap($name) 1]
 }
@@ -28,13 +31,15 @@ set decode_point [centroid {*}$decode_taps]
 
 # The copies of the address bits carry many loads of the read logic, so the first AND2 is taken first, by the
 # tap on the weaker copy, and the rest of the decode gathers in one group after it.
-lassign $tap(address_1) address_1 address_1_point
-lassign $tap(address_0) address_0 address_0_point
-set weaker [expr {[strength [driver $address_1]] <= [strength [driver $address_0]] ? $address_1_point : $address_0_point}]
-set low_pair [take_spare and2_1 $weaker]
-lassign [take_group {nor2_1 and2_1 inv_8 nand2_1} $decode_point] select read_select read_strobe page_miss
-set write_tap [nearest_tap [find_net $eco_name(write)] [center $read_select] 0]
-lassign [take_group {mux2_1 inv_8} [lindex $write_tap 1]] write_gate write_strobe
+if {$own_miss} {
+    lassign $tap(address_1) address_1 address_1_point
+    lassign $tap(address_0) address_0 address_0_point
+    set weaker [expr {[strength [driver $address_1]] <= [strength [driver $address_0]] ? $address_1_point : $address_0_point}]
+    set low_pair [take_spare and2_1 $weaker]
+    lassign [take_group {nor2_1 and2_1 inv_8 nand2_1} $decode_point] select read_select read_strobe page_miss
+} else {
+    lassign [take_group {nor2_1 and2_1 inv_8} [lindex $tap(page_miss) 1]] select read_select read_strobe
+}
 
 # STATION FLOPS
 # The four disable flops come from the region whose spare gate clocks the spare flop nearest to the control
@@ -44,6 +49,10 @@ set nearest_flop [take_spare sdfrtp_1 $control_point]
 set ::station_gate [spare_gate_of $nearest_flop]
 set ::used [lsearch -all -inline -not -exact $::used $nearest_flop]
 utl::info FLW 976 "station enable flops behind [$::station_gate getName]"
+
+# The write gate takes the copy of the write bit nearest the spare clock gate that it drives.
+set write_tap [nearest_tap [find_net $eco_name(write)] [center $::station_gate] 0]
+set write_gate [take_spare mux2_1 [lindex $write_tap 1]]
 proc outside_region {first} {
     regexp {^(spare_\d+_\d+)_} [$first getName] -> prefix
     set flop [[ord::get_db_block] findInst ${prefix}_flop]
@@ -113,18 +122,22 @@ foreach entry $read_order {
     record station_enable enable_inverter_$station $enable_inverter
 }
 
-record station_enable address_low_pair $low_pair
-set low_pair_net [new_net eco_station_address_low]
-connect $low_pair A $address_1
-connect $low_pair B $address_0
-connect $low_pair X $low_pair_net
+if {$own_miss} {
+    record station_enable address_low_pair $low_pair
+    set low_pair_net [new_net eco_station_address_low]
+    connect $low_pair A $address_1
+    connect $low_pair B $address_0
+    connect $low_pair X $low_pair_net
 
-set upper_zero [lindex $tap(upper_zero) 0]
-record station_enable address_miss $page_miss
-set page_miss_net [new_net eco_station_address_miss]
-connect $page_miss A $low_pair_net
-connect $page_miss B $upper_zero
-connect $page_miss Y $page_miss_net
+    set upper_zero [lindex $tap(upper_zero) 0]
+    record station_enable address_miss $page_miss
+    set page_miss_net [new_net eco_station_address_miss]
+    connect $page_miss A $low_pair_net
+    connect $page_miss B $upper_zero
+    connect $page_miss Y $page_miss_net
+} else {
+    set page_miss_net [lindex $tap(page_miss) 0]
+}
 
 set page_nonzero [lindex $tap(page_nonzero) 0]
 record station_enable address_select $select
@@ -147,9 +160,9 @@ connect $read_strobe Y $read_select_n
 
 # The read select drives only its strong inverter, in its own group. The write gate is a mux that passes the
 # held write bit while the inverted read select is low and its group's tie low otherwise. It sits by the copy
-# of the write bit that it takes, since the copies of that bit carry many loads. The spare clock gate
-# stands at the centre of its region, some 300 um from the control page, so a strong inverter beside the mux
-# and another at the gate carry the write enable to it.
+# of the write bit that it takes, since the copies of that bit carry many loads. Where the spare clock gate
+# stands more than 150 um from it, a strong inverter beside the mux and another at the gate carry the write
+# enable to it.
 set write [lindex $write_tap 0]
 regexp {^(spare_\d+_\d+)_} [$write_gate getName] -> write_group
 set write_low [find_net ${write_group}_low]
@@ -160,26 +173,31 @@ connect $write_gate A0 $write
 connect $write_gate A1 $write_low
 connect $write_gate X $write_enable
 
-record station_enable write_enable_driver $write_strobe
-set write_enable_n [new_net eco_station_write_enable_n]
-connect $write_strobe A $write_enable
-connect $write_strobe Y $write_enable_n
+if {[distance {*}[center $write_gate] {*}[center $::station_gate]] > [ord::microns_to_dbu 150]} {
+    set write_strobe [take_spare inv_8 [center $write_gate]]
+    record station_enable write_enable_driver $write_strobe
+    set write_enable_n [new_net eco_station_write_enable_n]
+    connect $write_strobe A $write_enable
+    connect $write_strobe Y $write_enable_n
 
-set gate_driver [take_spare inv_8 [center $::station_gate]]
-record station_enable gate_enable_driver $gate_driver
-set gate_enable [new_net eco_station_gate_enable]
-connect $gate_driver A $write_enable_n
-connect $gate_driver Y $gate_enable
+    set gate_driver [take_spare inv_8 [center $::station_gate]]
+    record station_enable gate_enable_driver $gate_driver
+    set gate_enable [new_net eco_station_gate_enable]
+    connect $gate_driver A $write_enable_n
+    connect $gate_driver Y $gate_enable
+} else {
+    set gate_enable $write_enable
+}
 
 record station_enable clock_gate $::station_gate
 connect $::station_gate GATE $gate_enable
 
 # STATION CONNECTIONS
 # The write data is taken inverted from an inverter already on its way if one lies within 50 um of the flop
-# for each unit of its strength. Else a spare strong inverter makes it from the nearest copy of the data bit,
-# since the copies run far from the control page. The inverter stands at the copy, because the copies' nets
-# are long already and take no more wire. The read-back muxes take the inverted read select, so their inputs
-# are swapped.
+# for each unit of its strength. Else a spare strong inverter makes it from a copy of the data bit, since the
+# copies run far from the control page. Copy and inverter are the pair that loads the copy least, for the wire
+# that the inverter then drives to the flop. The read-back muxes take the inverted read select, so their
+# inputs are swapped.
 set inverted_reach [ord::microns_to_dbu 50]
 for {set station 0} {$station < 4} {incr station} {
     lassign $station_cells($station) flop enable_inverter
@@ -193,8 +211,7 @@ for {set station 0} {$station < 4} {incr station} {
         <= $inverted_reach * [strength [driver [lindex $data_tap 0]]]} {
         set data_inverted [lindex $data_tap 0]
     } else {
-        lassign [nearest_tap [find_net $eco_name(data_$station)] [center $flop] 0] data data_point
-        set data_inverter [take_spare inv_8 $data_point]
+        lassign [tap_with_group [find_net $eco_name(data_$station)] 0 inv_8 [center $flop]] data - data_inverter
         record station_enable data_inverter_$station $data_inverter
         set data_inverted [new_net eco_station_data_n_$station]
         connect $data_inverter A $data
@@ -256,16 +273,39 @@ for {set station 0} {$station < 4} {incr station} {
         set gate_point [list [expr {round(0.95 * [lindex $gate_point 0] + 0.05 * [lindex $inverter_point 0])}] \
             [expr {round(0.95 * [lindex $gate_point 1] + 0.05 * [lindex $inverter_point 1])}]]
     }
-    set valid_gate [take_spare and2_1 $gate_point]
-    record station_enable valid_gate_$station $valid_gate
     set valid_on [new_net eco_station_on_$station]
     foreach load $eco_name(valid_loads_$station) {
         lassign $load load_name load_pin
         connect [find_inst $load_name] $load_pin $valid_on
     }
-    connect $valid_gate A $valid
-    connect $valid_gate B $enabled
-    connect $valid_gate X $valid_on
+
+    # An enable bit that runs more than 900 um from the read-back mux to the loads gets a strong inverter
+    # halfway, and the gate is then a mux that passes the valid bit while the repeated disable bit is low and
+    # its group's tie low otherwise.
+    set enable_run [distance {*}[center $read_mux] {*}$gate_point]
+    if {$enable_run > [ord::microns_to_dbu 900]} {
+        set halfway [list [expr {([lindex [center $read_mux] 0] + [lindex $gate_point 0]) / 2}] \
+            [expr {([lindex [center $read_mux] 1] + [lindex $gate_point 1]) / 2}]]
+        set repeater [take_spare inv_8 $halfway]
+        record station_enable enable_repeater_$station $repeater
+        set disabled_far [new_net eco_station_disabled_far_$station]
+        connect $repeater A $enabled
+        connect $repeater Y $disabled_far
+
+        set valid_gate [take_spare mux2_1 [centroid {*}$load_points]]
+        record station_enable valid_gate_$station $valid_gate
+        regexp {^(spare_\d+_\d+)_} [$valid_gate getName] -> gate_group
+        connect $valid_gate S $disabled_far
+        connect $valid_gate A0 $valid
+        connect $valid_gate A1 [find_net ${gate_group}_low]
+        connect $valid_gate X $valid_on
+    } else {
+        set valid_gate [take_spare and2_1 $gate_point]
+        record station_enable valid_gate_$station $valid_gate
+        connect $valid_gate A $valid
+        connect $valid_gate B $enabled
+        connect $valid_gate X $valid_on
+    }
 }
 # SATURATION
 # Each row mux sits by the address mux input that it takes over and gets the row bit from the net that fed
@@ -355,9 +395,9 @@ utl::info FLW 974 "row muxes matched with a largest cost of [ord::dbu_to_microns
 
 # FAN-OUT OF FLAG AND SIGN
 # The flag and the sign each reach all ten muxes, more than one strong inverter drives at the slow corner.
-# So each source feeds a single strong inverter by its tap, which keeps the source's net short, and that
-# drives one strong inverter for each half of the muxes, at the half's centroid. The halves split the muxes
-# along the axis of their larger spread.
+# So each source feeds an inverter by its tap, which keeps the source's net short, and that drives one strong
+# inverter for each half of the muxes, at the half's centroid. The halves split the muxes along the axis of
+# their larger spread.
 proc split_halves {insts} {
     set xs [lmap inst $insts {lindex [center $inst] 0}]
     set ys [lmap inst $insts {lindex [center $inst] 1}]
@@ -376,23 +416,29 @@ proc points {insts} {
 set mux_list [lmap bit {0 1 2 3 4 5 6 7 8 9} {set row_mux($bit)}]
 set halves [split_halves $mux_list]
 
-# The select: the inverter by the tap gives the in-range bit, the inverters of the halves the out-of-range
-# bit again, so the muxes pass the row on input 0 and the saturated value on input 1.
+# The select: a small inverter by the tap, so that the flag's copy sees one small input, and a strong one
+# beside it give the flag again, and the inverters of the halves the in-range bit, so the muxes pass the
+# saturated value on input 0 and the row on input 1.
 lassign [nearest_tap [find_net $eco_name(out_of_range)] $row_point 0] out_of_range tap_point
-set select_inverter [take_spare inv_8 $tap_point]
-record saturation select_inverter $select_inverter
+set select_input [take_spare inv_1 $tap_point]
+record saturation select_input $select_input
 set in_range [new_net eco_curvature_in_range]
-connect $select_inverter A $out_of_range
-connect $select_inverter Y $in_range
+connect $select_input A $out_of_range
+connect $select_input Y $in_range
+set select_inverter [take_spare inv_8 [center $select_input]]
+record saturation select_inverter $select_inverter
+set out_of_range_strong [new_net eco_curvature_out_of_range]
+connect $select_inverter A $in_range
+connect $select_inverter Y $out_of_range_strong
 foreach half {0 1} {
     set muxes [lindex $halves $half]
     set driver [take_spare inv_8 [centroid {*}[points $muxes]]]
     record saturation select_driver_$half $driver
-    set out_of_range_half [new_net eco_curvature_out_of_range_$half]
-    connect $driver A $in_range
-    connect $driver Y $out_of_range_half
+    set in_range_half [new_net eco_curvature_in_range_$half]
+    connect $driver A $out_of_range_strong
+    connect $driver Y $in_range_half
     foreach mux $muxes {
-        connect $mux S $out_of_range_half
+        connect $mux S $in_range_half
     }
 }
 
@@ -418,7 +464,7 @@ foreach half {0 1} {
     set complement_muxes {}
     foreach mux $muxes {
         if {[dict get $saturated_sign $mux]} {
-            connect $mux A1 $sign_half
+            connect $mux A0 $sign_half
         } else {
             lappend complement_muxes $mux
         }
@@ -430,7 +476,7 @@ foreach half {0 1} {
         connect $repeater A $sign_half
         connect $repeater Y $sign_n_half
         foreach mux $complement_muxes {
-            connect $mux A1 $sign_n_half
+            connect $mux A0 $sign_n_half
         }
     }
 }
@@ -443,7 +489,7 @@ for {set bit 0} {$bit < 10} {incr bit} {
     record saturation row_mux_$bit $mux
     set row [[$load findITerm $load_pin] getNet]
     set row_out [new_net eco_momentum_row_$bit]
-    connect $mux A0 $row
+    connect $mux A1 $row
     connect $mux X $row_out
     connect $load $load_pin $row_out
 }

@@ -198,10 +198,14 @@ proc new_net {name} {
 }
 
 # Drive strength of a cell, from the size in its name. An AOI or OAI gate pulls up or down through two
-# transistors in series, so it counts as half its size.
+# transistors in series, so it counts as half its size, and a NAND or NOR of three or four inputs as a third or
+# a quarter.
 proc strength {inst} {
     set master [[$inst getMaster] getName]
     if {[regexp {_(\d+)$} $master -> size] && $size > 0} {
+        if {[regexp {__(nand|nor)(\d)b?_} $master -> kind inputs] && $inputs > 2} {
+            return [expr {double($size) / $inputs}]
+        }
         return [expr {[regexp {__[ao]\d+[ao]i_} $master] ? $size / 2.0 : $size}]
     }
     return 0.5
@@ -246,6 +250,77 @@ proc nearest_tap {net point polarity} {
         utl::info FLW 969 "[$net getName] tapped on [[lindex $best 0] getName] at [lindex $best 1]"
     }
     return [lrange $best 0 1]
+}
+
+# Of the pins on copies of a net in the given polarities and the spare groups with every kind given free, the
+# pair whose group loads its copy least, by four times the wire from the pin over the copy's strength, plus the
+# wire that the group then drives to a point over the strength of its last kind, since the copies already
+# carry long nets. That wire counts ten times beyond 700 um, which a strong inverter drives within 0.5 ns. The group's cells are marked as used. Returns the copy, its polarity and the cells.
+proc tap_with_group {net polarities kinds point} {
+    lassign $point x y
+    set groups [dict create]
+    foreach inst $::spares {
+        regexp {^(spare_\d+_\d+)_} [$inst getName] -> prefix
+        dict lappend groups $prefix $inst
+    }
+    set candidates {}
+    dict for {prefix members} $groups {
+        set chosen {}
+        foreach kind $kinds {
+            foreach inst $members {
+                if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__$kind" && [is_free $inst] && $inst ni $chosen} {
+                    lappend chosen $inst
+                    break
+                }
+            }
+        }
+        if {[llength $chosen] == [llength $kinds]} {
+            lassign [center [lindex $chosen 0]] gx gy
+            set onward [expr {abs($gx - $x) + abs($gy - $y)}]
+            lappend candidates [list $chosen $gx $gy [expr {double($onward) / [strength [lindex $chosen end]]
+                + 10.0 * max(0, $onward - [ord::microns_to_dbu 700])}]]
+        }
+    }
+    set best {}
+    set queue [list $net 0]
+    set seen {}
+    while {[llength $queue]} {
+        set queue [lassign $queue current inverted]
+        if {[dict exists $seen [$current getName]]} {
+            continue
+        }
+        dict set seen [$current getName] 1
+        foreach iterm [$current getITerms] {
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {$inverted in $polarities && ![string match eco_* [$current getName]]} {
+                lassign [center $inst] cx cy
+                set copy_strength [strength [driver $current]]
+                foreach candidate $candidates {
+                    lassign $candidate cells gx gy onward
+                    set cost [expr {4.0 * (abs($gx - $cx) + abs($gy - $cy)) / $copy_strength + $onward}]
+                    if {![llength $best] || $cost < [lindex $best 3]} {
+                        set best [list $current $inverted $cells $cost]
+                    }
+                }
+            }
+            if {![$iterm isInputSignal] || ![regexp {__(buf|clkbuf|inv|clkinv|dlygate\w*|dlymetal\w*)_\d+$} $master]} {
+                continue
+            }
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend queue [$output getNet] [expr {$inverted ^ [string match *inv* $master]}]
+                }
+            }
+        }
+    }
+    if {![llength $best]} {
+        utl::error FLW 963 "no free spare group of $kinds left"
+    }
+    lassign $best copy polarity cells
+    lappend ::used {*}$cells
+    utl::info FLW 969 "[$net getName] tapped on [$copy getName] for [join [lmap cell $cells {$cell getName}]]"
+    return [list $copy $polarity $cells]
 }
 
 proc record {change role inst} {

@@ -41,7 +41,7 @@ if {[closed_region $flop] >= 1e12} {
 }
 utl::info FLW 981 "seed cut flop [$flop getName] behind [$cut_gate getName], [ord::dbu_to_microns [distance {*}$control_point {*}[center $flop]]] um from the control page"
 
-# The read-back mux is taken first, as the nearest free mux to the read value's one load.
+# The read-back mux is the nearest free mux to the read value's one load.
 set value_load [lindex [lmap iterm [$read_value getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
 set read_mux [take_spare mux2_1 [center [$value_load getInst]]]
 
@@ -74,19 +74,24 @@ foreach name {address_1 address_3 address_2 page_nonzero start write} {
     lassign [best_tap [find_net $cut_name($name)] $control_point] tap($name) tap_point($name) polarity($name)
 }
 
-# The chain starts by the copy of the page bits, whose buffer is the weakest driver. The address bits,
-# whose copies are long strong nets that pass the decode, take one group: two muxes and an AND2, and its strong
-# inverter carries the decoded address to the group of the access start's mux. The read select reaches the
-# read-back mux and the write enable's mux, each some 100 um away, so a strong inverter of its group drives it
-# there, and a second one by the write enable's mux gives it again. That mux stands on the way to the spare
-# gate, by the copy of the write bit that runs there. A size-1 spare drives no term farther than to the next
-# group.
+# The chain starts by the copy of the page bits, whose buffer is the weakest driver. The address bits take one
+# group, two muxes and an AND2, each mux tapping the copy of its bit nearest to it, and its strong inverter
+# carries the decoded address to the group of the access start's mux. The copies of the access start and the
+# write bit already drive long nets, so each of their muxes comes in a group with a strong inverter, paired
+# with the copy that the group loads least (tap_with_group). The read select reaches the read-back mux and the
+# write enable's mux, so the strong inverter of its group drives it there, and a second one by the write
+# enable's mux gives it again. A size-1 spare drives no term farther than to the next group.
 set mux(page_nonzero) [take_spare mux2_1 $tap_point(page_nonzero)]
 lassign [take_group {mux2_1 mux2_1 and2_1 inv_8} [center $mux(page_nonzero)]] mux(address_1) mux(address_3) \
     word_gate word_driver
-lassign [take_group {mux2_1 inv_8} [centroid [center $word_driver] $tap_point(start) [center $read_mux]]] \
-    mux(start) select_driver
-lassign [take_group {mux2_1 inv_8} [centroid $tap_point(write) [center $cut_gate]]] mux(write) write_driver
+foreach name {address_1 address_3} {
+    lassign [best_tap [find_net $cut_name($name)] [center $mux($name)]] tap($name) tap_point($name) polarity($name)
+}
+lassign [tap_with_group [find_net $cut_name(start)] 0 {mux2_1 inv_8} [center $read_mux]] tap(start) - start_cells
+lassign $start_cells mux(start) select_driver
+lassign [tap_with_group [find_net $cut_name(write)] {0 1} {mux2_1 inv_8} [center $cut_gate]] tap(write) polarity(write) \
+    write_cells
+lassign $write_cells mux(write) write_driver
 set select_repeater [take_spare inv_8 [center $mux(write)]]
 
 set term [lindex $first 0]
@@ -116,7 +121,7 @@ connect $word_driver Y $select_n
 record seed_cut read_select $mux(start)
 set read_select [new_net eco_cut_read_select]
 connect $mux(start) S $select_n
-connect $mux(start) A0 [lindex [nearest_tap [find_net $cut_name(start)] [center $mux(start)] 0] 0]
+connect $mux(start) A0 $tap(start)
 connect $mux(start) X $read_select
 set term $read_select
 

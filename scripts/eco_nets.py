@@ -258,6 +258,15 @@ class Design:
         return moved
 
 
+def match_truth(order, function):
+    """The truth table of a function over the leaves in order, as one integer of 2^n bits."""
+    wanted = 0
+    for row in range(1 << len(order)):
+        if function({leaf: row >> index & 1 for index, leaf in enumerate(order)}):
+            wanted |= 1 << row
+    return wanted
+
+
 def match_function(design, candidates, support, function, label):
     """The nets among the candidates whose support and truth table equal the wanted ones."""
     order = sorted(support)
@@ -331,16 +340,36 @@ def main():
     cone = design.cone_nets(design.net(run_flop, "D"))
     print(f"{len(cone)} nets in the run register's write-enable cone")
 
-    found = match_function(design, cone, [address_nets[3], address_nets[2]],
+    # Synthesis need not build the address terms into the run register's cone, so they are looked for in the
+    # whole control page after the cone.
+    page = [net for net, (instance, _) in design.driver.items()
+            if instance.startswith("u_control_page.") and design.combinational(instance)]
+    found = match_function(design, cone + page, [address_nets[3], address_nets[2]],
                            lambda bits: not bits[address_nets[3]] and not bits[address_nets[2]], "~a[3] & ~a[2]")
     chosen["upper_zero"] = found[0]
+
+    # Where the read logic already decodes a[3:0] != 3, the station decode takes that net in place of its own
+    # AND2 and NAND2.
+    low = [address_nets[bit] for bit in range(4)]
+    misses = [net for net in page if design.support(net, 4) == set(low)
+              and design.truth_table(net, sorted(low)) == match_truth(sorted(low), lambda bits: not (
+                  bits[low[0]] and bits[low[1]] and not bits[low[2]] and not bits[low[3]]))]
+    if misses:
+        roots = [net for net in misses if not design.single_input(design.driver[net][0])]
+        chosen["page_miss"] = (roots or misses)[0]
+        print(f"{len(misses)} nets equal a[3:0] != 3: {' '.join(misses)}")
     high = [address_nets[bit] for bit in range(4, 16)]
-    found = match_function(design, cone, high, lambda bits: any(bits[net] for net in high), "a[15:4] != 0")
+    found = match_function(design, cone + page, high, lambda bits: any(bits[net] for net in high), "a[15:4] != 0")
     chosen["page_nonzero"] = found[0]
+
+    # No access starts while the core is in reset, so the start takes the synchronized core reset, which test
+    # mode holds released.
     state = [q_net(f"u_control_page.state[{bit}]")[1] for bit in range(3)]
     request = q_net("u_config_port.u_request_sync.synced")[1]
-    found = match_function(design, cone, state + [request],
-                           lambda bits: bits[request] and not any(bits[net] for net in state), "start")
+    reset = q_net("u_core_reset.stages[1]")[1]
+    found = match_function(design, cone, state + [request, reset, "test_mode"],
+                           lambda bits: bits[request] and not any(bits[net] for net in state)
+                           and (bits[reset] or bits["test_mode"]), "start")
     chosen["start"] = found[0]
 
     for station in range(4):

@@ -100,12 +100,13 @@ def read_back(design, read_flop, address, access, sequence):
     for bit, net in address.items():
         wanted = mask if CUT_ADDRESS >> bit & 1 else 0
         values[net] = (values[net] & ~at_cut | wanted & at_cut) & mask
-    request, state = sequence
+    request, state, reset = sequence
     starting = generator.getrandbits(SAMPLES)
     values[request] |= starting
+    values[reset] |= starting
     for net in state:
         values[net] &= ~starting & mask
-    start = values[request]
+    start = values[request] & (values[reset] | values.get("test_mode", 0))
     for net in state:
         start &= ~values[net] & mask
     cut = generator.getrandbits(SAMPLES)
@@ -141,7 +142,9 @@ def read_back(design, read_flop, address, access, sequence):
     if not found:
         fail("no register-value net in the cone of read data bit 0 takes the cut at its address")
     print(f"{len(found)} register-value nets take the cut: {' '.join(net for net, _ in found)}")
-    return found[0]
+    # A complement lets the read-back mux take the cut's complement from its strong inverter, so that the flop
+    # drives only that inverter and its scan hop.
+    return next((entry for entry in found if entry[1]), found[0])
 
 
 def find(design, seeds=True):
@@ -161,8 +164,13 @@ def find(design, seeds=True):
                                             "a[15:4] != 0")[0]
     state = [q_net(design, f"u_control_page.state[{bit}]") for bit in range(3)]
     request = q_net(design, "u_config_port.u_request_sync.synced")
-    chosen["start"] = match_function(design, cone, state + [request],
-                                     lambda bits: bits[request] and not any(bits[net] for net in state), "start")[0]
+    reset = q_net(design, "u_core_reset.stages[1]")
+    # The copy that the gate itself drives, so that the layout stage reaches every copy in either polarity
+    starts = match_function(design, cone, state + [request, reset, "test_mode"],
+                            lambda bits: bits[request] and not any(bits[net] for net in state)
+                            and (bits[reset] or bits["test_mode"]), "start")
+    roots = [net for net in starts if not design.single_input(design.driver[net][0])]
+    chosen["start"] = (roots or starts)[0]
 
     # SEED PRESENT BITS
     phases = [q_net(design, "u_segment_input.input_a"), q_net(design, "u_segment_input.input_b")]
@@ -183,7 +191,7 @@ def find(design, seeds=True):
     # READ-BACK
     read_flop = design.register("u_control_page.read_data[0]")
     chosen["read_flop_0"] = read_flop
-    net, inverted = read_back(design, read_flop, address, state + [request], (request, state))
+    net, inverted = read_back(design, read_flop, address, state + [request, reset], (request, state, reset))
     chosen["read_value"] = net
     chosen["read_value_inverted"] = inverted
     return chosen

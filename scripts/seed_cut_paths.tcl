@@ -13,7 +13,6 @@ set ::clock_tree_built 1
 source constraints/func.sdc
 set_propagated_clock [all_clocks]
 read_spef $views/dambulla_pta_$corner.spef
-source $::env(CUT_NAMES)
 set report [open /dev/null w]
 source flow/eco_spares.tcl
 
@@ -43,18 +42,22 @@ proc nearest_free {kind point} {
 
 # NETS THAT THE CHANGE CUTS INTO
 # Worst slack through each net at this corner (setup at ss, hold at ff), its driver and the edge there, and
-# the nearest free spares of the kinds that the plan takes.
-set kinds {and2_1 nor2_1 mux2_1 inv_8 sdfrtp_1}
-puts "net\tdriver\tcell\tloads\tedge ns\tslack ($check($corner))\t[join $kinds \t]"
-foreach key {address_0 address_1 address_2 address_3 page_nonzero start write data_0 quality_2_0 quality_2_1
-    seed_present_0 seed_present_1 read_value} {
-    set net [find_net $cut_name($key)]
-    set inst [driver $net]
-    set pin [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
-    set edge [get_property [get_pins [$inst getName]/[[$pin getMTerm] getName]] slew_max]
-    set distances [lmap kind $kinds {nearest_free $kind [center $inst]}]
-    puts [format "%s\t%s\t%s\t%d\t%.3f\t%s\t%s" $key [$inst getName] [[$inst getMaster] getName] \
-        [expr {[llength [$net getITerms]] - 1}] $edge [slack_through [$net getName] $check($corner)] [join $distances \t]]
+# the nearest free spares of the kinds that the plan takes. Without CUT_NAMES only the change as built is
+# judged, as for the respin.
+if {[info exists ::env(CUT_NAMES)]} {
+    source $::env(CUT_NAMES)
+    set kinds {and2_1 nor2_1 mux2_1 inv_8 sdfrtp_1}
+    puts "net\tdriver\tcell\tloads\tedge ns\tslack ($check($corner))\t[join $kinds \t]"
+    foreach key {address_0 address_1 address_2 address_3 page_nonzero start write data_0 quality_2_0 quality_2_1
+        seed_present_0 seed_present_1 read_value} {
+        set net [find_net $cut_name($key)]
+        set inst [driver $net]
+        set pin [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+        set edge [get_property [get_pins [$inst getName]/[[$pin getMTerm] getName]] slew_max]
+        set distances [lmap kind $kinds {nearest_free $kind [center $inst]}]
+        puts [format "%s\t%s\t%s\t%d\t%.3f\t%s\t%s" $key [$inst getName] [[$inst getMaster] getName] \
+            [expr {[llength [$net getITerms]] - 1}] $edge [slack_through [$net getName] $check($corner)] [join $distances \t]]
+    }
 }
 
 # THE CHANGE AS BUILT
@@ -91,7 +94,9 @@ if {[info exists ::env(CUT_REPORT)]} {
     puts [format "worst edge on the change's %d nets: %.3f ns" [dict size $nets] $worst]
     foreach name {eco_cut_select_n eco_cut_read_select_n eco_cut_read_value eco_cut_seed_present_0 eco_cut_seed_present_1 eco_cut_kill_0
         eco_cut_kill_1 eco_cut_gate_enable} {
-        puts "slack through $name: [slack_through $name $check($corner)]"
+        if {[info exists ::env(CUT_NAMES)]} {
+            puts "slack through $name: [slack_through $name $check($corner)]"
+        }
     }
     if {$failures} {
         puts "$failures pins over 0.5 ns"
