@@ -345,7 +345,7 @@ RESPIN_VIEWS = $(RESPIN_FLOW)/views
 RESPIN_CHECKS = $(RESPIN_FLOW)/checks
 RESPIN_SIGNOFF_CONFIG = signoff/$(TOP)_respin.toml
 SLOW_LIB = $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
-.PHONY: respin respin-checks respin-checks-bad respin-equivalence check-respin-xor check-respin-spares \
+.PHONY: respin respin-checks respin-checks-bad respin-equivalence check-respin-xor check-respin-spares check-respin-edges \
     check-respin-momentum
 
 $(eval $(call stamp,respin,$(RESULTS)/6_final.odb scripts/eco_nets.py flow/eco.tcl flow/eco_spares.tcl flow/global_route.tcl tools/eco.mk))
@@ -389,9 +389,10 @@ $(RESPIN_VIEWS)/.done: $(RESPIN_RESULTS)/6_final.gds $(CONSTRAINTS) flow/views.t
 	touch $@
 
 # RESPIN CHECKS
-# The layer XOR, the spare count of each change, the momentum address reserve and the station enable under a
-# port reset, then the base's own layout, port skew, scan shift, spare group and four-state checks on the respin.
-respin-checks: check-respin-xor check-respin-spares check-respin-momentum check-station-reset
+# The layer XOR, the spare count of each change, the momentum address reserve, the edges on the changes' nets
+# and the station enable under a port reset, then the base's own layout, port skew, scan shift, spare group and
+# four-state checks on the respin.
+respin-checks: check-respin-xor check-respin-spares check-respin-momentum check-respin-edges check-station-reset
 	mkdir -p $(RESPIN_CHECKS)
 	python3 scripts/check_floorplan.py --routed --utilization 49 --tolerance 3 --def $(RESPIN_VIEWS)/$(TOP).def \
 	    --config flow/config.mk $(CHECK_LEFS)
@@ -425,6 +426,14 @@ check-respin-momentum: $(RESPIN_VIEWS)/.done
 	LAYOUT_DB=$(RESPIN_RESULTS)/6_final.odb VIEWS_DIR=$(RESPIN_VIEWS) $(call layout_script,scripts/check_momentum_slack.tcl) \
 	    > $(RESPIN_CHECKS)/momentum.log 2>&1 || { tail -12 $(RESPIN_CHECKS)/momentum.log; exit 1; }
 	tail -1 $(RESPIN_CHECKS)/momentum.log
+
+# Every pin on a net of the two changes within 0.5 ns at ss, on the views' extraction.
+check-respin-edges: $(RESPIN_VIEWS)/.done
+	mkdir -p $(RESPIN_CHECKS)
+	LAYOUT_DB=$(RESPIN_RESULTS)/6_final.odb VIEWS_DIR=$(RESPIN_VIEWS) VIEW_CORNER=slow CUT_REPORT=$(RESPIN_ECO)/spares.tsv \
+	    $(call layout_script,scripts/seed_cut_paths.tcl) > $(RESPIN_CHECKS)/edges.log 2>&1 \
+	    || { grep "^FAIL\|Error\|^worst" $(RESPIN_CHECKS)/edges.log | head -20; exit 1; }
+	grep "^worst edge" $(RESPIN_CHECKS)/edges.log
 
 # STATION ENABLE UNDER A PORT RESET
 # The register port is reset at points across writes to STATION_ENABLE, with clk_reg at four phases to clk_core.
@@ -711,64 +720,8 @@ stepping3-equivalence-bad: $(STEPPING3_RESULTS)/6_final.gds $(STEPPING3_SYNTH_DI
 	test -n "$(STEPPING3_RTL_FILES)" -a -n "$(STEPPING3_BAD_MUX)"
 	$(call equivalence_bad,$(STEPPING3_FLOW)/equivalence_bad,$(STEPPING3_RESULTS)/6_final.odb,$(RESPIN_EQUIV_LIBS),$(STEPPING3_RTL_FILES),RESPIN_EQUIV_KEYS,$(STEPPING3_EQUIV_NAMES),$(STEPPING3_BAD_MUX) A0 A1)
 
-# FOURTH STEPPING LAYOUT
-# The fourth stepping is a metal-only change on the third stepping's final database. Spare cells found by query
-# take the port's settling after a core reset and the access registers' load at the access start, only their
-# nets are routed, and every other net keeps the third stepping's wiring.
-STEPPING4_FLOW = build/stepping4/flow
-STEPPING4_ECO = $(STEPPING4_FLOW)/eco
-STEPPING4_WORK = $(STEPPING4_FLOW)/orfs
-STEPPING4_RESULTS = $(STEPPING4_WORK)/results/sky130hd/$(TOP)/stepping4
-STEPPING4_VIEWS = $(STEPPING4_FLOW)/views
-STEPPING4_CHECKS = $(STEPPING4_FLOW)/checks
-STEPPING4_SYNTH_DIR = build/stepping4/synth
-STEPPING4_SIGNOFF_CONFIG = signoff/$(TOP)_stepping4.toml
-STEPPING4_SIGNOFF_NETLIST = build/stepping4/netlist/$(TOP).v
-.PHONY: stepping4 stepping4-checks stepping4-checks-bad stepping4-equivalence stepping4-equivalence-bad
-
-$(eval $(call stamp,stepping4,$(STEPPING3_RESULTS)/6_final.odb scripts/eco_nets.py scripts/seed_cut_nets.py \
-    scripts/settle_nets.py flow/eco_spares.tcl flow/settle_eco.tcl flow/global_route.tcl tools/eco.mk))
-stepping4: $(STEPPING4_RESULTS)/6_final.gds
-$(STEPPING4_RESULTS)/6_final.gds: $(STAMPS)/stepping4.sha256 $(STEPPING3_RESULTS)/6_final.gds
-	rm -rf $(STEPPING4_WORK) $(STEPPING4_ECO) && mkdir -p $(STEPPING4_ECO) $(STEPPING4_RESULTS)
-	python3 scripts/settle_nets.py --netlist $(STEPPING3_RESULTS)/6_final.v --liberty $(SLOW_LIB) --tcl $(STEPPING4_ECO)/names.tcl \
-	    > $(STEPPING4_ECO)/names.log || { tail -5 $(STEPPING4_ECO)/names.log; exit 1; }
-	STEPPING3_DB=$(STEPPING3_RESULTS)/6_final.odb ECO_NAMES=$(STEPPING4_ECO)/names.tcl ECO_REPORT=$(STEPPING4_ECO)/spares.tsv \
-	ECO_DRC_REPORT=$(STEPPING4_ECO)/route_drc.rpt ECO_ANTENNA_REPORT=$(STEPPING4_ECO)/antennas.rpt \
-	ECO_ROUTE_OPTIONS="$(ECO_ROUTE_OPTIONS)" STEPPING_DB=$(STEPPING4_RESULTS)/6_1_fill.odb \
-	    $(call layout_script,flow/settle_eco.tcl) > $(STEPPING4_ECO)/eco.log 2>&1 || { tail -20 $(STEPPING4_ECO)/eco.log; exit 1; }
-	grep "FLW-099[0-9]\|FLW-098[12]\|FLW-0965\|Number of violations\|ANT-0002" $(STEPPING4_ECO)/eco.log | tail -5
-	cp $(STEPPING3_RESULTS)/5_route.sdc $(STEPPING3_RESULTS)/6_1_fill.sdc $(STEPPING4_RESULTS)/
-	$(LAYOUT_FLOW) WORK_HOME=$(STEPPING4_WORK) FLOW_VARIANT=stepping4 do-6_final.sdc do-6_report do-gds \
-	    > $(STEPPING4_ECO)/finish.log 2>&1 || { tail -20 $(STEPPING4_ECO)/finish.log; exit 1; }
-
-# The final database is written with the GDS.
-$(STEPPING4_RESULTS)/6_final.odb: $(STEPPING4_RESULTS)/6_final.gds ;
-
-# FOURTH STEPPING VIEWS
-views: $(STEPPING4_VIEWS)/.done
-$(STEPPING4_VIEWS)/.done: $(STEPPING4_RESULTS)/6_final.gds $(CONSTRAINTS) flow/views.tcl flow/final_timing.tcl
-	rm -rf $(STEPPING4_VIEWS) && mkdir -p $(STEPPING4_VIEWS)
-	cp $(STEPPING4_RESULTS)/6_final.gds $(STEPPING4_VIEWS)/$(TOP).gds
-	cp $(STEPPING4_RESULTS)/6_final.v $(STEPPING4_VIEWS)/$(TOP).v
-	$(call write_def,$(STEPPING4_RESULTS)/6_final.odb,$(STEPPING4_VIEWS)/$(TOP).def) > $(STEPPING4_VIEWS)/write_def.log 2>&1
-	for corner in slow typical fast; do \
-	    LAYOUT_DB=$(STEPPING4_RESULTS)/6_final.odb VIEW_CORNER=$$corner VIEWS_DIR=$(STEPPING4_VIEWS) \
-	        $(call layout_script,flow/views.tcl) > $(STEPPING4_VIEWS)/views_$$corner.log 2>&1 \
-	        || { tail -30 $(STEPPING4_VIEWS)/views_$$corner.log; exit 1; }; \
-	done
-	for mode in func shift; do \
-	    for corner in slow fast; do \
-	        TIMING_MODE=$$mode LAYOUT_DB=$(STEPPING4_RESULTS)/6_final.odb VIEW_CORNER=$$corner VIEWS_DIR=$(STEPPING4_VIEWS) \
-	            $(call layout_script,flow/final_timing.tcl) > $(STEPPING4_VIEWS)/timing_$${mode}_$$corner.log 2>&1 \
-	            || { tail -30 $(STEPPING4_VIEWS)/timing_$${mode}_$$corner.log; exit 1; }; \
-	        echo "stepping4 $$mode $$corner:" $$(grep -h "^worst slack\|^tns" $(STEPPING4_VIEWS)/timing_$${mode}_$$corner.rpt); \
-	    done; \
-	done
-	touch $@
-
 # SIGN-OFF
-# From an empty build folder to GDS for all four revisions, then the sign-off command on each configuration and
+# From an empty build folder to GDS for the three revisions, then the sign-off command on each configuration and
 # the project's own checks on each, which run even when the command fails. scripts/run_schedule.py starts a job
 # only while the memory estimates of the running ones and its own stay within SIGNOFF_BUDGET and the machine has
 # that much free, and writes the peak of each job's process tree to SIGNOFF_MEMORY.
@@ -784,19 +737,18 @@ SIGNOFF_BUDGET = 40
 SIGNOFF_MEMORY = build/signoff_memory.tsv
 SIGNOFF_RUN = --memory 25 --class drc-heavy --light-after '^\S+ +routing ' --light-memory 15
 SIGNOFF_CHECKS = --memory 5 --class checks
-SIGNOFF_LOGS = checks_base checks_respin checks_stepping3 checks_stepping4 \
-    signoff_base signoff_respin signoff_stepping3 signoff_stepping4
-# SIGNOFF_INPUTS are the files that the four sign-off configurations read; make check-signoff-inputs checks
+SIGNOFF_LOGS = checks_base checks_respin checks_stepping3 checks_resets signoff_base signoff_respin signoff_stepping3
+# SIGNOFF_INPUTS are the files that the three sign-off configurations read; make check-signoff-inputs checks
 # that this goal reaches every one. The views and the macro views are written by their folders' .done rules.
-SIGNOFF_CONFIGS = $(SIGNOFF_CONFIG) $(RESPIN_SIGNOFF_CONFIG) $(STEPPING3_SIGNOFF_CONFIG) $(STEPPING4_SIGNOFF_CONFIG)
-SIGNOFF_VIEWS = $(VIEWS) $(RESPIN_VIEWS) $(STEPPING3_VIEWS) $(STEPPING4_VIEWS)
+SIGNOFF_CONFIGS = $(SIGNOFF_CONFIG) $(RESPIN_SIGNOFF_CONFIG) $(STEPPING3_SIGNOFF_CONFIG)
+SIGNOFF_VIEWS = $(VIEWS) $(RESPIN_VIEWS) $(STEPPING3_VIEWS)
 SIGNOFF_INPUTS = $(foreach dir,$(SIGNOFF_VIEWS),$(dir)/$(TOP).def $(dir)/$(TOP).gds) \
     $(foreach macro,$(SRAM_MACROS),$(BUILD)/macros/$(macro).lef) \
-    $(SYNTH_DIR)/$(TOP).v $(RESPIN_SYNTH_DIR)/$(TOP).v $(STEPPING3_SIGNOFF_NETLIST) $(STEPPING4_SIGNOFF_NETLIST)
+    $(SYNTH_DIR)/$(TOP).v $(RESPIN_SYNTH_DIR)/$(TOP).v $(STEPPING3_SIGNOFF_NETLIST)
 $(foreach dir,$(SIGNOFF_VIEWS),$(eval $(dir)/$(TOP).def $(dir)/$(TOP).gds: $(dir)/.done ;))
 $(foreach macro,$(SRAM_MACROS),$(BUILD)/macros/$(macro).lef): $(BUILD)/macros/.done ;
-signoff: $(VIEWS)/.done $(RESPIN_VIEWS)/.done $(STEPPING3_VIEWS)/.done $(STEPPING4_VIEWS)/.done \
-    $(RESPIN_SYNTH_DIR)/$(TOP).v $(STEPPING3_SYNTH_DIR)/$(TOP).v $(STEPPING4_SYNTH_DIR)/$(TOP).v $(SIGNOFF_INPUTS)
+signoff: $(VIEWS)/.done $(RESPIN_VIEWS)/.done $(STEPPING3_VIEWS)/.done \
+    $(RESPIN_SYNTH_DIR)/$(TOP).v $(STEPPING3_SYNTH_DIR)/$(TOP).v $(SIGNOFF_INPUTS)
 	mkdir -p build; \
 	status=0; \
 	python3 scripts/run_schedule.py --budget $(SIGNOFF_BUDGET) --max-jobs 3 --table $(SIGNOFF_MEMORY) \
@@ -807,16 +759,14 @@ signoff: $(VIEWS)/.done $(RESPIN_VIEWS)/.done $(STEPPING3_VIEWS)/.done $(STEPPIN
 	        --command "signoff run $(RESPIN_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)" \
 	    --job stepping3 $(SIGNOFF_RUN) --log build/signoff_stepping3.log \
 	        --command "signoff run $(STEPPING3_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)" \
-	    --job stepping4 $(SIGNOFF_RUN) --log build/signoff_stepping4.log \
-	        --command "signoff run $(STEPPING4_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)" \
 	    --job base-checks $(SIGNOFF_CHECKS) --log build/checks_base.log \
 	        --command "make --no-print-directory checks check-xprop check-xprop-netlist" \
 	    --job respin-checks $(SIGNOFF_CHECKS) --log build/checks_respin.log \
 	        --command "make --no-print-directory respin-checks respin-equivalence" \
 	    --job stepping3-checks $(SIGNOFF_CHECKS) --log build/checks_stepping3.log \
 	        --command "make --no-print-directory stepping3-checks stepping3-equivalence" \
-	    --job stepping4-checks $(SIGNOFF_CHECKS) --log build/checks_stepping4.log \
-	        --command "make --no-print-directory stepping4-checks check-core-reset-write check-table-reset check-abandon-reset stepping4-equivalence" \
+	    --job reset-checks $(SIGNOFF_CHECKS) --log build/checks_resets.log \
+	        --command "make --no-print-directory check-core-reset-write check-table-reset check-abandon-reset" \
 	    || status=1; \
 	for log in $(SIGNOFF_LOGS); do \
 	    echo "==== build/$$log.log"; \
@@ -829,9 +779,9 @@ signoff: $(VIEWS)/.done $(RESPIN_VIEWS)/.done $(STEPPING3_VIEWS)/.done $(STEPPIN
 # SIGN-OFF INPUTS
 # make signoff must build every file that the sign-off configurations read before its first run starts. The
 # check reads make's own rule database, so a prerequisite whose variable is defined below the rule (and is
-# empty where the rule is read) is found. It must fail on this makefile with the fourth stepping's netlist
-# variable defined just above the netlist's own rule, below the signoff rule, whose prerequisite list then sees
-# it empty while the netlist's rule still exists. The check also finds every file under build/ that a rule
+# empty where the rule is read) is found. It must fail on this makefile with the third stepping's netlist
+# section moved below the signoff rule, whose prerequisite list then sees the variable empty while the
+# netlist's rule still exists. The check also finds every file under build/ that a rule
 # needs and no rule makes (a stage's side product, such as the final database written with the GDS), which a
 # single stage on an empty build folder would stop at; it must fail on this makefile without the rule that
 # ties the third stepping's final database to its GDS.
@@ -844,14 +794,16 @@ check-signoff-inputs:
 
 check-signoff-inputs-bad:
 	mkdir -p $(CHECK_DIR)
-	line=$$(grep '^STEPPING4_SIGNOFF_NETLIST =' Makefile); \
-	awk -v line="$$line" '/^STEPPING4_SIGNOFF_NETLIST =/ { next } index($$0, "$$(STEPPING4_SIGNOFF_NETLIST):") == 1 { print line } \
-	    { print }' Makefile > $(CHECK_DIR)/late_netlist.mk
-	test $$(grep -c '^STEPPING4_SIGNOFF_NETLIST =' $(CHECK_DIR)/late_netlist.mk) -eq 1
+	awk '/^# THIRD STEPPING NETLIST FOR SIGN-OFF$$/ { moving = 1 } /^# THIRD STEPPING VIEWS$$/ { moving = 0 } \
+	    moving { section = section $$0 "\n"; next } /^# SIGN-OFF INPUTS$$/ { printf "%s", section } { print }' \
+	    Makefile > $(CHECK_DIR)/late_netlist.mk
+	test $$(grep -c '^STEPPING3_SIGNOFF_NETLIST =' $(CHECK_DIR)/late_netlist.mk) -eq 1
+	test $$(grep -n '^STEPPING3_SIGNOFF_NETLIST =' $(CHECK_DIR)/late_netlist.mk | cut -d: -f1) -gt \
+	    $$(grep -n '^signoff:' $(CHECK_DIR)/late_netlist.mk | cut -d: -f1)
 	status=0; python3 scripts/check_signoff_inputs.py --makefile $(CHECK_DIR)/late_netlist.mk $(SIGNOFF_CONFIGS) \
 	    > $(CHECK_DIR)/signoff_inputs_bad.log || status=$$?; \
 	tail -1 $(CHECK_DIR)/signoff_inputs_bad.log; \
-	test $$status -eq 1 && grep "^$(STEPPING4_SIGNOFF_CONFIG): $(STEPPING4_SIGNOFF_NETLIST): MISSING, a target that" \
+	test $$status -eq 1 && grep "^$(STEPPING3_SIGNOFF_CONFIG): $(STEPPING3_SIGNOFF_NETLIST): MISSING, a target that" \
 	    $(CHECK_DIR)/signoff_inputs_bad.log
 	grep -v '^$$(STEPPING3_RESULTS)/6_final.odb: ' Makefile > $(CHECK_DIR)/no_odb_rule.mk
 	test $$(grep -c '6_final.odb: ' $(CHECK_DIR)/no_odb_rule.mk) -eq $$(($$(grep -c '6_final.odb: ' Makefile) - 1))
@@ -894,11 +846,10 @@ check-floorplan-bad:
 # through global placement with its checks, the equivalence of its netlist, the floorplan and four-state
 # checks with their bad inputs, and the early sign-off of the placed DEF.
 ci: tools-present check-signoff-inputs check-signoff-inputs-bad ci-flow equivalence check-floorplan-bad check-xprop \
-    check-xprop-bad respin-sources stepping3-sources stepping4-sources
+    check-xprop-bad respin-sources stepping3-sources
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/ci/function
 	signoff run $(RESPIN_SIGNOFF_CONFIG) --only lock,design,bench --out build/ci/respin_function
 	signoff run signoff/dambulla_pta_stepping3.toml --only lock,design,bench,mutants --out build/ci/stepping3_function
-	signoff run $(STEPPING4_SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/ci/stepping4_function
 	signoff run $(SIGNOFF_CONFIG) --early $(CHECK_DIR)/global_place.def --out build/ci/early
 
 clean:
@@ -996,190 +947,6 @@ stepping3-bench: $(STEPPING3_SOURCES)/.done
 	done; \
 	grep -h "^FIGURE" $(STEPPING3)/bench/test=workload.log; \
 	exit $$status
-
-# FOURTH STEPPING RTL
-# The port's settling after a core reset, the access registers' load at the access start and the access state's
-# return to idle when the request falls are metal-only changes on the third stepping. Their patches apply after
-# the third stepping's, to the same copies of the frozen sources.
-STEPPING4 = build/stepping4
-STEPPING4_SOURCES = $(STEPPING4)/src
-STEPPING4_PATCHES = $(STEPPING3_PATCHES) eco/core_settle.patch eco/port_load.patch eco/request_drop.patch $(wildcard eco/stepping4_model.patch) \
-    eco/stepping4_bench.patch
-STEPPING4_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design_stepping4.json"))["files"]))')
-STEPPING4_BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design_stepping4.json"))["bench"]["files"]))')
-STEPPING4_BENCH_RUNS = $(shell python3 -c 'import json; print(" ".join(p.replace(" ", ",") for p in json.load(open("design_stepping4.json"))["bench"]["plusargs"]))')
-
-.PHONY: stepping4-sources stepping4-synth stepping4-bench
-stepping4-sources: $(STEPPING4_SOURCES)/.done
-$(STEPPING4_SOURCES)/.done: $(STEPPING4_PATCHES) $(RTL_FILES) tb/pta_model.sv tb/dambulla_pta_tb.sv
-	rm -rf $(STEPPING4_SOURCES) && mkdir -p $(STEPPING4_SOURCES)
-	cp -r rtl tb $(STEPPING4_SOURCES)/
-	for patch in $(STEPPING4_PATCHES); do \
-	    [ -s $$patch ] || continue; \
-	    patch -d $(STEPPING4_SOURCES) -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -r - < $$patch \
-	        || { echo "$$patch does not apply to the frozen sources"; exit 1; }; \
-	done
-	touch $@
-
-# Synthesized as the base is, with the same script and constraints.
-stepping4-synth: $(STEPPING4)/synth/$(TOP).v
-$(STEPPING4)/synth/$(TOP).v: $(STEPPING4_SOURCES)/.done design_stepping4.json constraints/layout.sdc tools/synth.tcl \
-    tools/flow.mk $(BUILD)/macros/.done
-	rm -rf $(STEPPING4)/synth && mkdir -p $(STEPPING4)/synth
-	$(call synthesize,$(STEPPING4)/synth,constraints/layout.sdc,$(STEPPING4_RTL_FILES))
-	cat $(STEPPING4)/synth/synth_units.tsv
-
-# Every run of the patched testbench on the patched RTL; all runs are made before the verdict.
-stepping4-bench: $(STEPPING4_SOURCES)/.done
-	rm -rf $(STEPPING4)/bench && mkdir -p $(STEPPING4)/bench
-	status=0; \
-	for run in $(STEPPING4_BENCH_RUNS); do \
-	    name=$$(echo $$run | tr -d '+'); \
-	    if $(call bench_run,$(STEPPING4_RTL_FILES),$(STEPPING4_BENCH_FILES),$$(echo $$run | tr ',' ' '),$(STEPPING4)/bench/$$name.log); then \
-	        echo "$$name passed"; \
-	    else \
-	        echo "$$name FAILED, see $(STEPPING4)/bench/$$name.log"; status=1; \
-	    fi; \
-	done; \
-	grep -h "^FIGURE" $(STEPPING4)/bench/test=workload.log; \
-	exit $$status
-
-# FOURTH STEPPING PLAN
-# The nets that the change taps, measured on the third stepping's routed database with its extraction, and the
-# power at tt of the nearest closed spare gate's leaf if it ran every cycle.
-.PHONY: stepping4-plan
-stepping4-plan: $(STEPPING3_VIEWS)/.done
-	mkdir -p $(STEPPING4_FLOW)/plan
-	python3 scripts/settle_nets.py --netlist $(STEPPING3_VIEWS)/$(TOP).v --liberty $(SLOW_LIB) \
-	    --tcl $(STEPPING4_FLOW)/plan/names.tcl > $(STEPPING4_FLOW)/plan/names.log || { tail -5 $(STEPPING4_FLOW)/plan/names.log; exit 1; }
-	for corner in slow fast typical; do \
-	    LAYOUT_DB=$(STEPPING3_RESULTS)/6_final.odb VIEWS_DIR=$(STEPPING3_VIEWS) VIEW_CORNER=$$corner SETTLE_NAMES=$(STEPPING4_FLOW)/plan/names.tcl \
-	        $(call layout_script,scripts/settle_plan.tcl) > $(STEPPING4_FLOW)/plan/plan_$$corner.log 2>&1 \
-	        || { tail -20 $(STEPPING4_FLOW)/plan/plan_$$corner.log; exit 1; }; \
-	    sed -n '/^net\t/,/^\[/p' $(STEPPING4_FLOW)/plan/plan_$$corner.log | grep -v "^\["; \
-	done
-	awk '/Internal  Switching/ { table = 1; next } table && NF == 5 && $$4 ~ /e/ { total += $$4 } \
-	    END { printf "spare leaf at tt if it ran every cycle: %.3f mW\n", total * 1000 }' $(STEPPING4_FLOW)/plan/plan_typical.log
-
-# FOURTH STEPPING CHECKS
-# The layer XOR against the base, the spare count of each change, the nets routed anew, the momentum address
-# reserve, the new nets' edges and slack with the assertion path and the start gate's margin, the register-port
-# reset across writes of both registers, then the base's own layout, port skew, scan shift, spare group and
-# four-state checks.
-.PHONY: check-stepping4-xor check-stepping4-spares check-stepping4-routing check-stepping4-momentum check-stepping4-paths \
-    check-stepping4-station-reset
-stepping4-checks: check-stepping4-xor check-stepping4-spares check-stepping4-routing check-stepping4-momentum \
-    check-stepping4-paths check-stepping4-station-reset
-	mkdir -p $(STEPPING4_CHECKS)
-	python3 scripts/check_floorplan.py --routed --utilization 49 --tolerance 3 --def $(STEPPING4_VIEWS)/$(TOP).def \
-	    --config flow/config.mk $(CHECK_LEFS)
-	for corner in slow fast; do \
-	    LAYOUT_DB=$(STEPPING4_RESULTS)/6_final.odb VIEW_CORNER=$$corner VIEWS_DIR=$(STEPPING4_VIEWS) \
-	        $(call layout_script,scripts/check_port_skew.tcl) > $(STEPPING4_CHECKS)/port_skew_$$corner.log 2>&1 \
-	        || { tail -5 $(STEPPING4_CHECKS)/port_skew_$$corner.log; exit 1; }; \
-	    grep "^pass\|^FAIL" $(STEPPING4_CHECKS)/port_skew_$$corner.log; \
-	done
-	$(call scan_shift,$(STEPPING4_VIEWS)/$(TOP).v,$(SRAM_MODELS),$$(cat $(CHECK_DIR)/chain_lengths.args)) \
-	    > $(STEPPING4_CHECKS)/scan_shift.log 2>&1 || { grep -v "Reading\|Writing" $(STEPPING4_CHECKS)/scan_shift.log | tail -20; exit 1; }
-	grep "^chain\|scan shift" $(STEPPING4_CHECKS)/scan_shift.log
-	python3 scripts/check_spares.py --opened --def $(STEPPING4_VIEWS)/$(TOP).def --config flow/config.mk $(CHECK_LEFS)
-	$(call xprop_netlist,$(STEPPING4_VIEWS)/$(TOP).v,tests/xprop_tb.sv) > $(STEPPING4_CHECKS)/xprop.log 2>&1 \
-	    || { tail -20 $(STEPPING4_CHECKS)/xprop.log; exit 1; }
-	grep "XPROP" $(STEPPING4_CHECKS)/xprop.log
-stepping4-checks: $(STEPPING4_VIEWS)/.done $(STEPPING3_VIEWS)/.done $(RESPIN_VIEWS)/.done $(VIEWS)/.done \
-    $(CHECK_DIR)/chain_lengths.args tests/scan_shift_tb.sv
-
-check-stepping4-xor: $(STEPPING4_VIEWS)/.done $(VIEWS)/.done
-	mkdir -p $(STEPPING4_CHECKS)
-	$(PYTHON_EXE) scripts/layer_xor.py --workers 4 --threads 2 $(VIEWS)/$(TOP).gds $(STEPPING4_VIEWS)/$(TOP).gds \
-	    > $(STEPPING4_CHECKS)/layer_xor.log 2>&1 || { cat $(STEPPING4_CHECKS)/layer_xor.log; exit 1; }
-	grep -v "^pass" $(STEPPING4_CHECKS)/layer_xor.log
-
-check-stepping4-spares: $(STEPPING4_VIEWS)/.done $(STEPPING3_VIEWS)/.done $(RESPIN_VIEWS)/.done $(VIEWS)/.done
-	python3 scripts/check_respin_spares.py --base $(VIEWS)/$(TOP).def --respin $(RESPIN_VIEWS)/$(TOP).def \
-	    --stepping $(STEPPING3_VIEWS)/$(TOP).def --stepping $(STEPPING4_VIEWS)/$(TOP).def
-
-check-stepping4-routing: $(STEPPING4_VIEWS)/.done $(STEPPING3_VIEWS)/.done
-	python3 scripts/check_routing.py --before $(STEPPING3_VIEWS)/$(TOP).def --after $(STEPPING4_VIEWS)/$(TOP).def \
-	    $(EARLIER_NETS) --earlier eco_cut_ --record $(STEPPING4_ECO)/spares.tsv --rewired port_load --rewired request_drop
-
-check-stepping4-momentum: $(STEPPING4_VIEWS)/.done
-	mkdir -p $(STEPPING4_CHECKS)
-	LAYOUT_DB=$(STEPPING4_RESULTS)/6_final.odb VIEWS_DIR=$(STEPPING4_VIEWS) $(call layout_script,scripts/check_momentum_slack.tcl) \
-	    > $(STEPPING4_CHECKS)/momentum.log 2>&1 || { tail -12 $(STEPPING4_CHECKS)/momentum.log; exit 1; }
-	tail -1 $(STEPPING4_CHECKS)/momentum.log
-
-check-stepping4-paths: $(STEPPING4_VIEWS)/.done
-	mkdir -p $(STEPPING4_CHECKS)
-	for corner in slow fast; do \
-	    LAYOUT_DB=$(STEPPING4_RESULTS)/6_final.odb VIEWS_DIR=$(STEPPING4_VIEWS) VIEW_CORNER=$$corner \
-	    SETTLE_NAMES=$(STEPPING4_ECO)/names.tcl SETTLE_REPORT=$(STEPPING4_ECO)/spares.tsv \
-	        $(call layout_script,scripts/settle_paths.tcl) > $(STEPPING4_CHECKS)/paths_$$corner.log 2>&1 \
-	        || { grep "FAIL\|Error" $(STEPPING4_CHECKS)/paths_$$corner.log | head -20; exit 1; }; \
-	    grep "^worst edge\|^assertion\|^start gate" $(STEPPING4_CHECKS)/paths_$$corner.log; \
-	done
-
-# The register-port reset bench of the third stepping, on the fourth stepping's netlist.
-SETTLE_STATION_CHECKS = $(STEPPING4_CHECKS)/station_reset
-$(SETTLE_STATION_CHECKS)/station_cells.svh: $(CUT_CHECKS)/station_cells.svh
-	mkdir -p $(@D)
-	cp $< $@
-
-check-stepping4-station-reset: $(STEPPING4_VIEWS)/$(TOP).v $(SETTLE_STATION_CHECKS)/station_cells.svh tests/station_reset_tb.sv
-	for phase in $(STATION_PHASES); do \
-	    $(call station_reset,$(STEPPING4_VIEWS)/$(TOP).v,$(SRAM_MODELS),$(SETTLE_STATION_CHECKS),+phase_ns=$$phase) \
-	        > $(SETTLE_STATION_CHECKS)/phase_$$phase.log 2>&1 || { grep -v "warning" $(SETTLE_STATION_CHECKS)/phase_$$phase.log | tail -30; exit 1; }; \
-	    sed -n '/^station reset:/,/reset passed/p' $(SETTLE_STATION_CHECKS)/phase_$$phase.log; \
-	done
-
-# FOURTH STEPPING BAD INPUTS
-# The spare count must reject a fourth stepping that rewires a spare of the seed cut, and the routing check a
-# layout in which a net outside the change was routed anew.
-stepping4-checks-bad: $(STEPPING4_VIEWS)/.done $(STEPPING3_VIEWS)/.done $(RESPIN_VIEWS)/.done $(VIEWS)/.done
-	mkdir -p $(STEPPING4_CHECKS)/bad
-	python3 tests/cases/borrowed_cut_spare.py --record $(STEPPING3_ECO)/spares.tsv \
-	    $(STEPPING4_VIEWS)/$(TOP).def $(STEPPING4_CHECKS)/bad/borrowed.def
-	! python3 scripts/check_respin_spares.py --base $(VIEWS)/$(TOP).def --respin $(RESPIN_VIEWS)/$(TOP).def \
-	    --stepping $(STEPPING3_VIEWS)/$(TOP).def --stepping $(STEPPING4_CHECKS)/bad/borrowed.def > $(STEPPING4_CHECKS)/bad/spares.log 2>&1
-	grep "^FAIL" $(STEPPING4_CHECKS)/bad/spares.log
-	python3 tests/cases/moved_route.py $(STEPPING4_VIEWS)/$(TOP).def $(STEPPING4_CHECKS)/bad/moved_route.def
-	! python3 scripts/check_routing.py --before $(STEPPING3_VIEWS)/$(TOP).def --after $(STEPPING4_CHECKS)/bad/moved_route.def \
-	    $(EARLIER_NETS) --earlier eco_cut_ --record $(STEPPING4_ECO)/spares.tsv --rewired port_load --rewired request_drop \
-	    > $(STEPPING4_CHECKS)/bad/routing.log 2>&1
-	grep "^FAIL" $(STEPPING4_CHECKS)/bad/routing.log
-	! python3 scripts/check_routing.py --before $(STEPPING3_VIEWS)/$(TOP).def --after $(STEPPING4_VIEWS)/$(TOP).def \
-	    $(EARLIER_NETS) --earlier eco_cut_ > $(STEPPING4_CHECKS)/bad/unrecorded.log 2>&1
-	grep "^FAIL" $(STEPPING4_CHECKS)/bad/unrecorded.log
-
-# FOURTH STEPPING EQUIVALENCE
-# The final netlist against the RTL with all four changes. The station flops, the cut's flop and the three
-# count flops are listed with the registers they hold.
-STEPPING4_EQUIV_NAMES = $(STEPPING4_FLOW)/equivalence_names.txt
-stepping4-equivalence stepping4-equivalence-bad: SYNTH_DIR = $(STEPPING4_SYNTH_DIR)
-
-$(STEPPING4_EQUIV_NAMES): $(STEPPING4_RESULTS)/6_final.gds $(STEPPING3_EQUIV_NAMES)
-	{ cat $(STEPPING3_EQUIV_NAMES); \
-	  awk -F'\t' '$$1 == "core_settle" && sub(/^count_flop_/, "", $$2) { print $$3, "u_control_page/settle_count[" $$2 "]" }' \
-	    $(STEPPING4_ECO)/spares.tsv; } > $@
-	test $$(wc -l < $@) -eq 8
-
-stepping4-equivalence: $(STEPPING4_RESULTS)/6_final.gds $(STEPPING4_SYNTH_DIR)/$(TOP).v $(STEPPING4_EQUIV_NAMES)
-	test -n "$(STEPPING4_RTL_FILES)"
-	$(call equivalence,$(STEPPING4_FLOW)/equivalence,$(STEPPING4_RESULTS)/6_final.odb,$(RESPIN_EQUIV_LIBS),$(STEPPING4_RTL_FILES),RESPIN_EQUIV_KEYS,$(STEPPING4_EQUIV_NAMES))
-
-# The same proof must find a difference where the take gate's two data inputs are swapped.
-STEPPING4_BAD_MUX = $(shell awk -F'\t' '$$1 == "core_settle" && $$2 == "take_gate" { print $$3 }' $(STEPPING4_ECO)/spares.tsv)
-stepping4-equivalence-bad: $(STEPPING4_RESULTS)/6_final.gds $(STEPPING4_SYNTH_DIR)/$(TOP).v $(STEPPING4_EQUIV_NAMES)
-	test -n "$(STEPPING4_RTL_FILES)" -a -n "$(STEPPING4_BAD_MUX)"
-	$(call equivalence_bad,$(STEPPING4_FLOW)/equivalence_bad,$(STEPPING4_RESULTS)/6_final.odb,$(RESPIN_EQUIV_LIBS),$(STEPPING4_RTL_FILES),RESPIN_EQUIV_KEYS,$(STEPPING4_EQUIV_NAMES),$(STEPPING4_BAD_MUX) A0 A1)
-
-# FOURTH STEPPING NETLIST FOR SIGN-OFF
-# The third stepping's sign-off netlist with the settling added as gates and flops, for the reason given there.
-$(STEPPING4_SIGNOFF_NETLIST): $(STEPPING3_SIGNOFF_NETLIST) scripts/settle_netlist.py scripts/settle_nets.py scripts/eco_nets.py
-	mkdir -p $(@D)
-	python3 scripts/settle_netlist.py --netlist $(STEPPING3_SIGNOFF_NETLIST) --liberty $(SLOW_LIB) --output $@ \
-	    > $(@D)/netlist.log || { tail -5 $(@D)/netlist.log; exit 1; }
-	tail -3 $(@D)/netlist.log
 
 # CORE RESET ACROSS REGISTER ACCESSES
 # The core reset falls at points across register accesses of every kind, and tests/core_reset_tb.sv pairs every

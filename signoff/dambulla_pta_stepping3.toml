@@ -66,6 +66,12 @@ from = ["u_control_page.state[2]"]
 reason = "the core's done level crosses from clk_core back into clk_reg through u_done_sync"
 
 [[crossing]]
+scheme = "other"
+from = ["u_control_page.settle_count"]
+to = ["u_config_port.reg_ack", "u_config_port.request"]
+reason = "the settled level falls at once with the core reset and rises only after seven core cycles with no completion and no access start; it reaches the request register only through take, while no request is held, and reg_ack only through finish, while one is held, so one register samples it at an edge and either value taken there is safe, though a reg_ack that settles late reaches the master as it is; make check-core-reset-write forces both values at that edge on the final netlist"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_config_port.held_write", "u_config_port.held_address", "u_config_port.held_data"]
 reason = "direction, address and data are loaded only while the port is idle and held until done has crossed back, so the core reads them, into the station disable and seed cut registers too, only after the synchronized request"
@@ -73,7 +79,7 @@ reason = "direction, address and data are loaded only while the port is idle and
 [[crossing]]
 scheme = "qualified"
 from = ["u_control_page.read_data"]
-reason = "read data is held in the core until the next request and captured on clk_reg only when the synchronized done bit finishes the access. A core reset during an access is the exception on this revision, since a completion from before the reset can still finish the access, and the captured data may then be from no performance."
+reason = "read data is held in the core until the next request and captured on clk_reg only when the synchronized done bit finishes the access"
 
 # MODES
 [[mode]]
