@@ -952,25 +952,20 @@ stepping3-bench: $(STEPPING3_SOURCES)/.done
 # The core reset falls at points across register accesses of every kind, and tests/core_reset_tb.sv pairs every
 # acknowledge with the access that the core performed for it. Each phase of clk_reg to clk_core runs its own
 # stretch of the sweep, 9110 cases that meet every reset offset with every kind of access, side by side. On a
-# netlist with the settle count, the port's request and reg_ack registers take either value at the clk_reg
-# edge that follows the pin's fall by less than the assertion path through the count (21.506 ns at ss).
-# The fourth stepping must pass on RTL and on its final netlist. The base, the respin and the third stepping
-# acknowledge during the reset (design review W18), so make check-core-reset-write-older fails, as a listed
-# miss of those revisions.
-CORE_RESET_CHECKS = $(STEPPING4_CHECKS)/core_reset
+# netlist the port's request and reg_ack registers take either value at the clk_reg edge that follows the pin's
+# fall by less than CORE_RESET_ASSERT_NS, which covers the assertion path through the settle count (19.281 ns at
+# ss on the base).
+# Every revision must pass on RTL and on its final netlist. The revisions run one after another, so that a
+# parallel make keeps to the runs of one revision at a time.
+RESET_REVISIONS = base respin stepping3
+CORE_RESET_CHECKS = $(CHECK_DIR)/core_reset
 CORE_RESET_PHASES = 0 7.3 19.1 33.7
 CORE_RESET_CASES = 9110
 CORE_RESET_ASSERT_NS = 21.6
 core_reset_summary = grep "^core reset\|^  [a-z]" $(1) | grep -v "^  cases of\|^  cases with"
 core_reset_args = +revision=$(1) +assert_ns=$(CORE_RESET_ASSERT_NS) +phase_ns=$(2) +cases=$(CORE_RESET_CASES) \
     +first_case=$$(($(3) * $(CORE_RESET_CASES))) +seed=$$(($(3) + 1))
-.PHONY: check-core-reset-write check-core-reset-write-older check-core-reset-bad
-
-$(STEPPING4_VIEWS)/$(TOP).v $(STEPPING4_ECO)/spares.tsv: $(STEPPING4_VIEWS)/.done ;
-
-$(CORE_RESET_CHECKS)/stepping4/core_reset_cells.svh: $(STEPPING4_VIEWS)/$(TOP).v $(STEPPING4_ECO)/spares.tsv tests/core_reset_cells.py
-	mkdir -p $(@D)
-	python3 tests/core_reset_cells.py --record $(STEPPING4_ECO)/spares.tsv --expect-settle $< $@
+.PHONY: check-core-reset-write $(addprefix check-core-reset-write-,$(RESET_REVISIONS)) check-core-reset-bad
 
 # One revision on RTL and on its netlist, four phases side by side: $(1) revision, $(2) RTL files, $(3) netlist
 define core_reset_runs
@@ -995,32 +990,32 @@ define core_reset_runs
 	exit $$status
 endef
 
-check-core-reset-write: $(STEPPING4_SOURCES)/.done $(CORE_RESET_CHECKS)/stepping4/core_reset_cells.svh tests/core_reset_tb.sv
-	$(call core_reset_runs,stepping4,$(STEPPING4_RTL_FILES),$(STEPPING4_VIEWS)/$(TOP).v)
-
-CORE_RESET_OLDER = base respin stepping3
-check-core-reset-write-older: $(addprefix check-core-reset-write-,$(CORE_RESET_OLDER))
-check-core-reset-write-base: $(VIEWS)/.done
+.NOTPARALLEL: check-core-reset-write
+check-core-reset-write: $(addprefix check-core-reset-write-,$(RESET_REVISIONS))
+check-core-reset-write-base: $(VIEWS)/.done tests/core_reset_cells.py tests/core_reset_tb.sv
 	mkdir -p $(CORE_RESET_CHECKS)/base
-	python3 tests/core_reset_cells.py $(VIEWS)/$(TOP).v $(CORE_RESET_CHECKS)/base/core_reset_cells.svh
+	python3 tests/core_reset_cells.py --expect-settle $(VIEWS)/$(TOP).v $(CORE_RESET_CHECKS)/base/core_reset_cells.svh
 	$(call core_reset_runs,base,$(RTL_FILES),$(VIEWS)/$(TOP).v)
-check-core-reset-write-respin: $(RESPIN_SOURCES)/.done $(RESPIN_VIEWS)/.done
+check-core-reset-write-respin: $(RESPIN_SOURCES)/.done $(RESPIN_VIEWS)/.done tests/core_reset_cells.py \
+    tests/core_reset_tb.sv
 	mkdir -p $(CORE_RESET_CHECKS)/respin
-	python3 tests/core_reset_cells.py $(RESPIN_VIEWS)/$(TOP).v $(CORE_RESET_CHECKS)/respin/core_reset_cells.svh
+	python3 tests/core_reset_cells.py --expect-settle $(RESPIN_VIEWS)/$(TOP).v \
+	    $(CORE_RESET_CHECKS)/respin/core_reset_cells.svh
 	$(call core_reset_runs,respin,$(RESPIN_RTL_FILES),$(RESPIN_VIEWS)/$(TOP).v)
-check-core-reset-write-stepping3: $(STEPPING3_SOURCES)/.done $(STEPPING3_VIEWS)/.done
+check-core-reset-write-stepping3: $(STEPPING3_SOURCES)/.done $(STEPPING3_VIEWS)/.done tests/core_reset_cells.py \
+    tests/core_reset_tb.sv
 	mkdir -p $(CORE_RESET_CHECKS)/stepping3
-	python3 tests/core_reset_cells.py $(STEPPING3_VIEWS)/$(TOP).v $(CORE_RESET_CHECKS)/stepping3/core_reset_cells.svh
+	python3 tests/core_reset_cells.py --expect-settle $(STEPPING3_VIEWS)/$(TOP).v \
+	    $(CORE_RESET_CHECKS)/stepping3/core_reset_cells.svh
 	$(call core_reset_runs,stepping3,$(STEPPING3_RTL_FILES),$(STEPPING3_VIEWS)/$(TOP).v)
-.PHONY: $(addprefix check-core-reset-write-,$(CORE_RESET_OLDER))
 
-# The bench must reject the fourth stepping's RTL with settled tied high.
-check-core-reset-bad: $(STEPPING4_SOURCES)/.done tests/core_reset_tb.sv
+# The bench must reject the base RTL with settled tied high.
+check-core-reset-bad: $(RTL_FILES) tests/core_reset_tb.sv
 	rm -rf $(CORE_RESET_CHECKS)/bad && mkdir -p $(CORE_RESET_CHECKS)/bad
-	cp -r $(STEPPING4_SOURCES)/rtl $(CORE_RESET_CHECKS)/bad/
+	cp -r rtl $(CORE_RESET_CHECKS)/bad/
 	sed -i "s/^  assign settled = &settle_count;\$$/  assign settled = 1'b1;/" $(CORE_RESET_CHECKS)/bad/rtl/control_page.sv
-	! cmp -s $(STEPPING4_SOURCES)/rtl/control_page.sv $(CORE_RESET_CHECKS)/bad/rtl/control_page.sv
-	if $(call core_reset_rtl,$(SRAM_MODELS) $(patsubst $(STEPPING4_SOURCES)/%,$(CORE_RESET_CHECKS)/bad/%,$(STEPPING4_RTL_FILES)),+revision=stepping4 +cases=$(CORE_RESET_CASES),$(CORE_RESET_CHECKS)/bad/settled_high.log); then \
+	! cmp -s rtl/control_page.sv $(CORE_RESET_CHECKS)/bad/rtl/control_page.sv
+	if $(call core_reset_rtl,$(SRAM_MODELS) $(addprefix $(CORE_RESET_CHECKS)/bad/,$(RTL_FILES)),+revision=base +cases=$(CORE_RESET_CASES),$(CORE_RESET_CHECKS)/bad/settled_high.log); then \
 	    echo "the bench passed RTL with settled tied high"; exit 1; \
 	fi
 	$(call core_reset_summary,$(CORE_RESET_CHECKS)/bad/settled_high.log)
@@ -1031,19 +1026,14 @@ check-core-reset-bad: $(STEPPING4_SOURCES)/.done tests/core_reset_tb.sv
 # the edge after, and tests/table_reset_tb.sv gives each register of the control page without reset whose
 # input the reset moves either value at that edge. It then reads back every row that a split of the row
 # register could reach. On RTL the port controls and the row, data, number and pattern registers split, on a
-# netlist every flop of the control page without reset, and the flops without reset in the ECO record.
-# The fourth stepping must pass on RTL and on its final netlist. The base, the respin and the third stepping
-# write rows that were not addressed (Dambulla-PTA interface, Resets), so make check-table-reset-older
-# fails, as a listed miss of those revisions.
-TABLE_RESET_CHECKS = $(STEPPING4_CHECKS)/table_reset
+# netlist every flop of the control page without reset. The spare flops that the metal-only changes took are
+# not named, because each keeps its clear on the core reset.
+# Every revision must pass on RTL and on its final netlist, one revision after another.
+TABLE_RESET_CHECKS = $(CHECK_DIR)/table_reset
 TABLE_RESET_RTL_CASES = 10000
 TABLE_RESET_NETLIST_CASES = 3000
 table_reset_summary = grep "^table reset\|^  [a-z]" $(1)
-.PHONY: check-table-reset check-table-reset-older check-table-reset-bad
-
-$(TABLE_RESET_CHECKS)/stepping4/table_reset_cells.svh: $(STEPPING4_VIEWS)/$(TOP).v $(STEPPING4_ECO)/spares.tsv tests/table_reset_cells.py
-	mkdir -p $(@D)
-	python3 tests/table_reset_cells.py --record $(STEPPING4_ECO)/spares.tsv $< $@
+.PHONY: check-table-reset $(addprefix check-table-reset-,$(RESET_REVISIONS)) check-table-reset-bad
 
 # One revision on RTL and on its netlist, side by side: $(1) revision, $(2) RTL files, $(3) netlist
 define table_reset_runs
@@ -1056,11 +1046,8 @@ define table_reset_runs
 	exit $$status
 endef
 
-check-table-reset: $(STEPPING4_SOURCES)/.done $(TABLE_RESET_CHECKS)/stepping4/table_reset_cells.svh tests/table_reset_tb.sv
-	$(call table_reset_runs,stepping4,$(STEPPING4_RTL_FILES),$(STEPPING4_VIEWS)/$(TOP).v)
-
-TABLE_RESET_OLDER = base respin stepping3
-check-table-reset-older: $(addprefix check-table-reset-,$(TABLE_RESET_OLDER))
+.NOTPARALLEL: check-table-reset
+check-table-reset: $(addprefix check-table-reset-,$(RESET_REVISIONS))
 check-table-reset-base: $(VIEWS)/.done tests/table_reset_cells.py tests/table_reset_tb.sv
 	mkdir -p $(TABLE_RESET_CHECKS)/base
 	python3 tests/table_reset_cells.py $(VIEWS)/$(TOP).v $(TABLE_RESET_CHECKS)/base/table_reset_cells.svh
@@ -1073,16 +1060,14 @@ check-table-reset-stepping3: $(STEPPING3_SOURCES)/.done $(STEPPING3_VIEWS)/.done
 	mkdir -p $(TABLE_RESET_CHECKS)/stepping3
 	python3 tests/table_reset_cells.py $(STEPPING3_VIEWS)/$(TOP).v $(TABLE_RESET_CHECKS)/stepping3/table_reset_cells.svh
 	$(call table_reset_runs,stepping3,$(STEPPING3_RTL_FILES),$(STEPPING3_VIEWS)/$(TOP).v)
-.PHONY: $(addprefix check-table-reset-,$(TABLE_RESET_OLDER))
 
-# The bench must reject the fourth stepping's RTL with the row, data, number and pattern registers loading at
-# the issue.
-check-table-reset-bad: $(STEPPING4_SOURCES)/.done tests/table_reset_tb.sv
+# The bench must reject the base RTL with the row, data, number and pattern registers loading at the issue.
+check-table-reset-bad: $(RTL_FILES) tests/table_reset_tb.sv
 	rm -rf $(TABLE_RESET_CHECKS)/bad && mkdir -p $(TABLE_RESET_CHECKS)/bad
-	cp -r $(STEPPING4_SOURCES)/rtl $(TABLE_RESET_CHECKS)/bad/
+	cp -r rtl $(TABLE_RESET_CHECKS)/bad/
 	sed -z -i 's/if ([^)]*) begin\(\n *table_row <=\)/if (issue) begin\1/' $(TABLE_RESET_CHECKS)/bad/rtl/control_page.sv
-	! cmp -s $(STEPPING4_SOURCES)/rtl/control_page.sv $(TABLE_RESET_CHECKS)/bad/rtl/control_page.sv
-	if $(call table_reset_rtl,$(SRAM_MODELS) $(patsubst $(STEPPING4_SOURCES)/%,$(TABLE_RESET_CHECKS)/bad/%,$(STEPPING4_RTL_FILES)),+revision=stepping4 +cases=$(TABLE_RESET_RTL_CASES),$(TABLE_RESET_CHECKS)/bad/issue_alone.log); then \
+	! cmp -s rtl/control_page.sv $(TABLE_RESET_CHECKS)/bad/rtl/control_page.sv
+	if $(call table_reset_rtl,$(SRAM_MODELS) $(addprefix $(TABLE_RESET_CHECKS)/bad/,$(RTL_FILES)),+revision=base +cases=$(TABLE_RESET_RTL_CASES),$(TABLE_RESET_CHECKS)/bad/issue_alone.log); then \
 	    echo "the bench passed RTL whose row registers load at the issue alone"; exit 1; \
 	fi
 	$(call table_reset_summary,$(TABLE_RESET_CHECKS)/bad/issue_alone.log)
@@ -1094,49 +1079,36 @@ check-table-reset-bad: $(STEPPING4_SOURCES)/.done tests/table_reset_tb.sv
 # requires every acknowledge to follow the core's completion of its own request after the take, with the port
 # access of a table or weight access in between, and every read to return its own data. Each phase of clk_reg
 # to clk_core runs its own seed, on RTL and on the final netlist, all side by side.
-# The fourth stepping must pass with the request drop. The base, the respin and the third stepping let the held
-# access complete after BUSY falls and that completion finish the next request, so make
-# check-abandon-reset-older fails, as a listed miss of those revisions, and make check-abandon-reset-software
-# runs them with the software action that the interface gives for them, which must pass.
-ABANDON_RESET_CHECKS = $(STEPPING4_CHECKS)/abandon_reset
+# Every revision must pass, one revision after another.
+ABANDON_RESET_CHECKS = $(CHECK_DIR)/abandon_reset
 ABANDON_RESET_PHASES = 0 7.3 19.1 33.7
 ABANDON_RESET_RTL_CASES = 20000
 ABANDON_RESET_NETLIST_CASES = 5000
 abandon_reset_summary = grep "^abandon reset\|^  [a-z]" $(1)
 abandon_reset_args = +revision=$(1) +phase_ns=$(2) +cases=$(3) +seed=$$(($(4) + 1))
-.PHONY: check-abandon-reset check-abandon-reset-older check-abandon-reset-bad
+.PHONY: check-abandon-reset $(addprefix check-abandon-reset-,$(RESET_REVISIONS)) check-abandon-reset-bad
 
-$(ABANDON_RESET_CHECKS)/stepping4/abandon_reset_cells.svh: $(STEPPING4_VIEWS)/$(TOP).v tests/abandon_reset_cells.py
-	mkdir -p $(@D)
-	python3 tests/abandon_reset_cells.py $< $@
-
-# One revision on RTL and on its netlist, every phase side by side: $(1) revision, $(2) RTL files, $(3) netlist,
-# $(4) more plusargs, $(5) folder of the logs and of abandon_reset_cells.svh, $(ABANDON_RESET_CHECKS)/$(1) if empty
-abandon_reset_folder = $(or $(2),$(ABANDON_RESET_CHECKS)/$(1))
+# One revision on RTL and on its netlist, every phase side by side: $(1) revision, $(2) RTL files, $(3) netlist
 define abandon_reset_runs
-	mkdir -p $(call abandon_reset_folder,$(1),$(5))
+	mkdir -p $(ABANDON_RESET_CHECKS)/$(1)
 	status=0; run=0; pids=""; \
 	for phase in $(ABANDON_RESET_PHASES); do \
-	    ( $(call abandon_reset_rtl,$(SRAM_MODELS) $(2),$(call abandon_reset_args,$(1),$$phase,$(ABANDON_RESET_RTL_CASES),$$run) $(4),$(call abandon_reset_folder,$(1),$(5))/rtl_$$phase.log) ) & \
+	    ( $(call abandon_reset_rtl,$(SRAM_MODELS) $(2),$(call abandon_reset_args,$(1),$$phase,$(ABANDON_RESET_RTL_CASES),$$run),$(ABANDON_RESET_CHECKS)/$(1)/rtl_$$phase.log) ) & \
 	    pids="$$pids $$!"; \
-	    ( $(call abandon_reset_netlist,$(SRAM_MODELS) $(3),$(call abandon_reset_folder,$(1),$(5)),$(call abandon_reset_args,$(1),$$phase,$(ABANDON_RESET_NETLIST_CASES),$$run) $(4),$(call abandon_reset_folder,$(1),$(5))/netlist_$$phase.log) ) & \
+	    ( $(call abandon_reset_netlist,$(SRAM_MODELS) $(3),$(ABANDON_RESET_CHECKS)/$(1),$(call abandon_reset_args,$(1),$$phase,$(ABANDON_RESET_NETLIST_CASES),$$run),$(ABANDON_RESET_CHECKS)/$(1)/netlist_$$phase.log) ) & \
 	    pids="$$pids $$!"; run=$$((run + 1)); \
 	done; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
 	for view in rtl netlist; do \
 	    for phase in $(ABANDON_RESET_PHASES); do \
-	        $(call abandon_reset_summary,$(call abandon_reset_folder,$(1),$(5))/$${view}_$$phase.log) || status=1; \
+	        $(call abandon_reset_summary,$(ABANDON_RESET_CHECKS)/$(1)/$${view}_$$phase.log) || status=1; \
 	    done; \
 	done; \
 	exit $$status
 endef
 
-check-abandon-reset: $(STEPPING4_SOURCES)/.done $(ABANDON_RESET_CHECKS)/stepping4/abandon_reset_cells.svh \
-    tests/abandon_reset_tb.sv
-	$(call abandon_reset_runs,stepping4,$(STEPPING4_RTL_FILES),$(STEPPING4_VIEWS)/$(TOP).v)
-
-ABANDON_RESET_OLDER = base respin stepping3
-check-abandon-reset-older: $(addprefix check-abandon-reset-,$(ABANDON_RESET_OLDER))
+.NOTPARALLEL: check-abandon-reset
+check-abandon-reset: $(addprefix check-abandon-reset-,$(RESET_REVISIONS))
 check-abandon-reset-base: $(VIEWS)/.done tests/abandon_reset_cells.py tests/abandon_reset_tb.sv
 	mkdir -p $(ABANDON_RESET_CHECKS)/base
 	python3 tests/abandon_reset_cells.py $(VIEWS)/$(TOP).v $(ABANDON_RESET_CHECKS)/base/abandon_reset_cells.svh
@@ -1152,39 +1124,16 @@ check-abandon-reset-stepping3: $(STEPPING3_SOURCES)/.done $(STEPPING3_VIEWS)/.do
 	python3 tests/abandon_reset_cells.py $(STEPPING3_VIEWS)/$(TOP).v \
 	    $(ABANDON_RESET_CHECKS)/stepping3/abandon_reset_cells.svh
 	$(call abandon_reset_runs,stepping3,$(STEPPING3_RTL_FILES),$(STEPPING3_VIEWS)/$(TOP).v)
-.PHONY: $(addprefix check-abandon-reset-,$(ABANDON_RESET_OLDER))
 
-# The earlier revisions with their software action must pass. After the reset that abandons the held access the
-# master raises no request until ABANDON_RESET_SOFTWARE_WAIT ns after rst_reg_n fell. Each revision runs in a
-# folder of its own, with its own copy of abandon_reset_cells.svh, so that it can run beside
-# check-abandon-reset-older.
-ABANDON_RESET_SOFTWARE = $(ABANDON_RESET_CHECKS)/software
-ABANDON_RESET_SOFTWARE_WAIT = 500
-.PHONY: check-abandon-reset-software $(addprefix check-abandon-reset-software-,$(ABANDON_RESET_OLDER))
-check-abandon-reset-software: $(addprefix check-abandon-reset-software-,$(ABANDON_RESET_OLDER))
-check-abandon-reset-software-base: $(VIEWS)/.done tests/abandon_reset_cells.py tests/abandon_reset_tb.sv
-	mkdir -p $(ABANDON_RESET_SOFTWARE)/base
-	python3 tests/abandon_reset_cells.py $(VIEWS)/$(TOP).v $(ABANDON_RESET_SOFTWARE)/base/abandon_reset_cells.svh
-	$(call abandon_reset_runs,base,$(RTL_FILES),$(VIEWS)/$(TOP).v,+software_wait_ns=$(ABANDON_RESET_SOFTWARE_WAIT),$(ABANDON_RESET_SOFTWARE)/base)
-check-abandon-reset-software-respin: $(RESPIN_SOURCES)/.done $(RESPIN_VIEWS)/.done tests/abandon_reset_cells.py \
-    tests/abandon_reset_tb.sv
-	mkdir -p $(ABANDON_RESET_SOFTWARE)/respin
-	python3 tests/abandon_reset_cells.py $(RESPIN_VIEWS)/$(TOP).v $(ABANDON_RESET_SOFTWARE)/respin/abandon_reset_cells.svh
-	$(call abandon_reset_runs,respin,$(RESPIN_RTL_FILES),$(RESPIN_VIEWS)/$(TOP).v,+software_wait_ns=$(ABANDON_RESET_SOFTWARE_WAIT),$(ABANDON_RESET_SOFTWARE)/respin)
-check-abandon-reset-software-stepping3: $(STEPPING3_SOURCES)/.done $(STEPPING3_VIEWS)/.done tests/abandon_reset_cells.py \
-    tests/abandon_reset_tb.sv
-	mkdir -p $(ABANDON_RESET_SOFTWARE)/stepping3
-	python3 tests/abandon_reset_cells.py $(STEPPING3_VIEWS)/$(TOP).v \
-	    $(ABANDON_RESET_SOFTWARE)/stepping3/abandon_reset_cells.svh
-	$(call abandon_reset_runs,stepping3,$(STEPPING3_RTL_FILES),$(STEPPING3_VIEWS)/$(TOP).v,+software_wait_ns=$(ABANDON_RESET_SOFTWARE_WAIT),$(ABANDON_RESET_SOFTWARE)/stepping3)
-
-# The bench must reject the fourth stepping's RTL with the request drop taken out again.
-check-abandon-reset-bad: $(STEPPING4_SOURCES)/.done tests/abandon_reset_tb.sv eco/request_drop.patch
+# The bench must reject the base RTL with the request drop taken out, where the access state leaves only DONE
+# on a low request.
+check-abandon-reset-bad: $(RTL_FILES) tests/abandon_reset_tb.sv tests/cases/request_held.py
 	rm -rf $(ABANDON_RESET_CHECKS)/bad && mkdir -p $(ABANDON_RESET_CHECKS)/bad
-	cp -r $(STEPPING4_SOURCES)/rtl $(ABANDON_RESET_CHECKS)/bad/
-	patch -d $(ABANDON_RESET_CHECKS)/bad -p1 -R --batch --fuzz=0 --no-backup-if-mismatch -r - < eco/request_drop.patch
-	if $(call abandon_reset_rtl,$(SRAM_MODELS) $(patsubst $(STEPPING4_SOURCES)/%,$(ABANDON_RESET_CHECKS)/bad/%,$(STEPPING4_RTL_FILES)),+revision=stepping4 +cases=$(ABANDON_RESET_RTL_CASES),$(ABANDON_RESET_CHECKS)/bad/no_drop.log); then \
-	    echo "the bench passed the fourth stepping's RTL without the request drop"; exit 1; \
+	cp -r rtl $(ABANDON_RESET_CHECKS)/bad/
+	python3 tests/cases/request_held.py rtl/control_page.sv $(ABANDON_RESET_CHECKS)/bad/rtl/control_page.sv
+	! cmp -s rtl/control_page.sv $(ABANDON_RESET_CHECKS)/bad/rtl/control_page.sv
+	if $(call abandon_reset_rtl,$(SRAM_MODELS) $(addprefix $(ABANDON_RESET_CHECKS)/bad/,$(RTL_FILES)),+revision=base +cases=$(ABANDON_RESET_RTL_CASES),$(ABANDON_RESET_CHECKS)/bad/no_drop.log); then \
+	    echo "the bench passed RTL without the request drop"; exit 1; \
 	fi
 	$(call abandon_reset_summary,$(ABANDON_RESET_CHECKS)/bad/no_drop.log)
 	grep -q "^  fault acknowledged before the core performed it: [1-9]" $(ABANDON_RESET_CHECKS)/bad/no_drop.log
