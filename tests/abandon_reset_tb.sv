@@ -237,7 +237,7 @@ module abandon_reset_tb;
   end
 
   // RUN SETTINGS
-  string revision = "stepping4";
+  string revision = "base";
   int    case_count = 400;
   int    seed = 1;
   int    draw_seed;

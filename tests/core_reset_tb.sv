@@ -192,7 +192,7 @@ module core_reset_tb;
   endfunction
 
   // RUN SETTINGS
-  string revision = "stepping4";
+  string revision = "base";
   real   assert_ns = 6.0;
   int    case_count = OFFSETS * KINDS;  // every offset meets every access kind once
   int    first_case = 0;

@@ -123,7 +123,7 @@ module table_reset_tb;
   end
 
   // RUN SETTINGS
-  string revision = "stepping4";
+  string revision = "base";
   int    case_count = 3000;
   int    seed = 1;
   int    draw_seed;
