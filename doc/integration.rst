@@ -31,6 +31,9 @@ Clocks and resets
   synchronizes everything that crosses between them.
 - ``rst_core_n`` and ``rst_reg_n`` may assert at any time and are released
   through synchronizers inside the block. Each may be used alone.
+- After a core reset the register port takes its first request only once the
+  core has been idle for seven ``clk_core`` cycles after the release (see
+  *Dambulla-PTA interface*, section *Resets*).
 
 Timing budgets
 --------------
@@ -62,7 +65,7 @@ The base carries spare groups in every 100 um square of free core. The second
 stepping changes only mcon, met1 to met5 and vias, so the chip's base layers
 stay valid for both revisions. Its layout is made from the base's final
 database by rewiring spare cells (``make respin``), and ``make views`` writes
-the hand-off views of both revisions, the base's under ``build/flow/views``
+the hand-off views of every revision, the base's under ``build/flow/views``
 and the respin's under ``build/respin/flow/views``.
 
 What differs at the ports and registers
@@ -112,22 +115,13 @@ Views
 - The layer XOR of the two GDS files (``make check-respin-xor``) shows changes
   on mcon, met1 to met4 and the vias only.
 
-Third and fourth steppings
---------------------------
+Third stepping
+--------------
 
-The third stepping is made from the respin's final database and the fourth
-from the third's, in the same way, and ``make views`` writes their views under
-``build/stepping3/flow/views`` and ``build/stepping4/flow/views``. What holds
-for the respin's views above holds for theirs, and their layer XOR against the
-base shows changes on mcon, met1 to met4 and the vias only. The third stepping
-adds ``SEED_CUT`` (see *Dambulla-PTA interface*, section *Third stepping*).
-The fourth changes only the block's behaviour around resets: after a core
-reset the first request after the release is taken about seven ``clk_core``
-cycles later, an access held over the reset is acknowledged once, after the
-release, and a reset that meets a table or weight write changes no other row
-or weight. After a register reset the core drops the abandoned access, so its
-completion never finishes the next request (same document, sections *Resets*
-and *Fourth stepping*). On the earlier revisions, software that resets the
-core while it loads tables or weights loads them again afterwards, and after
-a register reset it makes no request for 500 ns. Its scan chains keep
-their lengths, and test patterns must be generated from its own netlist.
+The third stepping is made from the respin's final database in the same way,
+and ``make views`` writes its views under ``build/stepping3/flow/views``.
+What holds for the respin's views above holds for its views, and its layer
+XOR against the base shows changes on mcon, met1 to met4 and the vias only.
+It adds ``SEED_CUT`` (see *Dambulla-PTA interface*, section *Third
+stepping*). Its scan chains keep their lengths, and test patterns must be
+generated from its own netlist.

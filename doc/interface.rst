@@ -69,8 +69,8 @@ The port is a four-phase handshake, registered on ``clk_reg``:
    registers when it sees ``reg_req`` high while it is idle, and performs the
    access in the core domain.
 3. ``reg_ack`` rises. For a read, ``reg_rdata`` holds the data from the same
-   edge on, and keeps it until the next access is acknowledged. For a write
-   ``reg_rdata`` is zero.
+   edge on, and keeps it until the next access is acknowledged, except
+   across a reset (see *Resets*). For a write ``reg_rdata`` is zero.
 4. The master lowers ``reg_req``. The block lowers ``reg_ack`` at the first
    ``clk_reg`` edge that sees ``reg_req`` low.
 5. The master may raise ``reg_req`` again once ``reg_ack`` is low. The block
@@ -162,8 +162,9 @@ Core reset (``rst_core_n`` low):
 
 - The pipeline, the counters and ``RUN`` are cleared. ``cand_valid`` and
   ``cand_word`` go low at once and crossings in flight are lost.
-- Weights and tables keep their contents. A table write that the reset meets
-  either completes or does not happen, and no other row changes.
+- Weights and tables keep their contents. A table or weight write that the
+  reset meets either completes or does not happen, and no other row or
+  weight changes.
 - No register access is performed and ``reg_ack`` does not rise while the
   core is in reset.
 - An access that was requested and not yet acknowledged is performed after the
@@ -174,54 +175,15 @@ Core reset (``rst_core_n`` low):
 - The first cycle A after the release is taken only if ``RUN`` has been set
   again, so the trigger stays halted after a core reset.
 
-In the fourth stepping the reset counts at the port from the first ``clk_reg``
-edge that follows the fall of ``rst_core_n`` by at least 21.6 ns (the
-assertion path at ss). An access acknowledged at an earlier edge completed
-before the reset, and a write then takes the reset's value. After the
-release the port takes no request and raises no acknowledge until the core
-has been idle for seven ``clk_core`` cycles. An access held over the reset is
-then performed and acknowledged once, with the data of that performance.
-Until that acknowledge ``reg_rdata`` may change.
-
-Known deviation: in the base, the respin and the third stepping, a core reset
-that falls while the completion of a performed access is on its way back to
-``clk_reg`` does not clear that completion, because the done synchronizer has
-no reset. The completion can then finish an access against the rules above:
-
-- ``reg_ack`` can rise during the reset, which counts at the port from the
-  same ``clk_reg`` edge as in the fourth stepping. A write performed just
-  before the reset is then cleared by it and not repeated (see *Dambulla-PTA
-  design review record*, row W18).
-- A read whose access met the reset can be acknowledged, in the reset or
-  after the release, with data of no performance (zero for a table or weight
-  read, which the core's read data register loaded during the reset).
-- The master's next request can be finished by an old completion still in
-  the done synchronizer, and a read then returns data that is not its own.
-
-A second known deviation of the same three revisions concerns table and
-weight writes. A core reset whose assertion meets the ``clk_core`` edge at
-which a table or weight write is issued can let the port's row, data, weight
-number and write enables load apart, so that the macro or the weight file
-writes a row or weight that was not addressed, with the old or the new data
-or a mix of both. The addressed write itself is performed again after the
-release.
-
-A third known deviation of the same three revisions concerns register
-resets. A table or weight access that a register reset abandons while the
-core holds it for the pipeline to drain (``RUN`` cleared, ``BUSY`` still 1)
-is not dropped. The core performs it when ``BUSY`` falls, and its completion
-can finish the master's next request: ``reg_ack`` rises before that request
-has been performed, and a read then returns zero or data that is not its
-own. Repeating the abandoned access first does not avoid this for a read.
-
-Software on those revisions therefore writes ``CONTROL``, ``STATION_ENABLE``
-and ``SEED_CUT`` again after a core reset. It discards the data of every read
-whose access met a core reset or was the next request after one that did,
-and reads again. After a core reset that met the loading of tables or
-weights, it loads the tables and weights again. After a register reset it
-raises ``reg_req`` no earlier than 500 ns after ``rst_reg_n`` fell, which is
-later than any such completion can reach the port. The fourth stepping
-carries none of these deviations.
+The reset counts at the port from the first ``clk_reg`` edge that follows the
+fall of ``rst_core_n`` by at least 21.6 ns. The assertion path, from the pin
+to the point where the port can no longer raise ``reg_ack``, lies within that
+bound (19.3 ns at ss on the base, run r28). An access acknowledged at an
+earlier edge completed before the reset, and a write then takes the reset's
+value. After the release the port takes no request and raises no
+acknowledge until the core has been idle for seven ``clk_core`` cycles. An
+access held over the reset is then performed and acknowledged once, with the
+data of that performance. Until that acknowledge ``reg_rdata`` may change.
 
 Register reset (``rst_reg_n`` low):
 
@@ -232,11 +194,10 @@ Register reset (``rst_reg_n`` low):
 - An access in flight is abandoned. The core may still perform it, if it had
   already seen the request, but it is not acknowledged. The master must
   repeat it after the release, and may make other accesses before it.
-- In the fourth stepping the core returns to idle at the first ``clk_core``
-  edge at which its synchronized request is low. An abandoned table or
-  weight access that is still waiting for the pipeline to drain is then not
-  performed, unless it is issued at that same edge, and no abandoned access
-  completes after it.
+- The core returns to idle at the first ``clk_core`` edge at which its
+  synchronized request is low. An abandoned table or weight access that is
+  still waiting for the pipeline to drain is then not performed, unless it
+  is issued at that same edge, and no abandoned access completes after it.
 - After the release the port takes a request that is held high once the core
   has finished any access it was performing, within five ``clk_reg`` cycles
   of the release, or of the end of that access if it ends later.
@@ -332,7 +293,7 @@ as before, quality 0 never seeds, and slots 1 and 2 are not affected. While
 Telling the steppings apart
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``ID`` is the same in all four steppings. With ``RUN`` at 0, software
+``ID`` is the same in all three revisions. With ``RUN`` at 0, software
 writes 0xF to ``STATION_ENABLE`` and 1 to ``SEED_CUT`` and reads both back:
 
 =============== =================== =============
@@ -341,32 +302,6 @@ Stepping        ``STATION_ENABLE``  ``SEED_CUT``
 Base            0                   0
 Respin          0xF                 0
 Third stepping  0xF                 1
-Fourth stepping 0xF                 1
 =============== =================== =============
 
-It then writes ``SEED_CUT`` back to 0, or to the value it wants. The
-registers do not tell the fourth stepping from the third.
-
-Fourth stepping
----------------
-
-The fourth stepping is a metal-only change on the third stepping that keeps
-the register port from acknowledging while the core is in reset, and an
-access abandoned by a register reset from finishing the next request. All
-of *Respin* and *Third stepping* holds for it, and the register map is the
-third stepping's. Only the port's behaviour around resets changes, as
-*Resets* gives it:
-
-- After the release of a core reset the first request is taken about seven
-  ``clk_core`` cycles later than before.
-- An access held over a core reset is performed after the release and
-  acknowledged once. A write that the core had performed before the reset is
-  performed again with the same data, as in the earlier steppings.
-- ``reg_rdata`` may change between a core reset and the acknowledge of the
-  access held over it.
-- A core reset that meets a table or weight write changes no row or weight
-  other than the addressed one.
-- After a register-port reset the core returns to idle as soon as it sees
-  the request fall, so an abandoned table or weight access that waits for
-  the pipeline to drain is dropped and never completes later. A register
-  reset otherwise behaves as in the third stepping.
+It then writes ``SEED_CUT`` back to 0, or to the value it wants.
