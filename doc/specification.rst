@@ -287,12 +287,9 @@ changes only at a ``clk_core`` edge and takes its idle value from the second
 edge after the reset asserts. The chip selects, write enables and weight
 write enables load the issue, which is decoded from the access state, so at
 the edge where the reset's assertion lands each of them can load its old or
-its new value on its own. In the fourth stepping the row, data, weight
-number and pattern load when the access starts and keep their value at the
-issue, so any such split performs the addressed access or none (see *Fourth
-stepping: access registers at a core reset*). In the base, the respin and the
-third stepping they load at the issue as well, and a split can write a row
-or weight that was not addressed (*Dambulla-PTA interface*, Resets).
+its new value on its own. The row, data, weight number and pattern load
+when the access starts and keep their value at the issue, so any such split
+performs the addressed access or none (see *Register port*).
 
 There are three modes:
 
@@ -315,7 +312,9 @@ placed within 450 um of that centre, and the 338 spare flops, which are
 spread over all free core, behind the 11 spare gates. The 969 others are the
 input registers, the output register, the control page, the synchronizers
 and the spare gates' hold flops. The 14 SRAM clock pins lie on the macro
-edges, 550 to 1,100 um from the centre.
+edges, 550 to 1,100 um from the centre. These counts come from the layouts
+built before the register port's mend (see *RTL freeze*), which adds three
+control-page flops.
 
 The tree is the builder's own, grown from the pin with ``-max_skew 0.2``.
 Its first three buffers form a trunk of ``buf_16`` cells from the pin up the
@@ -503,6 +502,212 @@ or more at ss. Release 1.1 therefore repairs hold to 0.10 ns, which leaves
 0.03 ns over the largest difference; run r21 repeats the comparison on the
 routed base of the final tree. Setup is repaired to 0.10 ns as well, since
 the port registers still move after routing.
+
+Register port
+-------------
+
+The handshake runs on ``clk_reg`` and the access on ``clk_core``. In the
+core, ``request`` is the output of ``u_request_sync`` and ``reset_n`` the
+synchronized core reset.
+
+===================== ========= ==============================================================
+Signal                Domain    Function
+===================== ========= ==============================================================
+``take``              clk_reg   ``reg_req & !reg_ack & !request & !done`` while the register
+                                reset is released; loads the held address, data and direction
+``request``           clk_reg   set on ``take & settled``, cleared on ``finish`` and by the
+                                register reset
+``finish``            clk_reg   ``request & done``; clears ``request`` and loads ``reg_rdata``
+``reg_ack``           clk_reg   set on ``finish & settled``, cleared while ``reg_req`` is low
+``done``              clk_reg   bit 2 of the access state through ``u_done_sync``, two flops
+                                without reset
+request synchronizer  clk_core  ``u_request_sync`` of ``request & reset_n``
+``start``             clk_core  ``IDLE & request & reset_n``
+``issue``             clk_core  ``HOLD & !busy``
+``settle_count[2:0]`` clk_core  cleared by the core reset, counts cycles with ``!done & !start``,
+                                clears on any other, and stops at 7
+``settled``           clk_core  ``&settle_count``
+===================== ========= ==============================================================
+
+Access sequence
+~~~~~~~~~~~~~~~
+
+The access state leaves IDLE on ``start``. Every access but a table or
+weight access with ``RUN`` at 0 goes to DONE at once. A table or weight
+access with ``RUN`` at 0 waits in HOLD until ``busy`` is 0, and ``issue``
+moves it to ACCESS, where it takes the macro or weight file port for one
+cycle. A table
+read then passes READ, where ``read_data`` captures the table's output, and
+every access ends in DONE, which holds until the request falls. The state
+returns to IDLE at every ``clk_core`` edge at which ``request`` is low,
+whatever state it is in.
+
+``read_data`` loads at ``start`` (the register value, or 0 outside the
+registers), in ACCESS for a weight read and in READ for a table read. The row,
+data, weight number and pattern registers load at ``start`` and hold until
+the next start. The port controls (``table_access``, ``table_select_n``,
+``table_write_n``, ``weight_read`` and ``weight_write``) load ``issue``
+decoded with the held address, so they are active only in ACCESS.
+
+Settling after a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An access held over a core reset is acknowledged only on a completion that
+the core raised after the release, with the data of that performance,
+exactly once, and never while the core is in reset. The reset counts at the
+port from the first ``clk_reg`` edge that follows the pin's fall by at least
+the assertion path at ss, from ``rst_core_n`` to the point where the port
+can no longer raise ``reg_ack``. The checks bound that path by 21.6 ns, and
+on the base's layout it is 19.281 ns (run r28). An acknowledge at an earlier
+edge is an access completed before the reset. The rule holds for every reset
+that the core reset synchronizer turns into a reset, for every phase against
+``clk_reg`` and every stage of the handshake, and for reads, register writes
+and table and weight writes alike.
+
+``u_done_sync`` has no reset, so a completion already in either of its
+stages when the reset falls reaches ``finish`` at one of the next two
+``clk_reg`` edges. The count keeps that completion from raising ``reg_ack``
+during the reset, where the reset would then clear what a write set, and
+keeps it, or the completion of an access performed again after a short
+reset, from finishing the master's next request.
+
+``finish`` clears ``request`` and loads ``reg_rdata`` whether the core has
+settled or not. So while the core has not settled, a completion clears the request without an
+acknowledge, the master's held request is taken again once the core has
+settled, and the core performs it again. Seven cycles (87.3 ns) is longer
+than a ``clk_reg`` period with the synchronizer's sampling, so when
+``settled`` rises the done samples of the last 50 ns are 0 and no take can
+meet a completion of an earlier access. A request held over the reset
+restarts within two ``clk_core`` edges of the release, and that start
+clears the count, so a completion that entered ``u_done_sync`` before the
+reset, which can act up to about 125 ns after the pin fell, meets
+``settled`` low. An access in progress counts as idle for at most three
+cycles, since after a core reset the pipeline is empty until ``RUN`` is set
+again and a memory access waits one cycle in HOLD.
+
+No access starts in reset, so the read data register keeps the value of the
+last access, which the port may still capture at the edge where the reset
+meets it. The request synchronizer's input is low during the reset, so that
+after a short reset the core does not act on a request that the port had
+finished before it.
+
+``settled`` is the one signal of the count that crosses into ``clk_reg``. It
+reaches ``request`` only through ``take``, while no request is held, and
+``reg_ack`` only through ``finish``, while one is held, so at any edge one
+flop samples it:
+
+- Its fall comes with the core reset's assertion, with no timing relation to
+  ``clk_reg``. At the edge where it meets the port, ``request`` set means a
+  take before the reset, which the core performs after the release, and not
+  set means the master's request is taken after the core has settled.
+  ``reg_ack`` set is an access completed before the reset, whose read data
+  the core still holds, since ``start`` is blocked in reset. Not set means
+  the request is cleared and taken again. A ``reg_ack`` that settles late at
+  that edge reaches the master as it is.
+- Its rise comes at a ``clk_core`` edge seven idle cycles after the
+  release, while no request is held, so ``finish`` is 0 and a take that
+  misses that edge comes one edge later. Its latest arrival at the port is
+  timed by the core-to-port bound of one core period.
+
+The sign-off configuration of each revision lists this crossing, from
+``u_control_page.settle_count`` to ``u_config_port.reg_ack`` and
+``u_config_port.request``, with that reason, which the command takes as
+stated. ``make check-core-reset-write`` carries the proof: on each final
+netlist it gives ``request`` and ``reg_ack`` either value at random at the
+``clk_reg`` edge that follows the pin's fall by less than 21.6 ns.
+
+The access state leaves IDLE on ``start``, the start gated by the reset. In
+silicon the reset holds the state register, but the prover releases the
+reset synchronizer and the state register at the same edge, and a state
+machine that left IDLE on the ungated request would differ there from a
+netlist whose state logic shares the start's net (design review X12).
+
+Access registers at a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At any edge where the core reset can change the data or enable input of a
+register without reset, every outcome of the registers that load apart must
+perform the addressed access or none. The row, data, number and pattern
+registers must not change at the issue edge whether the reset lands before
+or after it, and their mux selects must not move there, since a mux whose
+select moves while both its inputs are equal can pass a short pulse to the
+flop.
+
+``issue`` is decoded from the access state, which the core reset clears at
+once, and none of the port controls has a reset. Where the reset's
+assertion lands at the edge that ends the issue cycle, each control loads
+its old or its new value on its own. The row, data, number and pattern
+therefore load on ``start``, which is 0 in HOLD and gated by the
+synchronized reset, so it does not move when the reset lands in HOLD as long
+as the reset reaches the start gate before the cleared access state does.
+The held address and data do not change between the start and the
+completion, so the registers hold the addressed access from the start on.
+At the issue edge only the controls can split, and every mix of them gives
+either the addressed write, a read of the addressed row, or nothing,
+because no select is active but the addressed one. A split at the start
+edge is harmless, because the reset holds the access state in IDLE and the
+next start loads the registers again.
+
+Three other groups of registers without reset see the reset through their
+inputs: ``read_data``, the counter gate enables and the request
+synchronizer's first stage. The read data register is reloaded by the access
+performed again after the release before its completion can be
+acknowledged, and the counters are held in reset until the enables have
+loaded 0. The request synchronizer is the corner given in design review X10.
+
+Abandoned access after a register reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The port takes a request while ``request`` and ``done`` are low and
+finishes it when ``done`` is high, and nothing ties a completion to the
+request that it answers. A register reset clears ``request`` at once, while
+a table or weight access that the core holds in HOLD, because ``RUN`` has
+been cleared while ``BUSY`` is still 1, would wait for ``BUSY`` to fall.
+Its completion could then finish the master's next request. A request must
+therefore be acknowledged only on the completion of its own performance,
+and once the port has taken its first request after a register reset, no
+completion of an access taken before the reset may reach ``finish``.
+
+The access state returns to IDLE at every ``clk_core`` edge at which
+``request`` is low. Normal operation is unchanged, because the request stays
+high from the take until the core's completion has been acknowledged, and
+DONE returns to IDLE when the request falls. After a register reset, with
+``t0`` the time at which the port's request clears:
+
+- The core sees the request low by ``t0`` + 25 ns and is in IDLE one edge
+  later, by ``t0`` + 37.5 ns. An abandoned access can be in DONE only until
+  then, as an access that completes at once can, and the bound of *Port
+  reset during a station-enable write* applies: its done has fallen 12.5 ns
+  before the sample that the first take's finish could use.
+- A held access that is issued at the edge where the state returns to IDLE
+  is performed, since its controls load at that edge, but it does not
+  complete. A master that repeats it performs it again with the same data.
+- The next access starts from IDLE and loads its own row, data, number and
+  pattern at its start, so no held access can continue with another
+  access's request.
+
+Reset checks
+~~~~~~~~~~~~
+
+Each check runs on the RTL and on the final netlist of the base, the respin
+and the third stepping (sub-targets ``-base``, ``-respin`` and
+``-stepping3``), and ``make signoff`` runs the three in a check group. Each
+must fail on its bad input, which is made from the base RTL.
+
+================================ ============================================ ==========================================
+Check                            Case                                         Bad input
+================================ ============================================ ==========================================
+``make check-core-reset-write``  core reset across accesses of every kind,    ``make check-core-reset-bad``:
+                                 every acknowledge paired with one            ``settled`` tied high
+                                 performance
+``make check-table-reset``       core reset at the start, the issue and the   ``make check-table-reset-bad``: row
+                                 edge after of table and weight accesses      registers load at the issue alone
+``make check-abandon-reset``     register reset at held table and weight      ``make check-abandon-reset-bad``:
+                                 accesses, another access next                request drop taken out
+================================ ============================================ ==========================================
+
+The respin's and the third stepping's benches also have the ``core_settle``
+run. The base's testbench is locked and does not have it.
 
 Scan and clock gating
 ---------------------
@@ -754,17 +959,19 @@ The layout of the respin showed that size-1 spares cannot drive the nets of
 the plan within the 0.5 ns slew limit at ss (run r06 in *Runs*), so the
 function stayed and the structure changed, within the same limit of 30 gates:
 
-- Saturation takes 18 gates: the ten MUX2 and eight strong inverters. The
-  flag and the sign each feed one strong inverter beside the copy of their
-  net nearest the muxes, so that the winner register's own nets stay short.
-  That inverter drives one strong inverter for each half of the muxes
-  (split along their wider spread), which drives the half's selects or, for
-  the sign, the muxes of the bits that saturate to the sign; a third strong
-  inverter among the half's other muxes gives them its complement. The
-  muxes take the flag in its own polarity: input 0 is the code net, input 1
-  the saturated value. The muxes are matched to the bits so that the largest
-  cost, the wire that a bit's driver gains over that driver's strength plus
-  the wire that the mux drives on, is least.
+- Saturation takes 19 gates: the ten MUX2, eight strong inverters and one
+  inverter of size 1. The flag feeds the size-1 inverter beside the copy of
+  its net nearest the muxes, so that the copy sees one small input, and a
+  strong inverter beside it gives the flag again. The sign feeds one strong
+  inverter beside the copy of its net nearest the muxes. Each of these
+  drives one strong inverter for each half of the muxes (split along their
+  wider spread), which gives the half's selects the in-range bit or, for the
+  sign, drives the muxes of the bits that saturate to the sign; a third
+  strong inverter among the half's other muxes gives them its complement.
+  The muxes therefore take the saturated value on input 0 and the code net
+  on input 1. The muxes are matched to the bits so that the largest cost,
+  the wire that a bit's driver gains over that driver's strength plus the
+  wire that the mux drives on, is least.
 - The station enable takes 30 in release 1.0, on ungated leaves. The decode
   has seven: ``AND2(a1, a0)``, the NAND2 and NOR2 of the plan,
   ``AND2(SEL, START)`` and its strong inverter, a MUX2 that passes the held
@@ -772,31 +979,45 @@ function stayed and the structure changed, within the same limit of 30 gates:
   otherwise, and a strong inverter of that write enable. Each station has its
   flop, its write MUX2, its read-back MUX2, the strong inverter of its enable
   bit and its AND2, and three stations a strong inverter of their data bit.
-- In release 1.1 the four flops sit behind one spare gate and the station
-  enable takes 29: the decode's six (the write enable's strong inverter now
-  feeds a second strong inverter at the gate instead of the write muxes),
-  that second inverter, the opened gate, and for each station its flop, its
-  read-back MUX2, the strong inverter of its enable bit, its AND2 and a
-  strong inverter of its data bit. Each data inverter stands at the copy of
-  the held data bit nearest to the control page, since those copies run 600
-  um or more away and their nets are long already. The read-back MUX2 of
-  each bit is the spare placed beside that bit's driving gate (see *Spare
-  cells*), and each flop comes from the group nearest to its mux where no
-  strong inverter drives more than about 900 um.
+- Since release 1.1 the four flops sit behind one spare gate. On the mended
+  base it is ``spare_gate_2_1``, and the station enable takes 25 gates, the
+  opened gate included, and 4 flops, 29 of the 30. The decode takes the read logic's
+  own ``a[3:0] != 3`` net in place of its own AND2 and NAND2 and has four:
+  the NOR2 of that net and the page bits, ``AND2(SEL, START)`` and its
+  strong inverter, and the write gate. The access start that it taps
+  includes the core reset (see *Register port*). The write gate takes the
+  copy of the held write bit nearest the spare clock gate and drives the
+  gate's enable directly, because it stands within 150 um of the gate.
+- Each station has its flop, its read-back MUX2, the strong inverter of its
+  enable bit and a strong inverter of its data bit. The data inverter is
+  paired with the copy of the held data bit that it loads least, since those
+  copies run 600 um or more from the control page and their nets are long
+  already. The read-back MUX2 of each bit is the spare placed beside that
+  bit's driving gate (see *Spare cells*), and each flop comes from the group
+  nearest to its mux. Every station's enable bit runs more than 900 um from
+  its read-back mux to the valid loads, so each gets a strong inverter
+  halfway, and its valid gate is a MUX2 that passes the valid bit while the
+  repeated disable bit is low and its group's tie-low otherwise.
 - Read data bit 2 is driven by a hold mux of size 0 (o21ai with a NAND2 of
   its own output) in release 1.0. Its read-back mux goes in front of the
   gate's data input and passes the disable bit while an access to 0x0003
   starts, which the gate inverts into the enable bit. The ECO keeps this for
   any such gate of size 0.
 
-The station enable was exactly at the limit in release 1.0. On the release
-1.1 base it needs 29 with the opened gate.
+The station enable was exactly at the limit in release 1.0. Since release
+1.1 it needs 29 with the opened gate.
 
 Both changes keep the base's timing structure. The saturation adds one MUX2,
 and up to three inverters on the select, to paths that kept at least 3.0 ns
-of slack. The station enable adds an
-AND2 after the valid register, and its own flops are timed on the core clock
-like the RUN register.
+of slack. The station enable adds a MUX2 (an AND2 where the enable bit runs
+shorter) after the valid register, and its own flops are timed on the core
+clock like the RUN register.
+
+On the mended base's respin (run r28) every pin on the change's nets has an
+edge of 0.497 ns or less at ss, within the 0.5 ns limit (``make
+check-respin-edges`` in ``respin-checks``), and the momentum address keeps
+7.012 ns of setup slack at ss against its 3.0 ns reserve. The layer XOR
+against the base shows no change below mcon.
 
 Port reset during a station-enable write
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -804,13 +1025,13 @@ Port reset during a station-enable write
 The opened gate's enable is the AND of the held write bit, the decode of
 the held address and the control page's access start. The held registers
 are ``clk_reg`` registers without reset, but the access start is a term of
-core registers (the state is idle and the synchronized request is high). It
-is high for one core cycle of each access, and the gate's latch samples the
-enable at the rising edge that ends that cycle. While the start is low, the
-decode's AND2 holds the read select low and the write gate passes its
-tie-low, so the held registers can change without moving the enable. They
-change only at a take, which needs the port's request and its synchronized
-done low and the port out of reset.
+core registers (the state is idle, the synchronized request is high and the
+core is out of reset). It is high for one core cycle of each access, and the
+gate's latch samples the enable at the rising edge that ends that cycle.
+While the start is low, the decode's AND2 holds the read select low and the
+write gate passes its tie-low, so the held registers can change without
+moving the enable. They change only at a take, which needs the port's
+request and its synchronized done low and the port out of reset.
 
 A port reset clears the request and the acknowledge at once and leaves the
 held registers as they are. We take ``t0`` as the time the request clears:
@@ -835,10 +1056,8 @@ held registers as they are. We take ``t0`` as the time the request clears:
 
 These bounds hold for an access that completes at once, as a register write
 does. A table or weight access that the core holds until the pipeline has
-drained can complete much later. The fourth stepping drops it when the
-request falls (see *Fourth stepping: abandoned access after a register
-reset*), and the earlier revisions carry it as a known deviation in
-*Dambulla-PTA interface*.
+drained is dropped when the request falls, so it cannot complete later (see
+*Register port*, *Abandoned access after a register reset*).
 
 A port reset during a write therefore either loses the write or completes it
 cleanly. The four flops see one whole ``clk_core`` pulse with the new value
@@ -858,7 +1077,8 @@ a station flop's clock rises off a ``clk_core`` edge or pulses for less than
 a high phase, when a flop goes unknown, when the register holds neither the
 old nor the new value, when it holds a value that the number of pulses does
 not explain, or when the read-back after the reset differs. On the respin
-netlist of the release candidate (the build of run r19) every phase passed:
+netlist of the release candidate (the build of run r19) every phase passed,
+and the bench passes on the respin of run r28 as well:
 
 ======================================== ========= ========= ========= =========
 clk_reg phase to clk_core (ns)           0         7.3       19.1      33.7
@@ -884,8 +1104,8 @@ Equivalence of the respin
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The respin's final netlist is proved equivalent to the patched RTL with
-scan shifting held off and the scan outputs taken off both sides. The
-opened gate's latch has no fixed state at power-up, so the proof starts from
+scan shifting held off and the scan outputs taken off both sides (run r28).
+The opened gate's latch has no fixed state at power-up, so the proof starts from
 a reset of both clock domains with test mode off, held for three ticks, and
 covers operation from that reset on. It does not cover a reset of one domain
 alone, which the reset bench above covers for the station enable, nor the
@@ -1028,37 +1248,43 @@ those copies, and on the copy of write data bit 0, which runs 585 um with
   strongest nearby. It starts from the complement of address bit 0, takes
   the page bits by their buffer first, then address bits 1 and 3 and an AND2
   with bit 2 in one group, whose strong inverter carries the decoded address
-  to the access start's mux. No size-1 spare drives farther than the next
-  group.
-- The read select (decode and access start) drives a strong inverter of its
-  group. Its complement selects the read-back mux and, given again by a
+  to the access start's mux. Each address mux taps the copy of its bit
+  nearest to it. No size-1 spare drives farther than the next group.
+- The copies of the access start and the held write bit already drive long
+  nets, so the access start's mux and the write enable's mux each come in a
+  group with a strong inverter, paired with the copy that the group loads
+  least. The start's tap begins at the gate that makes the start, so that
+  every copy of it can be reached in either polarity.
+- The read select (decode and access start) drives the strong inverter of
+  its group. Its complement selects the read-back mux and, given again by a
   second strong inverter, feeds the write enable's mux, whose select is the
   complement of the write bit. That mux stands on the way to the spare gate,
   and its strong inverter and one at the gate carry the write enable there.
   The read-back therefore selects on the read select, not on the decode
   alone as planned.
+- The read value is taken in its complement where one exists, so the
+  read-back mux takes the cut's complement from its strong inverter and the
+  flop drives only that inverter and its scan hop.
 - A strong inverter at the nearest copy of the complement of write data bit
   0 gives the bit to the flop.
 - The flop is the free spare flop nearest the control page behind a closed
   spare gate whose scan hop runs under 40 um, since its Q also drives the
-  strong inverter of the cut's complement. It is ``spare_15_12_flop``, 216 um
-  from the control page, behind ``spare_gate_2_1``, whose other spare flops
-  now load their tied-low data at each ``SEED_CUT`` write, as those behind
-  the station enable's ``spare_gate_2_2`` do at each ``STATION_ENABLE``
-  write.
+  strong inverter of the cut's complement. On the mended base it stands
+  behind ``spare_gate_2_2``, whose other spare flops now load their
+  tied-low data at each ``SEED_CUT`` write, as those behind the station
+  enable's ``spare_gate_2_1`` do at each ``STATION_ENABLE`` write.
 - The cut's complement gets its second strong inverter halfway to the input
-  registers, and quality bit 2 of station 1 has no inverted copy within 150
-  um, so a spare inverter of size 1 gives it.
+  registers. Where quality bit 2 of a station has no inverted copy within
+  150 um, a spare inverter of size 1 gives it.
 
-The change takes 22 spares, the opened gate and the flop included: 8 MUX2,
-3 AND2, 8 strong inverters and one of size 1. It shares no spare with the
-respin. 49 nets are routed anew (20 new nets and 29 that the change joins or
-splits), while 57,203 others are held, and the respin's own nets keep their
-wiring. On the extraction at ss the worst edge on the change's nets is 0.459
-ns, the read-back path into read data bit 0 keeps 1.705 ns of setup slack,
-the seed present bits 5.50 and 6.18 ns, and the write enable 2.21 ns at the
-gate. At ff the hold slack through the change is 0.699 ns or more. The
-momentum address reserve stays 7.14 ns.
+On the mended base (run r28) the change takes 21 gates and 1 flop, 22 spares
+with the opened gate: 8 MUX2, 3 AND2, 8 strong inverters and one of size 1.
+It shares no spare with the respin. 47 nets are routed differently from the
+respin (20 new nets and 27 that the change joins or splits), while every
+other net is held, and the respin's own nets keep their wiring. On the
+extraction at ss the worst edge on the change's nets is 0.478 ns and the
+momentum address reserve is 7.009 ns. The layer XOR against the base shows
+no change below mcon.
 
 Equivalence of the third stepping
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1068,8 +1294,9 @@ three changes, with the respin's keys (scan shifting held off, the scan
 outputs taken off, a reset of both domains with test mode off held for three
 ticks). The copy of the netlist names the four station flops from the
 respin's record and the cut flop from the third stepping's after the
-registers they hold. With the cut's read-back mux inputs swapped the proof
-ends not equivalent (``make stepping3-equivalence-bad``).
+registers they hold. The proof ends equivalent on the third stepping of run
+r28. With the cut's read-back mux inputs swapped it ends not equivalent
+(``make stepping3-equivalence-bad``).
 
 The sign-off command proves the layout against a synthesized netlist register
 by register. A fresh synthesis of the patched RTL restructured the lanes' fit
@@ -1081,339 +1308,17 @@ function as the layout's stage does. The layout's fit logic is then the one
 that netlist holds, and the patched RTL is proved against the layout by the
 proof above.
 
-Fourth stepping: settling after a core reset
---------------------------------------------
-
-The fourth stepping, metal-only on the third stepping, keeps the register
-port from acknowledging while the core is in reset (design review W18). The
-three earlier changes keep their spares and wiring.
-
-Cause
-~~~~~
-
-The port takes a request into ``request`` at a ``clk_reg`` edge. The core
-sees it through ``u_request_sync``, performs the access and holds the access
-state in DONE until it sees the request low. Bit 2 of the access state comes
-back through ``u_done_sync``, two ``clk_reg`` flops without reset, and
-``finish = request & done`` sets ``reg_ack``, clears ``request`` and loads
-``reg_rdata``. A core reset clears the access state 15.4 to 24.5 ns after the
-pin falls at ss, through the reset synchronizer's clear and the hold buffers
-of the reset tree, but the 1 already in either stage of ``u_done_sync``
-reaches ``finish`` at one of the next two ``clk_reg`` edges. ``reg_ack``
-then rises during the reset, the reset clears what the write set, and the
-master does not repeat the access. The phase of the reset against
-``clk_reg`` only decides which of the two edges it is. Against the
-handshake, the reset must fall between the completion's entry into the first
-stage and its arrival at ``finish``, which is up to two ``clk_reg`` periods.
-After a reset shorter than that, the completion of an access performed again
-after the release can also arrive while a stale one is still in the
-synchronizer, so that the master's next request, taken when the
-synchronizer shows a single 0, is finished by the old access's completion.
-
-Rule
-~~~~
-
-An access held over a core reset is acknowledged only on a completion that
-the core raised after the release, with the data of that performance,
-exactly once, and never while the core is in reset. The reset counts at the
-port from the first ``clk_reg`` edge that follows the pin's fall by at least
-the assertion path at ss, 21.505 ns from ``rst_core_n`` to the D pin of
-``reg_ack`` through the new count (run r25 in *Runs*). An acknowledge at an
-earlier edge is an access completed before the reset. The rule holds for
-every reset that the core reset synchronizer turns into a reset, for every
-phase against ``clk_reg`` and every stage of the handshake, and for reads,
-register writes and table and weight writes alike.
-
-Fix
-~~~
-
-========================= ========= ==================================================================
-Signal                    Domain    Function
-========================= ========= ==================================================================
-``settle_count[2:0]``     clk_core  cleared by the core reset, counts cycles with ``!done & !start``,
-                                    clears on any other, and stops at 7
-``settled``               clk_core  ``&settle_count``
-``start``                 clk_core  ``IDLE & request & reset_n``: no access starts in reset, so the
-                                    read data register keeps its value; the state leaves IDLE on it
-request synchronizer in   clk_core  ``request & reset_n``: after a short reset the core does not act
-                                    on a request that the port finished before it
-``request`` set           clk_reg   ``take & settled``
-``reg_ack`` set           clk_reg   ``finish & settled``
-========================= ========= ==================================================================
-
-``finish`` still clears ``request`` and loads ``reg_rdata``. So while the
-core has not settled, a completion clears the request without an
-acknowledge, the master's held request is taken again once the core has
-settled, and the core performs it again. Seven cycles (87.3 ns) is longer
-than a ``clk_reg`` period with the synchronizer's sampling, so when
-``settled`` rises the done samples of the last 50 ns are 0 and no take can
-meet a completion of an earlier access. A request held over the reset
-restarts within two ``clk_core`` edges of the release, and that start
-clears the count, so a completion that entered ``u_done_sync`` before the
-reset, which can act up to about 125 ns after the pin fell, meets
-``settled`` low. An access in progress counts as idle for at most three
-cycles, since after a core reset the pipeline is empty until ``RUN`` is set
-again and a memory access waits one cycle in HOLD.
-
-``settled`` is the one signal of the fix that crosses into ``clk_reg``. It
-reaches ``request`` only through ``take``, while no request is held, and
-``reg_ack`` only through ``finish``, while one is held, so at any edge one
-flop samples it:
-
-- Its fall comes with the core reset's assertion, with no timing relation to
-  ``clk_reg``. At the edge where it meets the port, ``request`` set means a
-  take before the reset, which the core performs after the release, and not
-  set means the master's request is taken after the core has settled.
-  ``reg_ack`` set is an access completed before the reset, whose read data
-  the core still holds, since ``start`` is blocked in reset by the
-  synchronized reset's root, which reaches the start gate 4.266 ns (ss) and
-  1.355 ns (ff) before the cleared access state does (run r25). Not set means the
-  request is cleared and taken again. A ``reg_ack`` that settles late at that
-  edge reaches the master as it is.
-- Its rise comes at a ``clk_core`` edge seven idle cycles after the
-  release, while no request is held, so ``finish`` is 0 and a take that
-  misses that edge comes one edge later. Its latest arrival at the port is
-  timed by the core-to-port bound of one core period, with 7.69 ns of slack
-  at ss.
-
-The sign-off configuration lists this crossing with that reason, which the
-command takes as stated. ``make check-core-reset-write`` carries the proof:
-on the final netlist it gives ``request`` and ``reg_ack`` either value at
-random at that edge.
-
-Gate-level plan
-~~~~~~~~~~~~~~~
-
-The conventions are the earlier steppings'. The nets are found by register
-and function in the third stepping's final netlist (``scripts/settle_nets.py``),
-and measured on its routed database with its extraction (``make
-stepping4-plan``). The three count flops share ``spare_gate_3_1``, the
-closed spare gate nearest the port's two gating pins, whose enable becomes
-the complement of ``settled``: the leaf runs from a core reset until the
-core settles. Run every cycle, that leaf would take 0.283 mW at tt against
-0.14 mW of margin to the clock power goal; with this enable it stops in
-operation. Its 19 other spare flops load their tied-low data during each
-reset and the seven cycles after it, so no later change can keep state in
-them.
-
-=================== ====================== ============================================================
-Part                Spares taken           Connections
-=================== ====================== ============================================================
-Count               3 flops, 1 spare gate  enable = ``!settled``; each flop's output stays in its group
-                    2 inverters, 2 XOR2,   ``next0 = idle & !q0``, ``next1 = idle & (q0 ^ q1)``,
-                    4 MUX2, 1 NAND2        ``next2 = idle & (q2 ^ q1 & q0)``, ``settled_n = NAND(q2,
-                                           q1 & q0)``; a MUX2 passes its group's tie-low while idle is 0
-Idle term           1 NOR2, 1 inverter,    ``NOR(done state, start)`` beside the control page, carried
-                    3 strong inverters     about 1,400 um to the count
-Settled             2 strong inverters     ``settled`` to the port, its complement to the gate
-Start               1 NOR2, 1 inverter,    ``NOR(start_n, !reset_n)`` into the start's inverter; the
-                    1 strong inverter      reset's root drives a strong inverter beside it
-Request sync        1 MUX2                 first stage input, tie-low while the reset is asserted
-Port                1 MUX2, 1 AND2         take pin: ``settled ? !take : !settled``; done pin of
-                                           ``reg_ack``: ``done & settled``
-=================== ====================== ============================================================
-
-The count's first trials left edges of 0.60 to 0.76 ns at ss where a size-1
-NOR2 drove a strong inverter, an XOR2 or a flop drove into the next group,
-and the request synchronizer's flop drove a branch. Gating ``start`` with a
-leaf of the reset tree missed setup by 3.4 ns at the release, so the gate
-takes the tree's root (run r24).
-
-As built
-~~~~~~~~
-
-The change takes 23 spare gates with the opened gate and 3 flops and shares
-no spare of an earlier change, 27 of the 30 allowed with the access
-registers' change below. Only the changes' own nets and those they join or
-split are routed anew, while every other net is held. On the extraction at
-ss the worst edge on the changes' nets, existing loads of the tapped nets
-included, is within 0.5 ns, the momentum address reserve stays 7.15 ns and
-the assertion path to ``reg_ack`` is 21.5 ns (run r25).
-
-Equivalence of the fourth stepping
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The final netlist is proved against the RTL with every change, with the
-third stepping's keys, the three count flops named after ``settle_count``
-from the stepping's record. With the take gate's data inputs swapped the
-proof must end not equivalent (``make stepping4-equivalence-bad``). The
-sign-off netlist is the third stepping's with the settling added as gates
-and flops by ``scripts/settle_netlist.py``.
-
-The access state leaves IDLE on ``start`` in the RTL, which is the start
-gated by the reset. Its transitions do not change in silicon, where the
-reset holds the state register, but the prover releases the reset
-synchronizer and the state register at the same edge, and a state machine
-that left IDLE on the ungated request differed there from the layout, whose
-state logic shares the start's net (design review X12).
-
-Fourth stepping: access registers at a core reset
---------------------------------------------------
-
-The fourth stepping also keeps a core reset from writing a table row or
-weight that was not addressed. The change is metal-only, beside the settling
-above, and takes one spare gate.
-
-Cause
-~~~~~
-
-``issue = (state == HOLD) & !busy`` is decoded from the access state, which
-the core reset clears at once. It is the data input of ``table_access``,
-``table_select_n``, ``table_write_n``, ``weight_read`` and ``weight_write``,
-and in the earlier revisions the load enable of ``table_row``,
-``table_data``, ``weight_number`` and ``weight_pattern``. None of these
-registers has a reset, and in the netlist ``issue`` reaches about 70 of
-their pins through a tree of buffers and inverters. Where the reset's
-assertion lands at the edge that ends the issue cycle, each register loads
-its old or its new value on its own. With select and write enable loaded
-and part of the row still the previous access's, the macro writes another
-row at the next edge. The weight file's gated word clock does the same with
-``weight_write[p]`` and a split ``weight_number``.
-
-Rule
-~~~~
-
-At any edge where the core reset can change the data or enable input of a
-register without reset, every outcome of the registers that load apart must
-perform the addressed access or none. The row, data, number and pattern
-registers must not change at the issue edge whether the reset lands before
-or after it, and their mux selects must not move there, since a mux whose
-select moves while both its inputs are equal can pass a short pulse to the
-flop.
-
-Fix
-~~~
-
-The row, data, number and pattern registers load on ``start`` instead of
-``issue``. ``start`` is gated by the synchronized reset, which reaches the
-start gate 4.266 ns (ss) and 1.355 ns (ff) before the cleared access state
-does, so it does not move when the reset lands in HOLD. The held address and
-data do not change between the start and the completion, so the registers
-hold the addressed access from the start on. At the issue edge only the
-controls can split, and every mix of them gives either the addressed write,
-a read of the addressed row, or nothing, because no select is active but the
-addressed one. A split at the start edge is harmless, because the reset
-holds the access state in IDLE and the next start loads the registers again.
-
-Three other groups of registers without reset see the reset through their
-inputs: ``read_data``, the counter gate enables and the request
-synchronizer's first stage. The read data register is reloaded by the access
-performed again after the release before its completion can be
-acknowledged, and the counters are held in reset until the enables have
-loaded 0. The request synchronizer is the corner given in design review X10.
-
-Gate-level plan and as built
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The nets are found by register and function in the third stepping's final
-netlist (``scripts/settle_nets.py``). The issue net is the net nearest the
-registers in the data cones of ``table_access`` and of all 50 row, data,
-number and pattern registers. Its load pins split into three that reach the
-row and data muxes and five that reach only the controls and the access
-state. The three move to a copy of the gated start from a spare inverter fed
-by the settling change's start inverter. Two gates need more:
-
-- The decode of ``weight_write[7]`` took two nets behind the moved pins. It
-  takes instead a copy of ``held_address[5]`` and the existing decode of
-  ``!held_address[4] & held_address[5]``, chosen by truth table among copies
-  of the issue and of those registers, and gates of them, for which it
-  computes exactly what it computed before.
-- Synthesis decoded the issue a second time, from the access state and the
-  busy terms, into the mux of ``table_row[6]``. That gate's two inputs over
-  the issue's support take a copy of the start's complement from the moved
-  tree, chosen by truth table as well.
-
-The fourth stepping then takes 24 spare gates with the opened gate and 3
-flops, 27 of the 30 allowed, and routes 53 nets anew against the third
-stepping. The sign-off netlist is the third stepping's with the settling
-added and, for these 50 registers, a mux each that loads the held register
-at the gated start (``scripts/settle_netlist.py``). Run r25 gives the edges,
-the slack and the proof.
-
-Fourth stepping: abandoned access after a register reset
---------------------------------------------------------
-
-The fourth stepping also keeps the completion of an access that a register
-reset abandons from finishing the master's next request. The change is
-metal-only, beside the two above, and takes no spare.
-
-Cause
-~~~~~
-
-The port takes a request while its request register and the synchronized
-done are low, and finishes it when the synchronized done is high
-(``finish = request & done``). Nothing ties a completion to the request that
-it answers. A register reset clears the request at once, but a table or
-weight access that the core holds in HOLD, because ``RUN`` has been cleared
-while ``BUSY`` is still 1, stays there until ``BUSY`` falls. The core then
-issues it, passes ACCESS and READ, and is in DONE for one cycle, since its
-request is low. When that cycle reaches the done synchronizer after the port
-has taken the master's next request, ``finish`` acknowledges that request.
-A read then captures ``read_data`` as the start of its own access left it
-(zero), before the row has been read.
-
-``RUN`` is 0 when such an access starts, which is at most 25 ns after the
-reset asserts, so ``BUSY`` falls within 17 core cycles of the start and the
-DONE cycle ends within 20 cycles, 275 ns after the assertion. The done
-synchronizer has let it go two ``clk_reg`` edges later, by 375 ns. The
-software action of the earlier revisions in *Dambulla-PTA interface* (no
-request before 500 ns after the fall of ``rst_reg_n``) rests on this bound.
-
-Rule
-~~~~
-
-A request is acknowledged only on the completion of its own performance.
-Once the port has taken its first request after a register reset, no
-completion of an access taken before the reset may reach ``finish``.
-
-Fix
-~~~
-
-The access state returns to IDLE at every ``clk_core`` edge at which the
-synchronized request is low. Normal operation is unchanged, because the
-request stays high from the take until the core's completion has been
-acknowledged, and DONE already returned to IDLE when the request fell. After
-a register reset:
-
-- The core sees the request low by ``t0`` + 25 ns and is in IDLE one edge
-  later, by ``t0`` + 37.5 ns (``t0`` as in *Port reset during a
-  station-enable write*). An abandoned access can be in DONE only until
-  then, as an access that completes at once can, and the bound of that
-  section applies: its done has fallen 12.5 ns before the sample that the
-  first take's finish could use.
-- A held access that is issued at the edge where the state returns to IDLE
-  is performed, since its controls load at that edge, but it does not
-  complete. A master that repeats it performs it again with the same data.
-- The next access starts from IDLE and loads its own row, data, number and
-  pattern at its start, so no held access can continue with another
-  access's request.
-
-Gate-level plan and as built
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-In the third stepping's final netlist each state bit's next value comes from
-an OAI22 gate. One pair holds the state's enable and the other a hold term,
-the NAND2 of the enable and the done state's complement. With both pairs at
-1 the bit loads 0, so two pin moves suffice, each on a gate beside the
-request synchronizer:
-
-- The enable's request term is an O21BAI whose OR takes the request and the
-  done state's complement. With the second input moved onto the request the
-  enable becomes ``enable | !request``.
-- The hold term's NAND2 takes the request in place of the done state's
-  complement. It is then 1 while the request is low, and unchanged while it
-  is high, because the enable is never 1 in DONE while the request is high.
-
-``scripts/settle_nets.py`` finds both pins by truth table over the nets'
-supports and checks that the moved O21BAI reaches only the state. No spare is
-taken, so the fourth stepping still uses 27 of the 30 spare gates. The
-sign-off netlist gates each state bit's next value with the synchronized
-request, one AND2 a bit. Run r26 gives the edges, the slack and the proof.
-
 RTL freeze
 ----------
 
 The RTL is frozen at commit 93de21d, after the first full pass to GDS and a
 whole sign-off run (runs r03 and r04 in *Runs*). A later change to it needs a
 reason from a report, a review or a failing test, and is listed here with
-that reason. None has been made.
+that reason.
+
+- Commit f5f0f62 changes the register port: the settle count, the row,
+  data, number and pattern registers loaded at the access start, and the
+  access state's return to IDLE while the request is low (see *Register
+  port*). The reasons are design review rows W18, Y1 and Z1, each shown by a
+  failing reset check. The base is synthesized and laid out again from this
+  RTL, and the respin and the third stepping are made on that base.
