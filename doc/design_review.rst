@@ -95,12 +95,14 @@ First review
        change apart at the macro.
      - medium
      - Macro inputs and clock-gate enables come from registers without an
-       asynchronous reset that change only at a clock edge. These registers
-       can still load apart at the edge where the reset lands, which the
-       fourth stepping mends and the earlier revisions carry (row Y1).
+       asynchronous reset that change only at a clock edge. The controls can
+       still load apart at the edge where the reset lands, so the row, data,
+       number and pattern load at the access start and any split performs
+       the addressed access or none (row Y1).
      - bench run ``reset_core`` (core reset at twelve offsets in a table
        load, then every loaded row read back, without delays); ``make
-       check-table-reset`` for the edge itself (run r25)
+       check-table-reset`` for the edge itself, on the RTL and final
+       netlists of the three revisions (run r28)
    * - 10
      - The station-enable respin took 27 to 31 gates with repeaters on 1,600 um
        nets.
@@ -217,7 +219,9 @@ valid paths held.
      - A strong inverter beside the winner register takes the flag, and one
        strong inverter for each half of the muxes drives their selects; the
        sign goes the same way (18 gates in all). The mux of the distant
-       address bit comes from the group beside its gate.
+       address bit comes from the group beside its gate. On the mended base
+       a size-1 inverter takes the flag first and a strong one follows it
+       (19 gates, run r28).
      - the respin's sign-off run (electrical) and the momentum address check.
        The flag's net was the worst slew of run r08 (0.565 ns); in run r09
        the flag's and sign's nets are within 0.5 ns, and the momentum
@@ -442,7 +446,9 @@ candidate layouts of run r18.
      - high
      - The opened gate's enable is the write enable, which replaces the four
        write muxes; the station enable takes 29 with the gate and two strong
-       inverters that carry the write enable to it.
+       inverters that carry the write enable to it. On the mended base it
+       still takes 29, with the write gate driving the spare gate directly
+       (run r28).
      - the respin's spare count on the new base (run r18)
    * - S5
      - A spare gate between the pin and spare leaves far apart adds an
@@ -512,8 +518,12 @@ candidate layouts of run r18.
        inverter stands at the copy of its data bit; the write gate sits by
        the copy of the write bit that it takes; an OAI hold mux gets its
        read-back in front of it; the flops' groups count as farther where a
-       strong inverter would drive more than about 1,000 um.
-     - the respin's views and sign-off electrical check (runs r18, r19)
+       strong inverter would drive more than about 1,000 um. On the mended
+       base the write gate drives the gate directly within 150 um, each data
+       inverter is paired with the copy of its bit that it loads least, and
+       an enable bit that runs over 900 um gets a strong inverter halfway.
+     - the respin's views and sign-off electrical check (runs r18, r19);
+       ``make check-respin-edges``, worst edge 0.497 ns at ss (run r28)
    * - T3
      - With the spare gates' enables on tie cells, the sign-off timer passes
        no clock through them, in shift mode either, so the 114 scan data
@@ -590,6 +600,9 @@ candidate layouts of run r18.
        leaves the gate about 300 um from the decode.
      - low
      - The write enable reaches the gate through two strong inverters (T2).
+       On the mended base the write gate takes the copy of the write bit
+       nearest the spare gate and drives it directly within 150 um (run
+       r28).
      - the respin's electrical check
    * - T12
      - The specification's clock, scan and as-built sections still
@@ -1034,29 +1047,29 @@ column says what was done.
        ``reg_ack`` rise during the reset. The write was performed, the reset
        clears it, and the master, which saw the acknowledge, does not repeat
        it, so ``SEED_CUT`` ends at 0 after an acknowledged write of 1. Of 60
-       cases at each of four phases, 9 were acknowledged in the reset and 6
-       or 7 of them lost the write. The interface says that the acknowledge does
-       not rise while the core is in reset, and the requirements that no
-       port accepts a transfer while the logic behind it is in reset. The
-       base's register port does this for every write, in all three
-       revisions.
+       cases at each of four phases, 9 were acknowledged in the reset and 6 or
+       7 of them lost the write. The interface says that the acknowledge does
+       not rise while the core is in reset, and the requirements that no port
+       accepts a transfer while the logic behind it is in reset. The base's
+       register port did this for every write before the mend.
      - high
-     - Not fixed in these three revisions. The fourth stepping fixes it by
-       metal (see the rows below and the specification's *Fourth stepping*).
-       The earlier revisions keep it as a listed miss.
-     - ``make check-core-reset-write-older`` (fails on the base, the respin
-       and the third stepping, runs r22 and r24); ``make
-       check-core-reset-write`` (passes on the fourth stepping, run r24)
+     - The port settles after a core reset: a count holds off the take and
+       the acknowledge until the core has been idle for seven cycles after
+       the release (rows X1 to X17, and the specification's *Register
+       port*). The mend is in the base RTL, so all three revisions carry it.
+     - ``make check-core-reset-write`` on the RTL and final netlists of the
+       base, the respin and the third stepping, and ``make
+       check-core-reset-bad`` (``settled`` tied high fails), run r28
 
 Release 1.3, settling after a core reset
 ----------------------------------------
 
-Rows X1 to X8 are the cases found with the plan for the fourth stepping
-(*Dambulla-PTA specification*, section *Fourth stepping: settling after a core
-reset*). Rows X9 to X17 come from a reading of the plan, the patch, the
-layout stage and its measurements by a reviewer who had no part in them,
-made after the trial layouts and before the layout kept here, and from the
-benches. The fix column says what was done.
+Rows X1 to X8 are the cases found with the plan for the fourth stepping.
+Rows X9 to X17 come from a reading of the plan, the patch, the layout stage
+and its measurements by a reviewer who had no part in them, made after the
+trial layouts, and from the benches. The fix column says what was done. The
+settling is now part of the base RTL (*Dambulla-PTA specification*, section
+*Register port*), and the fourth stepping's metal change is not built.
 
 .. list-table::
    :header-rows: 1
@@ -1076,21 +1089,27 @@ benches. The fix column says what was done.
      - The port takes no request until the core has been idle for seven
        cycles after the release, so no take meets a completion of an earlier
        access; the scoreboard pairs every acknowledge with one performance.
-     - ``make check-core-reset-write`` (next request at once, run r24)
+       The mend is in the base RTL, so all three revisions carry it.
+     - ``make check-core-reset-write`` (next request at once) on the RTL and
+       final netlists of the three revisions (run r28)
    * - X2
      - The reset's assertion reaches the port's flops with no timing relation
        to ``clk_reg``, so a measured arrival proves nothing, and the crossing
        check takes any stated reason.
      - high
      - One flop samples ``settled`` at an edge; the bench gives ``request``
-       and ``reg_ack`` either value at the edge within the assertion path.
-     - ``make check-core-reset-write`` on the final netlist (run r24)
+       and ``reg_ack`` either value at the edge within 21.6 ns of the pin's
+       fall, which covers the assertion path (19.281 ns at ss on the base).
+     - ``make check-core-reset-write`` on the final netlists of the three
+       revisions (run r28)
    * - X3
      - A spare flop moved onto ``clk_reg`` would change the frozen tree's
        sinks.
      - high
-     - The fix has no ``clk_reg`` flop. The count flops stay on their
-       ``clk_core`` spare leaf.
+     - The fourth stepping's metal change is not built since the mend moved
+       into the base RTL (its scripts run at commit 473739a, runs r24 to
+       r26). In the base RTL the count is three ``clk_core`` flops of the
+       control page, and no flop is added on ``clk_reg``.
      - sign-off's frozen check (run r24)
    * - X4
      - A tapped ``clk_core`` net gains wire and load at sinks that no
@@ -1099,7 +1118,9 @@ benches. The fix column says what was done.
      - The path report takes every pin of every net that a pin of the change
        joins, the existing loads included, and fails an edge over 0.5 ns at ss.
        The reset tree's root, which a branch took to 0.531 ns, drives a strong
-       inverter beside it.
+       inverter beside it. The fourth stepping's metal change is not built
+       since the mend moved into the base RTL (its scripts run at commit
+       473739a, runs r24 to r26).
      - ``make check-stepping4-paths`` (run r24)
    * - X5
      - A peak taken from the largest process undercounts a sign-off run that
@@ -1114,16 +1135,19 @@ benches. The fix column says what was done.
        the zero that the core's read data register loaded during the reset.
      - high
      - No access starts in reset, so the register is not loaded, and no
-       acknowledge comes before the core settles.
+       acknowledge comes before the core settles. The mend is in the base
+       RTL, so all three revisions carry it.
      - ``make check-core-reset-write`` (table reads of known rows, 2 ns
-       resets, run r24)
+       resets) on the three revisions (run r28)
    * - X7
      - A spare gate held open runs a whole spare leaf every cycle, about
        0.27 mW against 0.14 mW of margin to the clock power goal.
      - medium
-     - The gate's enable is ``!settled``, which is high only from a core
-       reset until the core settles. That leaf would take 0.283 mW at tt if it
-       ran every cycle.
+     - The gate's enable is ``!settled``, which is high only from a core reset
+       until the core settles. That leaf would take 0.283 mW at tt if it ran
+       every cycle. The fourth stepping's metal change is not built since the
+       mend moved into the base RTL (its scripts run at commit 473739a, runs
+       r24 to r26).
      - ``make stepping4-plan``; sign-off's clock power, 6.37 mW (run r24)
    * - X8
      - A spare flop moved onto ``clk_reg`` would stay in a ``clk_core`` scan
@@ -1131,7 +1155,9 @@ benches. The fix column says what was done.
        in shift.
      - medium
      - No flop moves. The count flops shift in their chains through their
-       gate's test enable.
+       gate's test enable. The fourth stepping's metal change is not built
+       since the mend moved into the base RTL (its scripts run at commit
+       473739a, runs r24 to r26).
      - scan shift in ``make stepping4-checks`` (run r24)
    * - X9
      - After an acknowledge at the edge where the reset meets the port and a
@@ -1139,19 +1165,21 @@ benches. The fix column says what was done.
        saw the request low, and performed the acknowledged
        ``STATION_ENABLE`` write again after the reset.
      - high
-     - The synchronizer's first stage takes its group's tie-low while the
-       reset's root is low.
-     - ``make check-core-reset-write`` (found there, then passed, run r24)
+     - The request synchronizer's input is ``request & reset_n``, so it is
+       low while the core is in reset. The mend is in the base RTL, so all
+       three revisions carry it.
+     - ``make check-core-reset-write`` (found there in run r24), which
+       passes on the three revisions (run r28)
    * - X10
      - A pin pulse so short that the first ``clk_core`` edge after the
-       synchronizer's clear ends comes before the reset's root reaches the
-       request synchronizer's gate (about 12 ns at ss) could still let the
-       first stage sample a finished request once.
+       synchronizer's clear ends comes before the synchronized reset reaches
+       the request synchronizer's input gate could still let the first stage
+       sample a finished request once.
      - medium
      - None. The window needs a pulse of a few ns that lands within a few ns
        of that edge. The interface gives no minimum reset width.
-     - Not covered: the netlist bench runs with one time unit a cell, and no
-       timing report bounds it. Listed as open.
+     - Not covered on any revision: the netlist bench runs with one time
+       unit a cell, and no timing report bounds it. Listed as open.
    * - X11
      - A completion that arrives before the core has settled clears the
        request without an acknowledge and loads ``reg_rdata``, which the
@@ -1160,32 +1188,37 @@ benches. The fix column says what was done.
      - The interface now says that ``reg_rdata`` may change between a core
        reset and the acknowledge of the access held over it. Gating its load
        too would have let 32 more flops sample ``settled``.
-     - the bench run ``core_settle`` and ``make check-core-reset-write``
-       count it (run r24)
+     - the bench run ``core_settle`` of the respin and the third stepping,
+       and ``make check-core-reset-write`` on the three revisions, count it
+       (run r28)
    * - X12
      - The prover releases the reset synchronizer and the access state at
        the same edge, so a start gated by the reset in the state's next-state
        logic differs from the RTL there, which the silicon's reset tree does
        not.
      - medium
-     - The RTL's state machine leaves IDLE on the gated start, as the layout's
-       state logic does. Keeping the ungated start for the state logic in the
-       layout needed a second load on the access decode's NAND3, whose edge
-       then reached 0.683 ns at ss.
-     - ``make stepping4-equivalence`` (run r24)
+     - The RTL's state machine leaves IDLE on the gated start. This is now
+       the base RTL, so every revision's netlist has it from synthesis.
+     - ``make respin-equivalence`` and ``make stepping3-equivalence`` (run
+       r28); ``make stepping4-equivalence`` (run r24)
    * - X13
      - The layout stage's antenna check reports 18 nets whose pins left their
        guides, as the held nets are not rerouted, so it does not see their
        wires.
      - medium
      - None in the stage. Sign-off's antenna check reads the whole layout.
+       The fourth stepping's metal change is not built since the mend moved
+       into the base RTL (its scripts run at commit 473739a, runs r24 to
+       r26).
      - sign-off's antenna check (run r24)
    * - X14
      - Worst setup at ss in the flow's report fell from 0.083 ns to 0.071 ns,
        on a fit path that the change does not touch, likely by coupling to
        the idle term's 1.4 mm wire.
      - low
-     - None; the margin stays positive.
+     - None; the margin stayed positive. The fourth stepping's metal change is
+       not built since the mend moved into the base RTL (its scripts run at
+       commit 473739a, runs r24 to r26).
      - sign-off's slack, +0.161 ns (run r24)
    * - X15
      - A reset that clears the request while the core is still in HOLD or
@@ -1193,11 +1226,13 @@ benches. The fix column says what was done.
        held registers while the core reads them. It is safe only because the
        master holds its inputs until ``reg_ack``, which the interface asks.
      - low
-     - Fourth stepping: the access state returns to IDLE at the first edge
-       at which the core sees the request low, by ``t0`` + 37.5 ns, before
-       the first take after the reset (row Z1). The crossing reason for the
-       held registers still names the hold.
-     - ``make check-abandon-reset`` (run r26)
+     - The access state returns to IDLE at the first edge at which the core
+       sees the request low, by ``t0`` + 37.5 ns, before the first take
+       after the reset (row Z1). The mend is in the base RTL, so all three
+       revisions carry it. The crossing reason for the held registers still
+       names the hold.
+     - ``make check-abandon-reset`` on the RTL and final netlists of the
+       three revisions (run r28)
    * - X16
      - The mutant that holds ``start`` at 0 in the count's idle term
        survives: before settling an access starts only at the first edges
@@ -1205,22 +1240,26 @@ benches. The fix column says what was done.
        cycles, so no port shows it.
      - low
      - None. It is listed as a survivor with that reason.
-     - sign-off's mutants (run r24)
+     - sign-off's mutants (run r24), and on the base of run r28, where it
+       survives again
    * - X17
      - The count's spare gate clocks 19 other spare flops during each reset
        and for seven cycles after it, so a later change cannot keep state in
        them across a reset.
      - low
-     - Named in the specification's plan.
-     - Not a test
+     - The fourth stepping's metal change is not built since the mend moved
+       into the base RTL (its scripts run at commit 473739a, runs r24 to
+       r26). The settle count is not a spare change, so no spare gate is
+       opened for it.
+     - the fourth stepping's plan (``make stepping4-plan``, run r24)
 
 Access registers at a core reset
 --------------------------------
 
 Rows Y1 to Y9 come from the case that found the fault, a reading of every
-register without reset against the core reset, the layout trials and proofs
-of the mend, and its mutants (*Dambulla-PTA specification*, section *Fourth
-stepping: access registers at a core reset*).
+register without reset against the core reset, the fourth stepping's layout
+trials and proofs of the mend, and its mutants. The mend is now part of the
+base RTL (*Dambulla-PTA specification*, section *Register port*).
 
 .. list-table::
    :header-rows: 1
@@ -1239,14 +1278,13 @@ stepping: access registers at a core reset*).
        old row, so T12 writes row 7. ``weight_write[p]`` with a split
        ``weight_number`` overwrites another weight the same way.
      - high
-     - Fourth stepping: the row, data, number and pattern load at the access
-       start, so at the issue edge only the controls can split. The base, the
-       respin and the third stepping keep it as a known deviation with the
-       software action in the interface.
-     - ``make check-table-reset`` (fourth stepping RTL and final netlist),
-       ``make check-table-reset-older`` (fails on the three earlier
-       revisions) and ``make check-table-reset-bad`` (fails on the fourth
-       stepping's RTL with the registers loading at the issue), run r25
+     - The row, data, number and pattern load at the access start, so at the
+       issue edge only the controls can split. The mend is in the base RTL,
+       so all three revisions carry it.
+     - ``make check-table-reset`` on the RTL and final netlists of the base,
+       the respin and the third stepping, and ``make check-table-reset-bad``
+       (the base RTL with the row registers loading at the issue alone
+       fails), run r28
    * - Y2
      - A mend that loads the row and data on ``start | issue`` keeps their
        values at the issue edge but lets their mux selects move there. The
@@ -1256,10 +1294,13 @@ stepping: access registers at a core reset*).
        that pulse.
      - medium
      - The registers load on ``start`` alone, which the gated start holds low
-       while the reset lands in HOLD (start gate margin 4.266 ns at ss and
-       1.355 ns at ff).
-     - The paths check of the start gate (run r25). A pulse is not shown by
-       any bench, since the benches run without delays.
+       while the reset lands in HOLD, as long as the synchronized reset
+       reaches the start gate before the cleared access state does. The
+       mend is in the base RTL, so all three revisions carry it.
+     - The paths check of the start gate on the fourth stepping's layout
+       (margin 4.266 ns at ss and 1.355 ns at ff, run r25). The margin is
+       not measured on the layouts of the three revisions, and a pulse is
+       not shown by any bench, since the benches run without delays.
    * - Y3
      - The decode of ``weight_write[7]`` took two nets of the issue tree
        behind the pins that move to the start, so with the start there it
@@ -1267,6 +1308,9 @@ stepping: access registers at a core reset*).
      - high
      - The decode takes a copy of ``held_address[5]`` and the existing decode
        of ``!held_address[4] & held_address[5]``, found by truth table.
+       The fourth stepping's metal change is not built since the mend moved
+       into the base RTL (its scripts run at commit 473739a, runs r24 to
+       r26).
      - ``make stepping4-equivalence`` and the weight writes of ``make
        check-table-reset``, run r25
    * - Y4
@@ -1278,20 +1322,21 @@ stepping: access registers at a core reset*).
      - high
      - The finder looks for such decodes in every register's cone and gives
        their inputs over the issue's support copies of the start or its
-       complement that keep the gate's function.
+       complement that keep the gate's function. The fourth stepping's metal
+       change is not built since the mend moved into the base RTL (its scripts
+       run at commit 473739a, runs r24 to r26).
      - ``make stepping4-equivalence``, run r25
    * - Y5
      - ``read_data`` loads on ``start``, in ACCESS and in READ, and can load
        apart at the edge where the reset lands. The counters' gate enables
        load ``reset_n & activity`` and can load apart too.
      - low
-     - None. In the fourth stepping the access held over the reset is
+     - None. In all three revisions the access held over the reset is
        performed again and reloads ``read_data`` before its completion can
-       be acknowledged, and the earlier revisions carry it in their known
-       deviation. The counters are held in reset until the release, and the
-       enables load 0 at every edge of the reset.
-     - ``make check-core-reset-write`` (reads of rows with known values),
-       run r25
+       be acknowledged. The counters are held in reset until the release,
+       and the enables load 0 at every edge of the reset.
+     - ``make check-core-reset-write`` (reads of rows with known values) on
+       the three revisions, run r28
    * - Y6
      - A spare inverter for ``!held_address[4]`` found no place: the nearest
        free one, in a group wired by an earlier change, had no pin access
@@ -1301,6 +1346,9 @@ stepping: access registers at a core reset*).
      - low
      - No inverter is needed (row Y3). The start copy's inverter is chosen by
        distance and by the number of other nets that cross it on met1.
+       The fourth stepping's metal change is not built since the mend moved
+       into the base RTL (its scripts run at commit 473739a, runs r24 to
+       r26).
      - ECO stage and paths check, run r25
    * - Y7
      - The mutant that inverts the start in the registers' load condition
@@ -1310,7 +1358,8 @@ stepping: access registers at a core reset*).
        either.
      - low
      - None. It is listed as a survivor with that reason.
-     - sign-off's mutants (run r25)
+     - sign-off's mutants (run r25), and on the base of run r28, where it
+       survives again
    * - Y8
      - With the registers loaded at the start, a register reset while the
        core waits in HOLD, followed by a different access, would write the
@@ -1320,23 +1369,24 @@ stepping: access registers at a core reset*).
      - The access state returns to IDLE when the request falls, so the held
        access is dropped and the next access loads its own row and data at
        its start (row Z1).
-     - ``make check-abandon-reset`` (run r26)
+     - ``make check-abandon-reset`` on the three revisions (run r28)
    * - Y9
      - The request synchronizer's first stage samples ``request & reset_n``
        and can take either value at the edge where the reset lands.
      - low
      - None beyond row X10: the count blocks any acknowledge until the core
        has settled.
-     - ``make check-core-reset-write`` for the outcomes at ``clk_reg``; the
-       ``clk_core`` edge itself is not forced
+     - ``make check-core-reset-write`` for the outcomes at ``clk_reg``, on
+       the three revisions (run r28); the ``clk_core`` edge itself is not
+       forced
 
 Abandoned access after a register reset
 ---------------------------------------
 
 Rows Z1 to Z6 come from the case that found the fault, the software action
-for the earlier revisions, and the layout trials and proofs of the mend
-(*Dambulla-PTA specification*, section *Fourth stepping: abandoned access
-after a register reset*).
+that the revisions without the mend needed, and the fourth stepping's layout
+trials and proofs of the mend. The mend is now part of the base RTL
+(*Dambulla-PTA specification*, section *Register port*).
 
 .. list-table::
    :header-rows: 1
@@ -1353,28 +1403,28 @@ after a register reset*).
        then reads T12. When ``BUSY`` falls the core performs the write and
        is in DONE for one cycle. That done reaches the port after it has
        taken the read, which is acknowledged at the third ``clk_reg`` edge
-       with ``reg_rdata`` at zero. All four revisions did this.
+       with ``reg_rdata`` at zero. Every revision did this before the mend.
      - high
-     - Fourth stepping: the access state returns to IDLE at every edge at
-       which the synchronized request is low, by two pin moves on the state
-       gates. The base, the respin and the third stepping keep it as a known
-       deviation with the software action in the interface.
-     - ``make check-abandon-reset`` (fourth stepping RTL and final netlist)
-       and ``make check-abandon-reset-older`` (fails on the three earlier
-       revisions), run r26
+     - The access state returns to IDLE at every edge at which the
+       synchronized request is low. The mend is in the base RTL, so all
+       three revisions carry it.
+     - ``make check-abandon-reset`` on the RTL and final netlists of the
+       base, the respin and the third stepping, and ``make
+       check-abandon-reset-bad`` (the base RTL with the request drop taken
+       out fails), run r28
    * - Z2
-     - Repeating the abandoned access before any other does not avoid Z1 on
-       the earlier revisions: when the held access completes before the
+     - Repeating the abandoned access before any other does not avoid Z1
+       without the mend: when the held access completes before the
        repeated read reaches the core, the stale done acknowledges the
        repeat after its start has loaded zero into ``read_data``.
      - medium
-     - The software action is a wait: no request before 500 ns after the
-       fall of ``rst_reg_n``, from the bound of 375 ns in the specification.
-     - ``make check-abandon-reset-software`` (the three earlier revisions
-       with the wait, RTL and final netlists) passes; the bench with
-       ``+repeat_first`` fails on the base (run r26). The bench's held
-       accesses complete at most 112 ns after the reset's fall, so the
-       375 ns bound itself is derived, not reached.
+     - No software action is needed, because every revision carries the
+       mend of row Z1, and the interface asks for no wait after a register
+       reset.
+     - ``make check-abandon-reset`` on the three revisions (run r28). Before
+       the mend, the bench with ``+repeat_first`` failed on the base, and a
+       wait of 500 ns after the fall of ``rst_reg_n`` passed on all three
+       revisions (run r26).
    * - Z3
      - A held access that is issued at the edge where the state returns to
        IDLE is performed, since its controls load at that edge, but it never
@@ -1383,7 +1433,8 @@ after a register reset*).
      - None. The access was abandoned, so the interface lets the core
        perform it, and a master that repeats it writes the same data.
      - ``make check-abandon-reset`` accepts the old or the new value of an
-       abandoned write and reads it back at the end (run r26)
+       abandoned write and reads it back at the end, on the three revisions
+       (run r28)
    * - Z4
      - A first structure with a NAND2 and an XOR2 on the hold term, in the
        spare group nearest the state gates, left six met1 shorts and spacing
@@ -1391,6 +1442,9 @@ after a register reset*).
      - low
      - Two pin moves and no spare: the enable's O21BAI and the hold term's
        NAND2 each take the request on one input, found by truth table.
+       The fourth stepping's metal change is not built since the mend moved
+       into the base RTL (its scripts run at commit 473739a, runs r24 to
+       r26).
      - ECO stage (run r26)
    * - Z5
      - The hold term's pin move keeps its value while the request is high
@@ -1398,7 +1452,9 @@ after a register reset*).
        Another synthesis of the state logic may not allow it.
      - low
      - ``scripts/settle_nets.py`` checks both moves by truth table over the
-       nets' supports and stops if either fails.
+       nets' supports and stops if either fails. The fourth stepping's metal
+       change is not built since the mend moved into the base RTL (its scripts
+       run at commit 473739a, runs r24 to r26).
      - ``make stepping4-equivalence`` (run r26)
    * - Z6
      - The sign-off netlist gates each state bit with an AND2 of the
@@ -1406,4 +1462,42 @@ after a register reset*).
        equivalence compares different structures of the same function.
      - low
      - None needed: both give ``request ? next : IDLE`` for every input.
+       The fourth stepping's metal change is not built since the mend moved
+       into the base RTL (its scripts run at commit 473739a, runs r24 to
+       r26).
      - sign-off's ``equiv`` (run r26)
+
+Register port mended in the base RTL
+------------------------------------
+
+Row M1 records the move of the three register-port mends from the fourth
+stepping's metal change into the base RTL (*Dambulla-PTA specification*,
+sections *Register port* and *RTL freeze*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - The base, the respin and the third stepping carried the faults of rows
+       W18, Y1 and Z1, which only the fourth stepping mended, in metal, and
+       software on the three delivered revisions needed the interface's
+       actions to avoid them.
+     - high
+     - The three mends are in the base RTL (commit f5f0f62): the settle
+       count, the row, data, number and pattern registers loaded at the
+       access start, and the access state's return to IDLE while the request
+       is low. The base is laid out again, the respin and the third stepping
+       are made on it, and the fourth stepping is not built.
+     - ``make check-core-reset-write``, ``make check-table-reset`` and
+       ``make check-abandon-reset`` on the RTL and final netlists of the
+       three revisions, in the check group of ``make signoff``, with their
+       bad inputs ``make check-core-reset-bad``, ``make
+       check-table-reset-bad`` and ``make check-abandon-reset-bad``;
+       sign-off's mutants on the base, where ``compare_valid`` and the
+       mutants of rows X16 and Y7 survive (run r28)
