@@ -346,6 +346,7 @@ RESPIN_CHECKS = $(RESPIN_FLOW)/checks
 RESPIN_SIGNOFF_CONFIG = signoff/$(TOP)_respin.toml
 SLOW_LIB = $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 .PHONY: respin respin-checks respin-checks-bad respin-equivalence check-respin-xor check-respin-spares check-respin-edges \
+    check-respin-edges-bad \
     check-respin-momentum
 
 $(eval $(call stamp,respin,$(RESULTS)/6_final.odb scripts/eco_nets.py flow/eco.tcl flow/eco_spares.tcl flow/global_route.tcl tools/eco.mk))
@@ -435,6 +436,13 @@ check-respin-edges: $(RESPIN_VIEWS)/.done
 	    || { grep "^FAIL\|Error\|^worst" $(RESPIN_CHECKS)/edges.log | head -20; exit 1; }
 	grep "^worst edge" $(RESPIN_CHECKS)/edges.log
 
+# The same check must fail on the respin's own layout with the limit lowered to 0.45 ns.
+check-respin-edges-bad: $(RESPIN_VIEWS)/.done
+	mkdir -p $(RESPIN_CHECKS)
+	! LAYOUT_DB=$(RESPIN_RESULTS)/6_final.odb VIEWS_DIR=$(RESPIN_VIEWS) VIEW_CORNER=slow CUT_REPORT=$(RESPIN_ECO)/spares.tsv \
+	    EDGE_LIMIT=0.45 $(call layout_script,scripts/seed_cut_paths.tcl) > $(RESPIN_CHECKS)/edges_bad.log 2>&1
+	grep "pins over 0.45 ns" $(RESPIN_CHECKS)/edges_bad.log
+
 # STATION ENABLE UNDER A PORT RESET
 # The register port is reset at points across writes to STATION_ENABLE, with clk_reg at four phases to clk_core.
 # The bench finds the opened gate and the four flops by the names that the ECO recorded. Give another build's
@@ -476,7 +484,7 @@ check-station-reset-bad: $(STATION_NETLIST) $(STATION_CHECKS)/station_cells.svh 
 # spare count a change of 31 spares, a resized spare and a spare gate opened by its tie cell that no change
 # claims; the momentum check a slow address on the respin; the station enable's reset bench a gate opened by the
 # port's request register.
-respin-checks-bad: $(RESPIN_VIEWS)/.done check-station-reset-bad
+respin-checks-bad: $(RESPIN_VIEWS)/.done check-station-reset-bad check-respin-edges-bad
 	mkdir -p $(RESPIN_CHECKS)/bad
 	$(PYTHON_EXE) tests/cases/layer_xor_bad.py $(RESPIN_CHECKS)/bad
 	for respin in li1_moved layer_missing absent; do \
@@ -766,7 +774,7 @@ signoff: $(VIEWS)/.done $(RESPIN_VIEWS)/.done $(STEPPING3_VIEWS)/.done \
 	    --job stepping3-checks $(SIGNOFF_CHECKS) --log build/checks_stepping3.log \
 	        --command "make --no-print-directory stepping3-checks stepping3-equivalence" \
 	    --job reset-checks $(SIGNOFF_CHECKS) --log build/checks_resets.log \
-	        --command "make --no-print-directory check-core-reset-write check-table-reset check-abandon-reset" \
+	        --command "make --no-print-directory check-reset-paths check-core-reset-write check-table-reset check-abandon-reset" \
 	    || status=1; \
 	for log in $(SIGNOFF_LOGS); do \
 	    echo "==== build/$$log.log"; \
@@ -1020,6 +1028,49 @@ check-core-reset-bad: $(RTL_FILES) tests/core_reset_tb.sv
 	fi
 	$(call core_reset_summary,$(CORE_RESET_CHECKS)/bad/settled_high.log)
 	grep -q "^  fault acknowledged in the reset: [1-9]" $(CORE_RESET_CHECKS)/bad/settled_high.log
+
+# RESET PATHS
+# On each final layout: the assertion path from the pin's fall through the settle count to the request and reg_ack
+# registers must stay below CORE_RESET_ASSERT_NS at ss, and at every gate that joins the core reset and the access
+# state the reset must arrive first, at ss and at ff, so that no access starts in the reset. The bad input lowers
+# the bound below the base's path and swaps the pins of the base's joining gate.
+RESET_PATH_CHECKS = $(CHECK_DIR)/reset_paths
+reset_path_db_base = $(RESULTS)/6_final.odb
+reset_path_db_respin = $(RESPIN_RESULTS)/6_final.odb
+reset_path_db_stepping3 = $(STEPPING3_RESULTS)/6_final.odb
+reset_path_views_base = $(VIEWS)
+reset_path_views_respin = $(RESPIN_VIEWS)
+reset_path_views_stepping3 = $(STEPPING3_VIEWS)
+.PHONY: check-reset-paths check-reset-paths-bad $(addprefix check-reset-paths-,$(RESET_REVISIONS))
+check-reset-paths: $(addprefix check-reset-paths-,$(RESET_REVISIONS))
+
+# $(1) revision, $(2) names file, $(3) bound in ns, $(4) log prefix
+define reset_paths_run
+	status=0; \
+	for corner in slow fast; do \
+	    LAYOUT_DB=$(reset_path_db_$(1)) VIEWS_DIR=$(reset_path_views_$(1)) VIEW_CORNER=$$corner RESET_NAMES=$(2) \
+	    ASSERT_NS=$(3) $(call layout_script_threads,scripts/reset_paths.tcl,4) > $(4)_$$corner.log 2>&1 || status=1; \
+	    grep "^assertion\|margin\|^FAIL\|^reset paths\|Error" $(4)_$$corner.log || status=1; \
+	done; \
+	exit $$status
+endef
+
+$(addprefix check-reset-paths-,$(RESET_REVISIONS)): check-reset-paths-%: $(VIEWS)/.done $(RESPIN_VIEWS)/.done \
+    $(STEPPING3_VIEWS)/.done scripts/reset_join.py scripts/reset_paths.tcl
+	mkdir -p $(RESET_PATH_CHECKS)/$*
+	python3 scripts/reset_join.py --netlist $(reset_path_views_$*)/$(TOP).v --liberty $(SLOW_LIB) \
+	    --tcl $(RESET_PATH_CHECKS)/$*/names.tcl > $(RESET_PATH_CHECKS)/$*/names.log \
+	    || { tail -3 $(RESET_PATH_CHECKS)/$*/names.log; exit 1; }
+	$(call reset_paths_run,$*,$(RESET_PATH_CHECKS)/$*/names.tcl,$(CORE_RESET_ASSERT_NS),$(RESET_PATH_CHECKS)/$*/paths)
+
+check-reset-paths-bad: check-reset-paths-base
+	mkdir -p $(RESET_PATH_CHECKS)/bad
+	sed 's/^set reset_joins {{\({[^}]*}\) \({[^}]*}\) \({[^}]*}\)}}$$/set reset_joins {{\1 \3 \2}}/' \
+	    $(RESET_PATH_CHECKS)/base/names.tcl > $(RESET_PATH_CHECKS)/bad/names.tcl
+	! cmp -s $(RESET_PATH_CHECKS)/base/names.tcl $(RESET_PATH_CHECKS)/bad/names.tcl
+	! $(call reset_paths_run,base,$(RESET_PATH_CHECKS)/bad/names.tcl,15,$(RESET_PATH_CHECKS)/bad/paths)
+	grep -q "^FAIL.the assertion path to acknowledge exceeds the bound" $(RESET_PATH_CHECKS)/bad/paths_slow.log
+	grep -q "^FAIL.the cleared state reaches .* before the reset" $(RESET_PATH_CHECKS)/bad/paths_fast.log
 
 # CORE RESET AT TABLE AND WEIGHT ACCESSES
 # The core reset falls at the edge that starts a table or weight access, at the edge that issues it, or at

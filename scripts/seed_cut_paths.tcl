@@ -62,7 +62,7 @@ if {[info exists ::env(CUT_NAMES)]} {
 
 # THE CHANGE AS BUILT
 # Every pin on a net of the change's cells, with its edge, and the slack through the new nets. A pin whose edge
-# at ss exceeds 0.5 ns fails.
+# at ss exceeds 0.5 ns, or EDGE_LIMIT where given, fails.
 if {[info exists ::env(CUT_REPORT)]} {
     set record [open $::env(CUT_REPORT)]
     set rows [split [string trim [read $record]] \n]
@@ -79,13 +79,14 @@ if {[info exists ::env(CUT_REPORT)]} {
     }
     set failures 0
     set worst 0.0
+    set edge_limit [expr {[info exists ::env(EDGE_LIMIT)] ? $::env(EDGE_LIMIT) : 0.5}]
     puts "pin\tedge ns"
     dict for {name net} $nets {
         foreach iterm [$net getITerms] {
             set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
             set edge [get_property $pin slew_max]
             set worst [expr {max($worst, $edge)}]
-            if {$corner eq "slow" && $edge > 0.5} {
+            if {$corner eq "slow" && $edge > $edge_limit} {
                 puts [format "FAIL\t%s/%s on %s\t%.3f" [[$iterm getInst] getName] [[$iterm getMTerm] getName] $name $edge]
                 incr failures
             }
@@ -99,7 +100,7 @@ if {[info exists ::env(CUT_REPORT)]} {
         }
     }
     if {$failures} {
-        puts "$failures pins over 0.5 ns"
+        puts "$failures pins over $edge_limit ns"
         exit 1
     }
 }
