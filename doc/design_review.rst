@@ -1297,10 +1297,12 @@ base RTL (*Dambulla-PTA specification*, section *Register port*).
        while the reset lands in HOLD, as long as the synchronized reset
        reaches the start gate before the cleared access state does. The
        mend is in the base RTL, so all three revisions carry it.
-     - The paths check of the start gate on the fourth stepping's layout
-       (margin 4.266 ns at ss and 1.355 ns at ff, run r25). The margin is
-       not measured on the layouts of the three revisions, and a pulse is
-       not shown by any bench, since the benches run without delays.
+     - ``make check-reset-paths`` on the final layouts of the three
+       revisions: the reset reaches the start gate 3.624 to 3.631 ns at ss
+       and 1.174 to 1.176 ns at ff before the cleared access state does, and
+       ``make check-reset-paths-bad`` fails with the gate's pins swapped
+       (run r28). A pulse is not shown by any bench, since the benches run
+       without delays.
    * - Y3
      - The decode of ``weight_write[7]`` took two nets of the issue tree
        behind the pins that move to the start, so with the start there it

@@ -178,7 +178,7 @@ Core reset (``rst_core_n`` low):
 The reset counts at the port from the first ``clk_reg`` edge that follows the
 fall of ``rst_core_n`` by at least 21.6 ns. The assertion path, from the pin
 to the point where the port can no longer raise ``reg_ack``, lies within that
-bound (19.3 ns at ss on the base, run r28). An access acknowledged at an
+bound (19.3 ns at ss in all three revisions, run r28). An access acknowledged at an
 earlier edge completed before the reset, and a write then takes the reset's
 value. After the release the port takes no request and raises no
 acknowledge until the core has been idle for seven ``clk_core`` cycles. An

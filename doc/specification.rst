@@ -558,7 +558,9 @@ exactly once, and never while the core is in reset. The reset counts at the
 port from the first ``clk_reg`` edge that follows the pin's fall by at least
 the assertion path at ss, from ``rst_core_n`` to the point where the port
 can no longer raise ``reg_ack``. The checks bound that path by 21.6 ns, and
-on the base's layout it is 19.281 ns (run r28). An acknowledge at an earlier
+``make check-reset-paths`` measures it on each final layout: 19.281 ns on the
+base, 19.287 ns on the respin and 19.295 ns on the third stepping at ss (run
+r28). An acknowledge at an earlier
 edge is an access completed before the reset. The rule holds for every reset
 that the core reset synchronizer turns into a reset, for every phase against
 ``clk_reg`` and every stage of the handshake, and for reads, register writes
@@ -640,6 +642,9 @@ its old or its new value on its own. The row, data, number and pattern
 therefore load on ``start``, which is 0 in HOLD and gated by the
 synchronized reset, so it does not move when the reset lands in HOLD as long
 as the reset reaches the start gate before the cleared access state does.
+``make check-reset-paths`` times this on each final layout: every gate that
+joins the reset and the access state must see the reset first, at ss and at
+ff.
 The held address and data do not change between the start and the
 completion, so the registers hold the addressed access from the start on.
 At the issue edge only the controls can split, and every mix of them gives
