@@ -1068,7 +1068,7 @@ check-reset-paths-bad: check-reset-paths-base
 	sed 's/^set reset_joins {{\({[^}]*}\) \({[^}]*}\) \({[^}]*}\)}}$$/set reset_joins {{\1 \3 \2}}/' \
 	    $(RESET_PATH_CHECKS)/base/names.tcl > $(RESET_PATH_CHECKS)/bad/names.tcl
 	! cmp -s $(RESET_PATH_CHECKS)/base/names.tcl $(RESET_PATH_CHECKS)/bad/names.tcl
-	! $(call reset_paths_run,base,$(RESET_PATH_CHECKS)/bad/names.tcl,15,$(RESET_PATH_CHECKS)/bad/paths)
+	! ( $(call reset_paths_run,base,$(RESET_PATH_CHECKS)/bad/names.tcl,15,$(RESET_PATH_CHECKS)/bad/paths) )
 	grep -q "^FAIL.the assertion path to acknowledge exceeds the bound" $(RESET_PATH_CHECKS)/bad/paths_slow.log
 	grep -q "^FAIL.the cleared state reaches .* before the reset" $(RESET_PATH_CHECKS)/bad/paths_fast.log
 

@@ -253,7 +253,6 @@ the table.
      - 0
      - 570,294
    * - r26_abandoned_access
-- r27_make_signoff
      - bf101b8
      - fourth stepping with the access drop after a register reset, SIGNOFF PASS alone
      - +0.161

@@ -2,8 +2,9 @@ import argparse
 import re
 import sys
 
-# The later stepping borrows the station enable's first decode gate: its input A moves from the held address bit
-# to the seed cut's low-address net, as a change would that reused the gate instead of taking a free one.
+# The later stepping borrows the station enable's first decode gate: its input A moves from the net that it
+# decodes to the seed cut's low-address net, as a change would that reused the gate instead of taking a free one.
+# The first gate is the address AND2 where the respin builds its own low-address decode, else the select NOR2.
 parser = argparse.ArgumentParser()
 parser.add_argument("--respin-record", required=True)
 parser.add_argument("--record", required=True)
@@ -12,7 +13,8 @@ parser.add_argument("bad")
 options = parser.parse_args()
 
 rows = [line.rstrip("\n").split("\t") for line in open(options.respin_record)]
-borrowed = [row[2] for row in rows if row[:2] == ["station_enable", "address_low_pair"]]
+borrowed = ([row[2] for row in rows if row[:2] == ["station_enable", "address_low_pair"]]
+            or [row[2] for row in rows if row[:2] == ["station_enable", "address_select"]])
 rows = [line.rstrip("\n").split("\t") for line in open(options.record)]
 target = [row[2] for row in rows if row[:2] == ["seed_cut", "address_low"]]
 if len(borrowed) != 1 or len(target) != 1:
