@@ -1056,7 +1056,8 @@ define reset_paths_run
 endef
 
 $(addprefix check-reset-paths-,$(RESET_REVISIONS)): check-reset-paths-%: $(VIEWS)/.done $(RESPIN_VIEWS)/.done \
-    $(STEPPING3_VIEWS)/.done scripts/reset_join.py scripts/reset_paths.tcl
+    $(STEPPING3_VIEWS)/.done $(foreach revision,$(RESET_REVISIONS),$(reset_path_db_$(revision))) scripts/reset_join.py \
+    scripts/reset_paths.tcl
 	mkdir -p $(RESET_PATH_CHECKS)/$*
 	python3 scripts/reset_join.py --netlist $(reset_path_views_$*)/$(TOP).v --liberty $(SLOW_LIB) \
 	    --tcl $(RESET_PATH_CHECKS)/$*/names.tcl > $(RESET_PATH_CHECKS)/$*/names.log \
