@@ -270,6 +270,15 @@ the table.
      - \-
      - 0
      - 570,294
+   * - r28_mended_base
+     - f01f364
+     - mended base laid out anew, respin and third stepping on it, three revisions SIGNOFF PASS with --record (base shown)
+     - +0.240
+     - 0.000
+     - +0.070
+     - \-
+     - 0
+     - 572,376
 
 Records:
 
@@ -300,3 +309,4 @@ Records:
 - r25_access_registers
 - r26_abandoned_access
 - r27_make_signoff
+- r28_mended_base
