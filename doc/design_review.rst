@@ -1251,7 +1251,8 @@ settling is now part of the base RTL (*Dambulla-PTA specification*, section
        into the base RTL (its scripts run at commit 473739a, runs r24 to
        r26). The settle count is not a spare change, so no spare gate is
        opened for it.
-     - the fourth stepping's plan (``make stepping4-plan``, run r24)
+     - Not a test. In the three revisions the settle count is a synthesized
+       register on the core clock tree and opens no spare gate (run r28).
 
 Access registers at a core reset
 --------------------------------
