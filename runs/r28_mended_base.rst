@@ -124,5 +124,29 @@ The base's mutant draw leaves three survivors, none visible at the ports:
 idle term, and ``start`` inverted as the access registers' load condition
 (design review X16 and Y7).
 
-Not run: ``make signoff`` from an empty build folder and the ``--release``
-runs. DRC density was not checked, and no back-annotated simulation was run.
+make signoff from an empty build folder
+---------------------------------------
+
+A clean clone of commit d2d9349, inside the project's folder so that the
+lock was compared, ran ``make signoff`` (no ``SIGNOFF_ARGS``) on an empty
+build folder. It took 89 minutes and exited 0. The three layouts and views
+were built in 6 minutes, byte for byte the views' DEFs above, and the record
+check compared the figures with ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   job               start     end       minutes  exit  tree_peak_gb
+   base              02:22:45  02:54:02  31.3     0     20.94
+   respin            02:54:02  03:23:22  29.3     0     21.42
+   stepping3         03:09:10  03:45:45  36.6     0     20.71
+   base-checks       02:22:45  02:23:23  0.6      0     0.54
+   respin-checks     02:23:23  02:26:26  3.1      0     3.44
+   stepping3-checks  02:26:26  02:30:20  3.9      0     3.48
+   reset-checks      02:30:20  02:57:12  26.9     0     1.37
+
+   SIGNOFF PASS dambulla_pta: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS dambulla_pta_respin: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS dambulla_pta_stepping3: 31 passed; not applicable: rebuilt, levels, faults
+
+Not run: the ``--release`` runs. DRC density was not checked, and no
+back-annotated simulation was run.

@@ -22,7 +22,9 @@ between them.
 ## Status
 
 The three revisions on main are signed off with every goal met: SIGNOFF PASS
-for the base, the respin and the third stepping (run r28, commit `f01f364`).
+for the base, the respin and the third stepping (run r28, commit `f01f364`),
+and again in `make signoff` from a clean clone with an empty build folder at
+commit `d2d9349`, which rebuilt the same layouts (run r28).
 The base RTL carries the register port's reset rules of the interface: the
 port settles for seven core cycles after a core reset before it takes a
 request or acknowledges, the table row, data, weight number and pattern
@@ -79,8 +81,7 @@ typical views make power, drop and the paths through the SRAMs estimates.
 Open items:
 
 - Release 1.3 is not made: the three revisions have not been signed off
-  together in one `make signoff SIGNOFF_ARGS=--release`, and `make signoff`
-  has not been run from an empty build folder since the mend.
+  together in one `make signoff SIGNOFF_ARGS=--release`.
 - A core reset pulse of a few ns whose release lands within a few ns of a
   `clk_core` edge, before the reset's root reaches the request
   synchronizer's gate, is not covered by any check (design review X10), no
@@ -159,8 +160,10 @@ gate (`check-reset-paths`), the core reset sweep across register accesses
 the running ones stay within 40 GB: a sign-off run's process tree peaks at
 21.6 GB until its routing check ends, 23 to 30 minutes in, and at 12.7 GB
 after it, so at most two runs share the machine, and the check groups run one
-at a time (about 3.5 GB each). The target needs about 48 GB of memory. The
-peak of every job is printed at the end and kept in
+at a time (about 3.5 GB each). The target needs about 48 GB of memory; from
+an empty build folder it took 89 minutes on 15 cores, 6 of them to build the
+layouts, with no run's process tree above 21.4 GB (run r28). The peak of
+every job is printed at the end and kept in
 `build/signoff_memory.tsv`. Single stages are `make synth`, `floorplan`,
 `place`, `cts`, `route`, `finish`, `views`, `checks`, `clock-report`,
 `clock-power`, `hold-margin` (hold slack of every endpoint on the
